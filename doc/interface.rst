@@ -1,0 +1,680 @@
+Boucle-MME interface
+====================
+
+Boucle-MME (``boucle_mme``) multiplies a 4 x K matrix of activations X by a
+K x N matrix of weights W, both in OCP FP8 E4M3, and returns C = X x W in FP32.
+K is 8G for G k-groups of 8, and N is 4B for B output blocks of 4 x 4.
+Software sends one JOB packet per product on the command stream, the operand
+fabric feeds every active tile its own operand stream, and the engine returns
+each output block as 4 beats on the result stream.
+The engine contains ``NUM_TILES`` compute tiles (``mme_tile``, 16 in this
+design) and a top with the command decoder, the splitter, the collectors, the
+partial buffer and the fixup unit.
+
+Every port of both levels is synchronous to the rising edge of ``clk``.
+No path runs from an input port to an output port without a register.
+Every ready and valid output is driven from registers only, so it never
+depends on the same cycle's valid or data input.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 6 8 14 46
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south-west corner
+     - clock, rising edge only
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low, the only reset
+   * - ``op_data``
+     - in
+     - 128 x NUM_TILES
+     - west, east
+     - operand beats, bits [128t+127:128t] for tile t
+   * - ``op_valid``
+     - in
+     - NUM_TILES
+     - west, east
+     - bit t: tile t's beat is valid
+   * - ``op_ready``
+     - out
+     - NUM_TILES
+     - west, east
+     - bit t: tile t takes its beat
+   * - ``cmd_data``
+     - in
+     - 64
+     - south
+     - command packet
+   * - ``cmd_valid``
+     - in
+     - 1
+     - south
+     - command packet valid
+   * - ``cmd_ready``
+     - out
+     - 1
+     - south
+     - command register empty and out of reset
+   * - ``res_data``
+     - out
+     - 128
+     - south
+     - four FP32 results of one row of one block
+   * - ``res_block``
+     - out
+     - 16
+     - south
+     - block index within the job (0 to B-1)
+   * - ``res_row``
+     - out
+     - 2
+     - south
+     - row of the block (0 to 3)
+   * - ``res_job``
+     - out
+     - 8
+     - south
+     - tag of the job
+   * - ``res_last``
+     - out
+     - 1
+     - south
+     - final beat of the job
+   * - ``res_valid``
+     - out
+     - 1
+     - south
+     - result beat valid
+   * - ``res_ready``
+     - in
+     - 1
+     - south
+     - the fabric takes the result beat
+   * - ``busy``
+     - out
+     - 1
+     - south
+     - a job is in flight or a packet is held
+   * - ``cmd_error``
+     - out
+     - 1
+     - south
+     - an illegal packet was dropped since reset
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, low in functional operation
+   * - ``scan_in``
+     - in
+     - 10
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 10
+     - south
+     - chain outputs
+
+The operand ports of tiles in columns 0 and 1 are on the west edge and those
+of columns 2 and 3 on the east edge, each at its tile's row.
+Tile t sits at row t/4 and column t%4, counted from the south-west.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 12 52
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south, centre
+     - clock
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - reset from the top, active low
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, also on every clock gate's SE pin
+   * - ``scan_in``
+     - in
+     - 2
+     - south
+     - chain inputs (unused in RTL)
+   * - ``scan_out``
+     - out
+     - 2
+     - north
+     - chain outputs (0 in RTL)
+   * - ``op_data``
+     - in
+     - 128
+     - west
+     - operand beat
+   * - ``op_valid``
+     - in
+     - 1
+     - west
+     - operand beat valid
+   * - ``op_ready``
+     - out
+     - 1
+     - west
+     - the tile takes the beat
+   * - ``acc_data``
+     - out
+     - 64
+     - south
+     - accumulator word
+   * - ``acc_valid``
+     - out
+     - 1
+     - south
+     - accumulator word valid
+   * - ``acc_ready``
+     - in
+     - 1
+     - south
+     - the top takes the word
+   * - ``job_valid``
+     - in
+     - 1
+     - south
+     - one-cycle pulse: the tile takes the job fields below
+   * - ``job_offset``
+     - in
+     - 13
+     - south
+     - k-group index of the first iteration within its block (0 to G-1)
+   * - ``job_count``
+     - in
+     - 30
+     - south
+     - number of iterations (k-groups) for this tile, at least 1
+   * - ``job_groups``
+     - in
+     - 14
+     - south
+     - G, k-groups per block (1 to 8,192)
+   * - ``job_parity``
+     - in
+     - 1
+     - south
+     - the job's parity, returned in bit 59 of every accumulator word
+
+The tiles in columns 2 and 3 are mirrored about the vertical axis, so their
+operand ports face east. The clock pin stays at the centre of the south edge.
+
+Registers and visible state
+---------------------------
+
+The engine has no register map. Its state is set only through command packets
+and is seen at the ports as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 14 56
+
+   * - state
+     - width
+     - after reset
+     - behaviour
+   * - active tile count A
+     - 5
+     - NUM_TILES
+     - Written by a legal CONFIG when it leaves the command register. Every
+       later job is split over tiles 0 to A-1.
+   * - command register
+     - 64
+     - empty
+     - Holds one packet. ``cmd_ready`` is high exactly when it is empty and
+       the top is out of reset.
+   * - ``cmd_error``
+     - 1
+     - 0
+     - Set by an illegal packet and held until reset.
+   * - next parity
+     - 1
+     - 0
+     - Parity of the next admitted job. It toggles at each admission, so jobs
+       get 0, 1, 0, 1 in admission order from reset.
+   * - jobs in flight
+     - 0 to 2
+     - none
+     - A job is in flight from its admission to the handshake of its beat with
+       ``res_last``.
+   * - ``busy``
+     - 1
+     - 0
+     - High while a job is in flight or the command register holds a packet.
+
+Formats
+-------
+
+E4M3 operands
+~~~~~~~~~~~~~
+
+An operand byte has a sign bit [7], an exponent e in [6:3] and a mantissa m in
+[2:0]. Its value is (-1)^s x M x 2^(E-10), with M = 8 + m and E = e for e > 0,
+and M = m and E = 1 for e = 0 (subnormals).
+The bytes 0x7F and 0xFF are NaN. There are no infinities, and the largest
+magnitude is 448 (0x7E).
+
+.. list-table:: Example values
+   :header-rows: 1
+
+   * - byte
+     - value
+   * - 0x38
+     - 1.0
+   * - 0x7E
+     - 448
+   * - 0x08
+     - 2^-6, smallest normal
+   * - 0x01
+     - 2^-9, smallest subnormal
+   * - 0x80
+     - -0.0
+   * - 0xB8
+     - -1.0
+   * - 0x7F, 0xFF
+     - NaN
+
+Every product of two E4M3 values is an integer multiple of 2^-18, and every
+sum the engine forms is exact. A product with a NaN operand adds 0 to the sum
+and marks the sum as NaN.
+
+Command packet
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 76
+
+   * - bits
+     - packet
+     - field
+   * - [63:60]
+     - all
+     - opcode: 0 NOP, 1 CONFIG, 2 JOB
+   * - [4:0]
+     - CONFIG
+     - active tile count A, 1 to NUM_TILES
+   * - [15:0]
+     - JOB
+     - block count B, 1 to 65,535 (N = 4B)
+   * - [29:16]
+     - JOB
+     - k-groups per block G, 1 to 8,192 (K = 8G)
+   * - [39:32]
+     - JOB
+     - tag, returned on ``res_job``
+
+All other bits are reserved and ignored. A packet is illegal if its opcode is
+3 to 15, if a CONFIG has A = 0 or A > NUM_TILES, or if a JOB has B = 0, G = 0
+or G > 8,192.
+
+Operand beat
+~~~~~~~~~~~~
+
+A tile's iterations are numbered in its job's iteration space, where iteration
+i belongs to block b = i div G and k-group g = i mod G. Each k-group of an
+iteration takes 4 beats, r = 0 to 3, and beat r carries batch row r of the
+activations and column r of the next iteration's weights.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - bits
+     - content of beat r of iteration i, with (b, g) of i and (b', g') of i + 1
+   * - [8j+7:8j]
+     - activation byte j (0 to 7): X[r][8g+j]
+   * - [64+8j+7:64+8j]
+     - weight byte j (0 to 7): W[8g'+j][4b'+r]
+
+Each job begins with 4 preamble beats that carry the weights of the tile's
+first iteration (b0, g0): preamble beat j holds W[8g0+i][4b0+j] in weight byte
+i, and its activation bytes are ignored. The weight bytes of the last
+iteration's 4 beats are ignored as well. Ignored bytes never mark a sum as NaN.
+
+Accumulator word
+~~~~~~~~~~~~~~~~
+
+A tile returns one partial per block that its iterations meet, in block
+order. Partial j of a tile's job belongs to block s div G + j, where s is the
+tile's first iteration. It is 16 words in the order w = 4r + c (row r,
+column c).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - bits
+     - content
+   * - [55:0]
+     - sum over the partial's iterations of X[r][k] x W[k][4b+c], two's
+       complement, LSB 2^-18
+   * - [56]
+     - NaN seen in that sum
+   * - [57]
+     - last word of the partial (w = 15)
+   * - [58]
+     - last partial of the tile's job, on all 16 of its words
+   * - [59]
+     - the job's parity, as given on ``job_parity``
+   * - [63:60]
+     - zero
+
+Result beat
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - port
+     - content
+   * - ``res_data[32c+31:32c]``
+     - C[res_row][4 res_block + c] in FP32, for c = 0 to 3
+   * - ``res_block``
+     - block index within the job, 0 to B-1
+   * - ``res_row``
+     - row 0 to 3
+   * - ``res_job``
+     - the JOB packet's tag
+   * - ``res_last``
+     - high on the job's final beat, low otherwise
+
+Each result is the exact sum over k of X[r][k] x W[k][n], rounded once to FP32
+to nearest, ties to even. A zero sum gives +0.0 (0x00000000), and a sum with a
+NaN operand gives 0x7FC00000. Sums never leave the range of FP32's normal
+numbers, so no other special value occurs. The result does not depend on the
+active tile count or on how the job was split.
+
+Handshakes
+----------
+
+Every stream uses valid and ready, and a beat moves at a rising edge where
+both are high. Once a sender raises valid, it holds valid and its data stable
+until that beat moves. The fabric keeps this rule on ``op_*`` and ``cmd_*``,
+the engine on ``res_*`` and the tile on ``acc_*``. The job bus is a pulse
+with no ready. The fabric may hold ``res_ready`` low for any time, and the
+engine then stalls without losing a result.
+
+Commands
+--------
+
+The command register takes one packet whenever ``cmd_ready`` is high. What
+happens next depends on the packet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - packet
+     - outcome
+   * - NOP
+     - Leaves the register at the next edge, with no other effect.
+   * - illegal
+     - Leaves the register at the next edge and sets ``cmd_error`` at that
+       edge. Nothing else changes.
+   * - CONFIG
+     - Waits in the register until no job is in flight, then leaves and sets A.
+       Jobs behind it wait, so A applies to every later job.
+   * - JOB
+     - Waits in the register until it is admitted, then leaves and starts the
+       split.
+
+A JOB is admitted when the previous job of the same parity (two admissions
+earlier) has sent its last result beat, and the splitter has finished the
+previous job's split. The first two jobs after reset wait only for the
+splitter. This rule keeps at most two jobs in flight, and a new job never
+reuses the parity, partial-buffer slots or semaphores of a job that is still
+running, whatever order the running jobs finish in. For example, job 0
+(parity 0) may be held up by a stalled tile while job 1 (parity 1) finishes.
+Job 2 (parity 0) then waits for job 0 even though only one job is in flight.
+
+Results
+-------
+
+Every job returns 4B beats, one for each row of each of its blocks. The four
+beats of a block are consecutive in the stream, rows 0 to 3, with no beat of
+another block between them, although idle cycles may come between them. The
+order of blocks is free within a job and between the two jobs in flight.
+``res_last`` is high on the last beat that the job sends, whichever block it
+belongs to. Testbenches must match beats by ``res_job``, ``res_block`` and
+``res_row``, never by position.
+
+Operand streams
+---------------
+
+For each job, the fabric must give tile t the beats of its own range of
+iterations, found by the split rule below, in job admission order. With
+I = BG, q = I div A and m = I mod A, tile t < A has count
+C_t = q + 1 for t < m and C_t = q otherwise, and starts at iteration
+s_t = t q + min(t, m). Its stream for the job is the 4 preamble beats, then
+4 beats for each iteration s_t, s_t + 1, ..., s_t + C_t - 1, so 4(C_t + 1)
+beats in all.
+
+A tile with C_t = 0 (t >= I), and every tile t >= A, gets no job and no beats
+for it. Its next beats belong to the next job in which it has iterations.
+
+``op_ready`` is low while the tile's logic is in reset, while the tile holds
+no job, and while the tile must wait for its drain buffer. A tile holds its
+current job and at most one queued job. The queued job's preamble may follow
+the current job's last beat in the next cycle, so a tile streams across jobs
+without a gap once the top has sent it the next job. The fabric may offer
+beats at any time and may pause by lowering ``op_valid``.
+
+Example: B = 4, G = 3 and A = 5 give I = 12, q = 2 and m = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile
+     - C_t
+     - s_t
+     - iterations (block, k-group)
+     - beats
+   * - 0
+     - 3
+     - 0
+     - (0,0) (0,1) (0,2)
+     - 16
+   * - 1
+     - 3
+     - 3
+     - (1,0) (1,1) (1,2)
+     - 16
+   * - 2
+     - 2
+     - 6
+     - (2,0) (2,1)
+     - 12
+   * - 3
+     - 2
+     - 8
+     - (2,2) (3,0)
+     - 12
+   * - 4
+     - 2
+     - 10
+     - (3,1) (3,2)
+     - 12
+
+Tiles 5 to 15 get nothing. Tile 3's preamble carries the weights of
+iteration (2,2). Its 4 beats of (2,2) carry the activations of k-group 2 with
+the weights of (3,0), and its 4 beats of (3,0) carry the activations of
+k-group 0 with ignored weight bytes.
+
+Inside the engine
+-----------------
+
+The rules in this section are seen only at the tile ports, or as timing at the
+top. None of them changes a result value or the set of beats.
+
+Job bus
+~~~~~~~
+
+The top sends each tile with iterations its job as one ``job_valid`` pulse,
+with ``job_offset`` = s_t mod G, ``job_count`` = C_t, ``job_groups`` = G and
+``job_parity``. The tile takes it as its current job if it holds none and as
+its queued job otherwise. The admission rule means that the top never pulses
+``job_valid`` while a tile holds two jobs. A tile ignores such a pulse.
+
+Shared resources
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - resource
+     - requesters
+     - outcome
+   * - column collector
+     - the 4 tiles of a column (c, c+4, c+8, c+12)
+     - Round-robin in row order, starting at row 0 after reset. The collector
+       takes a whole partial (16 words) from one tile before it moves on,
+       and then serves the next row with a word waiting. A waiting tile is
+       served within three other partials.
+   * - partial-buffer port
+     - collector writes, fixup reads
+     - Collector writes win. Collectors take the port in round-robin
+       column order for one whole segment (4 rows in 4 consecutive cycles).
+       A fixup read that loses is repeated in a later cycle.
+   * - FP32 converter
+     - the 4 collectors, the fixup unit
+     - Round-robin over collector 0 to 3, then the fixup unit. A grant lasts
+       one whole block (4 rows). A collector asks only when it holds all 4
+       rows and then sends them in 4 consecutive cycles.
+   * - result stream
+     - the converter
+     - One beat at a time in converter order. A block's 4 beats are never
+       interleaved with another block's.
+   * - partial-buffer slot
+     - segments of a parity
+     - No conflict. Slot 4t + 2p + s belongs to tile t, parity p and segment
+       kind s, and the admission rule frees it before it is reused.
+
+A collector buffers a whole partial, and each row of its buffer frees as it
+leaves, so the next partial can start entering while the last rows of the
+previous one wait. Its tiles see this only as ``acc_ready``.
+
+Reset
+-----
+
+``rst_n`` is sampled at the rising edge of ``clk``. The top registers it once,
+and each tile registers the top's copy once more, so the logic of a tile is
+in reset at most two cycles behind the pin. Only control registers are reset.
+The minimum reset is 8 cycles of ``rst_n`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - when
+     - at the ports
+   * - first two cycles with ``rst_n`` low
+     - Transfers offered may be lost: a command or operand beat may be taken
+       and then dropped, and a result beat may still be offered.
+   * - from the third cycle with ``rst_n`` low
+     - ``cmd_ready``, every ``op_ready`` and ``res_valid`` are low. ``busy``
+       and ``cmd_error`` are low.
+   * - after reset
+     - A = NUM_TILES, no job in flight, next parity 0, command register empty.
+   * - first cycle after reset
+     - ``cmd_ready`` is high in the first cycle after the edge that first
+       samples ``rst_n`` high, and a packet offered in that cycle is taken
+       at its end.
+
+A reset in mid-job abandons every job, held packet and partial. No result of
+a job admitted before the reset is sent after it. The partial buffer is not
+cleared, because no word is read before it is written in the same job.
+
+No port accepts a transfer while the logic behind it is in reset. At tile
+level, ``op_ready`` and ``acc_valid`` are low while the tile's own registered
+reset is active.
+
+Scan
+----
+
+``scan_en`` is low in functional operation. In shift mode (100 MHz on
+``clk``) the chains run from ``scan_in[i]`` to ``scan_out[i]``. The tile has 2
+chains. The top joins the tiles of column c into chains 2c and 2c+1, from
+row 0 (south) to row 3 (north), and has two chains of its own flops on
+``scan_in[9:8]`` and ``scan_out[9:8]``. The kit's scan flop has an inverting
+output only, so each flop of a chain inverts the data. The chains are stitched
+after placement, and in RTL ``scan_out`` is 0. The engine must be reset after
+a scan test.
+
+Clock latency at the ports
+--------------------------
+
+Port delays of both levels are referenced to the mean clock arrival at the
+port registers, not to the clock pin. Integration must clock the fabric's
+registers on every stream within 50 ps of that latency, at each corner.
+The latency planned at the top is 500 ps at the SS corner, and 200 ps from a
+tile's own clock pin. The measured figures replace these after the clock tree
+is built, and flat timing checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 32
+
+   * - ports (functional mode)
+     - input delay
+     - output delay
+     - registered at
+   * - ``op_*`` (top)
+     - 400 ps
+     - 400 ps
+     - the tile
+   * - ``cmd_*``
+     - 360 ps
+     - 360 ps
+     - the top
+   * - ``res_*``
+     - 445 ps
+     - 445 ps
+     - the top
+   * - all other top ports
+     - 446.5 ps
+     - 446.5 ps
+     - the top
+   * - ``op_*`` (tile)
+     - 500 ps
+     - 500 ps
+     - the tile
+   * - all other tile ports
+     - 446.5 ps
+     - 446.5 ps
+     - the tile
+
+In shift mode every port of both levels has 3 ns of input and output delay on
+the 10 ns clock.
