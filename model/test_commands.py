@@ -1,0 +1,100 @@
+from boucle_model import CommandQueue, config_packet, decode_packet, job_packet
+
+
+def test_packets_typed_by_hand():
+    assert decode_packet(0x0000000000000000).kind == "nop"
+    assert decode_packet(0x1000000000000004).active == 4
+    job = decode_packet(0x200000AB02000040)
+    assert (job.kind, job.blocks, job.groups, job.tag) == ("job", 64, 512, 0xAB)
+    assert job_packet(64, 512, 0xAB) == 0x200000AB02000040
+    assert config_packet(16) == 0x1000000000000010
+
+
+def test_field_limits():
+    assert decode_packet(config_packet(1)).kind == "config"
+    assert decode_packet(config_packet(16)).kind == "config"
+    assert decode_packet(config_packet(0)).kind == "illegal"
+    assert decode_packet(config_packet(17)).kind == "illegal"
+    assert decode_packet(config_packet(31)).kind == "illegal"
+    assert decode_packet(config_packet(12), num_tiles=12).kind == "config"
+    assert decode_packet(config_packet(13), num_tiles=12).kind == "illegal"
+
+    assert decode_packet(job_packet(1, 1)).kind == "job"
+    assert decode_packet(job_packet(65535, 8192, 255)).kind == "job"
+    assert decode_packet(job_packet(0, 1)).kind == "illegal"
+    assert decode_packet(job_packet(1, 0)).kind == "illegal"
+    assert decode_packet(job_packet(1, 8193)).kind == "illegal"
+    assert decode_packet(job_packet(1, 0x3FFF)).kind == "illegal"
+
+
+def test_other_opcodes_are_illegal():
+    for opcode in range(3, 16):
+        assert decode_packet(opcode << 60 | 5).kind == "illegal"
+
+
+def test_reserved_bits_are_ignored():
+    assert decode_packet(0x0FFFFFFFFFFFFFFF).kind == "nop"
+    assert decode_packet(0x1FFFFFFFFFFFFFE3).active == 3
+    job = decode_packet(0x2FFFFF07C0030002)
+    assert (job.kind, job.blocks, job.groups, job.tag) == ("job", 2, 3, 7)
+
+
+def test_third_job_waits_for_its_own_parity():
+    queue = CommandQueue()
+    assert queue.offer(job_packet(4, 4, tag=10))
+    first = queue.step()
+    assert queue.offer(job_packet(1, 1, tag=11))
+    second = queue.step()
+    assert (first.parity, second.parity) == (0, 1)
+
+    # job 0 is held up by a stalled tile and job 1 finishes first
+    queue.finish(1)
+    assert queue.offer(job_packet(2, 2, tag=12))
+    assert queue.step() is None
+    assert not queue.ready
+    assert queue.busy
+    assert queue.step() is None
+
+    queue.finish(0)
+    third = queue.step()
+    assert (third.number, third.parity, third.tag) == (2, 0, 12)
+    assert queue.ready
+
+
+def test_never_more_than_two_jobs_in_flight():
+    queue = CommandQueue()
+    for tag in range(3):
+        queue.offer(job_packet(1, 1, tag))
+        queue.step()
+    assert len(queue.in_flight) == 2
+    assert queue.held.tag == 2
+
+
+def test_config_waits_until_no_job_is_in_flight():
+    queue = CommandQueue()
+    queue.offer(job_packet(8, 8))
+    job = queue.step()
+    assert job.active == 16
+    queue.offer(config_packet(5))
+    assert queue.step() is None
+    assert queue.active == 16
+    queue.finish(job.parity)
+    queue.step()
+    assert queue.active == 5
+    queue.offer(job_packet(8, 8))
+    assert queue.step().active == 5
+
+
+def test_nop_and_illegal_packets():
+    queue = CommandQueue()
+    queue.offer(0)
+    queue.step()
+    assert not queue.error and queue.ready and not queue.busy
+    queue.offer(config_packet(0))
+    queue.step()
+    assert queue.error and queue.active == 16
+    queue.offer(0)
+    queue.step()
+    assert queue.error
+    queue.reset()
+    assert not queue.error and queue.next_parity == 0
