@@ -1,0 +1,145 @@
+Boucle-MME design review
+========================
+
+The plan was read against the requirements before any design work, in three
+independent passes by readers who had no part in it. They worked concrete
+cases through it (ordinary operation, limits and mode changes, and the
+budgets) and reported only faults they could show. That gave the first nine
+rows. A second review of the plan, working cases through the tiles, the top
+and the port timing, gave four more. Every fix is in the specification, and
+none eases a requirement.
+
+Runs that need a routed design cannot run yet and are marked so. No row
+claims a result: "covered by" names the run that checks it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - One collector at one word a cycle, with every result written to and
+       read back from the single-port SRAMs. At K = 128 sixteen tiles end 16
+       partials every 64 cycles, the collector needs 256 cycles for them, and
+       the engine runs at about 128 MACs a cycle.
+     - high
+     - A collector per tile column assembling rows. Whole blocks go straight
+       to the converter, and only segments of split blocks use the partial
+       buffer, at most two a tile a job.
+     - ``test=back_to_back``, ``test=k128``
+   * - 2
+     - Jobs could not overlap. With N = 64 and K = 512 each job has 256 busy
+       cycles and about 350 idle ones (drain, fixup, divisions, dispatch,
+       preamble), about 215 MACs a cycle.
+     - medium
+     - Two jobs in flight. The splitter works out the next split while a job
+       runs, each tile queues one job, slots and semaphores carry the job's
+       parity, and result beats carry its tag.
+     - ``test=back_to_back``, ``test=random,seed=1``,
+       ``test=random,seed=2``
+   * - 3
+     - The throughput figure counted MACs retired between the first and last
+       operand beat. The last beats retire after that window, so a run with
+       no stall gives 511.75 against 512.
+     - medium
+     - The figure counts 32 MACs for each activation beat a tile accepts,
+       over the cycles from its first to its last, both included, summed over
+       tiles. No bubble is allowed.
+     - ``test=workload``
+   * - 4
+     - ``scan_en`` was held constant in both modes, so the paths to every SE
+       pin were never timed, and a constant enable fails sign-off's
+       constrained check.
+     - medium
+     - ``func`` holds ``scan_en`` at 0. ``shift`` leaves it free with its
+       port budget.
+     - sign-off timing in shift mode at both levels (``scan_en``), not yet
+       run
+   * - 5
+     - A goal of 512 MACs a cycle can only be met with 16 tiles, although 12
+       to 16 are allowed.
+     - medium
+     - The goal is 32 x NUM_TILES, which reads 512 at 16 tiles and is
+       restated if the first synthesis sets fewer.
+     - ``test=workload``, first-synthesis counts in runs/
+   * - 6
+     - No margin outside the tile array. The outer tiles' operand pins and
+       the north row's scan outputs sat on the die edge behind tiles that
+       block M1 to M5, with no room for about 1,040 port buffers a side.
+     - high
+     - A 12 um ring on the west, east and north sides for port buffers, taps
+       and scan returns. The die grows to about 392 x 484 um.
+     - the top placement run and the floorplan check in CI (die ring)
+   * - 7
+     - The cell limits are twice the estimates, so a 60,000-cell tile would
+       pass and double the die.
+     - medium
+     - None in the limits, because synthesis settings alone move a count by
+       half. The estimate is held by the first-synthesis counts and the
+       tile-count rule.
+     - first-synthesis counts in runs/ (cell limits)
+   * - 8
+     - Clock insertion (595 ps) and skew (100 ps) were in no limit, and
+       sign-off at the top counts only the top's registers, so a 240 ps tile
+       tree under a 370 ps top tree would pass at both levels.
+     - medium
+     - None in the limits, for that reason. The flat-timing script measures
+       insertion to every flop and skew across the hierarchy, and a miss is
+       listed as pending. The budget is 300 ps to the tile pins and 200 ps
+       inside a tile.
+     - flat-timing script in ``make signoff`` (insertion and skew), not yet
+       run
+   * - 9
+     - The IR split (tile 1.0%, top 2.0%) rested on average power density.
+       The two 8 mW SRAMs with the fixup unit between them reach about
+       3.5 W/mm2, about 2.6% of drop at the top.
+     - medium
+     - Tile 0.5% and top 2.5%, with the bump grid aligned so that a VDD and
+       a VSS bump stand over each SRAM.
+     - IR check at both levels, not yet run
+   * - 10
+     - A third job can reuse the parity of a job still running. Job 0
+       (parity 0) stalls on one tile, job 1 finishes first, and job 2 gets
+       parity 0 under the older-job rule, so it overwrites job 0's slots and
+       semaphores.
+     - high
+     - A JOB is admitted only when the previous job of the same parity has
+       sent its last result beat, whatever the number in flight.
+     - ``test=out_of_order``
+   * - 11
+     - Tiles must return the job's parity but were never given it, and a
+       tile that skips a job (no iterations, or beyond A) would lose count
+       if it toggled its own.
+     - high
+     - ``job_parity`` on the job bus and the tile's ports, latched with each
+       current or queued job and returned in bit 59 of every word.
+     - ``test=skip_tiles``
+   * - 12
+     - A collector held the converter for a whole block while its rows
+       arrived every four cycles, 13 cycles a block. At K = 256 that limits
+       the engine to about 315 MACs a cycle.
+     - medium
+     - Each collector buffers a whole partial (16 x 57 bits, which the
+       strip's area includes) and asks for the converter only when all four
+       rows can go in consecutive cycles. Rows free as they leave.
+     - ``test=back_to_back``
+   * - 13
+     - The port budgets named no clock reference. From the clock pin they
+       cannot be met: with 500 ps of insertion an output register launches
+       after the 448 ps that a 445 ps output delay leaves.
+     - high
+     - Port delays are referenced to the mean clock arrival at the port
+       registers, a virtual reference for each corner. The specification
+       publishes that latency (about 500 ps at SS, to be measured) and holds
+       the fabric's registers to within 50 ps of it.
+     - flat-timing script in ``make signoff`` (latency check), not yet run
+
+Other rules of the specification have runs of their own, although no finding
+names them: ``test=fixup`` checks a two-segment fixup with the assertion of
+the 20-cycle limit, ``test=special`` the NaN, subnormal and largest values
+and K = 65,536, ``test=small`` jobs with fewer iterations than tiles,
+``test=commands`` the command rules and ``test=reset`` the reset rules.
