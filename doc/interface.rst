@@ -342,9 +342,9 @@ Operand beat
 ~~~~~~~~~~~~
 
 A tile's iterations are numbered in its job's iteration space, where iteration
-i belongs to block b = i div G and k-group g = i mod G. Each k-group of an
-iteration takes 4 beats, r = 0 to 3, and beat r carries batch row r of the
-activations and column r of the next iteration's weights.
+i belongs to block b = i div G and k-group g = i mod G. Each iteration takes
+4 beats, r = 0 to 3, and beat r carries batch row r of the activations and
+column r of the next iteration's weights.
 
 .. list-table::
    :header-rows: 1
@@ -468,13 +468,14 @@ another block between them, although idle cycles may come between them. The
 order of blocks is free within a job and between the two jobs in flight.
 ``res_last`` is high on the last beat that the job sends, whichever block it
 belongs to. Testbenches must match beats by ``res_job``, ``res_block`` and
-``res_row``, never by position.
+``res_row``, never by position. The engine does not check tags, so two jobs
+in flight with the same tag cannot be told apart at the port.
 
 Operand streams
 ---------------
 
 For each job, the fabric must give tile t the beats of its own range of
-iterations, found by the split rule below, in job admission order. With
+iterations, given by the split rule, in job admission order. With
 I = BG, q = I div A and m = I mod A, tile t < A has count
 C_t = q + 1 for t < m and C_t = q otherwise, and starts at iteration
 s_t = t q + min(t, m). Its stream for the job is the 4 preamble beats, then
@@ -544,8 +545,10 @@ Job bus
 The top sends each tile with iterations its job as one ``job_valid`` pulse,
 with ``job_offset`` = s_t mod G, ``job_count`` = C_t, ``job_groups`` = G and
 ``job_parity``. The tile takes it as its current job if it holds none and as
-its queued job otherwise. The admission rule means that the top never pulses
-``job_valid`` while a tile holds two jobs. A tile ignores such a pulse.
+its queued job otherwise. A job is held from its pulse until its last operand
+beat is taken, and its partials may still drain after that. The admission
+rule means that the top never pulses ``job_valid`` while a tile holds two
+jobs. A tile ignores such a pulse.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
