@@ -88,8 +88,8 @@ fourth cycle, and a k-group of 128 MACs takes 4 cycles, so the tile retires
      - 56-bit accumulate with bank select, in one cycle
 
 The split of S1 to S4 may move with placed timing. S5 must not be pipelined,
-because the bank it writes is read again four cycles later and the
-architecture keeps one cycle for the add.
+because the statement of work (section Known risks) fixes the 56-bit add with
+its bank select at one cycle.
 
 On the first k-group of a block, or of the tile's job, S5 loads the row with
 the sum instead of adding. On the last k-group of a block, or of the job, the
@@ -214,7 +214,7 @@ Semaphore (2, 0) holds block 2 and expects 2 segments, read in the order
 slot 9, slot 12. Semaphore (3, 0) holds block 3 and expects 2, read from
 slots 13 and 16. Tiles 5 to 15 get no job. With B = 1, G = 8 and A = 3 the
 tiles get 3, 3 and 2 k-groups: tile 0 begins the block, tile 1 holds a middle
-segment (continuing, slot 4) and tile 2 ends it, so semaphore (0, p) expects
+segment (continuing, slot 4 + 2p) and tile 2 ends it, so semaphore (0, p) expects
 3. The reference model checks both examples.
 
 Job bus
@@ -352,7 +352,7 @@ collector at 16/G of their rate.
    * - K
      - G
      - load
-     - rate (MACs a cycle)
+     - rate of one long job (MACs a cycle)
    * - 4,096
      - 512
      - 3%
@@ -403,9 +403,9 @@ so no port accepts a transfer while the logic behind it is in reset. Because
 the reset is registered, a transfer offered in the first two cycles after
 ``rst_n`` falls may still be taken and then lost. A command offered in the
 first cycle after the reset ends is taken at once, because ``cmd_ready``
-rises at the edge that first samples ``rst_n`` high. The top sends no ``job_valid`` until
-its tiles are out of reset, which holds because a job takes more than two
-cycles from the command port to the job bus. The interface, section Reset,
+rises at the edge that first samples ``rst_n`` high. The top sends no
+``job_valid`` until its tiles are out of reset, which holds because a job
+takes more than two cycles from the command port to the job bus. The interface, section Reset,
 gives the cycles at the ports.
 
 The minimum reset is 8 cycles. The reset takes up to 2 cycles to reach a
@@ -551,8 +551,8 @@ referenced to the clock pin. With 500 ps of insertion, an output register
 launches about 500 ps after the pin's edge, so a 445 ps output delay measured
 from the pin would leave no time at all. Port delays are therefore referenced
 to the mean clock arrival at each level's port registers, a virtual reference
-for each corner. The constraints model it as a virtual clock whose source
-latency is that mean.
+for each corner. The constraints take each port's reference from the mean
+arrival at the port registers of its level.
 
 The latency is published for integration: about 500 ps at SS at the top
 (planned insertion, to be measured after the clock tree), and about 200 ps
