@@ -1,0 +1,36 @@
+# gatesyn script for mme_tile: reads the environment that tools/flow.mk exports.
+set build $::env(TILE_BUILD)
+
+# Libraries
+read_liberty {*}$::env(TILE_SYNTH_LIBS)
+read_lef $::env(TILE_TECH_LEF) {*}$::env(TILE_CELL_LEFS)
+set_thread_count $::env(NUM_CORES)
+
+# Cells
+# DFFHQx4 has no scan twin, the low-phase flops and latches are not used, and the
+# scan flops and clock gates come from the flow and the RTL, never from mapping.
+set_dont_use $::env(TILE_SYNTH_DONT_USE)
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L} -per_port
+
+# Registers
+# Registers keep their names and polarity, so the equivalence check and the
+# sign-off's RTL comparison pair them one to one.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Design
+read_rtl -top mme_tile {*}$::env(TILE_RTL)
+set tile_mode func
+read_sdc -read_dir /opt/signoff $::env(TILE_SDC)
+
+# Synthesis
+file delete -force $build/stages
+synthesize -effort $::env(TILE_SYNTH_EFFORT) -stages $build/stages
+
+# Results
+report_results > $build/reports/synth_results.txt
+report_cell_usage > $build/reports/synth_cells.txt
+report_design_area > $build/reports/synth_area.txt
+report_checks -path_count 20 > $build/reports/synth_paths.txt
+write_netlist $build/synth.v
