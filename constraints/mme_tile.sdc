@@ -1,0 +1,73 @@
+# Compute tile constraints (ps, fF)
+
+# Mode
+# SIGNOFF_MODE selects the mode at sign-off, and the flow may preset tile_mode instead.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set tile_mode $::env(SIGNOFF_MODE)
+} elseif {![info exists tile_mode]} {
+  set tile_mode func
+}
+set tile_period [dict get {func 893 shift 10000} $tile_mode]
+
+# Clock
+create_clock -name clk -period $tile_period [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# Scan enable
+if {$tile_mode eq "func"} {
+  # Functional mode holds the scan enable low, so only capture paths are timed here.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set tile_inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $tile_inputs
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Port budgets
+# The top registers every tile port on its own side, and the wires between cross
+# at most two tiles, so the outside takes half a period in func and the tile the
+# other half. Shift gives 3 ns to every port.
+if {$tile_mode eq "func"} {
+  set port_budget [expr {$tile_period / 2.0}]
+} else {
+  set port_budget 3000
+}
+
+# Operand stream
+set_input_delay {*}$outside -max $port_budget [get_ports {op_data[*] op_valid}]
+set_input_delay {*}$outside -min 0 [get_ports {op_data[*] op_valid}]
+set_output_delay {*}$outside -max $port_budget [get_ports op_ready]
+set_output_delay {*}$outside -min 0 [get_ports op_ready]
+
+# Accumulator stream
+set_input_delay {*}$outside -max $port_budget [get_ports acc_ready]
+set_input_delay {*}$outside -min 0 [get_ports acc_ready]
+set_output_delay {*}$outside -max $port_budget [get_ports {acc_data[*] acc_valid}]
+set_output_delay {*}$outside -min 0 [get_ports {acc_data[*] acc_valid}]
+
+# Job bus
+set job_ports [get_ports {job_valid job_offset[*] job_count[*] job_groups[*] job_parity}]
+set_input_delay {*}$outside -max $port_budget $job_ports
+set_input_delay {*}$outside -min 0 $job_ports
+
+# Reset
+set_input_delay {*}$outside -max $port_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max $port_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $port_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
