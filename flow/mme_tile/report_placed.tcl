@@ -1,0 +1,51 @@
+# Placed tile at the slow corner: timing, size and threshold mix
+
+foreach lib $::env(TILE_LIBS) {
+  read_liberty $lib
+}
+read_db placed.odb
+set tile_mode func
+read_sdc $::env(TILE_SDC)
+source $::env(TILE_PLATFORM)/setRC.tcl
+estimate_parasitics -placement
+
+# Timing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > reports/placed_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > reports/placed_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > reports/placed_electrical.txt
+check_setup -verbose > reports/placed_check_setup.txt
+set setup_wns [worst_slack -max]
+set setup_tns [total_negative_slack -max]
+set hold_wns [worst_slack -min]
+
+# Size and threshold mix, fill and taps aside
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set area 0.0
+set flavours {R 0 L 0 SL 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+set die [$block getDieArea]
+
+set summary [open reports/placed_summary.txt w]
+puts $summary [format "placed setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $setup_wns $setup_tns $hold_wns]
+puts $summary [format "placed cells %d area_um2 %.1f core_um2 %.1f utilization_pct %.1f die_um %.3f x %.3f" \
+  $cells $area $core_area [expr {100 * $area / $core_area}] \
+  [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $summary [format "placed vt_rvt_pct %.1f vt_lvt_pct %.1f vt_slvt_pct %.1f" \
+  {*}[lmap flavour {R L SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
+close $summary
+
+# Views for other tools
+write_def placed.def
+write_verilog placed.v
