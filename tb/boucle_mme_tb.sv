@@ -1,5 +1,8 @@
 // Top-level self-checking testbench of the engine
 module boucle_mme_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   import boucle_mme_tb_pkg::*;
 
   localparam int MAX_ERRORS = 20;

@@ -1,5 +1,7 @@
 // Reference arithmetic, split rule and job records of the top-level testbench
 package boucle_mme_tb_pkg;
+  timeunit 1ns;
+  timeprecision 1ps;
 
   localparam int TILE_COUNT = 16;
   localparam int MAX_GROUPS = 8192;

@@ -2,6 +2,9 @@
 
 // Write log of every copy, in ns, for landing times seen at the macro pins
 package fakeram_write_log;
+  timeunit 1ns;
+  timeprecision 1ps;
+
   longint writes;
   real last_write_ns;
 endpackage
@@ -14,6 +17,8 @@ module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in
 );
+  timeunit 1ns;
+  timeprecision 1ps;
 
   logic [127:0] memory [256];
 
