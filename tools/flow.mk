@@ -99,3 +99,69 @@ $(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamps/place.sum $(TILE_BUILD)/floorplan
 	  $(TILE_PNR_CMD) -exit $(TILE_FLOW)/report_placed.tcl > $(TILE_BUILD)/logs/report_placed.log 2>&1 \
 	  || { tail -20 $(TILE_BUILD)/logs/report_placed.log; exit 1; }
 	@grep -h "^placed" $(TILE_BUILD)/reports/placed_summary.txt
+
+# Equivalence with the RTL
+# eqcheck refuses links and inputs in its own folder, so each job runs in the
+# real build folder with its inputs one level below. The placed netlist is
+# checked with scan_en held low and without the scan outputs, which the RTL ties
+# low; the synthesized one is checked whole.
+TILE_EQUIV_LIBS = $(subst $(eval) ,$(comma) ,$(foreach lib,$(TILE_SYNTH_LIBS),'$(lib)'))
+comma := ,
+
+define tile_eqcheck_job
+	rm -rf $(TILE_BUILD)/eqcheck/$(1) && mkdir -p $(TILE_BUILD)/eqcheck/$(1)/in
+	cp $(2) $(TILE_BUILD)/eqcheck/$(1)/in/net.v
+	cp -r $(TILE_BUILD)/stages $(TILE_BUILD)/eqcheck/$(1)/in/st
+	$(TILE_SYNTH_CMD) ref --top mme_tile $(addprefix --lib ,$(TILE_SYNTH_LIBS)) $(3) \
+	  --findings $(TILE_BUILD)/eqcheck/$(1)/in/ref.findings -o $(TILE_BUILD)/eqcheck/$(1)/in/ref.v $(TILE_RTL) \
+	  > $(TILE_BUILD)/eqcheck/$(1)/ref.log 2>&1
+	printf '%s\n' "input_paths:" "  - ['in/ref.v', 'in/ref.v.boxes']" "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: 'mme_tile'" "verilog_design2_top: 'mme_tile'" \
+	  "liberty_files: [$(TILE_EQUIV_LIBS)]" "mode: replace" "golden_x: free" "coarse_cells: true" \
+	  "clock: ['clk']" $(4) "hints: ['in/st']" "threads: $(NUM_CORES)" "budget_wall_s: 3600" \
+	  "report_json: report.json" "log_file: eqcheck.log" > $(TILE_BUILD)/eqcheck/$(1)/job.yaml
+	cd $$(realpath $(TILE_BUILD)/eqcheck/$(1)) && $(TILE_EQUIV_CMD) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -h "Verdict" run.log; exit $$status
+endef
+
+tile-eqcheck: $(TILE_BUILD)/eqcheck/passed
+
+$(TILE_BUILD)/eqcheck/passed: $(TILE_BUILD)/stamps/eqcheck.sum $(TILE_BUILD)/placed.def
+	rm -f $@
+	$(call tile_eqcheck_job,synth,$(TILE_BUILD)/synth.v,,)
+	$(call tile_eqcheck_job,placed,$(TILE_BUILD)/placed_functional.v,--remove-port scan_out,"constants: {scan_en: 0}")
+	touch $@
+
+# Abstract views for the top
+# Each corner's Liberty is written in a laypnr session of its own.
+define tile_view
+	cd $(TILE_BUILD) && TILE_CORNER=$(1) TILE_PLATFORM=$(TILE_PLATFORM) \
+	  TILE_LIBS='$(call tile_corner_libs,$(2))' \
+	  $(TILE_PNR_CMD) -exit $(TILE_FLOW)/abstract.tcl > logs/abstract_$(1).log 2>&1 \
+	  || { tail -20 logs/abstract_$(1).log; exit 1; }
+endef
+
+tile-abstract: $(TILE_BUILD)/views/mme_tile.lef
+
+$(TILE_BUILD)/views/mme_tile.lef: $(TILE_BUILD)/stamps/abstract.sum $(TILE_BUILD)/placed.def
+	mkdir -p $(TILE_BUILD)/views
+	grep -v set_driving_cell $(TILE_SDC) > $(TILE_BUILD)/views/mme_tile_views.sdc
+	$(call tile_view,ss,SS)
+	$(call tile_view,tt,TT)
+	$(call tile_view,ff,FF)
+	ls -l $(TILE_BUILD)/views
+
+# Floorplan and scan targets of the placed tile
+tile-check: $(TILE_BUILD)/placed.def
+	$(PYTHON) $(TILE_FLOW)/check_floorplan.py $(TILE_BUILD)/placed.def $(TILE_TECH_LEF) $(TILE_CELL_LEFS)
+	grep -q "MAX_ROUTING_LAYER = M5" $(TILE_FLOW)/config.mk
+
+# Landing checks of the tile: placement, its constraints, floorplan and equivalence
+tile-ci: tile-place tile-check tile-eqcheck
+	@if [ -s $(TILE_BUILD)/reports/placed_check_setup.txt ]; then \
+	  cat $(TILE_BUILD)/reports/placed_check_setup.txt; echo "tile constraints leave paths unchecked"; exit 1; fi
+	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TILE_BUILD)/logs/report_placed.log; then \
+	  echo "a tile constraint matches nothing"; exit 1; fi
+
+tile-clean:
+	rm -rf $(TILE_BUILD)
