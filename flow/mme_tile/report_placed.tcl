@@ -49,3 +49,13 @@ close $summary
 # Views for other tools
 write_def placed.def
 write_verilog placed.v
+
+# Netlist for the equivalence check
+# The RTL ties the scan outputs low, so the check compares the design without them.
+foreach chain {0 1} {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set net [$port getNet]
+  odb::dbBTerm_destroy $port
+  $net rename "scan_out_link_$chain"
+}
+write_verilog placed_functional.v
