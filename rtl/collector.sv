@@ -1,0 +1,242 @@
+// Column collector
+//
+// The collector serves the tiles of one column round-robin, one whole partial
+// of 16 words at a time, and buffers the partial before it asks for a
+// destination: the converter for a whole block, the partial buffer port for a
+// segment. The four rows then leave in four consecutive cycles, and the next
+// partial starts entering behind them, since a row is always read out before
+// its first new word is written.
+
+module collector #(
+  parameter int COLUMN = 0,
+  parameter int TILES = 4
+) (
+  input  logic                clk,
+  input  logic                reset_n,
+
+  input  logic [TILES*64-1:0] acc_data,
+  input  logic [TILES-1:0]    acc_valid,
+  output logic [TILES-1:0]    acc_ready,
+
+  input  logic                table_valid,
+  input  logic [3:0]          table_tile,
+  input  logic                table_parity,
+  input  logic [15:0]         table_block,
+  input  logic                table_continues,
+  input  logic                table_begins,
+  input  logic [3:0]          table_owner,
+  input  logic [1:0]          split_done,
+
+  output logic                convert_request,
+  input  logic                convert_grant,
+  output logic                write_request,
+  input  logic                write_grant,
+
+  output logic [4*57-1:0]     row_data,
+  output logic [15:0]         partial_block,
+  output logic                partial_parity,
+  output logic [5:0]          partial_slot,
+  output logic [3:0]          partial_owner
+);
+
+  localparam int ENTRIES = 2 * TILES;
+
+  // Round-robin pick
+  logic [1:0] select;
+  logic [1:0] pick;
+  logic       pick_valid;
+
+  always_comb begin
+    pick = select;
+    pick_valid = 1'b0;
+    for (int i = TILES; i >= 1; i--) begin
+      if (acc_valid[(int'(select) + i) % TILES]) begin
+        pick = 2'((int'(select) + i) % TILES);
+        pick_valid = 1'b1;
+      end
+    end
+  end
+
+  // Selected tile
+  // Bits 63:60 of a word are zero
+  logic        selected_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [63:0] selected_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    selected_valid = 1'b0;
+    selected_data = acc_data[63:0];
+    for (int k = 0; k < TILES; k++) begin
+      if (select == 2'(k)) begin
+        selected_valid = acc_valid[k];
+        selected_data = acc_data[64*k +: 64];
+      end
+    end
+  end
+
+  // Intake
+  logic       filling;
+  logic       held;
+  logic       full;
+  logic [3:0] word_count;
+  logic       take;
+  logic       take_last;
+  logic       granted;
+  logic       start_fill;
+
+  assign take = filling && selected_valid;
+  assign take_last = take && selected_data[57];
+  assign granted = convert_grant || write_grant;
+  assign start_fill = !filling && pick_valid && (!held || granted);
+
+  for (genvar k = 0; k < TILES; k++) begin : g_ready
+    assign acc_ready[k] = reset_n && filling && select == 2'(k);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      filling <= 1'b0;
+      select <= 2'(TILES - 1);
+    end else if (start_fill) begin
+      filling <= 1'b1;
+      select <= pick;
+    end else if (take_last) begin
+      filling <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_count <= 4'd0;
+    end else if (take) begin
+      word_count <= word_count + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      held <= 1'b0;
+    end else if (take_last) begin
+      held <= 1'b1;
+    end else if (granted) begin
+      held <= 1'b0;
+    end
+  end
+
+  // Word register
+  logic        word_valid;
+  logic [3:0]  word_index;
+  logic [56:0] word;
+  logic [1:0]  last_select;
+  logic        last_partial;
+  logic        last_parity;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      word_valid <= 1'b0;
+    end else begin
+      word_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_index <= word_count;
+    word <= selected_data[56:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_last) begin
+      last_select <= select;
+      last_partial <= selected_data[58];
+      last_parity <= selected_data[59];
+    end
+  end
+
+  // Partial buffer, 16 words row-major
+  logic [15:0][56:0] buffer;
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      buffer[word_index] <= word;
+    end
+  end
+
+  // Per tile and parity state
+  logic [ENTRIES-1:0][15:0] block_table;
+  logic [ENTRIES-1:0]       first_table;
+  logic [ENTRIES-1:0]       continues_table;
+  logic [ENTRIES-1:0]       begins_table;
+  logic [ENTRIES-1:0][3:0]  owner_table;
+
+  logic complete;
+  logic [2:0] entry;
+
+  assign complete = word_valid && word_index == 4'd15;
+  assign entry = {last_select, last_parity};
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic written;
+
+    assign written = table_valid && table_tile[1:0] == 2'(COLUMN) && {table_tile[3:2], table_parity} == 3'(e);
+
+    always_ff @(posedge clk) begin
+      if (written) begin
+        block_table[e] <= table_block;
+        first_table[e] <= 1'b1;
+        continues_table[e] <= table_continues;
+        begins_table[e] <= table_begins;
+        owner_table[e] <= table_owner;
+      end else if (complete && entry == 3'(e)) begin
+        block_table[e] <= block_table[e] + 16'd1;
+        first_table[e] <= 1'b0;
+      end
+    end
+  end
+
+  // Destination of the finished partial
+  logic       segment;
+  logic       beginning;
+  logic [3:0] tile_number;
+
+  assign beginning = last_partial && begins_table[entry];
+  assign tile_number = {last_select, 2'(COLUMN)};
+
+  always_ff @(posedge clk) begin
+    if (complete) begin
+      segment <= (first_table[entry] && continues_table[entry]) || beginning;
+      partial_block <= block_table[entry];
+      partial_parity <= last_parity;
+      partial_slot <= {tile_number, last_parity, beginning};
+      partial_owner <= beginning ? tile_number : owner_table[entry];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      full <= 1'b0;
+    end else if (complete) begin
+      full <= 1'b1;
+    end else if (granted) begin
+      full <= 1'b0;
+    end
+  end
+
+  // A segment waits until its job's split is finished, so the semaphores are final
+  assign convert_request = full && !segment;
+  assign write_request = full && segment && split_done[partial_parity];
+
+  // Send, one row a cycle after the grant
+  logic [1:0] send_row;
+
+  always_ff @(posedge clk) begin
+    if (granted) begin
+      send_row <= 2'd0;
+    end else begin
+      send_row <= send_row + 2'd1;
+    end
+  end
+
+  assign row_data = buffer[4*send_row +: 4];
+
+endmodule

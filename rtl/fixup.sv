@@ -1,0 +1,237 @@
+// Fixup unit
+//
+// The fixup takes completed split blocks from the semaphore FIFO, once it
+// holds the converter for the block. For each row it reads the block's
+// segments from the partial buffer in tile order (the owner's beginning
+// segment, then the continuing ones), adds them exactly in 56 bits with their
+// NaN flags ORed, and passes each finished row to the converter.
+
+module fixup (
+  input  logic              clk,
+  input  logic              reset_n,
+
+  input  logic              complete,
+  input  logic              head_valid,
+  input  logic [3:0]        head_tile,
+  input  logic              head_parity,
+  input  logic [4:0]        head_expected,
+  input  logic [15:0]       head_block,
+  output logic              head_pop,
+
+  output logic              convert_request,
+  input  logic              convert_grant,
+  output logic              row_valid,
+  output logic [1:0]        row_index,
+  output logic [4*57-1:0]   row_data,
+  output logic [15:0]       row_block,
+  output logic              row_parity,
+
+  output logic              read_request,
+  output logic [7:0]        read_address,
+  input  logic              read_taken,
+  // The top 7 bits of each half word are padding
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [2*128-1:0]  read_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic              res_valid,
+  input  logic              res_ready,
+  input  logic [1:0]        res_row,
+  input  logic [15:0]       res_block,
+  input  logic              res_parity
+);
+
+  // Block in progress
+  logic        active;
+  logic        issuing;
+  logic [3:0]  owner;
+  logic [4:0]  last_segment;
+  logic [3:0]  read_tile;
+  logic [4:0]  segment;
+  logic [1:0]  read_row;
+  logic        row_done;
+
+  assign convert_request = head_valid && !active;
+  assign head_pop = convert_request && convert_grant;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      active <= 1'b0;
+    end else if (head_pop) begin
+      active <= 1'b1;
+    end else if (row_valid && row_index == 2'd3) begin
+      active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issuing <= 1'b0;
+    end else if (head_pop) begin
+      issuing <= 1'b1;
+    end else if (read_taken && row_done && read_row == 2'd3) begin
+      issuing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      owner <= head_tile;
+      row_parity <= head_parity;
+      last_segment <= head_expected - 5'd1;
+      row_block <= head_block;
+    end
+  end
+
+  // Read order: rows, and within a row the segments in tile order
+  assign row_done = segment == last_segment;
+  assign read_request = issuing;
+  assign read_address = {read_tile, row_parity, segment == 5'd0, read_row};
+
+  always_ff @(posedge clk) begin
+    if (head_pop) begin
+      read_tile <= head_tile;
+      segment <= 5'd0;
+      read_row <= 2'd0;
+    end else if (read_taken && row_done) begin
+      read_tile <= owner;
+      segment <= 5'd0;
+      read_row <= read_row + 2'd1;
+    end else if (read_taken) begin
+      read_tile <= read_tile + 4'd1;
+      segment <= segment + 5'd1;
+    end
+  end
+
+  // Read pipeline: request register, macro, read register
+  logic       port_valid;
+  logic       port_first;
+  logic       port_last;
+  logic [1:0] port_row;
+  logic       macro_valid;
+  logic       macro_first;
+  logic       macro_last;
+  logic [1:0] macro_row;
+  logic       sum_valid;
+  logic       sum_first;
+  logic       sum_last;
+  logic [1:0] sum_row;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      port_valid <= 1'b0;
+      macro_valid <= 1'b0;
+      sum_valid <= 1'b0;
+    end else begin
+      port_valid <= read_taken;
+      macro_valid <= port_valid;
+      sum_valid <= macro_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_first <= segment == 5'd0;
+    port_last <= row_done;
+    port_row <= read_row;
+    macro_first <= port_first;
+    macro_last <= port_last;
+    macro_row <= port_row;
+    sum_first <= macro_first;
+    sum_last <= macro_last;
+    sum_row <= macro_row;
+  end
+
+  // Read data is used only in the cycle after a read, as the macro requires
+  logic [3:0][56:0] segment_row;
+
+  always_ff @(posedge clk) begin
+    if (macro_valid) begin
+      segment_row[0] <= read_data[56:0];
+      segment_row[1] <= read_data[120:64];
+      segment_row[2] <= read_data[184:128];
+      segment_row[3] <= read_data[248:192];
+    end
+  end
+
+  // Exact row sums
+  logic [3:0][55:0] total;
+  logic [3:0]       total_nan;
+
+  for (genvar c = 0; c < 4; c++) begin : g_column
+    logic [55:0] base;
+    logic        base_nan;
+    logic [55:0] sum;
+    logic        sum_nan;
+
+    assign base = sum_first ? 56'd0 : total[c];
+    assign base_nan = !sum_first && total_nan[c];
+    assign sum = base + segment_row[c][55:0];
+    assign sum_nan = base_nan || segment_row[c][56];
+
+    always_ff @(posedge clk) begin
+      if (sum_valid) begin
+        total[c] <= sum;
+        total_nan[c] <= sum_nan;
+      end
+    end
+
+    assign row_data[57*c +: 57] = {sum_nan, sum};
+  end
+
+  assign row_valid = sum_valid && sum_last;
+  assign row_index = sum_row;
+
+  // Latency check. A window opens at the landing that completes a block while
+  // the fixup is idle and the FIFO empty, and closes when the block's row 3
+  // beat is taken at the result port. It is dropped on any wait that another
+  // party causes: no converter grant in the next cycle, a read losing the port
+  // to a collector, or a result beat held by res_ready. Blocks of more than
+  // two segments are not checked.
+  localparam logic [4:0] LATENCY_LIMIT = 5'd20;
+
+  logic        check_armed;
+  logic [4:0]  check_age;
+  logic [15:0] check_block;
+  logic        check_parity;
+  logic        check_start;
+  logic        check_finish;
+  logic        check_dropped;
+
+  assign check_finish = check_armed && res_valid && res_ready && res_row == 2'd3
+                        && res_block == check_block && res_parity == check_parity;
+  assign check_start = complete && !head_valid && !active && (!check_armed || check_finish);
+  assign check_dropped = (check_age == 5'd1 && (!head_pop || head_expected != 5'd2))
+                         || (read_request && !read_taken) || (res_valid && !res_ready);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_armed <= 1'b0;
+    end else if (check_start) begin
+      check_armed <= 1'b1;
+    end else if (check_finish || check_dropped) begin
+      check_armed <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_start) begin
+      check_age <= 5'd1;
+    end else if (check_age != 5'd31) begin
+      check_age <= check_age + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_pop && check_age == 5'd1) begin
+      check_block <= head_block;
+      check_parity <= head_parity;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && check_armed) begin
+      fixup_latency: assert (check_age <= LATENCY_LIMIT);
+    end
+  end
+
+endmodule
