@@ -852,6 +852,11 @@ module boucle_mme_tb;
     submit(random_job(8, 16));
     send_config(5);
     submit(wide);
+    // Many one-group blocks: drain-buffer stalls and wide block indices
+    send_config(TILE_COUNT);
+    wide = random_job(300, 1);
+    wide.fill(STYLE_LARGE);
+    submit(wide);
     wait_idle();
   endtask
 
@@ -1123,6 +1128,8 @@ module boucle_mme_tb;
     wait_cycles(40);
     if (busy !== 1'b0)
       fail("busy high at the end of the run");
+    if (res_valid !== 1'b0)
+      fail("res_valid high after the last job");
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");
