@@ -11,7 +11,9 @@ NUM_CORES ?= 8
 
 TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TILE_BUILD ?= $(TILE_ROOT)/build/mme_tile
-TILE_RTL ?= $(sort $(wildcard $(TILE_ROOT)/rtl/*.sv))
+TILE_UNITS := mme_tile tile_staging e4m3_product tile_reduction_tree tile_accumulator \
+  tile_drain_buffer tile_sequencer clock_gate
+TILE_RTL ?= $(foreach unit,$(TILE_UNITS),$(TILE_ROOT)/rtl/$(unit).sv)
 TILE_SDC := $(TILE_ROOT)/constraints/mme_tile.sdc
 TILE_FLOW := $(TILE_ROOT)/flow/mme_tile
 TILE_SYNTH_EFFORT ?= medium
