@@ -147,7 +147,7 @@ def check(layout, sizes, args):
         for instance, pin in net["connections"]:
             net_of[(instance, pin)] = name
 
-    # Repair may put buffers into the chain, so links are followed through them.
+    # Repair may put buffers or inverters into a link, so links are followed through them.
     def reached(net, seen=None):
         seen = seen if seen is not None else set()
         if net is None or net in seen:
@@ -158,7 +158,7 @@ def check(layout, sizes, args):
             master = layout["components"].get(instance, "")
             if pin == "SI" or instance == "PIN":
                 ends.append((instance, pin))
-            elif pin == "A" and master.startswith(("BUF", "HB")):
+            elif pin == "A" and master.startswith(("BUF", "HB", "INV")):
                 ends += reached(net_of.get((instance, "Y")), seen)
         return ends
 
