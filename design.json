@@ -1,0 +1,83 @@
+{
+ "top": "boucle_mme",
+ "files": [
+  "rtl/mme_tile.sv",
+  "rtl/tile_staging.sv",
+  "rtl/e4m3_product.sv",
+  "rtl/tile_reduction_tree.sv",
+  "rtl/tile_accumulator.sv",
+  "rtl/tile_drain_buffer.sv",
+  "rtl/tile_sequencer.sv",
+  "rtl/clock_gate.sv",
+  "rtl/command_decoder.sv",
+  "rtl/splitter.sv",
+  "rtl/collector.sv",
+  "rtl/partial_port.sv",
+  "rtl/partial_ram.sv",
+  "rtl/semaphore_table.sv",
+  "rtl/fixup.sv",
+  "rtl/fp32_converter.sv",
+  "rtl/converter_arbiter.sv",
+  "rtl/result_buffer.sv",
+  "rtl/boucle_mme.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.893,
+   "target_ns": 0.893
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "boucle_mme_tb",
+  "files": [
+   "tb/models/fakeram_256x128.sv",
+   "tb/boucle_mme_tb_pkg.sv",
+   "tb/boucle_mme_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=back_to_back",
+   "+test=k128",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=special",
+   "+test=small",
+   "+test=commands",
+   "+test=reset",
+   "+test=fixup",
+   "+test=out_of_order",
+   "+test=skip_tiles"
+  ]
+ },
+ "spec": "doc/spec.rst",
+ "model": "model/boucle_model/engine.py",
+ "macros": [
+  "fakeram_256x128",
+  "mme_tile"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/boucle_mme/config.mk",
+  "sdc": [
+   "constraints/boucle_mme.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_macs_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
