@@ -91,16 +91,22 @@ $(TILE_BUILD)/floorplan.stamp: $(TILE_BUILD)/stamps/floorplan.sum $(TILE_BUILD)/
 	touch $@
 
 # Placement: pins, global placement, scan chains, repair, detailed placement
+# The placed tile is timed at the slow corner in each mode, a session each.
+define tile_placed_report
+	cd $(TILE_BUILD) && TILE_MODE=$(1) TILE_SDC=$(TILE_SDC) TILE_LIBS='$(call tile_corner_libs,SS)' \
+	  TILE_PLATFORM=$(TILE_PLATFORM) \
+	  $(TILE_PNR_CMD) -exit $(TILE_FLOW)/report_placed.tcl > $(TILE_BUILD)/logs/report_placed_$(1).log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/report_placed_$(1).log; exit 1; }
+endef
+
 tile-place: $(TILE_BUILD)/placed.def
 
 $(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamps/place.sum $(TILE_BUILD)/floorplan.stamp
 	$(TILE_ORFS) do-place do-3_6_place_repair_timing
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_BUILD)/placed.odb
-	cd $(TILE_BUILD) && TILE_SDC=$(TILE_SDC) TILE_LIBS='$(call tile_corner_libs,SS)' \
-	  TILE_LEFS='$(TILE_TECH_LEF) $(TILE_CELL_LEFS)' TILE_PLATFORM=$(TILE_PLATFORM) \
-	  $(TILE_PNR_CMD) -exit $(TILE_FLOW)/report_placed.tcl > $(TILE_BUILD)/logs/report_placed.log 2>&1 \
-	  || { tail -20 $(TILE_BUILD)/logs/report_placed.log; exit 1; }
-	@grep -h "^placed" $(TILE_BUILD)/reports/placed_summary.txt
+	$(call tile_placed_report,shift)
+	$(call tile_placed_report,func)
+	@grep -h "^placed" $(TILE_BUILD)/reports/placed_func_summary.txt $(TILE_BUILD)/reports/placed_shift_summary.txt
 
 # Equivalence with the RTL
 # eqcheck refuses links and inputs in its own folder, so each job runs in the
@@ -160,9 +166,9 @@ tile-check: $(TILE_BUILD)/placed.def
 
 # Landing checks of the tile: placement, its constraints, floorplan and equivalence
 tile-ci: tile-place tile-check tile-eqcheck
-	@if [ -s $(TILE_BUILD)/reports/placed_check_setup.txt ]; then \
-	  cat $(TILE_BUILD)/reports/placed_check_setup.txt; echo "tile constraints leave paths unchecked"; exit 1; fi
-	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TILE_BUILD)/logs/report_placed.log; then \
+	@if [ -s $(TILE_BUILD)/reports/placed_func_check_setup.txt ] || [ -s $(TILE_BUILD)/reports/placed_shift_check_setup.txt ]; then \
+	  cat $(TILE_BUILD)/reports/placed_*_check_setup.txt; echo "tile constraints leave paths unchecked"; exit 1; fi
+	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TILE_BUILD)/logs/report_placed_*.log; then \
 	  echo "a tile constraint matches nothing"; exit 1; fi
 
 tile-clean:
