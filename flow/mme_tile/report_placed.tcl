@@ -4,16 +4,16 @@ foreach lib $::env(TILE_LIBS) {
   read_liberty $lib
 }
 read_db placed.odb
-set tile_mode func
+set tile_mode $::env(TILE_MODE)
 read_sdc $::env(TILE_SDC)
 source $::env(TILE_PLATFORM)/setRC.tcl
 estimate_parasitics -placement
 
 # Timing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > reports/placed_setup.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > reports/placed_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > reports/placed_electrical.txt
-check_setup -verbose > reports/placed_check_setup.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > reports/placed_${tile_mode}_setup.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > reports/placed_${tile_mode}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > reports/placed_${tile_mode}_electrical.txt
+check_setup -verbose > reports/placed_${tile_mode}_check_setup.txt
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
@@ -37,14 +37,18 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set die [$block getDieArea]
 
-set summary [open reports/placed_summary.txt w]
-puts $summary [format "placed setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $setup_wns $setup_tns $hold_wns]
+set summary [open reports/placed_${tile_mode}_summary.txt w]
+puts $summary [format "placed $tile_mode setup_wns_ps %.1f setup_tns_ps %.1f hold_wns_ps %.1f" $setup_wns $setup_tns $hold_wns]
 puts $summary [format "placed cells %d area_um2 %.1f core_um2 %.1f utilization_pct %.1f die_um %.3f x %.3f" \
   $cells $area $core_area [expr {100 * $area / $core_area}] \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 puts $summary [format "placed vt_rvt_pct %.1f vt_lvt_pct %.1f vt_slvt_pct %.1f" \
   {*}[lmap flavour {R L SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
 close $summary
+
+if {$tile_mode ne "func"} {
+  exit
+}
 
 # Views for other tools
 write_def placed.def
