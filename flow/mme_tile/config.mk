@@ -26,7 +26,7 @@ export MAX_ROUTING_LAYER = M5
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(TILE_FLOW_DIR)/pins.tcl
-export PLACE_PINS_ARGS = -corner_avoidance 2
+export PLACE_PINS_ARGS = -corner_avoidance 2 -min_distance 5 -min_distance_in_tracks
 
 # Placement
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl

@@ -19,12 +19,18 @@ proc tile_ports {pattern} {
 # The top's H-tree ends at this point on every tile, mirrored copies included.
 place_pin -pin_name clk -layer M5 -location [list $centre 0] -force_to_die_boundary
 
-# Reset and scan inputs beside the clock, scan outputs on the north edge
-# Chains run south to north through the column of tiles.
-set control_ports [list rst_n scan_en {*}[tile_ports {scan_in*}]]
-set_io_pin_constraint -pin_names $control_ports \
+# Scan chains, south to north
+# Each chain's output stands right above its input, so that the top joins a
+# column of tiles with straight wires across the channels, mirrored copies too.
+foreach chain {0 1} offset {-3 3} {
+  set x [expr {$centre + $offset}]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list $x $side] -force_to_die_boundary
+}
+
+# Reset and scan enable beside the clock
+set_io_pin_constraint -pin_names {rst_n scan_en} \
   -region [format "bottom:%.3f-%.3f" [expr {$centre - 6}] [expr {$centre + 6}]]
-set_io_pin_constraint -pin_names [tile_ports {scan_out*}] -region top:*
 
 # Operand stream on the west edge
 set operand_ports [list op_valid op_ready {*}[tile_ports {op_data*}]]
