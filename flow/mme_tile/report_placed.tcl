@@ -33,6 +33,20 @@ foreach inst [$block getInsts] {
     dict incr flavours $flavour
   }
 }
+# Supplies and legality
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+check_placement -report_file_name reports/placed_${tile_mode}_legality.txt
+foreach net {VDD VSS} {
+  check_power_grid -net $net -error_file reports/placed_${tile_mode}_grid_$net.txt
+}
+
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 set die [$block getDieArea]
@@ -42,6 +56,7 @@ puts $summary [format "placed $tile_mode setup_wns_ps %.1f setup_tns_ps %.1f hol
 puts $summary [format "placed cells %d area_um2 %.1f core_um2 %.1f utilization_pct %.1f die_um %.3f x %.3f" \
   $cells $area $core_area [expr {100 * $area / $core_area}] \
   [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+puts $summary "placed open_supply_pins $open_supplies"
 puts $summary [format "placed vt_rvt_pct %.1f vt_lvt_pct %.1f vt_slvt_pct %.1f" \
   {*}[lmap flavour {R L SL} {expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
 close $summary
