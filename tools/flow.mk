@@ -168,6 +168,10 @@ tile-check: $(TILE_BUILD)/placed.def
 tile-ci: tile-place tile-check tile-eqcheck
 	@if [ -s $(TILE_BUILD)/reports/placed_func_check_setup.txt ] || [ -s $(TILE_BUILD)/reports/placed_shift_check_setup.txt ]; then \
 	  cat $(TILE_BUILD)/reports/placed_*_check_setup.txt; echo "tile constraints leave paths unchecked"; exit 1; fi
+	@if ! grep -q "open_supply_pins 0" $(TILE_BUILD)/reports/placed_func_summary.txt; then \
+	  echo "tile cells with open supply pins"; exit 1; fi
+	@if [ -s $(TILE_BUILD)/reports/placed_func_legality.txt ]; then \
+	  head $(TILE_BUILD)/reports/placed_func_legality.txt; echo "tile placement is not legal"; exit 1; fi
 	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TILE_BUILD)/logs/report_placed_*.log; then \
 	  echo "a tile constraint matches nothing"; exit 1; fi
 
