@@ -52,7 +52,7 @@ FORCE:
 # A stamp holds the checksum of a stage's inputs and settings, and is rewritten
 # only when that changes, so stages restart on content, never on dates.
 define tile_stamp
-$(TILE_BUILD)/stamps/$(1).sum: FORCE
+$(TILE_BUILD)/stamps/$(1).sum: FORCE $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2) | sed 's| .*/| |'; echo '$(3)'; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
