@@ -94,7 +94,6 @@ module boucle_mme #(
   logic                 table_begins;
   logic [3:0]           table_owner;
   logic                 begin_valid;
-  logic [15:0]          begin_block;
   logic                 extend_valid;
 
   splitter #(
@@ -121,7 +120,6 @@ module boucle_mme #(
     .table_begins    (table_begins),
     .table_owner     (table_owner),
     .begin_valid     (begin_valid),
-    .begin_block     (begin_block),
     .extend_valid    (extend_valid)
   );
 
@@ -176,6 +174,9 @@ module boucle_mme #(
   logic [3:0]           collector_parity;
   logic [3:0][5:0]      collector_slot;
   logic [3:0][3:0]      collector_owner;
+  logic [3:0][15:0]     collector_next_block;
+  logic [3:0]           head_tile;
+  logic                 head_parity;
 
   for (genvar c = 0; c < 4; c++) begin : g_collector
     localparam int TILES = (NUM_TILES - c + 3) / 4;
@@ -196,6 +197,7 @@ module boucle_mme #(
     ) u_collector (
       .clk             (clk),
       .reset_n         (reset_n),
+      .scan_en         (scan_en),
       .acc_data        (column_data),
       .acc_valid       (column_valid),
       .acc_ready       (column_ready),
@@ -215,7 +217,9 @@ module boucle_mme #(
       .partial_block   (collector_block[c]),
       .partial_parity  (collector_parity[c]),
       .partial_slot    (collector_slot[c]),
-      .partial_owner   (collector_owner[c])
+      .partial_owner   (collector_owner[c]),
+      .lookup_entry    ({head_tile[3:2], head_parity}),
+      .lookup_block    (collector_next_block[c])
     );
   end
 
@@ -235,6 +239,7 @@ module boucle_mme #(
   partial_port u_partial_port (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .write_request (write_request),
     .write_grant   (write_grant),
     .row_data      (collector_row),
@@ -272,10 +277,7 @@ module boucle_mme #(
   // Semaphores
   logic        complete;
   logic        head_valid;
-  logic [3:0]  head_tile;
-  logic        head_parity;
   logic [4:0]  head_expected;
-  logic [15:0] head_block;
   logic        head_pop;
 
   semaphore_table #(
@@ -286,7 +288,6 @@ module boucle_mme #(
     .split_parity  (job_parity),
     .begin_valid   (begin_valid),
     .begin_tile    (table_tile),
-    .begin_block   (begin_block),
     .extend_valid  (extend_valid),
     .extend_owner  (table_owner),
     .land_valid    (land_valid),
@@ -297,7 +298,6 @@ module boucle_mme #(
     .head_tile     (head_tile),
     .head_parity   (head_parity),
     .head_expected (head_expected),
-    .head_block    (head_block),
     .head_pop      (head_pop)
   );
 
@@ -313,12 +313,13 @@ module boucle_mme #(
   fixup u_fixup (
     .clk             (clk),
     .reset_n         (reset_n),
+    .scan_en         (scan_en),
     .complete        (complete),
     .head_valid      (head_valid),
     .head_tile       (head_tile),
     .head_parity     (head_parity),
     .head_expected   (head_expected),
-    .head_block      (head_block),
+    .head_next_block (collector_next_block[head_tile[1:0]]),
     .head_pop        (head_pop),
     .convert_request (fixup_request),
     .convert_grant   (fixup_grant),
@@ -351,6 +352,7 @@ module boucle_mme #(
   ) u_converter_arbiter (
     .clk                  (clk),
     .reset_n              (reset_n),
+    .scan_en              (scan_en),
     .collector_request    (convert_request),
     .collector_grant      (convert_grant),
     .collector_row        (collector_row),
@@ -386,6 +388,7 @@ module boucle_mme #(
   fp32_converter u_fp32_converter (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .in_valid      (convert_valid),
     .in_row        (convert_row),
     .in_row_index  (convert_row_index),
@@ -406,6 +409,7 @@ module boucle_mme #(
   ) u_result_buffer (
     .clk          (clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .in_valid     (beat_valid),
     .in_data      (beat_data),
     .in_row_index (beat_row_index),

@@ -13,6 +13,7 @@ module collector #(
 ) (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
 
   input  logic [TILES*64-1:0] acc_data,
   input  logic [TILES-1:0]    acc_valid,
@@ -36,12 +37,15 @@ module collector #(
   output logic [15:0]         partial_block,
   output logic                partial_parity,
   output logic [5:0]          partial_slot,
-  output logic [3:0]          partial_owner
+  output logic [3:0]          partial_owner,
+
+  input  logic [2:0]          lookup_entry,
+  output logic [15:0]         lookup_block
 );
 
   localparam int ENTRIES = 2 * TILES;
 
-  // Round-robin pick
+  // Round-robin pick: the lowest row above the last one served, else the lowest
   logic [1:0] select;
   logic [1:0] pick;
   logic       pick_valid;
@@ -49,10 +53,15 @@ module collector #(
   always_comb begin
     pick = select;
     pick_valid = 1'b0;
-    for (int i = TILES; i >= 1; i--) begin
-      if (acc_valid[(int'(select) + i) % TILES]) begin
-        pick = 2'((int'(select) + i) % TILES);
+    for (int k = TILES - 1; k >= 0; k--) begin
+      if (acc_valid[k]) begin
+        pick = 2'(k);
         pick_valid = 1'b1;
+      end
+    end
+    for (int k = TILES - 1; k >= 0; k--) begin
+      if (acc_valid[k] && 2'(k) > select) begin
+        pick = 2'(k);
       end
     end
   end
@@ -153,13 +162,25 @@ module collector #(
     end
   end
 
-  // Partial buffer, 16 words row-major
+  // Partial buffer, 16 words row-major, a clock gate for each word
   logic [15:0][56:0] buffer;
 
-  always_ff @(posedge clk) begin
-    if (word_valid) begin
-      buffer[word_index] <= word;
+  for (genvar w = 0; w < 16; w++) begin : g_word
+    logic        word_clock;
+    logic [56:0] stored;
+
+    clock_gate u_clock_gate (
+      .clk     (clk),
+      .enable  (word_valid && word_index == 4'(w)),
+      .scan_en (scan_en),
+      .gclk    (word_clock)
+    );
+
+    always_ff @(posedge word_clock) begin
+      stored <= word;
     end
+
+    assign buffer[w] = stored;
   end
 
   // Per tile and parity state
@@ -169,11 +190,15 @@ module collector #(
   logic [ENTRIES-1:0]       begins_table;
   logic [ENTRIES-1:0][3:0]  owner_table;
 
-  logic complete;
-  logic [2:0] entry;
+  logic        complete;
+  logic [2:0]  entry;
+  logic [15:0] entry_block;
+  logic [15:0] next_block;
 
   assign complete = word_valid && word_index == 4'd15;
   assign entry = {last_select, last_parity};
+  assign entry_block = block_table[entry];
+  assign next_block = entry_block + 16'd1;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic written;
@@ -188,11 +213,15 @@ module collector #(
         begins_table[e] <= table_begins;
         owner_table[e] <= table_owner;
       end else if (complete && entry == 3'(e)) begin
-        block_table[e] <= block_table[e] + 16'd1;
+        block_table[e] <= next_block;
         first_table[e] <= 1'b0;
       end
     end
   end
+
+  // After a tile's last partial its entry holds the block after it, which the
+  // fixup reads back for the split block that the tile began
+  assign lookup_block = block_table[lookup_entry];
 
   // Destination of the finished partial
   logic       segment;
@@ -205,7 +234,7 @@ module collector #(
   always_ff @(posedge clk) begin
     if (complete) begin
       segment <= (first_table[entry] && continues_table[entry]) || beginning;
-      partial_block <= block_table[entry];
+      partial_block <= entry_block;
       partial_parity <= last_parity;
       partial_slot <= {tile_number, last_parity, beginning};
       partial_owner <= beginning ? tile_number : owner_table[entry];

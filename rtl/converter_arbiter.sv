@@ -11,6 +11,7 @@ module converter_arbiter #(
 ) (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   input  logic [3:0]        collector_request,
   output logic [3:0]        collector_grant,
@@ -60,7 +61,7 @@ module converter_arbiter #(
 
   assign room = reserved <= GRANT_ROOM;
 
-  // Round-robin pick over five sources
+  // Round-robin pick over five sources: the lowest above the last owner, else the lowest
   logic [4:0] request;
   logic [2:0] pick;
   logic       pick_valid;
@@ -71,10 +72,15 @@ module converter_arbiter #(
   always_comb begin
     pick = owner;
     pick_valid = 1'b0;
-    for (int i = 5; i >= 1; i--) begin
-      if (request[(int'(owner) + i) % 5]) begin
-        pick = 3'((int'(owner) + i) % 5);
+    for (int k = 4; k >= 0; k--) begin
+      if (request[k]) begin
+        pick = 3'(k);
         pick_valid = 1'b1;
+      end
+    end
+    for (int k = 4; k >= 0; k--) begin
+      if (request[k] && 3'(k) > owner) begin
+        pick = 3'(k);
       end
     end
   end
@@ -174,14 +180,21 @@ module converter_arbiter #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (source_valid) begin
-      convert_row <= source_row;
-      convert_row_index <= source_row_index;
-      convert_block <= source_block;
-      convert_parity <= source_parity;
-      convert_last <= owner_final && source_row_index == 2'd3;
-    end
+  logic input_clock;
+
+  clock_gate u_input_gate (
+    .clk     (clk),
+    .enable  (source_valid),
+    .scan_en (scan_en),
+    .gclk    (input_clock)
+  );
+
+  always_ff @(posedge input_clock) begin
+    convert_row <= source_row;
+    convert_row_index <= source_row_index;
+    convert_block <= source_block;
+    convert_parity <= source_parity;
+    convert_last <= owner_final && source_row_index == 2'd3;
   end
 
 endmodule

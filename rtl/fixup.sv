@@ -9,13 +9,14 @@
 module fixup (
   input  logic              clk,
   input  logic              reset_n,
+  input  logic              scan_en,
 
   input  logic              complete,
   input  logic              head_valid,
   input  logic [3:0]        head_tile,
   input  logic              head_parity,
   input  logic [4:0]        head_expected,
-  input  logic [15:0]       head_block,
+  input  logic [15:0]       head_next_block,
   output logic              head_pop,
 
   output logic              convert_request,
@@ -46,10 +47,10 @@ module fixup (
   logic        issuing;
   logic [3:0]  owner;
   logic [4:0]  last_segment;
+  logic [15:0] next_block;
   logic [3:0]  read_tile;
   logic [4:0]  segment;
   logic [1:0]  read_row;
-  logic        row_done;
 
   assign convert_request = head_valid && !active;
   assign head_pop = convert_request && convert_grant;
@@ -64,42 +65,61 @@ module fixup (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      issuing <= 1'b0;
-    end else if (head_pop) begin
-      issuing <= 1'b1;
-    end else if (read_taken && row_done && read_row == 2'd3) begin
-      issuing <= 1'b0;
-    end
-  end
-
+  // The owner tile began the block with its last partial, and its per-tile
+  // state has moved on to the block after it
   always_ff @(posedge clk) begin
     if (head_pop) begin
       owner <= head_tile;
       row_parity <= head_parity;
       last_segment <= head_expected - 5'd1;
-      row_block <= head_block;
+      next_block <= head_next_block;
     end
   end
 
-  // Read order: rows, and within a row the segments in tile order
-  assign row_done = segment == last_segment;
-  assign read_request = issuing;
-  assign read_address = {read_tile, row_parity, segment == 5'd0, read_row};
+  assign row_block = next_block - 16'd1;
+
+  // Read order: rows, and within a row the segments in tile order. The first
+  // read of a block goes out in the cycle of the pop.
+  logic [3:0] current_tile;
+  logic [4:0] current_segment;
+  logic [1:0] current_row;
+  logic [4:0] current_last;
+  logic       current_parity;
+  logic       row_done;
+
+  assign current_tile = issuing ? read_tile : head_tile;
+  assign current_segment = issuing ? segment : 5'd0;
+  assign current_row = issuing ? read_row : 2'd0;
+  assign current_last = issuing ? last_segment : head_expected - 5'd1;
+  assign current_parity = issuing ? row_parity : head_parity;
+  assign row_done = current_segment == current_last;
+
+  assign read_request = issuing || head_pop;
+  assign read_address = {current_tile, current_parity, current_segment == 5'd0, current_row};
 
   always_ff @(posedge clk) begin
-    if (head_pop) begin
+    if (!reset_n) begin
+      issuing <= 1'b0;
+    end else if (head_pop) begin
+      issuing <= 1'b1;
+    end else if (read_taken && row_done && current_row == 2'd3) begin
+      issuing <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_taken && row_done) begin
+      read_tile <= owner;
+      segment <= 5'd0;
+      read_row <= current_row + 2'd1;
+    end else if (read_taken) begin
+      read_tile <= current_tile + 4'd1;
+      segment <= current_segment + 5'd1;
+      read_row <= current_row;
+    end else if (head_pop) begin
       read_tile <= head_tile;
       segment <= 5'd0;
       read_row <= 2'd0;
-    end else if (read_taken && row_done) begin
-      read_tile <= owner;
-      segment <= 5'd0;
-      read_row <= read_row + 2'd1;
-    end else if (read_taken) begin
-      read_tile <= read_tile + 4'd1;
-      segment <= segment + 5'd1;
     end
   end
 
@@ -130,9 +150,9 @@ module fixup (
   end
 
   always_ff @(posedge clk) begin
-    port_first <= segment == 5'd0;
+    port_first <= current_segment == 5'd0;
     port_last <= row_done;
-    port_row <= read_row;
+    port_row <= current_row;
     macro_first <= port_first;
     macro_last <= port_last;
     macro_row <= port_row;
@@ -143,43 +163,60 @@ module fixup (
 
   // Read data is used only in the cycle after a read, as the macro requires
   logic [3:0][56:0] segment_row;
+  logic             segment_clock;
 
-  always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      segment_row[0] <= read_data[56:0];
-      segment_row[1] <= read_data[120:64];
-      segment_row[2] <= read_data[184:128];
-      segment_row[3] <= read_data[248:192];
-    end
+  clock_gate u_segment_gate (
+    .clk     (clk),
+    .enable  (macro_valid),
+    .scan_en (scan_en),
+    .gclk    (segment_clock)
+  );
+
+  always_ff @(posedge segment_clock) begin
+    segment_row[0] <= read_data[56:0];
+    segment_row[1] <= read_data[120:64];
+    segment_row[2] <= read_data[184:128];
+    segment_row[3] <= read_data[248:192];
   end
 
   // Exact row sums
   logic [3:0][55:0] total;
   logic [3:0]       total_nan;
+  logic             total_clock;
+
+  clock_gate u_total_gate (
+    .clk     (clk),
+    .enable  (sum_valid),
+    .scan_en (scan_en),
+    .gclk    (total_clock)
+  );
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    logic [55:0] base;
-    logic        base_nan;
-    logic [55:0] sum;
-    logic        sum_nan;
-
-    assign base = sum_first ? 56'd0 : total[c];
-    assign base_nan = !sum_first && total_nan[c];
-    assign sum = base + segment_row[c][55:0];
-    assign sum_nan = base_nan || segment_row[c][56];
-
-    always_ff @(posedge clk) begin
-      if (sum_valid) begin
-        total[c] <= sum;
-        total_nan[c] <= sum_nan;
+    always_ff @(posedge total_clock) begin
+      if (sum_first) begin
+        total[c] <= segment_row[c][55:0];
+        total_nan[c] <= segment_row[c][56];
+      end else begin
+        total[c] <= total[c] + segment_row[c][55:0];
+        total_nan[c] <= total_nan[c] || segment_row[c][56];
       end
     end
 
-    assign row_data[57*c +: 57] = {sum_nan, sum};
+    assign row_data[57*c +: 57] = {total_nan[c], total[c]};
   end
 
-  assign row_valid = sum_valid && sum_last;
-  assign row_index = sum_row;
+  // A finished row leaves from the sum register in the next cycle
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      row_valid <= 1'b0;
+    end else begin
+      row_valid <= sum_valid && sum_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_index <= sum_row;
+  end
 
   // Latency check. A window opens at the landing that completes a block while
   // the fixup is idle and the FIFO empty, and closes when the block's row 3
@@ -223,7 +260,7 @@ module fixup (
 
   always_ff @(posedge clk) begin
     if (head_pop && check_age == 5'd1) begin
-      check_block <= head_block;
+      check_block <= head_next_block - 16'd1;
       check_parity <= head_parity;
     end
   end

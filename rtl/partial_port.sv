@@ -9,6 +9,7 @@
 module partial_port (
   input  logic               clk,
   input  logic               reset_n,
+  input  logic               scan_en,
 
   input  logic [3:0]         write_request,
   output logic [3:0]         write_grant,
@@ -39,17 +40,22 @@ module partial_port (
 
   assign write_free = !writing || write_row == 2'd3;
 
-  // Round-robin over the columns
+  // Round-robin over the columns: the lowest above the last writer, else the lowest
   logic [1:0] pick;
   logic       pick_valid;
 
   always_comb begin
     pick = writer;
     pick_valid = 1'b0;
-    for (int i = 4; i >= 1; i--) begin
-      if (write_request[(int'(writer) + i) % 4]) begin
-        pick = 2'((int'(writer) + i) % 4);
+    for (int k = 3; k >= 0; k--) begin
+      if (write_request[k]) begin
+        pick = 2'(k);
         pick_valid = 1'b1;
+      end
+    end
+    for (int k = 3; k >= 0; k--) begin
+      if (write_request[k] && 2'(k) > writer) begin
+        pick = 2'(k);
       end
     end
   end
@@ -101,10 +107,22 @@ module partial_port (
   always_ff @(posedge clk) begin
     if (writing) begin
       ram_address <= {slot[6*writer +: 6], write_row};
-      ram_data <= row_data[228*writer +: 228];
     end else begin
       ram_address <= read_address;
     end
+  end
+
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk     (clk),
+    .enable  (writing),
+    .scan_en (scan_en),
+    .gclk    (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    ram_data <= row_data[228*writer +: 228];
   end
 
 endmodule

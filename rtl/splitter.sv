@@ -34,7 +34,6 @@ module splitter #(
   output logic [3:0]           table_owner,
 
   output logic                 begin_valid,
-  output logic [15:0]          begin_block,
   output logic                 extend_valid
 );
 
@@ -64,9 +63,10 @@ module splitter #(
   logic [PRODUCT_BITS-1:0] quotient;
   logic [13:0]             remainder;
   logic [13:0]             divisor;
+  logic [13:0]             multiplier;
   logic [PRODUCT_BITS-1:0] product_next;
 
-  assign product_next = groups[step[3:0]] ? product + multiplicand : product;
+  assign product_next = multiplier[0] ? product + multiplicand : product;
 
   // Division step
   logic [14:0] partial;
@@ -79,34 +79,34 @@ module splitter #(
 
   // Split results
   logic [PRODUCT_BITS-1:0] share;
+  logic                    share_nonzero;
   logic [4:0]              extra_tiles;
   logic [15:0]             share_blocks;
   logic [13:0]             share_groups;
+  logic [13:0]             wrap_limit;
 
   // Dispatch position
   logic [3:0]  tile;
   logic [15:0] block;
   logic [13:0] offset;
   logic [3:0]  owner;
-
   logic        longer;
+
   logic        has_work;
-  logic [14:0] offset_sum;
-  logic [13:0] offset_wrap;
   logic        wraps;
   logic [13:0] next_offset;
+  logic [15:0] block_sum;
   logic [15:0] next_block;
   logic        continues;
   logic        begins;
   logic        last_tile;
 
-  assign longer = {1'b0, tile} < extra_tiles;
-  assign has_work = longer || share != '0;
-  assign offset_sum = {1'b0, offset} + {1'b0, share_groups} + {14'd0, longer};
-  assign offset_wrap = offset_sum[13:0] - groups;
-  assign wraps = offset_sum >= {1'b0, groups};
-  assign next_offset = wraps ? offset_wrap : offset_sum[13:0];
-  assign next_block = block + share_blocks + {15'd0, wraps};
+  // A share crosses a block end when the offset reaches G less its k-groups
+  assign has_work = longer || share_nonzero;
+  assign wraps = {1'b0, offset} + {14'd0, longer} >= {1'b0, wrap_limit};
+  assign next_offset = wraps ? offset + {13'd0, longer} - wrap_limit : offset + share_groups + {13'd0, longer};
+  assign block_sum = block + share_blocks;
+  assign next_block = wraps ? block_sum + 16'd1 : block_sum;
   assign continues = offset != 14'd0;
   assign begins = next_offset != 14'd0 && (share_blocks != 16'd0 || wraps || offset == 14'd0);
   assign last_tile = {1'b0, tile} == tiles - 5'd1;
@@ -171,9 +171,11 @@ module splitter #(
     if (state == IDLE) begin
       product <= '0;
       multiplicand <= {13'd0, start_blocks};
+      multiplier <= start_groups;
     end else if (state == MULTIPLY) begin
       product <= product_next;
       multiplicand <= {multiplicand[PRODUCT_BITS-2:0], 1'b0};
+      multiplier <= {1'b0, multiplier[13:1]};
     end
   end
 
@@ -197,6 +199,7 @@ module splitter #(
   always_ff @(posedge clk) begin
     if (state == DIVIDE_TILES && step == 5'(PRODUCT_BITS - 1)) begin
       share <= {quotient[PRODUCT_BITS-2:0], fits};
+      share_nonzero <= {quotient[PRODUCT_BITS-2:0], fits} != '0;
       extra_tiles <= fits ? difference[4:0] : partial[4:0];
     end
   end
@@ -205,6 +208,7 @@ module splitter #(
     if (state == DIVIDE_GROUPS && step == 5'(PRODUCT_BITS - 1)) begin
       share_blocks <= {quotient[14:0], fits};
       share_groups <= fits ? difference[13:0] : partial[13:0];
+      wrap_limit <= groups - (fits ? difference[13:0] : partial[13:0]);
     end
   end
 
@@ -215,8 +219,10 @@ module splitter #(
       block <= 16'd0;
       offset <= 14'd0;
       owner <= 4'd0;
+      longer <= extra_tiles != 5'd0;
     end else begin
       tile <= tile + 4'd1;
+      longer <= {1'b0, tile} + 5'd1 < extra_tiles;
       block <= next_block;
       offset <= next_offset;
       if (begins) begin
@@ -257,7 +263,6 @@ module splitter #(
       table_continues <= continues;
       table_begins <= begins;
       table_owner <= owner;
-      begin_block <= next_block;
     end
   end
 
