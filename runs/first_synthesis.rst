@@ -25,18 +25,24 @@ SLVT. Synthesis estimated the clock as met with nothing to spare, the latest
 path running through the carry-propagate add of a reduction tree (stage 3 to
 the 40-bit column sum).
 
-Against the plan
-----------------
+Against the estimates
+---------------------
 
-The plan estimated 27,000 cells and about 4,000 um2 with scan and repair for a
-tile. The count is 59% of that estimate and well inside the limit of 54,000.
+The specification (Floorplan) estimated 27,000 cells and about 4,000 um2 with
+scan and repair for a tile. The count is 59% of that estimate and well inside
+the specification's limit of 54,000.
 Registers make up almost a third of the cells: the two weight buffers, the
 pipeline of the lanes and trees, the accumulators and the drain buffer hold
 4,952 bits, and they set most of the area.
 
 At 58% utilization the smaller area gives a square die of 74.52 um, where the
-plan's first estimate was 83 um. The array of sixteen tiles with 12 um channels
-is then 4 x 74.52 + 3 x 12 = 334 um on a side, against 368 um in the plan.
+first estimate was 83 um. The array of sixteen tiles with 12 um channels is
+then 4 x 74.52 + 3 x 12 = 334 um on a side, against 368 um.
+
+By the rule of the specification's Tile count section, NUM_TILES is the value
+from 12 to 16 that brings NUM_TILES x 15,904 plus the top's cells nearest to
+448,000. Even 16 tiles give 254,464 cells before the top's own, so the rule
+keeps NUM_TILES at 16.
 
 Not yet known
 -------------
