@@ -2,7 +2,6 @@
 
 set db [ord::get_db]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set chain_count 2
 
 # Flops by position after global placement
