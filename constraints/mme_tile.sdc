@@ -36,19 +36,22 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Port budgets
-# The top registers every tile port on its own side, and the wires between cross
-# at most two tiles, so the outside takes half a period in func and the tile the
-# other half. Shift gives 3 ns to every port.
+# The operand stream is registered only inside the tile, so its outside share is
+# the top's 400 ps plus up to 100 ps of top wiring. The other ports meet
+# registers in the south strip, and the outside takes half a period. Shift gives
+# 3 ns to every port.
 if {$tile_mode eq "func"} {
   set port_budget [expr {$tile_period / 2.0}]
+  set operand_budget 500
 } else {
   set port_budget 3000
+  set operand_budget 3000
 }
 
 # Operand stream
-set_input_delay {*}$outside -max $port_budget [get_ports {op_data[*] op_valid}]
+set_input_delay {*}$outside -max $operand_budget [get_ports {op_data[*] op_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {op_data[*] op_valid}]
-set_output_delay {*}$outside -max $port_budget [get_ports op_ready]
+set_output_delay {*}$outside -max $operand_budget [get_ports op_ready]
 set_output_delay {*}$outside -min 0 [get_ports op_ready]
 
 # Accumulator stream

@@ -9,12 +9,35 @@ gds = "build/mme_tile/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/mme_tile.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/mme_tile.sdc"]
-vars = { MODE = "shift" }
+
+# Tile port budgets, from the specification's budget table
+[[timing.port]]
+name = ["op_*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.4465]
+output_ns = [0.0, 0.4465]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 [[inserted]]
 hold = { scan_en = 0 }
