@@ -11,6 +11,8 @@ module boucle_mme_tb;
   localparam int RESET_CYCLES = 8;
   localparam real RATE_TOLERANCE = 1.0;
   localparam int FIXUP_LIMIT = 20;
+  localparam int SPLIT_LIMIT = 100;
+  localparam int JOB_TO_BEAT = 3;
 
   // Clock
 
@@ -94,11 +96,13 @@ module boucle_mme_tb;
   tile_stream streams[TILE_COUNT];
   job_record jobs[$];
   job_record gate_jobs[$];
+  job_record held_job;
   int active_tiles;
   int job_index;
   bit [7:0] next_tag;
   bit error_expected;
   longint error_cycle;
+  longint admission_to_beat;
 
   bit result_in_block;
   job_record result_job;
@@ -152,6 +156,7 @@ module boucle_mme_tb;
     gate_jobs.delete();
     command_queue.delete();
     command_head = null;
+    held_job = null;
     command_offered = 0;
     command_taken_cycle = -10;
     quick_leave_cycle = -10;
@@ -232,6 +237,8 @@ module boucle_mme_tb;
     end else if (opcode == 4'd2 && blocks >= 1 && groups >= 1 && groups <= MAX_GROUPS) begin
       item.job.accepted = 1;
       item.job.accept_cycle = cycle;
+      item.job.admit_cycle = -1;
+      held_job = item.job;
       if (item.job.same_parity_before != null && !item.job.same_parity_before.complete)
         gate_jobs.push_back(item.job.same_parity_before);
     end else begin
@@ -257,6 +264,15 @@ module boucle_mme_tb;
     if (job.same_parity_before != null && !job.same_parity_before.done_before(cycle))
       fail($sformatf("tile %0d took a beat of job tag %0d before job tag %0d (same parity) sent its last result beat",
                      t, job.tag, job.same_parity_before.tag));
+    // An idle tile offered its first beat by admission takes it soon after its job_valid
+    if (work.beat == 0 && job.admit_cycle >= 0 && stream.offer_cycle <= job.admit_cycle
+        && stream.last_beat_cycle < job.admit_cycle) begin
+      if (cycle - job.admit_cycle > admission_to_beat)
+        admission_to_beat = cycle - job.admit_cycle;
+      if (cycle - job.admit_cycle > SPLIT_LIMIT + JOB_TO_BEAT)
+        fail($sformatf("tile %0d took its first beat of job tag %0d %0d cycles after admission", t, job.tag,
+                       cycle - job.admit_cycle));
+    end
     if (stream.first_beat < 0)
       stream.first_beat = cycle;
     if (work.is_preamble()) begin
@@ -270,6 +286,7 @@ module boucle_mme_tb;
     stream.accepted++;
     stream.owed--;
     stream.offered = 0;
+    stream.last_beat_cycle = cycle;
     work.beat++;
     if (work.beat == work.total)
       void'(stream.items.pop_front());
@@ -371,6 +388,11 @@ module boucle_mme_tb;
         fail("cmd_ready high in the cycle after a packet was taken");
       if (quick_leave_cycle == cycle - 2 && cmd_ready !== 1'b1)
         fail("NOP or illegal packet still held at the second edge after it was taken");
+      // A JOB leaves the register when it is admitted, which cmd_ready shows an edge later
+      if (held_job != null && cmd_ready === 1'b1) begin
+        held_job.admit_cycle = cycle - 1;
+        held_job = null;
+      end
       expected_busy = !cmd_ready || job_in_flight(cycle);
       if (busy !== expected_busy)
         fail($sformatf("busy %b, expected %b (cmd_ready %b, job in flight %b)", busy, expected_busy, cmd_ready,
@@ -439,6 +461,8 @@ module boucle_mme_tb;
       offer_command(command_head);
       command_offered = 1;
       cmd_data <= command_head.data;
+    end else if (!command_offered) begin
+      cmd_data <= {$urandom, $urandom};
     end
     cmd_valid <= command_offered;
 
@@ -449,6 +473,10 @@ module boucle_mme_tb;
           && (first_after_reset || !chance(operand_gap_percent))) begin
         op_data[128 * t +: 128] <= stream.items[0].beat_data();
         stream.offered = 1;
+        stream.offer_cycle = cycle;
+      end else if (!stream.offered) begin
+        // Data without valid is noise, so a tile that samples it fails
+        op_data[128 * t +: 128] <= {$urandom, $urandom, $urandom, $urandom};
       end
       op_valid[t] <= stream.offered;
     end
@@ -699,6 +727,14 @@ module boucle_mme_tb;
         streams[t].hold = 1;
         wait_cycles($urandom_range(300, 50));
         streams[t].hold = 0;
+      end
+      // Results held back long enough to fill every buffer up to the tiles
+      if ($urandom_range(9, 0) == 0) begin
+        int ready;
+        ready = result_ready_percent;
+        result_ready_percent = 0;
+        wait_cycles($urandom_range(400, 100));
+        result_ready_percent = ready;
       end
       while (command_queue.size() > 1)
         @(posedge clk);
@@ -1084,6 +1120,7 @@ module boucle_mme_tb;
     op_data = '0;
     res_ready = 1'b0;
     cycle = 0;
+    admission_to_beat = 0;
     error_count = 0;
     last_progress = 0;
     reset_request = 0;
@@ -1130,6 +1167,9 @@ module boucle_mme_tb;
       fail("busy high at the end of the run");
     if (res_valid !== 1'b0)
       fail("res_valid high after the last job");
+    if (admission_to_beat > 0)
+      $display("admission to an idle tile's first beat: at most %0d cycles, limit %0d",
+               admission_to_beat, SPLIT_LIMIT + JOB_TO_BEAT);
     $display("FIGURE cycles %0d", cycle);
     if (error_count == 0)
       $display("BENCH PASS");

@@ -138,6 +138,7 @@ package boucle_mme_tb_pkg;
     bit complete;
     longint complete_cycle;
     real complete_ns;
+    longint admit_cycle;
     job_record same_parity_before;
     longint tile_start[TILE_COUNT];
     longint tile_count[TILE_COUNT];
@@ -298,6 +299,8 @@ package boucle_mme_tb_pkg;
     longint activations;
     longint preambles;
     longint accepted;
+    longint offer_cycle;
+    longint last_beat_cycle;
 
     function new();
       clear();
@@ -309,6 +312,8 @@ package boucle_mme_tb_pkg;
       owed = 0;
       offered = 0;
       hold = 0;
+      offer_cycle = -1;
+      last_beat_cycle = -1;
     endfunction
 
     function void clear_rate();
