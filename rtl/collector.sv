@@ -66,8 +66,7 @@ module collector #(
     end
   end
 
-  // Selected tile
-  // Bits 63:60 of a word are zero
+  // Selected tile, whose word bits 63:60 are always zero
   logic        selected_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] selected_data;
@@ -203,7 +202,8 @@ module collector #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic written;
 
-    assign written = table_valid && table_tile[1:0] == 2'(COLUMN) && {table_tile[3:2], table_parity} == 3'(e);
+    assign written = table_valid && table_tile[1:0] == 2'(COLUMN)
+                     && {table_tile[3:2], table_parity} == 3'(e);
 
     always_ff @(posedge clk) begin
       if (written) begin

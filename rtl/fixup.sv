@@ -218,11 +218,12 @@ module fixup (
     row_index <= sum_row;
   end
 
-  // Latency check. A window opens at the landing that completes a block while
-  // the fixup is idle and the FIFO empty, and closes when the block's row 3
-  // beat is taken at the result port. It is dropped on any wait that another
-  // party causes: no converter grant in the next cycle, a read losing the port
-  // to a collector, or a result beat held by res_ready. Blocks of more than
+  // Latency check. A window opens in the cycle that the last row of a block's
+  // last segment goes to the partial buffer port, if the fixup is idle and its
+  // FIFO empty, and closes when the block's row 3 beat is taken at the result
+  // port, at most 20 cycles later. It is dropped on any wait that another party
+  // causes: no converter grant in the next cycle, a read losing the port to a
+  // collector write, or a result beat held by res_ready. Blocks of more than
   // two segments are not checked.
   localparam logic [4:0] LATENCY_LIMIT = 5'd20;
 

@@ -3,8 +3,9 @@
 // Both SRAMs share one address, so the partial buffer has a single port of
 // four accumulators. A collector holds it for a whole segment (four rows in
 // four consecutive cycles, round-robin over the columns), and the fixup reads
-// in every other cycle. The request goes through a register in front of the
-// macros, and read data is valid in the second cycle after the read is taken.
+// in the cycles that no collector writes. The request goes through a register
+// in front of the macros, and read data is valid in the second cycle after the
+// read is taken.
 
 module partial_port (
   input  logic               clk,
