@@ -89,11 +89,13 @@ module collector #(
   logic       full;
   logic [3:0] word_count;
   logic       take;
+  logic       take_middle;
   logic       take_last;
   logic       granted;
   logic       start_fill;
 
   assign take = filling && selected_valid;
+  assign take_middle = take && word_count == 4'd8;
   assign take_last = take && selected_data[57];
   assign granted = convert_grant || write_grant;
   assign start_fill = !filling && pick_valid && (!held || granted);
@@ -136,9 +138,9 @@ module collector #(
   logic        word_valid;
   logic [3:0]  word_index;
   logic [56:0] word;
-  logic [1:0]  last_select;
+  logic [1:0]  source_row;
   logic        last_partial;
-  logic        last_parity;
+  logic        source_parity;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -153,11 +155,13 @@ module collector #(
     word <= selected_data[56:0];
   end
 
+  // Every word carries the partial's flags, and word 8 delivers them early
+  // enough that the destination is known when the last word arrives
   always_ff @(posedge clk) begin
-    if (take_last) begin
-      last_select <= select;
+    if (take_middle) begin
+      source_row <= select;
       last_partial <= selected_data[58];
-      last_parity <= selected_data[59];
+      source_parity <= selected_data[59];
     end
   end
 
@@ -189,13 +193,13 @@ module collector #(
   logic [ENTRIES-1:0]       begins_table;
   logic [ENTRIES-1:0][3:0]  owner_table;
 
-  logic        complete;
+  logic        classify;
   logic [2:0]  entry;
   logic [15:0] entry_block;
   logic [15:0] next_block;
 
-  assign complete = word_valid && word_index == 4'd15;
-  assign entry = {last_select, last_parity};
+  assign classify = word_valid && word_index == 4'd8;
+  assign entry = {source_row, source_parity};
   assign entry_block = block_table[entry];
   assign next_block = entry_block + 16'd1;
 
@@ -212,7 +216,7 @@ module collector #(
         continues_table[e] <= table_continues;
         begins_table[e] <= table_begins;
         owner_table[e] <= table_owner;
-      end else if (complete && entry == 3'(e)) begin
+      end else if (classify && entry == 3'(e)) begin
         block_table[e] <= next_block;
         first_table[e] <= 1'b0;
       end
@@ -229,22 +233,23 @@ module collector #(
   logic [3:0] tile_number;
 
   assign beginning = last_partial && begins_table[entry];
-  assign tile_number = {last_select, 2'(COLUMN)};
+  assign tile_number = {source_row, 2'(COLUMN)};
 
   always_ff @(posedge clk) begin
-    if (complete) begin
+    if (classify) begin
       segment <= (first_table[entry] && continues_table[entry]) || beginning;
       partial_block <= entry_block;
-      partial_parity <= last_parity;
-      partial_slot <= {tile_number, last_parity, beginning};
+      partial_parity <= source_parity;
+      partial_slot <= {tile_number, source_parity, beginning};
       partial_owner <= beginning ? tile_number : owner_table[entry];
     end
   end
 
+  // The last word is written in the cycle after its take, ahead of the read of row 3
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       full <= 1'b0;
-    end else if (complete) begin
+    end else if (take_last) begin
       full <= 1'b1;
     end else if (granted) begin
       full <= 1'b0;
