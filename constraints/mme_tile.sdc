@@ -21,7 +21,9 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -late -net_delay 1.05
 
 # Scan enable
-if {$tile_mode eq "func"} {
+# The layout flow reads this file without SIGNOFF_MODE and leaves the scan
+# enable free, so that shift paths get hold repair at the functional period.
+if {$tile_mode eq "func" && [info exists ::env(SIGNOFF_MODE)]} {
   # Functional mode holds the scan enable low, so only capture paths are timed here.
   set_case_analysis 0 [get_ports scan_en]
 }
