@@ -5,13 +5,14 @@
 foreach lib $::env(TILE_LIBS) {
   read_liberty $lib
 }
-read_db placed.odb
+read_db final.odb
 
 # The SDC is read without its driving cells, which the timing model would add to every arc.
 set tile_mode func
+set ::clock_tree_built 1
 read_sdc views/mme_tile_views.sdc
-source $::env(TILE_PLATFORM)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef final.spef
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(TILE_CORNER)

@@ -32,3 +32,14 @@ export PLACE_PINS_ARGS = -corner_avoidance 2 -min_distance 5 -min_distance_in_tr
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.66
 export TNS_END_PERCENT = 100
+
+# Corners: setup and hold repair at both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export LAYER_PARASITICS_FILE = $(TILE_FLOW_DIR)/setRC.tcl
+
+# Clock tree and routing settings have their own files, so that a change there
+# restarts the flow at that stage.
+include $(TILE_FLOW_DIR)/cts.mk
+include $(TILE_FLOW_DIR)/route.mk

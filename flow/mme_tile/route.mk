@@ -1,0 +1,5 @@
+# Routing
+
+export PRE_GLOBAL_ROUTE_TCL = $(TILE_FLOW_DIR)/route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
