@@ -7,6 +7,7 @@ TILE_SIM_CMD ?= poppy
 TILE_EQUIV_CMD ?= eqcheck
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF ?= signoff
 NUM_CORES ?= 8
 
 TILE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -45,7 +46,8 @@ TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(TILE_PNR_CMD) NUM_CORES=$(NUM_CORES) TILE_NETLIST=$(TILE_BUILD)/synth.v \
   DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-.PHONY: tile-synth tile-floorplan tile-place tile-eqcheck tile-abstract tile-check tile-ci tile-clean FORCE
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-eco tile-final tile-eqcheck \
+  tile-abstract tile-check tile-ci tile-signoff tile-clean FORCE
 FORCE:
 
 # Stage stamps
@@ -61,12 +63,18 @@ endef
 $(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(TILE_ROOT)/tools/mme_tile_synth.tcl,\
   $(TILE_VTS) $(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT) $(notdir $(TILE_RTL))))
 $(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/synth.v $(TILE_SDC) $(TILE_FLOW)/config.mk \
-  $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl $(TILE_FLOW)/pdn.tcl,\
-  $(TILE_DONT_USE)))
+  $(TILE_FLOW)/setRC.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl \
+  $(TILE_FLOW)/pdn.tcl,$(TILE_DONT_USE) $(NUM_CORES)))
 $(eval $(call tile_stamp,place,$(TILE_BUILD)/stamps/floorplan.sum $(TILE_FLOW)/pins.tcl \
   $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/report_placed.tcl,))
+$(eval $(call tile_stamp,cts,$(TILE_BUILD)/stamps/place.sum $(TILE_FLOW)/cts.mk $(TILE_FLOW)/cts_post.tcl \
+  $(TILE_FLOW)/report_layout.tcl,))
+$(eval $(call tile_stamp,grt,$(TILE_BUILD)/stamps/cts.sum $(TILE_FLOW)/route.mk $(TILE_FLOW)/route_pre.tcl,))
+$(eval $(call tile_stamp,route,$(TILE_BUILD)/stamps/grt.sum,))
+$(eval $(call tile_stamp,eco,$(TILE_BUILD)/stamps/route.sum $(TILE_FLOW)/eco.tcl,))
+$(eval $(call tile_stamp,final,$(TILE_BUILD)/stamps/eco.sum,))
 $(eval $(call tile_stamp,eqcheck,$(TILE_BUILD)/stamps/place.sum $(TILE_BUILD)/stamps/synth.sum,))
-$(eval $(call tile_stamp,abstract,$(TILE_BUILD)/stamps/place.sum $(TILE_FLOW)/abstract.tcl,))
+$(eval $(call tile_stamp,abstract,$(TILE_BUILD)/stamps/final.sum $(TILE_FLOW)/abstract.tcl,))
 
 # Synthesis
 tile-synth: $(TILE_BUILD)/synth.v
@@ -104,9 +112,77 @@ tile-place: $(TILE_BUILD)/placed.def
 $(TILE_BUILD)/placed.def: $(TILE_BUILD)/stamps/place.sum $(TILE_BUILD)/floorplan.stamp
 	$(TILE_ORFS) do-place do-3_6_place_repair_timing
 	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_BUILD)/placed.odb
+	cp $(TILE_RESULTS)/3_6_place_repair_timing.odb $(TILE_RESULTS)/3_place.odb
 	$(call tile_placed_report,shift)
 	$(call tile_placed_report,func)
 	@grep -h "^placed" $(TILE_BUILD)/reports/placed_func_summary.txt $(TILE_BUILD)/reports/placed_shift_summary.txt
+
+# Layout reports, one corner a session
+# With several corners loaded, clock latencies and port budgets mix them.
+define tile_layout_report
+	cd $(TILE_BUILD) && TILE_STAGE=$(1) TILE_CORNER=$(2) TILE_DATABASE=$(3) TILE_SDC=$(TILE_SDC) \
+	  TILE_PARASITICS=$(4) TILE_LIBS='$(call tile_corner_libs,$(call tile_upper,$(2)))' PLATFORM_DIR=$(TILE_PLATFORM) \
+	  TILE_RCX_RULES=$(TILE_PLATFORM)/rcx_patterns.rules \
+	  $(TILE_PNR_CMD) -exit $(TILE_FLOW)/report_layout.tcl > logs/report_$(1)_$(2).log 2>&1 \
+	  || { tail -20 logs/report_$(1)_$(2).log; exit 1; }
+endef
+tile_upper = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
+tile_layout_reports = $(foreach corner,ss tt ff,$(call tile_layout_report,$(1),$(corner),$(2),$(3))$(newline))
+define newline
+
+
+endef
+
+# Clock tree, then repair with the port budgets read against it
+tile-cts: $(TILE_BUILD)/cts.stamp
+
+$(TILE_BUILD)/cts.stamp: $(TILE_BUILD)/stamps/cts.sum $(TILE_BUILD)/placed.def
+	$(TILE_ORFS) do-cts
+	$(call tile_layout_reports,cts,$(TILE_RESULTS)/4_cts.odb,placement)
+	@cat $(TILE_BUILD)/reports/cts_*_summary.txt
+	touch $@
+
+# Global routing with repair on its wires
+tile-grt: $(TILE_BUILD)/grt.stamp
+
+$(TILE_BUILD)/grt.stamp: $(TILE_BUILD)/stamps/grt.sum $(TILE_BUILD)/cts.stamp
+	$(TILE_ORFS) do-5_1_grt
+	$(call tile_layout_reports,grt,$(TILE_RESULTS)/5_1_grt.odb,placement)
+	@cat $(TILE_BUILD)/reports/grt_*_summary.txt
+	touch $@
+
+# Detailed routing, antenna repair and fill
+tile-route: $(TILE_BUILD)/route.stamp
+
+$(TILE_BUILD)/route.stamp: $(TILE_BUILD)/stamps/route.sum $(TILE_BUILD)/grt.stamp
+	$(TILE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call tile_layout_reports,route,$(TILE_RESULTS)/5_route.odb,extract)
+	@cat $(TILE_BUILD)/reports/route_*_summary.txt
+	touch $@
+
+# ECO on the routed tile: it repairs what extraction shows at both corners and
+# hands the result to the final stage in place of the flow's density fill.
+tile-eco: $(TILE_BUILD)/eco.stamp
+
+$(TILE_BUILD)/eco.stamp: $(TILE_BUILD)/stamps/eco.sum $(TILE_BUILD)/route.stamp
+	rm -f $(TILE_RESULTS)/6_1_fill.odb $(TILE_RESULTS)/6_1_fill.sdc
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco > $(TILE_BUILD)/logs/eco.log 2>&1 \
+	  || { tail -20 $(TILE_BUILD)/logs/eco.log; exit 1; }
+	test -s $(TILE_RESULTS)/6_1_fill.odb -a -s $(TILE_RESULTS)/6_1_fill.sdc
+	$(call tile_layout_reports,eco,$(TILE_RESULTS)/6_1_fill.odb,extract)
+	@cat $(TILE_WORK)/reports/asap7/mme_tile/base/eco_summary.txt $(TILE_BUILD)/reports/eco_*_summary.txt
+	touch $@
+
+# Final database, netlist, parasitics and GDS
+tile-final: $(TILE_BUILD)/final.def
+
+$(TILE_BUILD)/final.def: $(TILE_BUILD)/stamps/final.sum $(TILE_BUILD)/eco.stamp
+	$(TILE_ORFS) do-6_final.sdc do-6_report do-gds
+	cp $(TILE_RESULTS)/6_final.gds $(TILE_BUILD)/final.gds
+	cp $(TILE_RESULTS)/6_final.v $(TILE_BUILD)/final.v
+	cp $(TILE_RESULTS)/6_final.spef $(TILE_BUILD)/final.spef
+	cp $(TILE_RESULTS)/6_final.odb $(TILE_BUILD)/final.odb
+	cp $(TILE_RESULTS)/6_final.def $@
 
 # Equivalence with the RTL
 # eqcheck refuses links and inputs in its own folder, so each job runs in the
@@ -151,12 +227,15 @@ endef
 
 tile-abstract: $(TILE_BUILD)/views/mme_tile.lef
 
-$(TILE_BUILD)/views/mme_tile.lef: $(TILE_BUILD)/stamps/abstract.sum $(TILE_BUILD)/placed.def
-	mkdir -p $(TILE_BUILD)/views
+$(TILE_BUILD)/views/mme_tile.lef: $(TILE_BUILD)/stamps/abstract.sum $(TILE_BUILD)/final.def
+	rm -rf $(TILE_BUILD)/views && mkdir -p $(TILE_BUILD)/views
 	grep -v set_driving_cell $(TILE_SDC) > $(TILE_BUILD)/views/mme_tile_views.sdc
 	$(call tile_view,ss,SS)
 	$(call tile_view,tt,TT)
 	$(call tile_view,ff,FF)
+	cp $(TILE_BUILD)/final.v $(TILE_BUILD)/views/mme_tile.v
+	cp $(TILE_BUILD)/final.spef $(TILE_BUILD)/views/mme_tile.spef
+	cp $(TILE_SDC) $(TILE_BUILD)/views/mme_tile.sdc
 	ls -l $(TILE_BUILD)/views
 
 # Floorplan and scan targets of the placed tile
@@ -174,6 +253,12 @@ tile-ci: tile-place tile-check tile-eqcheck
 	  head $(TILE_BUILD)/reports/placed_func_legality.txt; echo "tile placement is not legal"; exit 1; fi
 	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TILE_BUILD)/logs/report_placed_*.log; then \
 	  echo "a tile constraint matches nothing"; exit 1; fi
+
+# The tile to GDS and views, then the whole sign-off of both modes
+TILE_SIGNOFF_CORES ?= 8
+
+tile-signoff: tile-final tile-abstract
+	$(SIGNOFF) run signoff/mme_tile.toml -j $(TILE_SIGNOFF_CORES)
 
 tile-clean:
 	rm -rf $(TILE_BUILD)
