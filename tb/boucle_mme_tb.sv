@@ -847,6 +847,24 @@ module boucle_mme_tb;
     return job;
   endfunction
 
+  // One NaN per output, placed so that together the jobs pass a NaN through every lane of every tile.
+  // With B = 32 and G = 2 each tile computes two whole blocks, both k-groups of each.
+  function automatic job_record lane_nan_job(int pass);
+    job_record job;
+    job = new(32, 2);
+    job.fill(STYLE_NARROW);
+    if (pass < 2) begin
+      for (int row = 0; row < 4; row++)
+        job.set_activation(row, 8 * $urandom_range(1, 0) + row + 4 * pass, ($urandom_range(1, 0) != 0) ? 8'h7F : 8'hFF);
+    end else begin
+      for (int block = 0; block < job.blocks; block++)
+        for (int column = 0; column < 4; column++)
+          job.set_weight(8 * $urandom_range(1, 0) + 2 * (pass - 2) + block % 2, 4 * block + column,
+                         ($urandom_range(1, 0) != 0) ? 8'h7F : 8'hFF);
+    end
+    return job;
+  endfunction
+
   // K = 65,536: sums near the accumulator's range, exact cancellation of huge partials
   function automatic job_record range_job();
     job_record job;
@@ -890,6 +908,8 @@ module boucle_mme_tb;
     submit(wide);
     // Many one-group blocks: drain-buffer stalls and wide block indices
     send_config(TILE_COUNT);
+    for (int pass = 0; pass < 6; pass++)
+      submit(lane_nan_job(pass));
     wide = random_job(300, 1);
     wide.fill(STYLE_LARGE);
     submit(wide);
