@@ -1,0 +1,106 @@
+# Top placement: global placement, port buffers, repair, detailed placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+read_db $build/floorplan.odb
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Layers
+# Signals route on M2 to M7 and the clock from M4; M8 and M9 carry the supply alone.
+# Over the tiles only M6 and M7 are free: operand wires to the inner columns cross
+# the outer tiles on M6, accumulator and job wires run down the columns on M7.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Global placement
+# The strip holds the top's logic at about a fifth of its area, so the target density
+# only sets how tightly each unit clusters at its pins.
+global_placement -timing_driven -density 0.55
+foreach blockage [[ord::get_db_block] getBlockages] {
+  $blockage setSoft
+}
+estimate_parasitics -placement
+
+# Port buffers and electrical repair
+buffer_ports
+repair_design
+detailed_placement
+optimize_mirroring
+
+# Setup repair, before the clock tree
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Channel clean-up
+# Legalisation after repair pushes some logic cells into the channels. The
+# repeaters there are held in place while hard blockages move the rest back out.
+proc remake_channel_blockages {soft} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBlockage_destroy $blockage
+  }
+  foreach box $boxes {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    if {$soft} {
+      $blockage setSoft
+    }
+  }
+  return $boxes
+}
+set held {}
+set channel_boxes [remake_channel_blockages 0]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+      break
+    }
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+remake_channel_blockages 1
+puts "Channel clean-up: [llength $held] repeaters held in the channels"
+check_placement -verbose
+
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v
+
+# Reports at SS, with the constraints' derates and uncertainties
+estimate_parasitics -placement
+set report_dir $build/reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+  > $report_dir/placed_setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/placed_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.txt
+check_setup -verbose > $report_dir/placed_check_setup.txt
+
+set cells 0
+set logic_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+  incr cells
+  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set summary [open $report_dir/placed_summary.txt w]
+puts $summary [format "placed_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "placed_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "placed_hold_wns_ps %.1f" [sta::worst_slack -min]]
+puts $summary "placed_cells $cells"
+puts $summary [format "placed_cell_area_um2 %.1f" $logic_area]
+close $summary
