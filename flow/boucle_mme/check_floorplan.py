@@ -230,8 +230,11 @@ def main():
     check("supply layers", highest == layer_index(top_supply) and {"M8", "M9"} <= supply_layers,
           f"grid on {', '.join(sorted(supply_layers, key=layer_index))}, limit {top_supply}")
 
-    # Channel contents
-    channel_boxes = []
+    # Channel and ring contents
+    array_box = (min(t["box"][0] for t in tiles.values()), array_bottom,
+                 max(t["box"][2] for t in tiles.values()), max(t["box"][3] for t in tiles.values()))
+    channel_boxes = [(die[0], array_box[1], array_box[0], die[3]), (array_box[2], array_box[1], die[2], die[3]),
+                     (array_box[0], array_box[3], array_box[2], die[3])]
     for t, tile in tiles.items():
         if t % 4 < 3:
             channel_boxes.append((tile["box"][2], tile["box"][1], tiles[t + 1]["box"][0], tile["box"][3]))
@@ -241,7 +244,7 @@ def main():
             channel_boxes.append((tile["box"][2], tile["box"][3], tiles[t + 1]["box"][0], tiles[t + 4]["box"][1]))
     logic = [c for c in components if c["master"] not in macros and not CHANNEL_CELLS.match(c["master"])
              and any(b[0] <= c["x"] < b[2] and b[1] <= c["y"] < b[3] for b in channel_boxes)]
-    check("channel contents", not logic, "buffers, inverters and taps only" if not logic
+    check("channel and ring contents", not logic, "buffers, inverters and taps only" if not logic
           else f"{len(logic)} logic cells, such as {[(c['name'], c['master']) for c in logic[:3]]}")
 
     # Bumps

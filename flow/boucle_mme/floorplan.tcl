@@ -134,9 +134,19 @@ for {set row 0} {$row < 3} {incr row} {
   lassign [tile_box [expr {4 * ($row + 1) + 3}]] - y2 x2 -
   lappend channel_boxes [list $x1 $y1 $x2 $y2]
 }
+set strip_top [expr {round($strip_height * $dbu)}]
 lassign [tile_box 0] x1 y2
 lassign [tile_box 3] - - x2
-lappend channel_boxes [list $x1 [expr {round($strip_height * $dbu)}] $x2 $y2]
+lappend channel_boxes [list $x1 $strip_top $x2 $y2]
+
+# The ring beside and above the array is kept for port buffers, taps and scan
+# returns in the same way.
+set die_box [$block getDieArea]
+lassign [tile_box 0] array_west
+lassign [tile_box 15] - - array_east array_north
+lappend channel_boxes [list [$die_box xMin] $strip_top $array_west [$die_box yMax]]
+lappend channel_boxes [list $array_east $strip_top [$die_box xMax] [$die_box yMax]]
+lappend channel_boxes [list $array_west $array_north $array_east [$die_box yMax]]
 foreach box $channel_boxes {
   odb::dbBlockage_create $block {*}$box
 }

@@ -7,6 +7,9 @@ read_db $build/floorplan.odb
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
+# The top's long nets cross the tiles, where only M6 and M7 are free, so signal
+# wires are estimated on those two layers rather than at the platform's average.
+set_wire_rc -signal -layers {M6 M7}
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # Layers
@@ -25,8 +28,11 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
+# buffer_ports leaves out scan_en, which the functional constraints hold at 0, so it
+# gets its port buffer here and its tree from repair_design.
 buffer_ports
-repair_design
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_input -net_name scan_en_buffered
+repair_design -case_ports
 detailed_placement
 optimize_mirroring
 

@@ -1,0 +1,21 @@
+# Trial global route of the placed top, for its congestion
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/setup.tcl
+
+read_db $build/placed.odb
+read_sdc $::env(TOP_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -allow_congestion -congestion_report_file $build/reports/placed_congestion.rpt
+
+estimate_parasitics -global_routing
+set report [open $build/reports/placed_congestion.rpt]
+set congested [regexp -all {violation type} [read $report]]
+close $report
+set summary [open $build/reports/placed_route_summary.txt w]
+puts $summary "congested_gcell_edges $congested"
+puts $summary [format "routed_wns_ps %.1f" [sta::worst_slack -max]]
+puts $summary [format "routed_tns_ps %.1f" [sta::total_negative_slack -max]]
+close $summary
