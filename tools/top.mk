@@ -41,7 +41,7 @@ define top_layout_step
 	  || { tail -20 logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-check top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-congestion top-check top-picture top-clean
 
 # Synthesis
 top-synth: $(TOP_BUILD)/synth.v
@@ -68,6 +68,13 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl
 	@mkdir -p $(TOP_BUILD)/reports
 	$(call top_layout_step,place)
 	@cat $(TOP_BUILD)/reports/placed_summary.txt
+
+# Trial global route of the placed top
+top-congestion: $(TOP_BUILD)/reports/placed_route_summary.txt
+
+$(TOP_BUILD)/reports/placed_route_summary.txt: $(TOP_BUILD)/placed.def $(TOP_FLOW)/congestion.tcl
+	$(call top_layout_step,congestion)
+	@cat $@
 
 # Floorplan targets of the placed top
 top-check: $(TOP_BUILD)/placed.def
