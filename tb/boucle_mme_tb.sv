@@ -510,7 +510,7 @@ module boucle_mme_tb;
     end
   end
 
-  // Sequencing helpers
+  // Sequencing tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk);
@@ -577,11 +577,6 @@ module boucle_mme_tb;
       @(posedge clk);
   endtask
 
-  task automatic wait_complete(job_record job);
-    while (!job.complete)
-      @(posedge clk);
-  endtask
-
   function automatic void set_traffic(int operand_gap, int result_ready, int command_gap);
     operand_gap_percent = operand_gap;
     result_ready_percent = result_ready;
@@ -613,7 +608,7 @@ module boucle_mme_tb;
     return total;
   endfunction
 
-  // Rate lost to the preambles alone
+  // Rate with only the preambles lost
   function automatic real preamble_rate();
     real total;
     total = 0.0;
@@ -625,13 +620,12 @@ module boucle_mme_tb;
 
   // Runs
 
-
   // Sustained workload: no valid gap, no ready stall, and no bubble in any tile
   task automatic run_workload();
     job_record job;
     real figure;
     set_traffic(0, 100, 0);
-    job = random_job(64, 512);
+    job = new(64, 512);
     job.fill(STYLE_UNIFORM);
     clear_rates();
     submit(job);
@@ -901,7 +895,7 @@ module boucle_mme_tb;
     send_config(TILE_COUNT);
     submit(rounding);
     submit(nan);
-    wide = random_job(4, 64);
+    wide = new(4, 64);
     wide.fill(STYLE_LARGE);
     submit(random_job(8, 16));
     send_config(5);
@@ -910,7 +904,7 @@ module boucle_mme_tb;
     send_config(TILE_COUNT);
     for (int pass = 0; pass < 6; pass++)
       submit(lane_nan_job(pass));
-    wide = random_job(300, 1);
+    wide = new(300, 1);
     wide.fill(STYLE_LARGE);
     submit(wide);
     wait_idle();
