@@ -900,11 +900,12 @@ module boucle_mme_tb;
     submit(random_job(8, 16));
     send_config(5);
     submit(wide);
-    // Many one-group blocks: drain-buffer stalls and wide block indices
     send_config(TILE_COUNT);
     for (int pass = 0; pass < 6; pass++)
       submit(lane_nan_job(pass));
-    wide = new(300, 1);
+    // Many blocks of three k-groups: drain-buffer stalls, and tiles 14 and 15 share block 2,062,
+    // so block indices up to bit 11 pass through the partial buffer and the fixup
+    wide = new(2200, 3);
     wide.fill(STYLE_LARGE);
     submit(wide);
     wait_idle();
