@@ -151,6 +151,7 @@ foreach box $channel_boxes {
   odb::dbBlockage_create $block {*}$box
 }
 
+source $flow_dir/scan_swap.tcl
 source $flow_dir/taps.tcl
 source $flow_dir/pins.tcl
 source $flow_dir/pdn.tcl

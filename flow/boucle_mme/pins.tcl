@@ -46,24 +46,37 @@ dict for {index inst} $tiles {
 place_pin -pin_name clk -layer M5 -location [list [expr {$ring_x / 2.0}] 0] -force_to_die_boundary
 
 # Scan
-# Each column's chain enters under its bottom tile and returns from the top tile
-# through the ring: columns 0 and 1 down the west side, 2 and 3 down the east.
+# Each column's chain enters straight below its bottom tile's scan inputs. It
+# returns from the top tile down the nearest side of the array that carries no
+# other column's return: the west and east ring for the outer columns, and the
+# channel between each inner column and its outer neighbour.
 set pin_pitch 0.384
 for {set column 0} {$column < 4} {incr column} {
-  lassign [tile_box $column] x1 - x2 -
-  set x [expr {([microns $x1] + [microns $x2]) / 2.0 - 4.0}]
-  south_pins [list "scan_in\[[expr {2 * $column}]\]" "scan_in\[[expr {2 * $column + 1}]\]"] $x $pin_pitch
+  foreach bit {0 1} {
+    set box [[[dict get $tiles $column] findITerm "scan_in\[$bit\]"] getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    place_pin -pin_name "scan_in\[[expr {2 * $column + $bit}]\]" -layer M5 -location [list $x 0] \
+      -force_to_die_boundary
+  }
 }
-south_pins {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} [expr {$ring_x + 2.0}] $pin_pitch
-south_pins {scan_out[4] scan_out[5] scan_out[6] scan_out[7]} \
-  [expr {$die_width - $ring_x - 2.0 - 3 * $pin_pitch}] $pin_pitch
+lassign [tile_box 0] west_edge - outer_west -
+lassign [tile_box 1] inner_west - - -
+lassign [tile_box 2] - - inner_east -
+lassign [tile_box 3] outer_east - east_edge -
+set return_paths [list [expr {$west_edge / 2.0}] [expr {($outer_west + $inner_west) / 2.0}] \
+  [expr {($inner_east + $outer_east) / 2.0}] [expr {($east_edge + [$die_box xMax]) / 2.0}]]
+foreach column {0 1 2 3} middle $return_paths {
+  set x [expr {[microns $middle] + ($column == 0 ? 2.0 : -0.5 * $pin_pitch)}]
+  south_pins [list "scan_out\[[expr {2 * $column}]\]" "scan_out\[[expr {2 * $column + 1}]\]"] $x $pin_pitch
+}
 
 # Command stream, status, reset and the top's own chains west of centre
-# The command decoder and splitter sit here, west of the SRAMs.
-set sram_west [microns [[[lindex $srams 0] getBBox] xMin]]
+# The command decoder and splitter sit here, between column 1's scan inputs and
+# the return of its chain.
 set command_ports [concat [port_bits {cmd_data*}] cmd_valid cmd_ready]
 set control_ports {busy cmd_error rst_n scan_en scan_in[8] scan_in[9] scan_out[8] scan_out[9]}
-set x [expr {$sram_west - 6.0 - $pin_pitch * ([llength $command_ports] + [llength $control_ports])}]
+set column_middle [microns [expr {([lindex [tile_box 1] 0] + [lindex [tile_box 1] 2]) / 2}]]
+set x [expr {$column_middle - 8.0 - $pin_pitch * ([llength $command_ports] + [llength $control_ports])}]
 set x [south_pins $control_ports $x $pin_pitch]
 south_pins $command_ports [expr {$x + $pin_pitch}] $pin_pitch
 

@@ -25,6 +25,7 @@ global_placement -timing_driven -density 0.55
 foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
+source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 
 # Port buffers and electrical repair
@@ -85,28 +86,3 @@ check_placement -verbose
 write_db $build/placed.odb
 write_def $build/placed.def
 write_verilog $build/placed.v
-
-# Reports at SS, with the constraints' derates and uncertainties
-estimate_parasitics -placement
-set report_dir $build/reports
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-  > $report_dir/placed_setup_paths.txt
-report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/placed_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/placed_electrical.txt
-check_setup -verbose > $report_dir/placed_check_setup.txt
-
-set cells 0
-set logic_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
-  incr cells
-  set logic_area [expr {$logic_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
-set summary [open $report_dir/placed_summary.txt w]
-puts $summary [format "placed_wns_ps %.1f" [sta::worst_slack -max]]
-puts $summary [format "placed_tns_ps %.1f" [sta::total_negative_slack -max]]
-puts $summary [format "placed_hold_wns_ps %.1f" [sta::worst_slack -min]]
-puts $summary "placed_cells $cells"
-puts $summary [format "placed_cell_area_um2 %.1f" $logic_area]
-close $summary
