@@ -58,16 +58,21 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) $(TOP_ROOT)/constraints/boucle_mme.sdc $(TOP_RO
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 $(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_TILE_VIEWS)/mme_tile.lef \
-  $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl taps.tcl pins.tcl pdn.tcl)
+  $(addprefix $(TOP_FLOW)/,setup.tcl floorplan.tcl scan_swap.tcl taps.tcl pins.tcl pdn.tcl)
 	$(call top_layout_step,floorplan)
 
 # Placement: global placement, port buffers, repair, detailed placement, reports
 top-place: $(TOP_BUILD)/placed.def
 
-$(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/floorplan.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+  $(TOP_FLOW)/report.tcl
 	@mkdir -p $(TOP_BUILD)/reports
 	$(call top_layout_step,place)
-	@cat $(TOP_BUILD)/reports/placed_summary.txt
+	cd $(TOP_BUILD) && $(TOP_ENV) TOP_MODE=func $(TOP_PNR_CMD) -exit $(TOP_FLOW)/report.tcl > logs/report_func.log 2>&1 \
+	  || { tail -20 logs/report_func.log; exit 1; }
+	cd $(TOP_BUILD) && $(TOP_ENV) TOP_MODE=shift $(TOP_PNR_CMD) -exit $(TOP_FLOW)/report.tcl > logs/report_shift.log 2>&1 \
+	  || { tail -20 logs/report_shift.log; exit 1; }
+	@cat $(TOP_BUILD)/reports/placed_func_summary.txt $(TOP_BUILD)/reports/placed_shift_summary.txt
 
 # Trial global route of the placed top
 top-congestion: $(TOP_BUILD)/reports/placed_route_summary.txt
