@@ -21,7 +21,13 @@ set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set cell_area 0.0
 set flavours {R 0 L 0 SL 0}
+set open_supplies 0
 foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
   set master [$inst getMaster]
   if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
   incr cells
@@ -36,6 +42,7 @@ puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
 puts $summary [format "hold_wns_ps %.1f" [sta::worst_slack -min]]
 puts $summary "cells $cells"
+puts $summary "open_supply_pins $open_supplies"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 puts $summary [format "rvt_lvt_slvt_pct %.1f %.1f %.1f" {*}[lmap flavour {R L SL} {
   expr {100.0 * [dict get $flavours $flavour] / $cells}}]]
