@@ -41,7 +41,7 @@ define top_layout_step
 	  || { tail -20 logs/$(1).log; exit 1; }
 endef
 
-.PHONY: top-synth top-floorplan top-place top-congestion top-check top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-congestion top-check top-picture top-ci top-clean
 
 # Synthesis
 top-synth: $(TOP_BUILD)/synth.v
@@ -94,6 +94,15 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def $(TOP_FLOW)/picture.tcl
 	cd $(TOP_BUILD) && $(TOP_ENV) TOP_PICTURE_DEF=$(TOP_BUILD)/placed.def TOP_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) -exit $(TOP_FLOW)/picture.tcl > logs/picture.log 2>&1 \
 	  || { tail -20 logs/picture.log; exit 1; }
+
+# Landing checks of the top: placement, its constraints and the floorplan check
+top-ci: top-place top-check
+	@if [ -s $(TOP_BUILD)/reports/placed_func_check_setup.txt ] || [ -s $(TOP_BUILD)/reports/placed_shift_check_setup.txt ]; then \
+	  cat $(TOP_BUILD)/reports/placed_*_check_setup.txt; echo "top constraints leave paths unchecked"; exit 1; fi
+	@if ! grep -q "open_supply_pins 0" $(TOP_BUILD)/reports/placed_func_summary.txt; then \
+	  echo "top cells with open supply pins"; exit 1; fi
+	@if grep -h "STA-.*\(not found\|does nothing\|no such\)" $(TOP_BUILD)/logs/report_*.log; then \
+	  echo "a top constraint matches nothing"; exit 1; fi
 
 top-clean:
 	rm -rf $(TOP_BUILD)
