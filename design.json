@@ -67,7 +67,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/boucle_mme/config.mk",
+  "config": "flow/boucle_mme/setup.tcl",
   "sdc": [
    "constraints/boucle_mme.sdc"
   ]

@@ -46,7 +46,18 @@
   "instance": "dut.g_tile[0].u_tile",
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=back_to_back",
+   "+test=k128",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=special",
+   "+test=small",
+   "+test=commands",
+   "+test=reset",
+   "+test=fixup",
+   "+test=out_of_order",
+   "+test=skip_tiles"
   ]
  },
  "spec": "doc/spec.rst",

@@ -10,15 +10,14 @@ gds = "build/boucle_mme/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/boucle_mme.sdc"]
-vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/boucle_mme.sdc"]
-vars = { MODE = "shift" }
 
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "mme_tile"
