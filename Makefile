@@ -12,7 +12,7 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function ci signoff
+.PHONY: help model-test check-function check-early ci
 
 help:
 	@echo "make ci          the checks that run at every landing"
@@ -22,7 +22,17 @@ help:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-# Lock, design and bench checks of both levels
+SIGNOFF_CORES ?= 12
+
+# Lock, design, bench and mutant checks of both levels
 check-function:
-	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench --out build/signoff/ci_mme_tile
-	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench --out build/signoff/ci_boucle_mme
+	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
+	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
+
+# Constraints and taps of both placed levels
+check-early: tile-place top-place
+	$(SIGNOFF) run signoff/mme_tile.toml --early build/mme_tile/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/boucle_mme.toml --early build/boucle_mme/placed.def -j $(SIGNOFF_CORES)
+
+# Landing checks
+ci: model-test tile-ci top-ci check-early check-function
