@@ -17,8 +17,9 @@ therefore bit-exact and independent of the split. Two jobs can be in flight,
 so the tiles never wait for the previous job's results.
 
 The design has two levels: ``NUM_TILES`` (16) hardened compute tiles,
-``mme_tile``, of about 27,000 cells each, and the top, ``boucle_mme``, with
-about 16,000 cells of its own and two ``fakeram_256x128`` SRAMs. The ports,
+``mme_tile``, of 15,904 cells each at the first synthesis, and the top,
+``boucle_mme``, with 26,107 cells of its own and two ``fakeram_256x128``
+SRAMs. The ports,
 formats and the rules seen at the ports are in the Boucle-MME interface. This
 document covers how the engine works and why its sizes and budgets are what
 they are.
@@ -51,8 +52,8 @@ result. The FP32 conversion rounds to nearest, ties to even. The sum ranges
 from 2^-18 to below 2^34 in magnitude, inside FP32's normal range, so the
 converter needs no subnormal, overflow or infinity case.
 
-A lane whose activation or weight is NaN (0x7F or 0xFF) adds 0 and sets the
-lane's NaN flag. The flags are ORed along with the sums, and a set flag gives
+A lane whose activation or weight is NaN (0x7F or 0xFF) forces its product
+to 0 and sets the lane's NaN flag. The flags are ORed along with the sums, and a set flag gives
 0x7FC00000 at the converter. Bytes that the tile ignores (the preamble's
 activations and the last k-group's weights) never reach a lane.
 
@@ -89,37 +90,57 @@ fourth cycle, and a k-group of 128 MACs takes 4 cycles, so the tile retires
 
 The split of S1 to S4 may move with placed timing. S5 must not be pipelined,
 because the statement of work (section Known risks) fixes the 56-bit add with
-its bank select at one cycle.
+its bank select at one cycle. A beat taken in cycle t is in S5 in cycle t + 5.
 
 On the first k-group of a block, or of the tile's job, S5 loads the row with
 the sum instead of adding. On the last k-group of a block, or of the job, the
-result goes to a 16-entry drain buffer, which empties through ``acc_*`` at one
-word a cycle while the next block runs. The sequencer admits a block's last
-k-group only when the drain buffer will be free by the time that k-group
-reaches S5, and lowers ``op_ready`` otherwise. With ``acc_ready`` high this
-never stalls for G of 4 or more, because the 16 words leave in 16 cycles and
-the next block takes 4G.
+result goes to a 16-entry drain buffer instead, one row of four words for
+each beat, and the buffer sends the words through an output register on
+``acc_*``, one a cycle in the order 4r + c. If the first beat of a partial's
+last k-group is taken in cycle t, word 0 of the partial is on ``acc_valid``
+in cycle t + 7 at the earliest, and with ``acc_ready`` high word 15 follows
+in cycle t + 22.
 
-The sequencer holds the current job (offset, count, G and parity, taken at
-``job_valid``) and one queued job. The queued job starts with its own 4
-preamble beats right after the current job's last operand beat, so a tile
-streams across jobs without a gap. The sequencer counts k-groups within the
-block, marks the first and last, and tags every word with the last-word flag,
-the last-partial flag and the parity of the job that produced it. The parity
-is latched with each job, because a tile that has no share of a job cannot
-count parities itself.
+The drain buffer is admitted row by row, and conservatively. Each beat of a
+last k-group is admitted only when its drain row is free, and the row stays
+reserved from that admission until its fourth word moves into the output
+register. The S5 write cannot stall, while ``acc_ready`` can hold the drain
+for any time, so the row must be known free before the beat enters the
+pipeline. A beat that is held waits in the skid register and ``op_ready``
+falls. With ``acc_ready`` high, row r of a partial whose last k-group starts
+in cycle t frees at the end of cycle t + 9 + 4r, so row 3 of the next partial
+may enter from cycle t + 22 and that partial's last k-group may start from
+t + 19. A tile therefore runs without a stall only while consecutive partial
+ends are at least 19 beats apart with ``acc_ready`` high, that is for
+partials of 5 or more k-groups, or of 4 with a preamble between them. Below
+4 k-groups the 16-entry buffer alone, emptied at one word a cycle, forces
+stalls.
 
-Clock gates (``clock_gate``, the kit's ICG with SE on ``scan_en``) cover the
-two weight buffers by column (8 gates), the activation register, each
-accumulator row bank (4) and each drain-buffer row (4).
+The sequencer holds the current job (offset, count, G and parity) and one
+queued job. Every job passes through the queue register, which is the only
+register that the job bus feeds, and starts from there when the tile is idle
+or on the current job's last operand beat. So ``op_ready`` rises 2 cycles
+after a ``job_valid`` pulse to an idle tile, and a pulse in the same cycle as
+the current job's last beat, with nothing queued, leaves one idle cycle
+between the jobs. A job queued earlier starts with its own 4 preamble beats
+right after the current job's last beat, so the tile streams across jobs
+without a gap. The top never sends a ``job_count`` of 0.
+
+The sequencer counts k-groups within the block, marks the first and last, and
+tags every word with the last-word flag, the last-partial flag and the parity
+of the job that produced it. The parity is latched with each job, because a
+tile that has no share of a job cannot count parities itself.
+
+Every clock gate is a ``clock_gate``, the kit's ICG with its SE pin on
+``scan_en`` (section Scan and modes lists them).
 
 Top
 ---
 
 All top logic sits in the south strip: the command decoder and splitter west
-of centre, the four column collectors under their tile columns, the two SRAMs
-at the centre with the fixup unit and the converter between them, and the
-result register at the south edge under the fixup.
+of centre, the two SRAMs at the centre with the fixup unit and the converter
+between them, the result register at the south edge between the SRAMs, and
+the four column collectors (section Floorplan gives where they ended up).
 
 Command decoder
 ~~~~~~~~~~~~~~~
@@ -127,7 +148,10 @@ Command decoder
 The decoder has one packet register, and ``cmd_ready`` is its empty flag gated
 by the top's local reset. It never depends on ``cmd_data`` or ``cmd_valid`` in
 the same cycle. The rules for each packet, and the admission rule for JOB, are
-given in the interface, section Commands.
+given in the interface, section Commands. The decoder keeps one active flag a
+parity, set at admission and cleared by the handshake of the job's beat with
+``res_last``, and ``busy`` is high while a packet is held or either flag is
+set.
 
 Admission waits for the previous job of the same parity, not for the older of
 two running jobs. The older-job rule fails when jobs finish out of order: job 0
@@ -145,12 +169,15 @@ s_t = t q + min(t, m). Iteration i belongs to block i div G at k-group
 i mod G, so the tile's first block is s_t div G and its offset is s_t mod G.
 Tiles with C_t = 0, and tiles t >= A, get no job.
 
-The splitter works sequentially. It makes one division of I by A and one of q
-by G (quotient q_b, remainder q_r), then handles one tile a cycle, adding q_b
-and q_r (and one more iteration for t < m) to the running block and offset.
-It must send the last ``job_valid`` of a job within 100 cycles of admission,
-which two 30-cycle radix-2 divisions and 16 tile cycles meet. The splitter
-works on the next job while the previous one runs.
+The splitter works sequentially. It forms I = BG by shift and add (14
+cycles), divides I by A and then q by G (quotient q_b, remainder q_r) by
+radix-2 steps (29 cycles each), then handles one tile a cycle, adding q_b and
+q_r (and one more iteration for t < m) to the running block and offset.
+With the cycle that starts the product and the output register, tile t's
+``job_valid`` comes 74 + t cycles after the admission cycle
+(1 + 14 + 2 x 29 + t + 1), and the last one 89 cycles after it at A = 16.
+The limit is 100 cycles. The splitter works on the next job while the previous
+one runs, and marks the job's split as finished once its last tile is sent.
 
 A tile's j-th partial belongs to block s_t div G + j. Its first partial
 continues a block begun on an earlier tile when the offset is not 0. Its last
@@ -159,12 +186,13 @@ multiple of G and that block starts inside the tile's range. Every other
 partial is a whole block. A partial that continues a block and does not end it
 (a middle segment) counts as continuing.
 
-For each tile and parity the top keeps the first block, the two flags above,
-the semaphore owner of the continued block (the first tile of that block) and
-a partial counter. For each owner tile f and parity p it keeps one semaphore:
-the block index, the expected segment count (the tiles f to l whose ranges
-meet the block) and the landing count. Each tile begins at most one split
-block a job, so one semaphore per tile and parity is enough.
+For each tile and parity the top keeps, in the tile's column collector, the
+block of its next partial, a first-partial flag, the two flags above and the
+semaphore owner of the continued block (the first tile of that block). For
+each owner tile f and parity p it keeps one semaphore with the expected
+segment count (the tiles f to l whose ranges meet the block) and the landing
+count, and no block index. Each tile begins at most one split block a job, so
+one semaphore per tile and parity is enough.
 
 Worked example: B = 4, G = 3, A = 5 and parity 0, so I = 12, q = 2 and m = 2.
 
@@ -210,9 +238,9 @@ Worked example: B = 4, G = 3, A = 5 and parity 0, so I = 12, q = 2 and m = 2.
      - 1
      - block 3 k-groups 1 to 2, continuing (owner 3), slot 16
 
-Semaphore (2, 0) holds block 2 and expects 2 segments, read in the order
-slot 9, slot 12. Semaphore (3, 0) holds block 3 and expects 2, read from
-slots 13 and 16. Tiles 5 to 15 get no job. With B = 1, G = 8 and A = 3 the
+Semaphore (2, 0) stands for block 2 and expects 2 segments, read in the
+order slot 9, slot 12. Semaphore (3, 0) stands for block 3 and expects 2,
+read from slots 13 and 16. Tiles 5 to 15 get no job. With B = 1, G = 8 and A = 3 the
 tiles get 3, 3 and 2 k-groups: tile 0 begins the block, tile 1 holds a middle
 segment (continuing, slot 4 + 2p) and tile 2 ends it, so semaphore (0, p) expects
 3. The reference model checks both examples.
@@ -229,13 +257,15 @@ it toggled its own.
 Collectors
 ~~~~~~~~~~
 
-Each tile column c has a collector under it for tiles c, c+4, c+8 and c+12. It
-serves them round-robin and takes a whole partial from one tile before moving
-on. It buffers the whole partial (16 entries of 57 bits, a 56-bit sum and a
-NaN flag, 912 flops a collector) and asks for the converter, or for the
-partial-buffer port, only when all four rows are present. It then sends the
-four rows in four consecutive cycles. Rows free as they leave, so the next
-partial can enter behind them.
+Each tile column c has a collector for tiles c, c+4, c+8 and c+12. It serves
+them round-robin and takes a whole partial from one tile before moving on.
+Each word passes one register stage and then enters a buffer for the whole
+partial (16 entries of 57 bits, a 56-bit sum and a NaN flag, 912 flops a
+collector). The collector asks for the converter, or for the partial-buffer
+port, in the cycle after it takes the partial's last word, and sends the four
+rows in the four cycles after the grant. The next partial starts entering in
+the cycle after the grant, and each row is read out before its first new word
+is written.
 
 Buffering the whole partial matters at K = 256. A collector that asked for the
 converter as soon as its first row was complete would hold it for 13 cycles a
@@ -244,20 +274,40 @@ block while rows arrive every four cycles. A block of 16 outputs at K = 256 is
 cycle. With whole-partial buffering each block takes the converter for 4
 cycles.
 
-The collector classifies each partial by the tile's per-parity state and its
-partial counter, using bit 59 for the parity and bit 58 to close the tile's
-job. A whole block goes to the converter. A segment goes to the partial
-buffer.
+The collector classifies each partial at its ninth word, by the tile's
+per-parity state, using bit 59 for the parity and bit 58 to close the tile's
+job, so the destination is known when the last word arrives. A whole block
+goes to the converter. A segment goes to the partial buffer, and its write
+waits until its job's split has finished, so that the expected counts of the
+semaphores are final when it lands.
 
 Partial buffer and slots
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Two ``fakeram_256x128`` behind ``partial_ram`` give 64 slots of 16
 accumulators. Row r of a segment goes to address 4 slot + r, columns 0 and 1
-in SRAM 0 and columns 2 and 3 in SRAM 1. Each 128-bit word holds two 57-bit
-entries, and the packing is the RTL's own choice because nothing outside reads
-it. A tile stores at most two segments a job (one continuing, one beginning),
-so with two parities it needs four slots.
+in SRAM 0 and columns 2 and 3 in SRAM 1. Nothing outside reads the words, and
+the packing is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits of SRAM i
+     - content
+   * - [55:0]
+     - sum of column 2i
+   * - [56]
+     - NaN flag of column 2i
+   * - [119:64]
+     - sum of column 2i + 1
+   * - [120]
+     - NaN flag of column 2i + 1
+   * - [63:57], [127:121]
+     - zero
+
+A tile stores at most two segments a job (one continuing, one beginning), so
+with two parities it needs four slots.
 
 .. list-table::
    :header-rows: 1
@@ -270,64 +320,96 @@ so with two parities it needs four slots.
    * - 4t + 2p + 1
      - tile t, parity p, beginning segment (last partial)
 
-No slot is ever contended, and 64 slots serve 16 tiles exactly. A segment has
-landed when its last row is written. Collector writes take the port ahead of
-fixup reads. The SRAMs are not reset, because no word is read before it is
-written in the same job.
+No slot is ever contended, and 64 slots serve 16 tiles exactly. Both SRAMs
+share one address, so the partial buffer has a single port of four
+accumulators, with a request register in front of the macros. Collector
+writes take the port ahead of fixup reads. The collectors take turns in
+column order, and a granted collector keeps the port for its whole segment
+(4 rows in 4 consecutive cycles). Fixup reads use every cycle without a
+write, and a read that loses is repeated in a later cycle. Read data is used
+in the second cycle after the read is taken.
+
+A segment lands in the cycle in which its last row enters the request
+register, and the macros write that row at the next edge. The SRAMs are not
+reset, because no word is read before it is written in the same job.
 
 Semaphores and fixup
 ~~~~~~~~~~~~~~~~~~~~
 
 The segments of a block come from consecutive tiles, so K order is tile order.
-Semaphore (f, p) counts landings and, at the expected count, puts the block in
-a FIFO of 32 entries, one for each semaphore, which therefore never fills.
+Semaphore (f, p) counts landings and, at the expected count, puts (f, p) in a
+completion FIFO of 32 entries, which has room for every semaphore and so
+never fills. The semaphore holds no block index. The fixup unit takes the
+block from the owner tile's per-tile state, which after the tile's last
+partial holds the block after the one that the tile began.
 
-For each row r the fixup unit reads both SRAMs at 4 slot + r for each segment
-in tile order (slot 4f + 2p + 1, then 4t + 2p for t = f+1 to l), adds the
-four sums of the row in 56 bits and ORs their NaN flags. Each finished row
-goes to the converter, which the fixup unit holds for the block.
+The fixup unit asks for the converter when the FIFO is not empty, and pops
+the head in the cycle of the grant. For each row r it then reads both SRAMs
+at 4 slot + r for each segment in tile order (slot 4f + 2p + 1, then 4t + 2p
+for t = f+1 to l), adds the four sums of the row in 56 bits and ORs their
+NaN flags. Each finished row goes to the converter, which the fixup unit
+holds for the block.
 
 The limit is 20 cycles from the landing of the last segment to the last FP32
-beat, for a block of two segments with no contention. The plan of stages
-gives about 14:
+beat, for a block of two segments with no contention. As built it takes 18,
+counted from the landing cycle L:
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 70 30
 
    * - step
-     - cycles
-     - total
-   * - semaphore count and FIFO
-     - 2
-     - 2
-   * - 8 reads (4 rows, 2 segments)
-     - 8
-     - 10
-   * - SRAM read latency
-     - 1
-     - 11
-   * - add of the last segment
-     - 1
-     - 12
-   * - FP32 conversion and result register
-     - 2
-     - 14
+     - cycle
+   * - last row enters the request register, the semaphore reaches its count
+     - L
+   * - FIFO head, converter grant, first read
+     - L + 1
+   * - 8 reads (4 rows, 2 segments), the last taken
+     - L + 8
+   * - last read in the request register, the macros read
+     - L + 9
+   * - read data into the segment register
+     - L + 10
+   * - segment added into the row sums
+     - L + 11
+   * - row 3 to the converter
+     - L + 12
+   * - converter input register
+     - L + 13
+   * - converter stages 1 to 3, then rounding into the result queue
+     - L + 14 to L + 16
+   * - result queue to the port register
+     - L + 17
+   * - row 3 on ``res_valid``, taken with ``res_ready`` high
+     - L + 18
 
-An assertion in the fixup unit checks the 20 cycles for every two-segment
-block whose window sees no collector write, no wait for the converter and
-``res_ready`` high throughout.
+That is 17 cycles from the macro write of the last row. These figures replace
+the plan's estimate of about 14 cycles.
+
+An assertion in the fixup unit holds the limit. Its window opens in the
+landing cycle of a block's last segment when the fixup unit is idle, its FIFO
+is empty and no other window is open. It closes when that block's row 3 beat
+is taken at the result port, and the assertion fails if that is more than 20
+cycles after the landing. The window is dropped, and the block not checked,
+if the converter is not granted in the cycle after the landing, if the block
+has more than two segments, if a fixup read loses the port to a collector
+write, or if a result beat waits for ``res_ready``.
 
 Converter and results
 ~~~~~~~~~~~~~~~~~~~~~
 
 The converter takes one row of four sums a cycle and serves one source (a
 collector or the fixup unit) for a whole block, so a block's four beats are
-never interleaved with another's. It takes the magnitude, counts leading
-zeros, shifts and rounds, in two stages. A two-entry output buffer keeps
-``res_valid`` and ``res_data`` stable under back-pressure. The top counts
-blocks sent for each job and raises ``res_last`` on the fourth beat of the
-B-th.
+never interleaved with another's. Requests are granted round-robin over
+collectors 0 to 3 and then the fixup unit, and a grant lasts one block.
+Behind an input register, three register stages take the magnitude, shift
+out its leading zero bytes and then its leading zero bits, and the rounding
+and packing run into an 8-entry result queue in front of the port register.
+A block is granted only when the queue and the port register have room for
+all 4 of its beats, counted from the grant until each beat leaves the port,
+so the converter never has to stop and ``res_valid`` and ``res_data`` stay
+stable under back-pressure. The arbiter counts the blocks granted for each
+job and raises ``res_last`` on row 3 of the B-th.
 
 Throughput
 ----------
@@ -380,9 +462,9 @@ Back-to-back jobs
 Every job costs each tile its 4 preamble beats, so a tile with C k-groups a
 job runs at 32 C / (C + 1) MACs a cycle when jobs follow each other without a
 gap. The engine's rate is the sum over the active tiles. For example, B = 64
-at K = 256 gives C = 128 and 16 x 32 x 128 / 129 = 508.0. At K = 128 the same
-B gives C = 64 and at most 504.1, reached only with the result stream and
-collectors fully busy.
+at K = 256 gives C = 128 and 16 x 32 x 128 / 129 = 508.031. The prediction
+assumes that no partial is short enough to stall the drain buffer (section
+Tile), which holds for blocks of 5 or more k-groups.
 
 While a tile streams job n, job n+1 must be admitted and split, and its
 admission waits for the last result of job n-1. The prediction therefore
@@ -395,25 +477,62 @@ Reset
 -----
 
 ``rst_n`` is registered once at the top and once more in each tile, so the
-logic of every level is in reset at most two cycles behind the pin. Only
-control registers are reset. Datapath registers and the SRAMs are not.
+logic of every level is in reset at most two cycles behind the pin. Only the
+control registers below are reset. Datapath registers, tags, counters that
+are loaded before use, and the SRAMs are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - registers cleared by the local reset
+   * - tile sequencer
+     - current-job and queued-job flags, beat counter, skid-full flag, weight
+       buffer write select, the valid flags of stages 0 to 4
+   * - tile drain buffer
+     - read row and column, output-valid flag, row-reserved and row-written
+       flags
+   * - command decoder
+     - packet-valid flag, ``cmd_error``, active tile count (to NUM_TILES),
+       next parity, the two job-active flags
+   * - splitter
+     - state, ``job_valid`` of every tile, the table and semaphore write
+       strobes, the two split-finished flags
+   * - collector
+     - filling flag, selected tile (so that row 0 is served first), word
+       count, held and full flags, word-valid flag
+   * - partial-buffer port
+     - writing flag, last writer (so that column 0 writes first), macro
+       enable and write enable
+   * - semaphores
+     - FIFO write and read pointers
+   * - fixup unit
+     - active and issuing flags, the valid flags of the read pipeline and of
+       the finished row, the latency window
+   * - converter arbiter
+     - owned flag, owner (so that collector 0 is granted first), reserved
+       result places, converter input valid
+   * - FP32 converter
+     - the valid flags of its three stages
+   * - result buffer
+     - queue write and read pointers, ``res_valid``
 
 Every ready output is gated by its level's local reset, not only registered,
 so no port accepts a transfer while the logic behind it is in reset. Because
 the reset is registered, a transfer offered in the first two cycles after
-``rst_n`` falls may still be taken and then lost. A command offered in the
-first cycle after the reset ends is taken at once, because ``cmd_ready``
-rises at the edge that first samples ``rst_n`` high. The top sends no
+``rst_n`` falls may still be taken and then lost. The top sends no
 ``job_valid`` until its tiles are out of reset, which holds because a job
-takes more than two cycles from the command port to the job bus. The interface, section Reset,
-gives the cycles at the ports.
+takes more than two cycles from the command port to the job bus. The
+interface, section Reset, gives the cycles at the ports, including the first
+packet after reset.
 
-The minimum reset is 8 cycles. The reset takes up to 2 cycles to reach a
-tile's logic. After that the six pipeline stages S0 to S5 must be empty, and
-a stage's valid flag may clear by flowing from the stage before it, which
-takes 6 more cycles. Every other control register, clock-gate latch and
-handshake register clears within the same 6 cycles. A reset in mid-job
-abandons every job, held packet and partial.
+The minimum reset is 8 cycles. Every register in the table is cleared
+directly by its level's local reset, not by flowing out of the pipeline, so
+a tile is clear at the third edge after ``rst_n`` falls and the 8 cycles
+leave margin over that. The clock-gate enables come from these registers or
+from valid flags that they gate, so the gates close with them. A reset in
+mid-job abandons every job, held packet and partial.
 
 Scan and modes
 --------------
@@ -424,66 +543,148 @@ The design has full scan with synchronous reset. In ``func`` mode
 an ordinary input with its port budget, so the paths from it to every SE pin
 and every scan flop are timed.
 
-Each tile has 2 chains. The top stitches the tiles of column c into chains 2c
-and 2c+1, from row 0 in the south to row 3, with the returns in the north ring
-brought back to the strip, and adds two chains of its own flops on
-``scan_in[9:8]`` and ``scan_out[9:8]``. ASAP7's scan flop has only an
-inverting output, so every flop of a chain inverts, and the shift simulation
-takes each chain's inversions from the stitched netlist. In shift mode the
-clock gates are open through SE. After a scan test the engine must be reset.
+Each tile has 2 chains of 2,476 flops. The top stitches the tiles of column c
+into chains 2c and 2c+1, from row 0 in the south to row 3. The returns of
+columns 0 and 3 come down the west and east ring, and those of columns 1 and
+2 down the channel beside their outer neighbour, to pins on the south edge.
+The strip's 8,823 flops form chains 8 and 9 (4,412 and 4,411 flops) on
+``scan_in[9:8]`` and ``scan_out[9:8]``, stitched by location after global
+placement. ASAP7's scan flop has only an inverting output, so every flop of a
+chain inverts, and the shift simulation takes each chain's inversions from
+the stitched netlist.
+
+The tile has 17 clock gates: the two weight buffers by column (8), the
+activation register, each accumulator row bank (4) and each drain-buffer row
+(4). The strip has 80: one for each word of the four collector buffers (64),
+the partial-buffer write data, the fixup unit's segment and sum registers
+(2), the converter's input register and its three stages (4), and each entry
+of the result queue and the port register (9). In shift mode the clock gates
+are open through SE. After a scan test the engine must be reset.
 
 Floorplan
 ---------
 
-The sizes below are estimates from the plan's cell counts, to be replaced by
-the first synthesis.
+Tiles are numbered row-major from the south-west, and those in columns 2 and
+3 are mirrored (MY) so that their operand ports face east. A ring on the
+west, east and north sides holds the port buffers, their taps and the scan
+returns, because the tiles block M1 to M5 and their edge pins cannot be
+reached from the die edge. Channels hold repeaters, the clock tree and their
+taps and no other logic, and the ring is kept free of logic in the same way.
+The floorplan script places the taps in the channels, because the stock tap
+insertion skips rows shorter than 14 um.
+
+First estimate
+~~~~~~~~~~~~~~
+
+Before any synthesis the plan sized the die from its cell estimates. These
+figures are kept for reference and are replaced by the derivation below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - item
-     - estimate
+     - first estimate
    * - tile cells
      - 27,000, about 4,000 um2 with scan and repair
    * - tile outline
      - 83 x 83 um at 58% utilization
    * - tile array
-     - 4 x 4 with 12 um channels, 4 x 83 + 3 x 12 = 368 um a side
-   * - ring
-     - 12 um on the west, east and north sides
-   * - south strip
-     - 92 um tall, below a 12 um channel
-   * - SRAMs
-     - 16.72 x 84 um each, upright (R0), pins on the long side in M4
+     - 4 x 83 + 3 x 12 = 368 um a side
    * - die
      - 392 x 484 um (12 + 368 + 12 um wide, 12 + 368 + 12 + 92 um tall),
        0.19 mm2
 
-Tiles are numbered row-major from the south-west, and those in columns 2 and
-3 are mirrored (MY) so that their operand ports face east. The ring holds the
-port buffers, their taps and the scan returns, because the tiles block M1 to
-M5 and their edge pins cannot be reached from the die edge. Channels hold
-repeaters, the clock tree and their taps and no other logic. The floorplan
-script places the taps in the channels, because the stock tap insertion skips
-rows shorter than 14 um.
+Die from the measured tile
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the strip the two SRAMs stand at the centre with their pin sides facing
-each other, and the fixup unit and converter sit between them. The strip's
-area (392 x 92 um less the SRAMs, about 33,000 um2) holds the top's 16,000
-cells with the collectors' 3,648 buffer flops (about 4,000 um2 together) with
-room to spare. Its height is set by the SRAMs.
+The tile's first synthesis has 2,672 um2 of cells, or 3,033 um2 with every
+flop counted at the size of its scan twin, which the scan swap after the
+floorplan puts in. At 58% that needs a square core of 72.31 um, which rounds
+up to whole rows of 0.27 um as 72.36 um (268 rows). A margin of 1.08 um on
+each side gives a tile of 74.52 x 74.52 um, and the first placement measured
+58.4% utilization in it.
+
+At the top, channels aim 0.1 um under their 12 um limit and are cut down to
+whole sites (0.054 um) and whole rows, because the macro placer may move a
+tile onto the routing tracks by up to 0.05 um. The ring is 12 um cut down in
+the same way. The strip holds the upright SRAMs (84 um tall) with 4 um above
+and below them, rounded up to whole rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - size
+   * - channel
+     - 11.88 um (220 sites, 44 rows)
+   * - ring, west and east
+     - 11.988 um (222 sites)
+   * - ring, north
+     - 11.88 um (44 rows)
+   * - south strip
+     - 84 + 2 x 4 = 92 um, rounded up to 92.07 um (341 rows)
+   * - die width
+     - 2 x 11.988 + 4 x 74.52 + 3 x 11.88 = 357.696 um
+   * - die height
+     - 92.07 + 11.88 + 4 x 74.52 + 3 x 11.88 + 11.88 = 449.55 um
+       (strip, the channel above it, the array, the north ring)
+   * - die area
+     - 0.161 mm2
+
+The strip then has about 30,100 um2 beside the SRAMs (357.7 x 92.07 um less
+two SRAMs of 16.72 x 84 um). The placed top has 6,372 um2 of cells in the
+run ``boucle_mme_place_2``, so the strip keeps plenty of room. Its height is
+set by the SRAMs.
+
+Strip
+~~~~~
+
+The two SRAMs stand upright one bump pitch (50 um) apart about the die's
+centre line, mirrored (SRAM 0 in MY, SRAM 1 in R0) so that their pin sides
+face each other. The fixup unit, the converter and the result register sit
+between them, with the result pins on the south edge below. The command
+decoder and splitter sit west of centre, beside the command pins.
+
+The plan put each column collector under its tile column, where the
+accumulator wires arrive. As built, the collectors of columns 0 and 3 stand
+next to the SRAMs instead. With each collector held in a region under its own
+column, the 228-bit row buses crossed half the strip to the converter and the
+SRAMs, and placed setup fell from -143.7 ps to -247.9 ps (run
+``boucle_mme_place_1``). Without the regions, and with logic kept out of the
+channels and the ring, the placed top meets setup with +27.1 ps on ideal
+clocks (run ``boucle_mme_place_2``).
+
+Pins
+~~~~
+
+Each operand bit of the top stands on the west (columns 0 and 1) or east
+(columns 2 and 3) edge at the height of its tile's pin, on M4 for the outer
+columns and on M6, which crosses the outer tile, for the inner ones. The
+clock pin is on M5 on the south edge at the south-west corner, 6 um from the
+west edge (the middle of the west ring). Every other pin is on the south edge on M5: each column's
+``scan_in`` pins straight below its bottom tile's scan inputs, the
+``scan_out`` pins below their returns, the command, status, reset and strip
+scan pins west of centre, and the result pins between the SRAMs.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
 
 Tiles route on M1 to M5. The top routes on M1 to M7, with the operand wires to
 the inner columns on M6 across the outer tiles (about 1,040 a side) and the
 accumulator and job wires on M7 down the columns. M8 and M9 carry power.
 
-The tile's grid is M1 and M2 rails with M5 straps, which are its power pins.
-The top has M8 and M9 meshes with stacks down to the tile straps and the
-strip's M5 straps, and a macro grid on M5 over the SRAMs' M4 rails. Supply
-bumps of 16 um stand on a 50 um grid for each rail, VDD and VSS offset by
-25 um, aligned so that a VDD and a VSS bump stand over each SRAM. These
-points on the M9 straps are the sources of the IR check.
+The tile's grid is M1 and M2 rails with M5 straps (pitch 5.4 um), which are
+its power pins. The top has the same rails and M5 straps in the strip,
+channels and ring, an M8 mesh (1 um straps, 10 um pitch) over the whole die,
+and M9 straps of 1.6 um, a VDD and a VSS strap 8 um apart every 25 um, all
+stacked down to the tile straps and the strip's M5. M5 straps at 2.16 um
+pitch cross the SRAMs' M4 rails. Supply bumps of 16 um stand on a 50 um grid
+for each rail, with VSS 25 um north of VDD in the same columns and a column
+over each SRAM, so that a VDD and a VSS bump stand over each SRAM. The IR
+check feeds each rail at three points along each of its M9 straps under
+each of its bumps.
 
 Tile count
 ~~~~~~~~~~
@@ -491,7 +692,7 @@ Tile count
 ``NUM_TILES`` may be 12 to 16. It is chosen as the value for which
 NUM_TILES x (tile cells) + (top cells) is nearest to 448,000, with both counts
 taken from the first synthesis at full size. The throughput goal is then
-32 x NUM_TILES. With the plan's estimates the rule gives 16.
+32 x NUM_TILES.
 
 .. list-table::
    :header-rows: 1
@@ -501,13 +702,20 @@ taken from the first synthesis at full size. The throughput goal is then
      - first synthesis
    * - tile cells
      - 27,000
-     - to be filled from the first synthesis run
+     - 15,904 (59% of the estimate)
    * - top cells
      - 16,000
-     - to be filled from the first synthesis run
+     - 26,107
+   * - NUM_TILES x tile + top
+     - 448,000
+     - 216,955 at 12 tiles, 280,571 at 16
    * - NUM_TILES
      - 16
-     - to be filled from the first synthesis run
+     - 16
+
+Every value from 12 to 16 falls short of 448,000, so the largest is the
+nearest (167,429 short at 16, 231,045 at 12), and ``NUM_TILES`` stays 16 with
+the goal of 512 MACs a cycle.
 
 Clocking
 --------
@@ -539,6 +747,11 @@ about 650 um of route from the pin.
      - 100 ps
      - 60 ps
 
+The tile's tree is built (run ``mme_tile_cts_3``): five levels of SLVT
+buffers reach its 4,952 flops 156 to 174 ps after its clock pin at SS, with
+the 5% late derate, inside the 200 ps budget. The top's tree is not built
+yet, so the top's figures above are still the plan.
+
 The sign-off figures at the top count only the top's own registers, so the
 flat-timing script measures insertion to every flop and skew across the
 hierarchy.
@@ -550,9 +763,9 @@ A port delay is meaningless without its clock reference, and it cannot be
 referenced to the clock pin. With 500 ps of insertion, an output register
 launches about 500 ps after the pin's edge, so a 445 ps output delay measured
 from the pin would leave no time at all. Port delays are therefore referenced
-to the mean clock arrival at each level's port registers, a virtual reference
-for each corner. The constraints take each port's reference from the mean
-arrival at the port registers of its level.
+to the mean clock arrival at the registers of each level, at each corner. The
+constraints take as reference the register whose arrival is nearest that mean
+at every corner, and use the ideal clock before the tree is built.
 
 The latency is published for integration: about 500 ps at SS at the top
 (planned insertion, to be measured after the clock tree), and about 200 ps
@@ -600,7 +813,12 @@ Port budgets
 ~~~~~~~~~~~~
 
 Delays are referenced as described under Clock latency at the ports, and the
-reverse signal of a stream (its ready) takes its stream's figure.
+reverse signal of a stream (its ready) takes its stream's figure. The operand
+stream is registered only in the tile, in both directions: ``op_data`` and
+``op_valid`` go from the top's ports to the tile's registers, and each
+tile's ``op_ready`` leaves a tile register and reaches the top's port with no
+top register. The tile's operand ports therefore take the top's 400 ps plus
+up to 100 ps of top wiring, 500 ps in all, as their outside share.
 
 .. list-table::
    :header-rows: 1
@@ -637,7 +855,10 @@ Vt mix
 The product's idle-decode leakage budget sets SLVT at most 28% and RVT at
 least 35% of the cells in each tile and in the top. We plan 25% SLVT and 40%
 RVT, so the recovery after timing keeps 3 and 5 points of margin. The design
-must still meet setup and hold once the mix is recovered.
+must still meet setup and hold once the mix is recovered. So far the mix is
+far inside the limits: 5.5% SLVT in the tile after its clock tree (run
+``mme_tile_cts_3``), and 86.5% RVT and 5.3% SLVT in the placed top (run
+``boucle_mme_place_2``).
 
 IR drop
 ~~~~~~~
@@ -654,25 +875,139 @@ Power
 ~~~~~
 
 The first estimate at TT is 5 to 8 mW a tile, 16 mW for the two SRAMs and a
-few mW of top logic, about 0.1 to 0.15 W in all, or 0.5 to 0.8 W/mm2 on
-average over 0.19 mm2. The workload run gives the activity for the power
+few mW of top logic, about 0.1 to 0.15 W in all, or 0.6 to 0.9 W/mm2 on
+average over the die of 0.161 mm2. The workload run gives the activity for the power
 analysis.
 
 Cells
 ~~~~~
 
 The specification's limits are 54,000 cells a tile and 32,000 for the top,
-twice the estimates. Synthesis settings alone move a count by half, so the
-ceiling stays loose, and the estimate is held by the first-synthesis counts
-and the tile-count rule. The top's estimate grows by the collectors' buffers
-and the port buffers (about 4,000 and 3,000 cells), to about 23,000.
+twice the estimates, and apply to the synthesized netlists. Synthesis
+settings alone move a count by half, so the ceiling stays loose, and the
+estimate is held by the first-synthesis counts and the tile-count rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized
+     - placed
+     - run
+   * - tile
+     - 27,000
+     - 15,904
+     - 16,994
+     - ``mme_tile_place_3``
+   * - top, own cells
+     - 16,000
+     - 26,107
+     - 39,431
+     - ``boucle_mme_place_2``
+
+The top's count is 63% over its estimate, mostly in registers (8,823 flops,
+of which the collectors' buffers hold 3,648), while its area of 4,338 um2
+matches the estimate of about 4,000 um2. Its placed count adds the port
+buffers and the repeaters in the channels and ring.
 
 Fixup latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fixup limit is 20 cycles against a plan of about 14 (section Semaphores
+The fixup limit is 20 cycles, and the design takes 18 (section Semaphores
 and fixup). The throughput goal is 32 x NUM_TILES MACs a cycle in the
 workload run (section Throughput).
+
+Verification
+------------
+
+The self-checking top-level testbench drives the engine's ports only. It
+keeps its own reference arithmetic and split rule, computes every result beat
+of every job, and matches beats by ``res_job``, ``res_block`` and
+``res_row``. At every edge it also checks the handshake rules, ``busy``,
+``cmd_error``, that a tile with no beats owed holds ``op_ready`` low, and the
+reset rules of the interface. Data without valid is driven as noise, and
+ignored operand bytes lean to NaN and to the largest magnitude, so a design
+that uses them fails. Each run selects one case with ``test=NAME``.
+
+The bench holds these figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - check
+     - limit
+   * - workload rate (section Throughput)
+     - at least 32 x NUM_TILES MACs a cycle
+   * - back-to-back rate against the preamble prediction
+     - at most 1 MAC a cycle below
+   * - admission to an idle tile's first beat (the 100-cycle split rule,
+       plus 3 cycles from the tile's ``job_valid`` to its first beat)
+     - 103 cycles
+   * - fixup, from the macro write of the last row to the handshake of the
+       block's last beat
+     - 20 cycles
+   * - reset length
+     - 8 cycles
+   * - no transfer while work is outstanding
+     - 4,000 cycles
+
+The bench counts the fixup from the macro write, one cycle after the landing
+from which the assertion in the fixup unit counts (section Semaphores and
+fixup).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - run
+     - case
+     - result
+   * - ``test=workload``
+     - B = 64, G = 512, operands always valid, results always ready
+     - 512.000 MACs a cycle
+   * - ``test=back_to_back``
+     - four jobs of B = 64, G = 32 back to back
+     - 508.031 measured, 508.031 predicted
+   * - ``test=k128``
+     - one job of B = 64, G = 16
+     - 478.354 measured
+   * - ``test=random,seed=1``, ``test=random,seed=2``
+     - random shapes, tile counts, NaNs, overlapping jobs, operand gaps,
+       held tiles and result back-pressure
+     - pass
+   * - ``test=special``
+     - rounding ties, NaN in every lane of every tile, subnormals, the
+       largest values, K = 65,536 and 2,200 blocks of 3 k-groups
+     - pass
+   * - ``test=small``
+     - jobs with fewer iterations than tiles, blocks of 2 and more segments
+     - pass
+   * - ``test=commands``
+     - command rules, reserved bits and every kind of illegal packet
+     - pass
+   * - ``test=reset``
+     - resets of 8 cycles in mid-traffic and around a command transfer,
+       then an access on every stream at once
+     - pass
+   * - ``test=fixup``
+     - one block in two segments (A = 2) at G = 64, 5 and 2
+     - 17 cycles each
+   * - ``test=out_of_order``
+     - job 0 held by a stalled tile while job 1 finishes, job 2 of parity 0
+       waits for job 0
+     - pass
+   * - ``test=skip_tiles``
+     - jobs that leave tiles without work, reduced and raised tile counts
+     - pass
+
+The results are from commit a7cf71c, where every run passes and the
+admission to an idle tile's first beat takes at most 91 cycles (89 for the
+split at A = 16 and 2 for the queue register). The gate-level runs of the
+tile's sign-off from an all-ones start do not pass yet, because the fixup
+unit's latency assertion fires before reset has acted, and are listed as
+pending.
 
 Reference model
 ---------------
