@@ -14,7 +14,8 @@ partial buffer and the fixup unit.
 Every port of both levels is synchronous to the rising edge of ``clk``.
 No path runs from an input port to an output port without a register.
 Every ready and valid output is driven from registers only, so it never
-depends on the same cycle's valid or data input.
+depends on the same cycle's valid or data input. The top's ``op_ready`` bits
+come straight from the tiles' registers, with no register at the top.
 
 Top ports
 ---------
@@ -266,7 +267,7 @@ and is seen at the ports as follows.
      - 0 to 2
      - none
      - A job is in flight from its admission to the handshake of its beat with
-       ``res_last``.
+       ``res_last``. The engine keeps one flag a parity.
    * - ``busy``
      - 1
      - 0
@@ -486,11 +487,18 @@ A tile with C_t = 0 (t >= I), and every tile t >= A, gets no job and no beats
 for it. Its next beats belong to the next job in which it has iterations.
 
 ``op_ready`` is low while the tile's logic is in reset, while the tile holds
-no job, and while the tile must wait for its drain buffer. A tile holds its
-current job and at most one queued job. The queued job's preamble may follow
-the current job's last beat in the next cycle, so a tile streams across jobs
-without a gap once the top has sent it the next job. The fabric may offer
-beats at any time and may pause by lowering ``op_valid``.
+no job, and while a beat of a partial's last k-group waits for its
+drain-buffer row (the Boucle-MME specification, section Tile, gives when
+that happens).
+A tile holds its current job and at most one queued job. The queued job's
+preamble may follow the current job's last beat in the next cycle, so a tile
+streams across jobs without a gap once the top has sent it the next job. The
+fabric may offer beats at any time and may pause by lowering ``op_valid``.
+
+After admission a tile's ``op_ready`` can first rise 2 cycles after its
+``job_valid`` (section Job bus), and tile t's ``job_valid`` comes 74 + t
+cycles after the admission. At A = 16 every idle tile is ready within 91
+cycles of the admission.
 
 Example: B = 4, G = 3 and A = 5 give I = 12, q = 2 and m = 2.
 
@@ -544,11 +552,25 @@ Job bus
 
 The top sends each tile with iterations its job as one ``job_valid`` pulse,
 with ``job_offset`` = s_t mod G, ``job_count`` = C_t, ``job_groups`` = G and
-``job_parity``. The tile takes it as its current job if it holds none and as
-its queued job otherwise. A job is held from its pulse until its last operand
+``job_parity``. ``job_count`` is never 0. Every job enters the tile's queue
+register, and starts from there when the tile is idle or on the current
+job's last operand beat. A job is held from its pulse until its last operand
 beat is taken, and its partials may still drain after that. The admission
 rule means that the top never pulses ``job_valid`` while a tile holds two
 jobs. A tile ignores such a pulse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``job_valid`` in cycle p
+     - first operand beat of the job
+   * - tile idle, nothing queued
+     - ``op_ready`` high from cycle p + 2
+   * - in the cycle of the current job's last beat, nothing queued
+     - one cycle without ``op_ready`` between the jobs
+   * - earlier, while a current job runs
+     - in the cycle after the current job's last beat
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -569,13 +591,17 @@ Shared resources
    * - partial-buffer port
      - collector writes, fixup reads
      - Collector writes win. Collectors take the port in round-robin
-       column order for one whole segment (4 rows in 4 consecutive cycles).
-       A fixup read that loses is repeated in a later cycle.
+       column order, starting at column 0 after reset, each for one whole
+       segment (4 rows in 4 consecutive cycles). Fixup reads use every cycle
+       without a write, and a read that loses is repeated in a later cycle.
+       A segment is written only once its job's split has finished.
    * - FP32 converter
      - the 4 collectors, the fixup unit
-     - Round-robin over collector 0 to 3, then the fixup unit. A grant lasts
-       one whole block (4 rows). A collector asks only when it holds all 4
-       rows and then sends them in 4 consecutive cycles.
+     - Round-robin over collector 0 to 3, then the fixup unit, starting at
+       collector 0 after reset. A grant lasts one whole block (4 rows), and
+       is given only when the result queue and the port register have room
+       for all 4 of its beats. A collector asks only when it holds all 4 rows
+       and then sends them in 4 consecutive cycles.
    * - result stream
      - the converter
      - One beat at a time in converter order. A block's 4 beats are never
@@ -585,9 +611,9 @@ Shared resources
      - No conflict. Slot 4t + 2p + s belongs to tile t, parity p and segment
        kind s, and the admission rule frees it before it is reused.
 
-A collector buffers a whole partial, and each row of its buffer frees as it
-leaves, so the next partial can start entering while the last rows of the
-previous one wait. Its tiles see this only as ``acc_ready``.
+A collector buffers a whole partial and starts taking the next one in the
+cycle after its grant, while the rows of the previous one leave. Its tiles
+see this only as ``acc_ready``.
 
 Reset
 -----
@@ -611,10 +637,11 @@ The minimum reset is 8 cycles of ``rst_n`` low.
        and ``cmd_error`` are low.
    * - after reset
      - A = NUM_TILES, no job in flight, next parity 0, command register empty.
-   * - first cycle after reset
-     - ``cmd_ready`` is high in the first cycle after the edge that first
-       samples ``rst_n`` high, and a packet offered in that cycle is taken
-       at its end.
+   * - first cycles with ``rst_n`` high
+     - ``cmd_ready`` is high from the second cycle with ``rst_n`` high, the
+       cycle after the edge that first samples it high. A packet offered in
+       the first or the second such cycle is taken at the end of the
+       second.
 
 A reset in mid-job abandons every job, held packet and partial. No result of
 a job admitted before the reset is sent after it. The partial buffer is not
@@ -640,11 +667,13 @@ Clock latency at the ports
 --------------------------
 
 Port delays of both levels are referenced to the mean clock arrival at the
-port registers, not to the clock pin. Integration must clock the fabric's
-registers on every stream within 50 ps of that latency, at each corner.
-The latency planned at the top is 500 ps at the SS corner, and 200 ps from a
-tile's own clock pin. The measured figures replace these after the clock tree
-is built, and flat timing checks them.
+registers of the level, not to the clock pin. Integration must clock the
+fabric's registers on every stream within 50 ps of that latency, at each
+corner. The latency planned at the top is 500 ps at the SS corner, and
+200 ps from a tile's own clock pin, where the tile's built tree measured 156
+to 174 ps (run ``mme_tile_cts_3``). The top's figure is not measured yet. It
+replaces the plan once the top's clock tree is built, and flat timing checks
+it.
 
 .. list-table::
    :header-rows: 1
@@ -657,7 +686,7 @@ is built, and flat timing checks them.
    * - ``op_*`` (top)
      - 400 ps
      - 400 ps
-     - the tile
+     - the tile, with up to 100 ps of top wiring
    * - ``cmd_*``
      - 360 ps
      - 360 ps
