@@ -9,8 +9,10 @@ rows. A second review of the plan, working cases through the tiles, the top
 and the port timing, gave four more. Every fix is in the specification, and
 none eases a requirement.
 
-Runs that need a routed design cannot run yet and are marked so. No row
-claims a result: "covered by" names the run that checks it.
+"Covered by" names the run that checks each fix, with its result where it
+has run. The bench results are from commit a7cf71c and the layout results
+from the runs named. Checks that need the routed top have not run yet and are
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +32,8 @@ claims a result: "covered by" names the run that checks it.
      - A collector per tile column assembling rows. Whole blocks go straight
        to the converter, and only segments of split blocks use the partial
        buffer, at most two a tile a job.
-     - ``test=back_to_back``, ``test=k128``
+     - ``test=back_to_back`` (508.031 MACs a cycle, as predicted) and
+       ``test=k128`` (478.354), both passing
    * - 2
      - Jobs could not overlap. With N = 64 and K = 512 each job has 256 busy
        cycles and about 350 idle ones (drain, fixup, divisions, dispatch,
@@ -40,7 +43,7 @@ claims a result: "covered by" names the run that checks it.
        runs, each tile queues one job, slots and semaphores carry the job's
        parity, and result beats carry its tag.
      - ``test=back_to_back``, ``test=random,seed=1``,
-       ``test=random,seed=2``
+       ``test=random,seed=2``, all passing
    * - 3
      - The throughput figure counted MACs retired between the first and last
        operand beat. The last beats retire after that window, so a run with
@@ -49,7 +52,7 @@ claims a result: "covered by" names the run that checks it.
      - The figure counts 32 MACs for each activation beat a tile accepts,
        over the cycles from its first to its last, both included, summed over
        tiles. No bubble is allowed.
-     - ``test=workload``
+     - ``test=workload``, 512.000 MACs a cycle
    * - 4
      - ``scan_en`` was held constant in both modes, so the paths to every SE
        pin were never timed, and a constant enable fails sign-off's
@@ -57,23 +60,27 @@ claims a result: "covered by" names the run that checks it.
      - medium
      - ``func`` holds ``scan_en`` at 0. ``shift`` leaves it free with its
        port budget.
-     - sign-off timing in shift mode at both levels (``scan_en``), not yet
-       run
+     - placed timing in shift at both levels with ``scan_en`` free (top
+       +5,073.6 ps in ``boucle_mme_place_2``). Sign-off timing in shift
+       mode not yet run
    * - 5
      - A goal of 512 MACs a cycle can only be met with 16 tiles, although 12
        to 16 are allowed.
      - medium
      - The goal is 32 x NUM_TILES, which reads 512 at 16 tiles and is
        restated if the first synthesis sets fewer.
-     - ``test=workload``, first-synthesis counts in runs/
+     - ``test=workload`` (512.000) and the first-synthesis counts, which keep
+       NUM_TILES at 16
    * - 6
      - No margin outside the tile array. The outer tiles' operand pins and
        the north row's scan outputs sat on the die edge behind tiles that
        block M1 to M5, with no room for about 1,040 port buffers a side.
      - high
      - A 12 um ring on the west, east and north sides for port buffers, taps
-       and scan returns. The die grows to about 392 x 484 um.
-     - the top placement run and the floorplan check in CI (die ring)
+       and scan returns. The die grew to about 392 x 484 um in the first
+       estimate and is 357.696 x 449.55 um from the measured tile.
+     - ``boucle_mme_place_2`` with the ring kept free of logic, and the
+       floorplan check in CI, passing
    * - 7
      - The cell limits are twice the estimates, so a 60,000-cell tile would
        pass and double the die.
@@ -81,7 +88,7 @@ claims a result: "covered by" names the run that checks it.
      - None in the limits, because synthesis settings alone move a count by
        half. The estimate is held by the first-synthesis counts and the
        tile-count rule.
-     - first-synthesis counts in runs/ (cell limits)
+     - first-synthesis counts: tile 15,904, top 26,107
    * - 8
      - Clock insertion (595 ps) and skew (100 ps) were in no limit, and
        sign-off at the top counts only the top's registers, so a 240 ps tile
@@ -92,7 +99,7 @@ claims a result: "covered by" names the run that checks it.
        listed as pending. The budget is 300 ps to the tile pins and 200 ps
        inside a tile.
      - flat-timing script in ``make signoff`` (insertion and skew), not yet
-       run
+       run. The tile's own tree takes 156 to 174 ps (``mme_tile_cts_3``)
    * - 9
      - The IR split (tile 1.0%, top 2.0%) rested on average power density.
        The two 8 mW SRAMs with the fixup unit between them reach about
@@ -109,7 +116,7 @@ claims a result: "covered by" names the run that checks it.
      - high
      - A JOB is admitted only when the previous job of the same parity has
        sent its last result beat, whatever the number in flight.
-     - ``test=out_of_order``
+     - ``test=out_of_order``, passing (jobs finish in the order 1, 0, 2)
    * - 11
      - Tiles must return the job's parity but were never given it, and a
        tile that skips a job (no iterations, or beyond A) would lose count
@@ -117,7 +124,7 @@ claims a result: "covered by" names the run that checks it.
      - high
      - ``job_parity`` on the job bus and the tile's ports, latched with each
        current or queued job and returned in bit 59 of every word.
-     - ``test=skip_tiles``
+     - ``test=skip_tiles``, passing
    * - 12
      - A collector held the converter for a whole block while its rows
        arrived every four cycles, 13 cycles a block. At K = 256 that limits
@@ -125,8 +132,9 @@ claims a result: "covered by" names the run that checks it.
      - medium
      - Each collector buffers a whole partial (16 x 57 bits, which the
        strip's area includes) and asks for the converter only when all four
-       rows can go in consecutive cycles. Rows free as they leave.
-     - ``test=back_to_back``
+       rows can go in consecutive cycles. The next partial enters behind
+       them.
+     - ``test=back_to_back``, 508.031 MACs a cycle
    * - 13
      - The port budgets named no clock reference. From the clock pin they
        cannot be met: with 500 ps of insertion an output register launches
@@ -139,7 +147,8 @@ claims a result: "covered by" names the run that checks it.
      - flat-timing script in ``make signoff`` (latency check), not yet run
 
 Other rules of the specification have runs of their own, although no finding
-names them: ``test=fixup`` checks a two-segment fixup with the assertion of
-the 20-cycle limit, ``test=special`` the NaN, subnormal and largest values
-and K = 65,536, ``test=small`` jobs with fewer iterations than tiles,
+names them, and all pass at the same commit: ``test=fixup`` checks a
+two-segment fixup with the assertion of the 20-cycle limit (17 cycles from
+the macro write), ``test=special`` the NaN, subnormal and largest values and
+K = 65,536, ``test=small`` jobs with fewer iterations than tiles,
 ``test=commands`` the command rules and ``test=reset`` the reset rules.
