@@ -1,0 +1,178 @@
+Boucle-MME integration
+======================
+
+Boucle-MME is delivered as one hard macro, ``boucle_mme``, of 357.696 x
+449.55 um in ASAP7. It contains sixteen copies of the hardened compute tile
+``mme_tile`` (74.52 um square) in a 4 x 4 array and a south strip with the
+top logic and two ``fakeram_256x128`` SRAMs. Signals use M1 to M7, and M8 and
+M9 carry power. The die is derived in the Boucle-MME specification, section
+Floorplan, and the ports and their rules are in the Boucle-MME interface.
+
+Hand-off views
+--------------
+
+``make`` builds the views into ``build/``, one level at a time. The tile's views are built and feed the top's flow. The top's
+flow runs through placement so far, so its views do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - view
+     - ``mme_tile``
+     - ``boucle_mme``
+   * - GDS
+     - ``build/mme_tile/final.gds`` (``make tile-final``)
+     - not built yet
+   * - LEF
+     - ``build/mme_tile/views/mme_tile.lef`` (``make tile-abstract``)
+     - not built yet
+   * - Liberty
+     - ``build/mme_tile/views/mme_tile_ss.lib``, ``_tt.lib`` and ``_ff.lib``
+       (``make tile-abstract``), each written with its corner alone
+     - not built yet
+   * - netlist
+     - ``build/mme_tile/final.v``, copied to ``views/mme_tile.v``
+     - placed netlist only (``make top-place``)
+   * - SPEF
+     - ``build/mme_tile/final.spef``, copied to ``views/mme_tile.spef``
+     - not built yet
+   * - SDC
+     - ``constraints/mme_tile.sdc``, copied to ``views/mme_tile.sdc``
+     - ``constraints/boucle_mme.sdc``
+
+Both SDC files select the mode from ``SIGNOFF_MODE`` (``func`` or
+``shift``). The Liberty views are written from an SDC without driving cells,
+so that no arc carries the driver's delay.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - ports
+     - edge
+     - layer and place
+   * - ``op_*`` of tiles in columns 0 and 1
+     - west
+     - at the height of the tile's own pin, M4 for column 0 and M6 for
+       column 1
+   * - ``op_*`` of tiles in columns 2 and 3
+     - east
+     - as on the west, M6 for column 2 and M4 for column 3
+   * - ``clk``
+     - south-west corner
+     - M5, on the south edge 6 um from the west edge
+   * - ``cmd_*``, ``busy``, ``cmd_error``, ``rst_n``, ``scan_en``,
+       ``scan_in[9:8]``, ``scan_out[9:8]``
+     - south
+     - M5, west of centre
+   * - ``res_*``
+     - south
+     - M5, at the centre between the SRAMs
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5, below each column's bottom tile and its chain returns
+
+Clock
+-----
+
+``clk`` is the only clock and is used on its rising edge. It runs at 893 ps
+in functional mode and at 10 ns in scan shift. The accelerator's clock spine
+should land at the south-west corner, next to the pin.
+
+Every port delay is counted from the mean clock arrival at the top's
+registers, not from the clock pin. That latency is published for each
+corner, and the fabric's registers on every stream must be clocked within
+50 ps of it at each corner, so that the port budgets hold in the chip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - corner
+     - planned latency
+     - measured latency
+   * - SS
+     - 500 ps
+     - not measured yet
+   * - TT
+     -
+     - not measured yet
+   * - FF
+     -
+     - not measured yet
+
+The figure is to be read from the flat-timing run on the routed top, with
+the clock propagated through the top's tree and the tiles' trees. For each
+corner it gives the mean arrival at the top's registers, counted from the
+clock pin, which is the latency to publish, and the spread of the port
+registers around that mean, which must stay inside the 50 ps. Neither the
+top's clock tree nor the flat-timing script exists yet, so no figure is
+published.
+
+Reset and scan
+--------------
+
+``rst_n`` is synchronous and active low, and it is the only reset. It must be
+low for at least 8 cycles. The engine registers it twice on its way to the
+tiles, so transfers offered in the first two cycles of a reset may be lost.
+The cycles at the ports around a reset are in the Boucle-MME interface,
+section Reset.
+
+The design has full scan with 10 chains, ``scan_in[i]`` to ``scan_out[i]``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - chains
+     - path
+     - flops
+   * - 2c and 2c + 1
+     - the four tiles of column c, south to north, and back down the ring
+       or channel beside the column
+     - 9,904 each (4 x 2,476)
+   * - 8 and 9
+     - the strip's own flops
+     - 4,412 and 4,411
+
+The kit's scan flop has an inverting output only, so the data inverts at
+every flop of a chain, and a pattern generator must take each chain's
+inversions from the stitched netlist. In shift mode ``scan_en`` is high
+during shift, the clock gates are open through their SE pins, and every port
+has 3 ns of input and output delay on the 10 ns clock. After a scan test the
+engine must be reset before functional use, because the shift leaves every
+control register in an arbitrary state.
+
+Power
+-----
+
+VDD and VSS reach the top through bumps of 16 um on a 50 um grid for each
+rail, with VSS 25 um north of VDD in the same columns. One column stands over
+each SRAM, so that a VDD and a VSS bump stand over each. The bumps land on
+the M9 straps, and the grid stacks down through M8 to the tiles' M5 straps
+and to the strip. The locations are written by the floorplan step to
+``build/boucle_mme/bumps.csv``.
+
+Static IR drop is limited to 3% of the supply in all, shared as 0.5% in a
+tile and 2.5% in the top, because the drops of the two levels add. The IR
+check has not run yet. Its results rest on the figure of 8 mW for each SRAM
+and will be estimates. The first power estimate is 0.1 to 0.15 W at TT
+(Boucle-MME specification, section Power).
+
+Port budgets
+------------
+
+The input and output delays of every port, in both modes, are in the
+Boucle-MME interface, section Clock latency at the ports, and count from the
+latency above. The constraints assume that every input is driven by a
+``BUFx4_ASAP7_75t_R`` and that every output drives 4 fF. The operand streams
+are registered only in the tiles: ``op_data`` and ``op_valid`` run from the
+top's ports to tile registers, and each ``op_ready`` leaves a tile register
+and reaches the top's port with no register at the top. Up to 100 ps of top
+wiring on these paths is inside the top's budget. The column scan chains
+start and end at tile flops, and every other port meets a register in the
+south strip.
