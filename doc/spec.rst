@@ -463,8 +463,8 @@ Every job costs each tile its 4 preamble beats, so a tile with C k-groups a
 job runs at 32 C / (C + 1) MACs a cycle when jobs follow each other without a
 gap. The engine's rate is the sum over the active tiles. For example, B = 64
 at K = 256 gives C = 128 and 16 x 32 x 128 / 129 = 508.031. The prediction
-assumes that no partial is short enough to stall the drain buffer (section
-Tile), which holds for blocks of 5 or more k-groups.
+assumes that no partial ends less than 19 beats after the one before it, so
+that the drain buffer never stalls the tile (section Tile).
 
 While a tile streams job n, job n+1 must be admitted and split, and its
 admission waits for the last result of job n-1. The prediction therefore

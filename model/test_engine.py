@@ -6,11 +6,15 @@ from boucle_model import (
     Engine,
     back_to_back_rate,
     config_packet,
+    drain_gap,
+    drain_stall_free,
+    fixup_cycles,
     job_packet,
     reference_product,
     result_stream_limit,
     run_job,
     split,
+    split_cycles,
 )
 
 # finite E4M3 bytes only; NaN cases set their own
@@ -139,3 +143,15 @@ def test_rate_predictions():
     assert back_to_back_rate([job.count for job in split(64, 512, 16).tiles]) < 512
     assert result_stream_limit(16) == 512
     assert result_stream_limit(8) == 256
+
+
+def test_cycle_counts():
+    assert drain_gap() == 19
+    assert drain_stall_free(5)
+    assert drain_stall_free(4, preamble=True)
+    assert not drain_stall_free(4)
+    assert not drain_stall_free(3, preamble=True)
+    assert split_cycles(16) == 89
+    assert all(split_cycles(active) <= 100 for active in range(1, 17))
+    assert fixup_cycles(2) == 18
+    assert fixup_cycles(2) <= 20

@@ -17,7 +17,14 @@ from .commands import (
 from .operands import beat_count, tile_stream
 from .tile import AccumulatorWord, pack_word, run_tile, unpack_word
 from .engine import Engine, ResultBeat, reference_product, run_job
-from .rates import back_to_back_rate, result_stream_limit
+from .rates import (
+    back_to_back_rate,
+    drain_gap,
+    drain_stall_free,
+    fixup_cycles,
+    result_stream_limit,
+    split_cycles,
+)
 
 __all__ = [
     "ACCUMULATOR_BITS",
@@ -40,6 +47,9 @@ __all__ = [
     "config_packet",
     "decode",
     "decode_packet",
+    "drain_gap",
+    "drain_stall_free",
+    "fixup_cycles",
     "fixup_slots",
     "is_nan",
     "job_packet",
@@ -51,6 +61,7 @@ __all__ = [
     "run_tile",
     "slot",
     "split",
+    "split_cycles",
     "tile_stream",
     "to_fp32",
     "to_fraction",

@@ -1,4 +1,4 @@
-"""Predicted rates in MACs a cycle."""
+"""Predicted rates in MACs a cycle, and the cycle counts that bound them."""
 
 
 def back_to_back_rate(counts):
@@ -9,3 +9,33 @@ def back_to_back_rate(counts):
 def result_stream_limit(groups):
     """One result beat a cycle carries 4 outputs of K = 8G MACs each."""
     return 32 * groups
+
+
+def drain_gap():
+    """Fewest beats from one partial's last k-group to the next one's, with no stall.
+
+    Row r of the earlier partial frees at the end of cycle 9 + 4r after its
+    last k-group starts, and row r of the later one enters r beats after its
+    own start.
+    """
+    return max(9 + 4 * row + 1 - row for row in range(4))
+
+
+def drain_stall_free(groups, preamble=False):
+    """Whether a partial of this many k-groups ends far enough after the one before it."""
+    return 4 * groups + (4 if preamble else 0) >= drain_gap()
+
+
+def split_cycles(active):
+    """Cycles from admission to the last job_valid: start, product, two divisions, one tile a cycle, output register."""
+    return 1 + 14 + 2 * 29 + (active - 1) + 1
+
+
+def fixup_cycles(segments):
+    """Cycles from the last landing to the block's last beat, with no contention.
+
+    The first read goes out in the cycle after the landing, one read a row and
+    segment, and ten more cycles take the last one through the macro, the sum,
+    the converter and the result queue to the port.
+    """
+    return 4 * segments + 10
