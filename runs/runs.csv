@@ -2,6 +2,15 @@ run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
 mme_tile_synth_1,mme_tile,synthesis,,,,,,2671.9,15904,c671a33
 mme_tile_place_1,mme_tile,placement,41.8,0.0,1.1,,,3055.9,16850,d983e1e
 mme_tile_place_2,mme_tile,placement,44.6,0.0,3.8,,,3075.3,16906,e70639a
+mme_tile_place_3,mme_tile,placement,34.2,0.0,18.7,,,3073.4,16994,f48eff0
+mme_tile_cts_1,mme_tile,clock tree,17.0,0.0,10.0,,,3203.1,18255,uncommitted
+mme_tile_cts_2,mme_tile,clock tree,29.7,0.0,10.0,,,3157.7,17789,uncommitted
+mme_tile_cts_3,mme_tile,clock tree,37.2,0.0,8.4,,,3138.8,17574,7c693d4
+mme_tile_grt_1,mme_tile,global route,19.4,0.0,8.6,0,,3158.9,17836,7c693d4
+mme_tile_route_1,mme_tile,detailed route,24.0,0.0,8.0,0,0,3158.9,17836,7c693d4
+mme_tile_signoff_1,mme_tile,sign-off,27.7,0.0,8.9,,0,3158.9,17836,ad9fa79
+mme_tile_route_2,mme_tile,detailed route,23.7,0.0,8.0,0,0,3158.9,17836,16b74d8
 boucle_mme_synth_1,boucle_mme,synthesis,,,,,,4337.7,26107,16b74d8
 boucle_mme_place_1,boucle_mme,placement,-143.7,-871.7,31.6,,,5839.5,39597,90b4f58
 boucle_mme_place_2,boucle_mme,placement,27.1,0.0,21.4,0,,6371.8,39431,16b74d8
+mme_tile_signoff_2,mme_tile,sign-off,27.2,0.0,9.3,,0,3163.5,17886,16b74d8

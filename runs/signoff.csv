@@ -1,0 +1,15 @@
+name,figure,value
+mme_tile,bench_cycles,8428
+mme_tile,bench_macs_per_cycle,512
+mme_tile,cell_area_um2,3163.47
+mme_tile,core_area_um2,5235.97
+mme_tile,die_area_um2,5553.23
+mme_tile,excepted_endpoints,0
+mme_tile,exceptions,1
+mme_tile,hold_slack_ns,0.00927
+mme_tile,period_ns,0.893
+mme_tile,power_mw,12.0676
+mme_tile,setup_slack_ns,0.027237
+mme_tile,synth_cells,15939
+mme_tile,timed_endpoints,24939
+mme_tile,wire_length_um,90763.8
