@@ -1,8 +1,8 @@
 mme_tile_signoff_2: whole sign-off of the routed tile
 =====================================================
 
-``make tile-signoff`` rebuilt the tile with double-spaced clock wiring
-(``mme_tile_route_2``) and ran the whole sign-off in both modes on 8 cores in
+The tile was rebuilt by make with double-spaced clock wiring
+(``mme_tile_route_2``), and the whole sign-off ran in both modes on 8 cores in
 about nine minutes. It ended::
 
   SIGNOFF OPEN mme_tile (not signed off): 24 passed; open: gatesim, structure
