@@ -44,3 +44,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["acc_data[60]", "acc_data[61]", "acc_data[62]", "acc_data[63]"]
+reason = "bits 63 to 60 of the accumulator word are zero by the word's format"
