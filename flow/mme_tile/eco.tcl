@@ -44,11 +44,10 @@ set hold_misses [expr {[worst_slack -min] < 0}]
 
 if {$setup_misses || $hold_misses} {
   puts $summary "eco repair setup_misses $setup_misses hold_misses $hold_misses"
-  set before [net_pins $block]
-  set cells_before [llength [$block getInsts]]
-
   # Repair on extracted wires, then legalize the new and resized cells
   remove_fillers
+  set before [net_pins $block]
+  set cells_before [llength [$block getInsts]]
   global_route -start_incremental
   repair_timing_helper
   detailed_placement
