@@ -14,3 +14,4 @@ boucle_mme_synth_1,boucle_mme,synthesis,,,,,,4337.7,26107,16b74d8
 boucle_mme_place_1,boucle_mme,placement,-143.7,-871.7,31.6,,,5839.5,39597,90b4f58
 boucle_mme_place_2,boucle_mme,placement,27.1,0.0,21.4,0,,6371.8,39431,16b74d8
 mme_tile_signoff_2,mme_tile,sign-off,27.2,0.0,9.3,,0,3163.5,17886,16b74d8
+mme_tile_eco_1,mme_tile,eco trial at 860 ps,10.1,0.0,12.0,,0,,,131754b
