@@ -39,7 +39,10 @@ module boucle_mme #(
   output logic [9:0]               scan_out
 );
 
-  localparam int RESULT_DEPTH = 8;
+  // The result queue and port register hold 11 beats. A block's beats stay
+  // counted from its grant until they leave the port, so at each grant the two
+  // blocks before it still hold 7, and 7 + 4 lets blocks follow every 4 cycles.
+  localparam int RESULT_DEPTH = 10;
 
   // Local reset
   logic reset_n;

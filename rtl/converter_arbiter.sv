@@ -7,7 +7,7 @@
 // also counts the job's blocks and marks the B-th as the job's last.
 
 module converter_arbiter #(
-  parameter int CAPACITY = 9
+  parameter int CAPACITY = 11
 ) (
   input  logic              clk,
   input  logic              reset_n,

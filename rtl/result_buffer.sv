@@ -1,7 +1,7 @@
 // Result buffer: a FIFO in front of the result port register
 
 module result_buffer #(
-  parameter int DEPTH = 8
+  parameter int DEPTH = 10
 ) (
   input  logic         clk,
   input  logic         reset_n,
@@ -26,31 +26,48 @@ module result_buffer #(
   output logic         beat_sent
 );
 
-  localparam int POINTER_BITS = $clog2(DEPTH);
+  localparam int INDEX_BITS = $clog2(DEPTH);
   localparam int ENTRY_BITS = 128 + 16 + 2 + 1 + 1;
+  localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(DEPTH - 1);
 
-  // Pointers carry a wrap bit, so equal pointers mean empty
-  logic [POINTER_BITS:0] write_pointer;
-  logic [POINTER_BITS:0] read_pointer;
+  // Each pointer has a lap bit that flips at every wrap, so equal pointers mean empty
+  logic [INDEX_BITS-1:0] write_index;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  write_lap;
+  logic                  read_lap;
   logic                  queue_empty;
   logic                  load;
   logic                  pop;
 
-  assign queue_empty = write_pointer == read_pointer;
+  assign queue_empty = write_index == read_index && write_lap == read_lap;
   assign beat_sent = res_valid && res_ready;
   assign load = !res_valid || res_ready;
   assign pop = load && !queue_empty;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
-    end else begin
-      if (in_valid) begin
-        write_pointer <= write_pointer + 1'b1;
+      write_index <= '0;
+      write_lap <= 1'b0;
+    end else if (in_valid) begin
+      if (write_index == LAST_INDEX) begin
+        write_index <= '0;
+        write_lap <= !write_lap;
+      end else begin
+        write_index <= write_index + 1'b1;
       end
-      if (pop) begin
-        read_pointer <= read_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_index <= '0;
+      read_lap <= 1'b0;
+    end else if (pop) begin
+      if (read_index == LAST_INDEX) begin
+        read_index <= '0;
+        read_lap <= !read_lap;
+      end else begin
+        read_index <= read_index + 1'b1;
       end
     end
   end
@@ -64,7 +81,7 @@ module result_buffer #(
 
     clock_gate u_clock_gate (
       .clk     (clk),
-      .enable  (in_valid && write_pointer[POINTER_BITS-1:0] == POINTER_BITS'(i)),
+      .enable  (in_valid && write_index == INDEX_BITS'(i)),
       .scan_en (scan_en),
       .gclk    (entry_clock)
     );
@@ -80,7 +97,14 @@ module result_buffer #(
   logic [ENTRY_BITS-1:0] head;
   logic                  port_clock;
 
-  assign head = queue[read_pointer[POINTER_BITS-1:0]];
+  always_comb begin
+    head = queue[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_index == INDEX_BITS'(i)) begin
+        head = queue[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
