@@ -3,9 +3,10 @@
 // The collector serves the tiles of one column round-robin, one whole partial
 // of 16 words at a time, and buffers the partial before it asks for a
 // destination: the converter for a whole block, the partial buffer port for a
-// segment. The four rows then leave in four consecutive cycles, and the next
-// partial starts entering behind them, since a row is always read out before
-// its first new word is written.
+// segment. The four rows then leave in four consecutive cycles. The next
+// partial enters right behind the last word, but its first word stays in the
+// word register until the grant, so every row is read out before its first
+// new word is written.
 
 module collector #(
   parameter int COLUMN = 0,
@@ -45,28 +46,8 @@ module collector #(
 
   localparam int ENTRIES = 2 * TILES;
 
-  // Round-robin pick: the lowest row above the last one served, else the lowest
-  logic [1:0] select;
-  logic [1:0] pick;
-  logic       pick_valid;
-
-  always_comb begin
-    pick = select;
-    pick_valid = 1'b0;
-    for (int k = TILES - 1; k >= 0; k--) begin
-      if (acc_valid[k]) begin
-        pick = 2'(k);
-        pick_valid = 1'b1;
-      end
-    end
-    for (int k = TILES - 1; k >= 0; k--) begin
-      if (acc_valid[k] && 2'(k) > select) begin
-        pick = 2'(k);
-      end
-    end
-  end
-
   // Selected tile, whose word bits 63:60 are always zero
+  logic [1:0]  select;
   logic        selected_valid;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] selected_data;
@@ -85,34 +66,64 @@ module collector #(
 
   // Intake
   logic       filling;
-  logic       held;
   logic       full;
+  logic       blocked;
   logic [3:0] word_count;
+  logic       accept;
   logic       take;
+  logic       take_first;
   logic       take_middle;
   logic       take_last;
   logic       granted;
-  logic       start_fill;
 
-  assign take = filling && selected_valid;
+  assign accept = filling && !blocked;
+  assign take = accept && selected_valid;
+  assign take_first = take && word_count == 4'd0;
   assign take_middle = take && word_count == 4'd8;
   assign take_last = take && selected_data[57];
   assign granted = convert_grant || write_grant;
-  assign start_fill = !filling && pick_valid && (!held || granted);
 
   for (genvar k = 0; k < TILES; k++) begin : g_ready
-    assign acc_ready[k] = reset_n && filling && select == 2'(k);
+    assign acc_ready[k] = reset_n && accept && select == 2'(k);
+  end
+
+  // Round-robin pick over the rows with a word waiting: the lowest row above
+  // the last one served, else the lowest. It is made in the cycle of a last
+  // word, without the row that sends it, so the next partial enters at once.
+  logic [TILES-1:0] waiting;
+  logic [1:0]       pick;
+  logic             pick_valid;
+
+  always_comb begin
+    waiting = acc_valid;
+    if (filling) begin
+      waiting[select] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    pick = select;
+    pick_valid = 1'b0;
+    for (int k = TILES - 1; k >= 0; k--) begin
+      if (waiting[k]) begin
+        pick = 2'(k);
+        pick_valid = 1'b1;
+      end
+    end
+    for (int k = TILES - 1; k >= 0; k--) begin
+      if (waiting[k] && 2'(k) > select) begin
+        pick = 2'(k);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       filling <= 1'b0;
       select <= 2'(TILES - 1);
-    end else if (start_fill) begin
-      filling <= 1'b1;
+    end else if (!filling || take_last) begin
+      filling <= pick_valid;
       select <= pick;
-    end else if (take_last) begin
-      filling <= 1'b0;
     end
   end
 
@@ -124,33 +135,56 @@ module collector #(
     end
   end
 
+  // A finished partial waits in the buffer until its grant
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      held <= 1'b0;
+      full <= 1'b0;
     end else if (take_last) begin
-      held <= 1'b1;
+      full <= 1'b1;
     end else if (granted) begin
-      held <= 1'b0;
+      full <= 1'b0;
+    end
+  end
+
+  // The next partial's first word waits in the word register while the
+  // finished partial has no grant yet, because it would overwrite row 0.
+  // Row 0 leaves in the cycle after the grant, at the same edge as that write.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      blocked <= 1'b0;
+    end else begin
+      blocked <= (take_first || blocked) && full && !granted;
     end
   end
 
   // Word register
   logic        word_valid;
+  logic        word_write;
   logic [3:0]  word_index;
   logic [56:0] word;
   logic [1:0]  source_row;
   logic        last_partial;
   logic        source_parity;
+  logic        intake_clock;
+
+  assign word_write = word_valid && !blocked;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       word_valid <= 1'b0;
     end else begin
-      word_valid <= take;
+      word_valid <= take || blocked;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_intake_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (intake_clock)
+  );
+
+  always_ff @(posedge intake_clock) begin
     word_index <= word_count;
     word <= selected_data[56:0];
   end
@@ -174,7 +208,7 @@ module collector #(
 
     clock_gate u_clock_gate (
       .clk     (clk),
-      .enable  (word_valid && word_index == 4'(w)),
+      .enable  (word_write && word_index == 4'(w)),
       .scan_en (scan_en),
       .gclk    (word_clock)
     );
@@ -245,18 +279,9 @@ module collector #(
     end
   end
 
-  // The last word is written in the cycle after its take, ahead of the read of row 3
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      full <= 1'b0;
-    end else if (take_last) begin
-      full <= 1'b1;
-    end else if (granted) begin
-      full <= 1'b0;
-    end
-  end
-
-  // A segment waits until its job's split is finished, so the semaphores are final
+  // The last word is written in the cycle after its take, ahead of the read of
+  // row 3. A segment waits until its job's split is finished, so the
+  // semaphores are final.
   assign convert_request = full && !segment;
   assign write_request = full && segment && split_done[partial_parity];
 
