@@ -1,0 +1,45 @@
+# The project's own sign-off checks: laypnr runs the flat timing sessions and
+# poppy the simulations. Included by the top-level Makefile.
+
+OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+OWN_THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+OWN_RUN = cd $(OWN_ROOT) && FLOW_HOME=$(FLOW_HOME) $(PYTHON)
+
+# Flat timing runs one corner and one mode a session, since with several
+# corners loaded the clock latencies mix them.
+OWN_TIMER ?= /usr/local/bin/laypnr -exit
+# Netlists run from X with the kit's cell models; their timing checks are off
+# because the models carry no delays.
+OWN_SIMULATOR ?= poppy sim --threads $(OWN_THREADS) --seed {seed} --top {top} -f {files}
+OWN_NETLIST_SIMULATOR ?= poppy sim -nospecify --threads $(OWN_THREADS) --seed {seed} --top {top} -f {files}
+
+OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+OWN_CHECKS := flat_timing vt_mix final_floorplan scan_flush reset_unknowns
+
+.PHONY: own-checks own-flat-timing own-vt-mix own-final-floorplan own-scan-flush own-reset-unknowns
+
+own-flat-timing:
+	$(OWN_RUN) scripts/flat_timing.py --timer '$(OWN_TIMER)' --threads $(OWN_THREADS)
+
+own-vt-mix:
+	$(OWN_RUN) scripts/vt_mix.py
+
+own-final-floorplan:
+	$(OWN_RUN) scripts/final_floorplan.py --lef $(OWN_CELL_LEFS)
+
+own-scan-flush:
+	$(OWN_RUN) scripts/scan_flush.py --simulator '$(OWN_NETLIST_SIMULATOR)'
+
+own-reset-unknowns:
+	$(OWN_RUN) scripts/reset_unknowns.py --simulator '$(OWN_SIMULATOR)'
+
+# Every check runs, also after one fails; the target fails if any did.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory own-$$(echo $$check | tr _ -) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed: $(OWN_CHECKS)"
