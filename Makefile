@@ -36,3 +36,36 @@ check-early: tile-place top-place
 
 # Landing checks
 ci: model-test tile-ci top-ci check-early check-function
+
+# Whole sign-off, outside CI: each level to GDS and through the sign-off
+# command, the tile first, then the project's own checks. The top's final
+# database has no target of its own yet, so its files are named here. A failed
+# sign-off run or check does not stop the others, and the target fails unless
+# both levels read SIGNOFF PASS and every own check passes.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/own_checks
+TOP_FINAL_FILES := $(addprefix $(TOP_BUILD)/,final.def final.gds final.v final.spef)
+
+.PHONY: signoff
+
+signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).log && \
+  { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
+
+signoff:
+	$(MAKE) --no-print-directory tile-final tile-abstract
+	$(call signoff_level,mme_tile)
+	$(MAKE) --no-print-directory $(TOP_FINAL_FILES)
+	$(call signoff_level,boucle_mme)
+	-$(MAKE) --no-print-directory own-checks
+	@failed=0; \
+	for level in mme_tile boucle_mme; do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  [ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$check.rpt 2>/dev/null); \
+	  echo "$$check: $${verdict:-no report}"; \
+	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
+	done; \
+	exit $$failed
