@@ -316,6 +316,7 @@ module boucle_mme #(
   fixup u_fixup (
     .clk             (clk),
     .reset_n         (reset_n),
+    .rst_n           (rst_n),
     .scan_en         (scan_en),
     .complete        (complete),
     .head_valid      (head_valid),

@@ -9,6 +9,8 @@
 module fixup (
   input  logic              clk,
   input  logic              reset_n,
+  // Raw reset pin, read only by the latency check
+  input  logic              rst_n,
   input  logic              scan_en,
 
   input  logic              complete,
@@ -266,8 +268,10 @@ module fixup (
     end
   end
 
+  // The local reset lags the pin by a cycle, so from an unknown start state the
+  // check's registers are not cleared at the first edge. The pin masks that edge.
   always_ff @(posedge clk) begin
-    if (reset_n && check_armed) begin
+    if (rst_n && reset_n && check_armed) begin
       fixup_latency: assert (check_age <= LATENCY_LIMIT);
     end
   end
