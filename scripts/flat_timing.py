@@ -48,7 +48,7 @@ def session(report, timer, corner, mode, inputs, threads):
         report.miss(f"{mode} {corner}: the timer ended with {result.returncode}, see its log")
         return None
 
-    figures = {"group_insertion_ps": [], "macro_clock_ps": [], "clock_slew_over_ps": []}
+    figures = {"group_insertion_ps": [], "macro_clock_ps": [], "clock_slew_over_ps": [], "unannotated_driver": []}
     lines = summary.read_text().splitlines()
     if not lines or lines[-1] != "complete":
         report.miss(f"{mode} {corner}: the summary is cut short")
@@ -120,6 +120,8 @@ def main():
             if unannotated is not None and partial is not None:
                 report.judge(f"flat_timing_parasitics_{mode}_{corner}", unannotated == 0 and partial == 0,
                              f"{unannotated:.0f} loaded drivers without parasitics, {partial:.0f} partly without")
+                for driver, _ in figures["unannotated_driver"]:
+                    report.line(f"     {where} no parasitics on the net of {driver}")
 
             flops = number(report, figures, "flops", where)
             insertion = number(report, figures, "insertion_max_ps", where)

@@ -61,7 +61,9 @@ foreach line [split $annotation "\n"] {
   set net [get_nets -of_objects $driver]
   if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-    incr unannotated
+    if {[incr unannotated] <= 10} {
+      puts $summary "unannotated_driver $name"
+    }
   }
 }
 if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
