@@ -10,7 +10,7 @@ and the port timing, gave four more. Every fix is in the specification, and
 none eases a requirement.
 
 "Covered by" names the run that checks each fix, with its result where it
-has run. The bench results are from commit a7cf71c and the layout results
+has run. The bench results are from commit 0c8ccf4 and the layout results
 from the runs named. Checks that need the routed top have not run yet and are
 marked so.
 
@@ -32,8 +32,8 @@ marked so.
      - A collector per tile column assembling rows. Whole blocks go straight
        to the converter, and only segments of split blocks use the partial
        buffer, at most two a tile a job.
-     - ``test=back_to_back`` (508.031 MACs a cycle, as predicted) and
-       ``test=k128`` (478.354), both passing
+     - ``test=back_to_back`` (508.031 MACs a cycle) and ``test=k128``
+       (504.002), both passing and both as predicted
    * - 2
      - Jobs could not overlap. With N = 64 and K = 512 each job has 256 busy
        cycles and about 350 idle ones (drain, fixup, divisions, dispatch,

@@ -611,9 +611,10 @@ Shared resources
      - No conflict. Slot 4t + 2p + s belongs to tile t, parity p and segment
        kind s, and the admission rule frees it before it is reused.
 
-A collector buffers a whole partial and starts taking the next one in the
-cycle after its grant, while the rows of the previous one leave. Its tiles
-see this only as ``acc_ready``.
+A collector buffers a whole partial. It takes the first word of the next
+partial in the cycle after the last word of the previous one, and the rest
+once the previous one is granted, while its rows leave. Its tiles see this
+only as ``acc_ready``.
 
 Reset
 -----

@@ -263,9 +263,12 @@ Each word passes one register stage and then enters a buffer for the whole
 partial (16 entries of 57 bits, a 56-bit sum and a NaN flag, 912 flops a
 collector). The collector asks for the converter, or for the partial-buffer
 port, in the cycle after it takes the partial's last word, and sends the four
-rows in the four cycles after the grant. The next partial starts entering in
-the cycle after the grant, and each row is read out before its first new word
-is written.
+rows in the four cycles after the grant. It picks the next tile with a word
+waiting in the cycle of the last word and takes that tile's first word in the
+next cycle, but holds it in the word register until the finished partial is
+granted, because it would overwrite row 0. Row 0 leaves in the cycle after
+the grant, at the same edge as that write. A collector granted in the cycle
+that it asks therefore takes one word in every cycle across partials.
 
 Buffering the whole partial matters at K = 256. A collector that asked for the
 converter as soon as its first row was complete would hold it for 13 cycles a
@@ -393,7 +396,9 @@ is taken at the result port, and the assertion fails if that is more than 20
 cycles after the landing. The window is dropped, and the block not checked,
 if the converter is not granted in the cycle after the landing, if the block
 has more than two segments, if a fixup read loses the port to a collector
-write, or if a result beat waits for ``res_ready``.
+write, or if a result beat waits for ``res_ready``. The check is off while
+``rst_n`` or the local reset is low, so that registers not yet cleared from
+an unknown start cannot trip it.
 
 Converter and results
 ~~~~~~~~~~~~~~~~~~~~~
@@ -404,11 +409,14 @@ never interleaved with another's. Requests are granted round-robin over
 collectors 0 to 3 and then the fixup unit, and a grant lasts one block.
 Behind an input register, three register stages take the magnitude, shift
 out its leading zero bytes and then its leading zero bits, and the rounding
-and packing run into an 8-entry result queue in front of the port register.
+and packing run into a 10-entry result queue in front of the port register.
 A block is granted only when the queue and the port register have room for
 all 4 of its beats, counted from the grant until each beat leaves the port,
 so the converter never has to stop and ``res_valid`` and ``res_data`` stay
-stable under back-pressure. The arbiter counts the blocks granted for each
+stable under back-pressure. A block's beats leave the port 7 to 10 cycles
+after its grant, so at each grant the two blocks before it still hold 7
+places. The queue and the port register hold 11 beats, which lets a block be
+granted every 4 cycles with ``res_ready`` high. The arbiter counts the blocks granted for each
 job and raises ``res_last`` on row 3 of the B-th.
 
 Throughput
@@ -446,7 +454,7 @@ collector at 16/G of their rate.
    * - 128
      - 16
      - 100%
-     - 512 only with the result stream and collectors busy every cycle
+     - 512, with the converter and the result stream busy every cycle
    * - 64
      - 8
      - 200%
@@ -470,8 +478,25 @@ While a tile streams job n, job n+1 must be admitted and split, and its
 admission waits for the last result of job n-1. The prediction therefore
 needs each tile's share of a job to last longer than the final drain and
 fixup of the job before it plus the next split, about 150 cycles, that is C
-of about 40 or more. The back-to-back and K = 128 runs print their measured
-rates against these predictions.
+of about 40 or more.
+
+At K = 128 the prediction loses one cycle more. Each tile ends a block every
+64 cycles and the converter takes 4 cycles a block, so once the blocks
+arrive the converter is busy every cycle and grants each collector once
+every 16 cycles, in column order. Let F be the cycle of tile 0's first beat.
+Tile t starts in cycle F + t, so in the first round collector c asks in
+cycle F + 88 + c and is granted in cycle F + 88 + 4c, and it takes the
+partials of its tiles in row order. Tile c + 12 comes last, and its word 14
+moves in cycle F + 4c + 134, which frees its drain row 3 from cycle
+F + 4c + 135. The row-3 beat of that tile's next last k-group is due in
+cycle F + c + 143. Only tile 15 (c = 3) is late, by one cycle, so it stalls
+once, and after that every tile's partials fit the converter's round of 64
+cycles exactly. One job of B = 64 at K = 128 (C = 64, 256 activation beats a
+tile) therefore runs at
+
+  32 x 256 x (15 / 260 + 1 / 261) = 504.002 MACs a cycle,
+
+against 504.123 from the preambles alone.
 
 Reset
 -----
@@ -501,7 +526,7 @@ are loaded before use, and the SRAMs are not.
        strobes, the two split-finished flags
    * - collector
      - filling flag, selected tile (so that row 0 is served first), word
-       count, held and full flags, word-valid flag
+       count, full and blocked flags, word-valid flag
    * - partial-buffer port
      - writing flag, last writer (so that column 0 writes first), macro
        enable and write enable
@@ -516,7 +541,7 @@ are loaded before use, and the SRAMs are not.
    * - FP32 converter
      - the valid flags of its three stages
    * - result buffer
-     - queue write and read pointers, ``res_valid``
+     - queue write and read indices with their lap bits, ``res_valid``
 
 Every ready output is gated by its level's local reset, not only registered,
 so no port accepts a transfer while the logic behind it is in reset. Because
@@ -555,10 +580,12 @@ the stitched netlist.
 
 The tile has 17 clock gates: the two weight buffers by column (8), the
 activation register, each accumulator row bank (4) and each drain-buffer row
-(4). The strip has 80: one for each word of the four collector buffers (64),
-the partial-buffer write data, the fixup unit's segment and sum registers
-(2), the converter's input register and its three stages (4), and each entry
-of the result queue and the port register (9). In shift mode the clock gates
+(4). The strip has 86: one for each word of the four collector buffers and
+each collector's word register (68), the partial-buffer write data, the
+fixup unit's segment and sum registers (2), the converter's input register
+and its three stages (4), and each entry of the result queue and the port
+register (11). The first synthesis, before the result queue grew to 10
+entries and the word registers got their own gates, had 80. In shift mode the clock gates
 are open through SE. After a scan test the engine must be reset.
 
 Floorplan
@@ -972,7 +999,7 @@ fixup).
      - 508.031 measured, 508.031 predicted
    * - ``test=k128``
      - one job of B = 64, G = 16
-     - 478.354 measured
+     - 504.002 measured, 504.002 predicted (section Back-to-back jobs)
    * - ``test=random,seed=1``, ``test=random,seed=2``
      - random shapes, tile counts, NaNs, overlapping jobs, operand gaps,
        held tiles and result back-pressure
@@ -1002,12 +1029,14 @@ fixup).
      - jobs that leave tiles without work, reduced and raised tile counts
      - pass
 
-The results are from commit a7cf71c, where every run passes and the
+The results are from commit 0c8ccf4, where every run passes and the
 admission to an idle tile's first beat takes at most 91 cycles (89 for the
-split at A = 16 and 2 for the queue register). The gate-level runs of the
-tile's sign-off from an all-ones start do not pass yet, because the fixup
-unit's latency assertion fires before reset has acted, and are listed as
-pending.
+split at A = 16 and 2 for the queue register). The bench prints 504.123 as
+its K = 128 prediction, from the preambles alone. The gate-level runs of the
+tile's sign-off failed from an all-ones start, where the fixup unit's latency
+assertion fired before reset had acted. The check is now masked until reset
+(commit 786ad1e), and those runs stay listed as pending until they are run
+again.
 
 Reference model
 ---------------

@@ -8,6 +8,7 @@ from boucle_model import (
     config_packet,
     drain_gap,
     drain_stall_free,
+    first_round_stall,
     fixup_cycles,
     job_packet,
     reference_product,
@@ -15,6 +16,7 @@ from boucle_model import (
     run_job,
     split,
     split_cycles,
+    stream_rate,
 )
 
 # finite E4M3 bytes only; NaN cases set their own
@@ -155,3 +157,13 @@ def test_cycle_counts():
     assert all(split_cycles(active) <= 100 for active in range(1, 17))
     assert fixup_cycles(2) == 18
     assert fixup_cycles(2) <= 20
+
+
+def test_k128_prediction():
+    counts = [job.count for job in split(64, 16, 16).tiles]
+    assert counts == [64] * 16
+    stalls = [first_round_stall(tile % 4) if tile >= 12 else 0 for tile in range(16)]
+    assert stalls == [0] * 15 + [1]
+    assert stream_rate(counts) == pytest.approx(back_to_back_rate(counts))
+    assert stream_rate(counts) == pytest.approx(504.123, abs=5e-4)
+    assert stream_rate(counts, stalls) == pytest.approx(504.002, abs=5e-4)

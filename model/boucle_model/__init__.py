@@ -21,9 +21,11 @@ from .rates import (
     back_to_back_rate,
     drain_gap,
     drain_stall_free,
+    first_round_stall,
     fixup_cycles,
     result_stream_limit,
     split_cycles,
+    stream_rate,
 )
 
 __all__ = [
@@ -49,6 +51,7 @@ __all__ = [
     "decode_packet",
     "drain_gap",
     "drain_stall_free",
+    "first_round_stall",
     "fixup_cycles",
     "fixup_slots",
     "is_nan",
@@ -62,6 +65,7 @@ __all__ = [
     "slot",
     "split",
     "split_cycles",
+    "stream_rate",
     "tile_stream",
     "to_fp32",
     "to_fraction",

@@ -39,3 +39,18 @@ def fixup_cycles(segments):
     the converter and the result queue to the port.
     """
     return 4 * segments + 10
+
+
+def stream_rate(counts, stalls=None):
+    """Sum over tiles of 32 MACs a beat over 4 (C + 1) beats and the tile's stall cycles."""
+    stalls = stalls or [0] * len(counts)
+    return sum(32 * 4 * count / (4 * (count + 1) + stall) for count, stall in zip(counts, stalls) if count > 0)
+
+
+def first_round_stall(column):
+    """Stall of tile column + 12 in a job at K = 128, in cycles.
+
+    From tile 0's first beat, its drain row 3 is free from cycle 4c + 135 and
+    the row-3 beat of its next last k-group is due in cycle c + 143.
+    """
+    return max(0, (4 * column + 135) - (column + 143))
