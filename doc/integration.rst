@@ -98,20 +98,19 @@ corner, and the fabric's registers on every stream must be clocked within
    * - SS
      - 500 ps
      - not measured yet
-   * - TT
-     -
-     - not measured yet
    * - FF
      -
      - not measured yet
 
-The figure is to be read from the flat-timing run on the routed top, with
-the clock propagated through the top's tree and the tiles' trees. For each
-corner it gives the mean arrival at the top's registers, counted from the
-clock pin, which is the latency to publish, and the spread of the port
-registers around that mean, which must stay inside the 50 ps. Neither the
-top's clock tree nor the flat-timing script exists yet, so no figure is
-published.
+The figure comes from flat timing on the routed top (``make own-flat-timing``,
+which ``make signoff`` runs), with the clock propagated through the top's
+tree and the tiles' trees. Its report, ``build/own_checks/flat_timing.rpt``,
+gives for each mode and corner the range of clock arrival, counted from the
+clock pin, at the strip's flops (the line ``func ss strip LOW to HIGH ps over
+N flops``) and at each tile's flops. The latency to publish is the mean
+arrival at the strip's flops, which lies in that range. The report prints
+the range but not yet the mean, which must be added to it before a figure is
+published. The top's clock tree is not built yet, so no figure is measured.
 
 Reset and scan
 --------------
