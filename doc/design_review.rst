@@ -140,11 +140,12 @@ marked so.
        cannot be met: with 500 ps of insertion an output register launches
        after the 448 ps that a 445 ps output delay leaves.
      - high
-     - Port delays are referenced to the mean clock arrival at the port
-       registers, a virtual reference for each corner. The specification
-       publishes that latency (about 500 ps at SS, to be measured) and holds
-       the fabric's registers to within 50 ps of it.
-     - flat-timing script in ``make signoff`` (latency check), not yet run
+     - Port delays are referenced to the mean clock arrival at the
+       registers of each level, at each corner. The specification publishes
+       that latency (about 500 ps at SS, to be measured) and holds the
+       fabric's registers to within 50 ps of it.
+     - flat-timing script in ``make signoff`` (clock arrival at the strip's
+       flops, from which the latency is published), not yet run
 
 Other rules of the specification have runs of their own, although no finding
 names them, and all pass at the same commit: ``test=fixup`` checks a

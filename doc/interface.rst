@@ -673,8 +673,8 @@ fabric's registers on every stream within 50 ps of that latency, at each
 corner. The latency planned at the top is 500 ps at the SS corner, and
 200 ps from a tile's own clock pin, where the tile's built tree measured 156
 to 174 ps (run ``mme_tile_cts_3``). The top's figure is not measured yet. It
-replaces the plan once the top's clock tree is built, and flat timing checks
-it.
+replaces the plan once the top's clock tree is built, and flat timing
+reports it.
 
 .. list-table::
    :header-rows: 1

@@ -798,8 +798,10 @@ The latency is published for integration: about 500 ps at SS at the top
 (planned insertion, to be measured after the clock tree), and about 200 ps
 from a tile's clock pin. Integration must clock the fabric's registers on
 every stream within 50 ps of the published figure at each corner, so that
-the port budgets hold in the chip. Flat timing measures the latency and the
-spread of the port registers around it.
+the port budgets hold in the chip. Flat timing reports the range of clock
+arrival at the strip's flops and at each tile's flops, at SS and FF, from
+which the latency is published (Boucle-MME integration, section
+Clock).
 
 Budgets
 -------
