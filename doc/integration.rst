@@ -11,8 +11,9 @@ Floorplan, and the ports and their rules are in the Boucle-MME interface.
 Hand-off views
 --------------
 
-``make`` builds the views into ``build/``, one level at a time. The tile's views are built and feed the top's flow. The top's
-flow runs through placement so far, so its views do not exist yet.
+``make`` builds the views into ``build/``, one level at a time. The tile's
+views are built and feed the top's flow. The top's flow runs through placement
+so far, so its views do not exist yet.
 
 .. list-table::
    :header-rows: 1

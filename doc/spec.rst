@@ -19,10 +19,9 @@ so the tiles never wait for the previous job's results.
 The design has two levels: ``NUM_TILES`` (16) hardened compute tiles,
 ``mme_tile``, of 15,904 cells each at the first synthesis, and the top,
 ``boucle_mme``, with 26,107 cells of its own and two ``fakeram_256x128``
-SRAMs. The ports,
-formats and the rules seen at the ports are in the Boucle-MME interface. This
-document covers how the engine works and why its sizes and budgets are what
-they are.
+SRAMs. The ports, formats and the rules seen at the ports are in the
+Boucle-MME interface. This document covers how the engine works and why its
+sizes and budgets are what they are.
 
 Data flow
 ---------
@@ -52,10 +51,10 @@ result. The FP32 conversion rounds to nearest, ties to even. The sum ranges
 from 2^-18 to below 2^34 in magnitude, inside FP32's normal range, so the
 converter needs no subnormal, overflow or infinity case.
 
-A lane whose activation or weight is NaN (0x7F or 0xFF) forces its product
-to 0 and sets the lane's NaN flag. The flags are ORed along with the sums, and a set flag gives
-0x7FC00000 at the converter. Bytes that the tile ignores (the preamble's
-activations and the last k-group's weights) never reach a lane.
+A lane whose activation or weight is NaN (0x7F or 0xFF) forces its product to
+0 and sets the lane's NaN flag. The flags are ORed along with the sums, and a
+set flag gives 0x7FC00000 at the converter. Bytes that the tile ignores (the
+preamble's activations and the last k-group's weights) never reach a lane.
 
 Tile
 ----
@@ -238,12 +237,12 @@ Worked example: B = 4, G = 3, A = 5 and parity 0, so I = 12, q = 2 and m = 2.
      - 1
      - block 3 k-groups 1 to 2, continuing (owner 3), slot 16
 
-Semaphore (2, 0) stands for block 2 and expects 2 segments, read in the
-order slot 9, slot 12. Semaphore (3, 0) stands for block 3 and expects 2,
-read from slots 13 and 16. Tiles 5 to 15 get no job. With B = 1, G = 8 and A = 3 the
+Semaphore (2, 0) stands for block 2 and expects 2 segments, read in the order
+slot 9, slot 12. Semaphore (3, 0) stands for block 3 and expects 2, read from
+slots 13 and 16. Tiles 5 to 15 get no job. With B = 1, G = 8 and A = 3 the
 tiles get 3, 3 and 2 k-groups: tile 0 begins the block, tile 1 holds a middle
-segment (continuing, slot 4 + 2p) and tile 2 ends it, so semaphore (0, p) expects
-3. The reference model checks both examples.
+segment (continuing, slot 4 + 2p) and tile 2 ends it, so semaphore (0, p)
+expects 3. The reference model checks both examples.
 
 Job bus
 ~~~~~~~
@@ -406,18 +405,18 @@ Converter and results
 The converter takes one row of four sums a cycle and serves one source (a
 collector or the fixup unit) for a whole block, so a block's four beats are
 never interleaved with another's. Requests are granted round-robin over
-collectors 0 to 3 and then the fixup unit, and a grant lasts one block.
-Behind an input register, three register stages take the magnitude, shift
-out its leading zero bytes and then its leading zero bits, and the rounding
-and packing run into a 10-entry result queue in front of the port register.
-A block is granted only when the queue and the port register have room for
-all 4 of its beats, counted from the grant until each beat leaves the port,
-so the converter never has to stop and ``res_valid`` and ``res_data`` stay
-stable under back-pressure. A block's beats leave the port 7 to 10 cycles
-after its grant, so at each grant the two blocks before it still hold 7
-places. The queue and the port register hold 11 beats, which lets a block be
-granted every 4 cycles with ``res_ready`` high. The arbiter counts the blocks granted for each
-job and raises ``res_last`` on row 3 of the B-th.
+collectors 0 to 3 and then the fixup unit, and a grant lasts one block. Behind
+an input register, three register stages take the magnitude, shift out its
+leading zero bytes and then its leading zero bits, and the rounding and
+packing run into a 10-entry result queue in front of the port register. A
+block is granted only when the queue and the port register have room for all 4
+of its beats, counted from the grant until each beat leaves the port, so the
+converter never has to stop and ``res_valid`` and ``res_data`` stay stable
+under back-pressure. A block's beats leave the port 7 to 10 cycles after its
+grant, so at each grant the two blocks before it still hold 7 places. The
+queue and the port register hold 11 beats, which lets a block be granted every
+4 cycles with ``res_ready`` high. The arbiter counts the blocks granted for
+each job and raises ``res_last`` on row 3 of the B-th.
 
 Throughput
 ----------
@@ -581,12 +580,12 @@ the stitched netlist.
 The tile has 17 clock gates: the two weight buffers by column (8), the
 activation register, each accumulator row bank (4) and each drain-buffer row
 (4). The strip has 86: one for each word of the four collector buffers and
-each collector's word register (68), the partial-buffer write data, the
-fixup unit's segment and sum registers (2), the converter's input register
-and its three stages (4), and each entry of the result queue and the port
-register (11). The first synthesis, before the result queue grew to 10
-entries and the word registers got their own gates, had 80. In shift mode the clock gates
-are open through SE. After a scan test the engine must be reset.
+each collector's word register (68), the partial-buffer write data, the fixup
+unit's segment and sum registers (2), the converter's input register and its
+three stages (4), and each entry of the result queue and the port register
+(11). The first synthesis, before the result queue grew to 10 entries and the
+word registers got their own gates, had 80. In shift mode the clock gates are
+open through SE. After a scan test the engine must be reset.
 
 Floorplan
 ---------
@@ -688,12 +687,12 @@ Pins
 
 Each operand bit of the top stands on the west (columns 0 and 1) or east
 (columns 2 and 3) edge at the height of its tile's pin, on M4 for the outer
-columns and on M6, which crosses the outer tile, for the inner ones. The
-clock pin is on M5 on the south edge at the south-west corner, 6 um from the
-west edge (the middle of the west ring). Every other pin is on the south edge on M5: each column's
-``scan_in`` pins straight below its bottom tile's scan inputs, the
-``scan_out`` pins below their returns, the command, status, reset and strip
-scan pins west of centre, and the result pins between the SRAMs.
+columns and on M6, which crosses the outer tile, for the inner ones. The clock
+pin is on M5 on the south edge at the south-west corner, 6 um from the west
+edge (the middle of the west ring). Every other pin is on the south edge on
+M5: each column's ``scan_in`` pins straight below its bottom tile's scan
+inputs, the ``scan_out`` pins below their returns, the command, status, reset
+and strip scan pins west of centre, and the result pins between the SRAMs.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~
@@ -905,8 +904,8 @@ Power
 
 The first estimate at TT is 5 to 8 mW a tile, 16 mW for the two SRAMs and a
 few mW of top logic, about 0.1 to 0.15 W in all, or 0.6 to 0.9 W/mm2 on
-average over the die of 0.161 mm2. The workload run gives the activity for the power
-analysis.
+average over the die of 0.161 mm2. The workload run gives the activity for the
+power analysis.
 
 Cells
 ~~~~~
