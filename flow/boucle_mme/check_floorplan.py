@@ -217,12 +217,12 @@ def main():
     # Routing layers
     top_layer = limits["routing"]["top_layer"]
     top_supply = limits["routing"]["top_supply_layer"]
-    place_script = Path(args.flow, "place.tcl").read_text()
-    ranges = re.search(r"set_routing_layers -signal (M\d+)-(M\d+) -clock (M\d+)-(M\d+)", place_script)
+    setup_script = Path(args.flow, "setup.tcl").read_text()
+    ranges = re.search(r"set_routing_layers -signal (M\d+)-(M\d+) -clock (M\d+)-(M\d+)", setup_script)
     check("signal layers", bool(ranges) and layer_index(ranges.group(2)) <= layer_index(top_layer)
           and layer_index(ranges.group(4)) <= layer_index(top_layer),
           f"signal {ranges.group(1)}-{ranges.group(2)}, clock {ranges.group(3)}-{ranges.group(4)}, limit {top_layer}"
-          if ranges else "no set_routing_layers in place.tcl")
+          if ranges else "no set_routing_layers in setup.tcl")
     high = [name for name, pin in pins.items()
             if name not in ("VDD", "VSS") and layer_index(pin["layer"]) > layer_index(top_layer)]
     check("pin layers", not high, f"all at or under {top_layer}" if not high else f"above {top_layer}: {high[:4]}")

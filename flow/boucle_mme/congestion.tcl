@@ -3,10 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 
-read_db $build/placed.odb
-read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+open_layout $build/placed.odb
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -allow_congestion -congestion_report_file $build/reports/placed_congestion.rpt
 

@@ -61,7 +61,7 @@ set sram_height [microns [$sram_master getHeight]]
 # Die
 # Channels aim 0.1 um under their 12 um limit and are cut down to whole sites and
 # rows, because place_macro moves each tile onto the routing tracks by up to 0.05 um.
-# The strip holds the upright SRAMs with 4 um above and below them.
+# The strip holds the upright SRAMs with 8 um to spare, above them.
 set channel_x [expr {floor(11.9 / $site_width) * $site_width}]
 set channel_y [expr {floor(11.9 / $row_height) * $row_height}]
 set ring_x [expr {floor(12.0 / $site_width) * $site_width}]
@@ -99,11 +99,14 @@ dict for {index inst} $tiles {
 # SRAMs
 # The two stand one bump pitch apart about the centre line, their pin edges facing
 # each other, so a bump column runs over each and the fixup sits between their pins.
+# They stand on the core's lower edge: below them the core's M5 straps would end in
+# short stubs, which the grid generator joins by M8 pieces too close to the first
+# M8 strap for the spacing rule.
 set bump_pitch 50.0
 set centre_x [expr {$die_width / 2.0}]
 foreach inst $srams side {-1 1} orientation {MY R0} {
   set x [expr {$centre_x + $side * $bump_pitch / 2.0 - $sram_width / 2.0}]
-  place_macro -macro_name [$inst getName] -location [list $x $sram_margin] -orientation $orientation
+  place_macro -macro_name [$inst getName] -location [list $x $core_margin] -orientation $orientation
 }
 
 foreach inst [concat [dict values $tiles] $srams] {

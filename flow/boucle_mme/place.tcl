@@ -3,20 +3,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 
-read_db $build/floorplan.odb
+open_layout $build/floorplan.odb
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
-# The top's long nets cross the tiles, where only M6 and M7 are free, so signal
-# wires are estimated on those two layers rather than at the platform's average.
-set_wire_rc -signal -layers {M6 M7}
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-
-# Layers
-# Signals route on M2 to M7 and the clock from M4; M8 and M9 carry the supply alone.
-# Over the tiles only M6 and M7 are free: operand wires to the inner columns cross
-# the outer tiles on M6, accumulator and job wires run down the columns on M7.
-set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Global placement
 # The strip holds the top's logic at about a fifth of its area, so the target density

@@ -3,11 +3,8 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
 
-read_db $build/placed.odb
 set top_mode $::env(TOP_MODE)
-read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
-set_wire_rc -signal -layers {M6 M7}
+open_layout $build/placed.odb
 estimate_parasitics -placement
 
 set prefix $build/reports/placed_$top_mode

@@ -1,30 +1,58 @@
-# The strip's own scan chains, by location
-# Chain 8 takes the western half of the strip's scan flops and chain 9 the
-# eastern half. Each runs through its half in bands of 20 rows, south to north,
-# turning at the end of every band, so that links stay short.
+# The strip's own scan chains, by clock branch and location
+# Flops behind one clock gate stay together in a chain, because a link between
+# branches that the clock tree delays differently is a hold risk; within a branch
+# the chain runs in bands of 20 rows, south to north, turning at the end of every
+# band, so that links stay short. Chain 8 takes the western branches, about half
+# of the flops, and chain 9 the eastern ones.
 
 set block [ord::get_db_block]
 set band [expr {20 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
-set flops {}
+set branches {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[$inst getLocation]]
+    dict lappend branches [[[$inst findITerm CLK] getNet] getName] [list $inst {*}[$inst getLocation]]
   }
 }
-set flops [lsort -integer -index 1 $flops]
-set half [expr {([llength $flops] + 1) / 2}]
 
-foreach chain {8 9} members [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end]] {
-  set order [lmap member $members {
-    lassign $member inst x y
+# Snake order of {item x y} records
+proc snake {records} {
+  upvar band band
+  set keyed [lmap record $records {
+    lassign $record item x y
     set row_band [expr {$y / $band}]
-    list $inst $row_band [expr {$row_band % 2 ? -$x : $x}]
+    list $item $row_band [expr {$row_band % 2 ? -$x : $x}]
   }]
-  set order [lsort -integer -index 1 [lsort -integer -index 2 $order]]
+  lmap record [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {lindex $record 0}
+}
+
+set centres {}
+set total 0
+dict for {name members} $branches {
+  set x 0
+  set y 0
+  foreach member $members {
+    incr x [lindex $member 1]
+    incr y [lindex $member 2]
+  }
+  lappend centres [list $name [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]]
+  incr total [llength $members]
+}
+set chain_branches {8 {} 9 {}}
+set count 0
+foreach centre [lsort -integer -index 1 $centres] {
+  set chain [expr {$count < $total / 2 ? 8 : 9}]
+  dict lappend chain_branches $chain $centre
+  incr count [llength [dict get $branches [lindex $centre 0]]]
+}
+
+foreach chain {8 9} {
+  set order {}
+  foreach name [snake [dict get $chain_branches $chain]] {
+    lappend order {*}[snake [dict get $branches $name]]
+  }
 
   set link [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  foreach member $order {
-    set flop [lindex $member 0]
+  foreach flop $order {
     [$flop findITerm SI] connect $link
     set output [$flop findITerm QN]
     set link [$output getNet]
@@ -43,7 +71,7 @@ foreach chain {8 9} members [list [lrange $flops 0 [expr {$half - 1}]] [lrange $
       odb::dbInst_destroy $tie
     }
   }
-  set last [lindex $order end 0]
+  set last [lindex $order end]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_${chain}_buffer"]
   [$buffer findITerm A] connect $link
   [$buffer findITerm Y] connect $out_net
