@@ -18,20 +18,25 @@ module mme_tile_tb;
     int groups;
     int count;
     bit parity;
+    int known;
     int beats;
+    longint total;
     bit [7:0] activation[];
     bit [7:0] weight[];
 
-    function new(int offset, int groups, int count, int parity, data_style_t style);
+    // Only the first known iterations are offered and checked; a longer job is abandoned by reset
+    function new(int offset, int groups, int count, int parity, data_style_t style, int known);
       this.offset = offset;
       this.groups = groups;
       this.count = count;
       // The parity comes in as an int, because a one-bit argument kept stray upper bits in the
       // simulator and they reached bits 63:60 of the expected words
       this.parity = parity[0];
-      beats = 4 * (count + 1);
-      activation = new[32 * count];
-      weight = new[32 * count];
+      this.known = (known > 0 && known < count) ? known : count;
+      beats = 4 * (this.known + 1);
+      total = 4 * (longint'(count) + 1);
+      activation = new[32 * this.known];
+      weight = new[32 * this.known];
       foreach (activation[i])
         activation[i] = finite_byte(style);
       foreach (weight[i])
@@ -60,7 +65,10 @@ module mme_tile_tb;
       next = (beat < 4) ? 0 : (beat - 4) / 4 + 1;
       for (int j = 0; j < 8; j++) begin
         data[8 * j +: 8] = (beat < 4) ? ignored_byte() : activation[position(next - 1, row, j)];
-        data[64 + 8 * j +: 8] = (next < count) ? weight[position(next, row, j)] : ignored_byte();
+        if (next < known)
+          data[64 + 8 * j +: 8] = weight[position(next, row, j)];
+        else
+          data[64 + 8 * j +: 8] = (next < count) ? finite_byte(STYLE_UNIFORM) : ignored_byte();
       end
       return data;
     endfunction
@@ -76,7 +84,7 @@ module mme_tile_tb;
       bit last_word;
       bit [63:0] word;
       first = 0;
-      for (int i = 0; i < count; i++) begin
+      for (int i = 0; i < known; i++) begin
         if (ends_partial(i)) begin
           for (int w = 0; w < 16; w++) begin
             sum = 0;
@@ -319,7 +327,7 @@ module mme_tile_tb;
     row = 2'(model_beat % 4);
     allowed = model_active && !(needs_row && model_reserved[row]);
     advance = (model_skid || handshake) && allowed;
-    at_job_end = model_active && model_beat == model_current.beats - 1;
+    at_job_end = model_active && model_beat == model_current.total - 1;
     if (handshake && !allowed)
       stall_cycles++;
     if (needs_row && (model_skid || handshake) && !allowed)
@@ -500,12 +508,13 @@ module mme_tile_tb;
   endfunction
 
   // A job goes on the plan with its expected words
-  function automatic tile_job add_job(int offset, int groups, int count);
+  function automatic tile_job add_job(int offset, int groups, int count, int known = 0);
     tile_job job;
-    job = new(offset, groups, count, $urandom_range(1, 0), data_style_t'($urandom_range(int'(STYLE_COUNT) - 1, 0)));
+    job = new(offset, groups, count, $urandom_range(1, 0), data_style_t'($urandom_range(int'(STYLE_COUNT) - 1, 0)),
+              known);
     if ($urandom_range(3, 0) == 0) begin
       int i;
-      i = $urandom_range(count - 1, 0);
+      i = $urandom_range(job.known - 1, 0);
       if ($urandom_range(1, 0) != 0)
         job.activation[job.position(i, $urandom_range(3, 0), $urandom_range(7, 0))] = ($urandom_range(1, 0) != 0) ? 8'h7F : 8'hFF;
       else
@@ -608,6 +617,15 @@ module mme_tile_tb;
       set_traffic(0, 100, 100);
       void'(random_job(3, 6));
       wait_idle();
+    end
+
+    // Jobs of 2^n + 2 k-groups, abandoned by reset after their first two partials, so that every
+    // bit of the job counters is used
+    for (int n = 4; n < 30; n++) begin
+      set_traffic(0, 100, 100);
+      void'(add_job(0, 3, (1 << n) + 2, 6));
+      wait_idle();
+      apply_reset(RESET_CYCLES);
     end
   endtask
 
