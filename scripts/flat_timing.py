@@ -110,10 +110,12 @@ def main():
                 continue
             setup = number(report, figures, "setup_slack_ps", where)
             hold = number(report, figures, "hold_slack_ps", where)
-            if setup is not None:
-                report.judge(f"flat_timing_setup_{mode}_{corner}", setup >= 0, f"worst setup slack {setup:.1f} ps")
-            if hold is not None:
-                report.judge(f"flat_timing_hold_{mode}_{corner}", hold >= 0, f"worst hold slack {hold:.1f} ps")
+            for check, worst in (("setup", setup), ("hold", hold)):
+                total = number(report, figures, f"{check}_tns_ps", where)
+                count = number(report, figures, f"{check}_violations", where)
+                if None not in (worst, total, count):
+                    report.judge(f"flat_timing_{check}_{mode}_{corner}", worst >= 0,
+                                 f"worst {check} slack {worst:.1f} ps, total {total:.1f} ps over {count:.0f} endpoints")
 
             unannotated = number(report, figures, "unannotated_drivers", where)
             partial = number(report, figures, "partially_unannotated_drivers", where)

@@ -47,6 +47,10 @@ report_checks -path_delay min -group_path_count 20 -digits 1 > ${prefix}_hold.tx
 set summary [open ${prefix}.txt w]
 puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "hold_slack_ps %.1f" [sta::worst_slack -min]]
+puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
+puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
+puts $summary "setup_violations [sta::endpoint_violation_count max]"
+puts $summary "hold_violations [sta::endpoint_violation_count min]"
 
 # Drivers without parasitics
 # A driver whose net has no load carries no wire in the SPEF and is left out.

@@ -37,7 +37,7 @@ def cell_models(folder):
     files = [stdcell / name for name in CELL_MODELS]
     folder.mkdir(parents=True, exist_ok=True)
     outputs = {}
-    for path in files[:-1]:
+    for path in list(files):
         text = path.read_text()
         for module, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
             outputs[module] = set(re.findall(r"\w+", " ".join(re.findall(r"^\s*output\s+([^;]+);", body, re.M))))
@@ -45,7 +45,8 @@ def cell_models(folder):
         for flavour in ("L", "SL"):
             copy = folder / f"{flavour}_{path.name}"
             copy.write_text(cells.replace("_ASAP7_75t_R ", f"_ASAP7_75t_{flavour} ")
-                            .replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}("))
+                            .replace("_ASAP7_75t_R(", f"_ASAP7_75t_{flavour}(")
+                            .replace("_ASAP7_75t_R;", f"_ASAP7_75t_{flavour};"))
             files.append(copy)
     for module, pins in list(outputs.items()):
         for flavour in ("L", "SL"):
