@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 set ::env(TOP_CORNERS) $::env(TOP_CORNER)
+set top_mode [expr {[info exists ::env(TOP_MODE)] ? $::env(TOP_MODE) : "func"}]
 source $flow_dir/setup.tcl
 source $flow_dir/clock_data.tcl
 
