@@ -51,10 +51,10 @@ define top_layout_step
 	  || { tail -20 logs/$(1).log; exit 1; }
 endef
 
-# Layout reports, a corner a session: STAGE, CORNER, DATABASE, PARASITICS
+# Layout reports, a corner a session: STAGE, CORNER, DATABASE, PARASITICS and MODE
 define top_layout_report
 	cd $(TOP_BUILD) && $(TOP_ENV) TOP_STAGE=$(1) TOP_CORNER=$(2) TOP_DATABASE=$(3) TOP_PARASITICS=$(4) \
-	  $(TOP_PNR_CMD) -exit $(TOP_FLOW)/report_layout.tcl > logs/report_$(1)_$(2).log 2>&1 \
+	  TOP_MODE=$(or $(5),func) $(TOP_PNR_CMD) -exit $(TOP_FLOW)/report_layout.tcl > logs/report_$(1)_$(2).log 2>&1 \
 	  || { tail -20 logs/report_$(1)_$(2).log; exit 1; }
 endef
 define top_layout_reports
@@ -93,7 +93,7 @@ $(eval $(call top_stamp,place,$(TOP_BUILD)/stamps/floorplan.sum \
   $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl report.tcl),,))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/stamps/place.sum $(TOP_CLOCK) \
   $(addprefix $(TOP_FLOW)/,cts.tcl cts_repair.tcl report_layout.tcl),$(TOP_TILE_VIEWS)/mme_tile_ff.lib,))
-$(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl,,))
+$(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/grt_shift.tcl,,))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/stamps/grt.sum $(TOP_FLOW)/route.tcl $(TOP_FLOW)/fill.tcl,,))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/stamps/route.sum $(TOP_FLOW)/eco.tcl $(TOP_CLOCK),,))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/stamps/eco.sum $(TOP_FLOW)/final.tcl,,))
@@ -155,11 +155,13 @@ $(TOP_BUILD)/cts.odb: $(TOP_BUILD)/stamps/cts.sum $(TOP_BUILD)/placed.def
 	$(call top_layout_step,cts_repair,slow fast)
 	$(call top_layout_reports,cts,$@,placement)
 
-# Global routing with the strip's delay set again and repair on its wires
+# Global routing with the strip's delay set again and repair on its wires, then
+# hold repair in shift mode
 top-grt: $(TOP_BUILD)/grt.odb
 
 $(TOP_BUILD)/grt.odb: $(TOP_BUILD)/stamps/grt.sum $(TOP_BUILD)/cts.odb
 	$(call top_layout_step,grt,slow fast)
+	$(call top_layout_step,grt_shift,slow fast)
 	$(call top_layout_reports,grt,$@,global_routing)
 
 # Detailed routing, antennas and fill
@@ -183,6 +185,9 @@ top-final: $(TOP_BUILD)/final.def
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final.sum $(TOP_BUILD)/eco.odb
 	$(call top_layout_step,final,slow)
 	$(call top_layout_reports,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef)
+	$(call top_layout_report,final_shift,slow,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef,shift)
+	$(call top_layout_report,final_shift,fast,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef,shift)
+	@head -1 -q $(TOP_BUILD)/reports/final_shift_slow_summary.txt $(TOP_BUILD)/reports/final_shift_fast_summary.txt
 	@grep -h "drop\|Worst\|Average" $(TOP_BUILD)/reports/final_ir.txt || true
 
 # GDS: the routed top with the tile's GDS; the SRAM has no layout in the kit and
