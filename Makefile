@@ -38,13 +38,11 @@ check-early: tile-place top-place
 ci: model-test tile-ci top-ci check-early check-function
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
-# command, the tile first, then the project's own checks. The top's final
-# database has no target of its own yet, so its files are named here. A failed
-# sign-off run or check does not stop the others, and the target fails unless
-# both levels read SIGNOFF PASS and every own check passes.
+# command, the tile first, then the project's own checks. A failed sign-off run
+# or check does not stop the others, and the target fails unless both levels
+# read SIGNOFF PASS and every own check passes.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/own_checks
-TOP_FINAL_FILES := $(addprefix $(TOP_BUILD)/,final.def final.gds final.v final.spef)
 
 .PHONY: signoff
 
@@ -54,7 +52,7 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).l
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-abstract
 	$(call signoff_level,mme_tile)
-	$(MAKE) --no-print-directory $(TOP_FINAL_FILES)
+	$(MAKE) --no-print-directory top-final top-gds
 	$(call signoff_level,boucle_mme)
 	-$(MAKE) --no-print-directory own-checks
 	@failed=0; \
