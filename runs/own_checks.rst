@@ -97,3 +97,129 @@ and failed as it should.
        hold (``--replace``)
      - ``MISS reset_unknowns_boucle_mme_seed_1 cmd_error unknown in 687
        cycles from cycle 0``
+
+First runs on the routed layouts
+--------------------------------
+
+The checks ran at commit aedf6e1 on two routed tops in turn. Both times the
+tile came from its sign-off run's export (``build/signoff/mme_tile``, of the
+tile's ``final.def`` with sha256 ``e5abb1194397``), and the top from its flow
+(``build/boucle_mme/final.v``, ``final.spef`` and ``final.def``). The first top
+missed hold in shift mode on one endpoint::
+
+  MISS flat_timing_hold_shift_ss  worst hold slack -22.9 ps
+  MISS flat_timing_hold_shift_ff  worst hold slack -31.8 ps
+
+  0.0    359.3 v input external delay
+  0.9    360.1 v scan_en (in)
+  44.5   404.6 v scan_en_input9189/Y (BUFx4_ASAP7_75t_R)
+  2.6    407.2 v reset_n$_DFF_P_/SE (SDFHx3_ASAP7_75t_SL)
+         409.4 ^ reset_n$_DFF_P_/CLK, with 8.0 ps uncertainty and 12.7 ps hold
+
+The port budget counts from the mean clock arrival at the registers (359.3 ps
+at SS), while the strip's reset register is clocked 50 ps later, and
+``scan_en`` reached its SE pin through the port buffer alone. The top's flow
+had repaired hold in ``func`` only. It now repairs shift-mode hold after
+global routing too (f979c2d), and the next top (``final.v`` sha256
+``12744934428e``) passed every check. Both misses stood in
+``signoff/pending`` while that top was the latest and were taken out after.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - first top
+     - next top
+     - limit
+   * - setup slack, func SS
+     - 13.1 ps
+     - 9.4 ps
+     - 0
+   * - hold slack, func SS
+     - 24.3 ps
+     - 24.2 ps
+     - 0
+   * - setup slack, shift SS
+     - 4861.9 ps
+     - 4868.6 ps
+     - 0
+   * - hold slack, shift SS
+     - -22.9 ps
+     - 24.2 ps
+     - 0
+   * - setup slack, func FF
+     - 207.1 ps
+     - 208.1 ps
+     - 0
+   * - hold slack, func FF
+     - 9.3 ps
+     - 9.3 ps
+     - 0
+   * - setup slack, shift FF
+     - 5860.4 ps
+     - 5867.5 ps
+     - 0
+   * - hold slack, shift FF
+     - -31.8 ps
+     - 9.3 ps
+     - 0
+   * - clock insertion at SS, latest flop (of 88,355)
+     - 439.6 ps
+     - 438.6 ps
+     - 595 ps
+   * - clock insertion at SS, earliest flop
+     - 400.9 ps
+     - 399.9 ps
+     -
+   * - skew across the hierarchy at SS
+     - 38.7 ps
+     - 38.7 ps
+     - 100 ps
+   * - insertion and skew at FF
+     - 277.1, 24.4 ps
+     - 276.8, 24.8 ps
+     -
+   * - clock slew, largest of 95,995 clock pins, SS and FF
+     - 94.0, 78.0 ps
+     - 95.7, 80.1 ps
+     - none in the SDC
+   * - Vt mix of the top's own cells, SLVT and RVT
+     - 5.6%, 88.5%
+     - 5.6%, 88.8%
+     - at most 28%, at least 35%
+   * - Vt mix of the tile, SLVT and RVT
+     - 4.3%, 87.5%
+     - 4.3%, 87.5%
+     - at most 28%, at least 35%
+   * - tile utilization
+     - 60.9%
+     - 60.9%
+     - 58% within 4 points
+   * - widest channel
+     - 11.88 um
+     - 11.88 um
+     - 12 um
+
+Every parasitic net was annotated in every session. The latest flops are the
+strip's (405.5 to 438.6 ps on the next top) and the tiles' flops arrive at
+399.9 to 426.5 ps. The largest clock slew is at the input of a strip leaf
+buffer, not at a register. The worst setup path at SS runs from ``op_valid[4]``
+into the sequencer of ``g_tile[4]`` (9.4 ps), which neither level's own timing
+sees whole.
+
+The scan flush shifted 256 bits through each chain of both layouts with no
+wrong or unknown bit: two tile chains of 2,476 flops, eight column chains of
+9,904 flops through four tiles each, and the strip's chains of 4,675 and
+4,446 flops, 88,353 scan flops in all. The reset check passed three seeds at
+each level, with 290 to 650 result beats a run.
+
+What was not checked
+--------------------
+
+The SDC sets no clock-path slew limit, so the clock slew is measured at each
+corner and mode but judged against nothing. The typical corner is not run.
+Insertion and skew are judged at SS on the late arrivals, with the SDC's 5%
+derate in them. The reset check starts every register unknown, which stands
+for every concrete start state at once. A two-state run from a random start
+could show no unknown at all, so none was made.
