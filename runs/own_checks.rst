@@ -203,7 +203,7 @@ global routing too (f979c2d), and the next top (``final.v`` sha256
 
 Every parasitic net was annotated in every session. The latest flops are the
 strip's (405.5 to 438.6 ps on the next top) and the tiles' flops arrive at
-399.9 to 426.5 ps. The largest clock slew is at the input of a strip leaf
+399.9 to 423.4 ps. The largest clock slew is at the input of a strip leaf
 buffer, not at a register. The worst setup path at SS runs from ``op_valid[4]``
 into the sequencer of ``g_tile[4]`` (9.4 ps), which neither level's own timing
 sees whole.
