@@ -106,7 +106,7 @@ proc delay_before {iterm master_name name} {
   $target setDoNotTouch 0
   $input setDoNotTouch 0
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   $iterm disconnect
   $iterm connect $output

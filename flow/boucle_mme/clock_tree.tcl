@@ -13,12 +13,12 @@ proc pin_centre {iterm} {
   list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# One buffer of the tree at a planned place, driving a new net of its own name
+# One buffer of the tree at a planned place, driving a new net named after it
 proc clock_buffer {name master_name location input_net} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set output_net [odb::dbNet_create $block $name]
+  set output_net [odb::dbNet_create $block ${name}_net]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
