@@ -7,12 +7,14 @@ module boucle_mme_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam longint WATCHDOG_CYCLES = 4000;
-  localparam longint RUN_LIMIT_CYCLES = 40000;
+  localparam longint RUN_LIMIT_CYCLES = 60000;
   localparam int RESET_CYCLES = 8;
   localparam real RATE_TOLERANCE = 1.0;
   localparam int FIXUP_LIMIT = 20;
   localparam int SPLIT_LIMIT = 100;
   localparam int JOB_TO_BEAT = 3;
+  localparam int SWEEP_FIRST = 90;
+  localparam int SWEEP_LAST = 10;
 
   // Clock
 
@@ -1042,6 +1044,8 @@ module boucle_mme_tb;
       wait_reset_end();
       wait_idle();
     end
+
+    run_reset_sweep();
   endtask
 
   // One block in two segments and nothing else in flight: last landing to last FP32 beat
@@ -1102,6 +1106,34 @@ module boucle_mme_tb;
     wait_idle();
     if (!(second.complete_cycle < first.complete_cycle && first.complete_cycle < third.complete_cycle))
       fail("jobs did not finish in the order 1, 0, 2");
+  endtask
+
+  // Resets at every cycle while the collectors take the partials of 16 whole blocks, so that each
+  // collector is reset holding each word of a partial. The next job's blocks then pass through the
+  // same per-tile entries, and a collector that acts on a stale word shows it in their indices.
+  task automatic run_reset_sweep();
+    job_record job;
+    longint taken;
+    longint span;
+    set_traffic(0, 100, 0);
+    job = random_job(16, 1);
+    submit(job);
+    wait_idle();
+    span = job.complete_cycle - job.accept_cycle;
+    for (longint offset = span - SWEEP_FIRST; offset <= span - SWEEP_LAST; offset++) begin
+      // Both jobs take parity 0, so they share the per-tile entries
+      apply_reset();
+      submit(random_job(16, 1));
+      while (command_queue.size() > 0 || command_offered)
+        @(posedge clk);
+      taken = command_taken_cycle;
+      while (cycle < taken + offset)
+        @(posedge clk);
+      begin_reset(RESET_CYCLES);
+      submit(random_job(16, 1));
+      wait_reset_end();
+      wait_idle();
+    end
   endtask
 
   // Tiles without a job in one job, then all tiles; reduced and raised tile counts
