@@ -1,5 +1,12 @@
 name,figure,value
-mme_tile,bench_cycles,8428
+mme_tile,bench_back_to_back_macs_per_cycle,508.031
+mme_tile,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile,bench_cycles,8414
+mme_tile,bench_fixup_g2_cycles,17
+mme_tile,bench_fixup_g5_cycles,17
+mme_tile,bench_fixup_g64_cycles,17
+mme_tile,bench_k128_macs_per_cycle,504.002
+mme_tile,bench_k128_predicted_macs_per_cycle,504.123
 mme_tile,bench_macs_per_cycle,512
 mme_tile,cell_area_um2,3163.47
 mme_tile,core_area_um2,5235.97
