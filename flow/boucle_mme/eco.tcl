@@ -116,6 +116,7 @@ if {$change != 0} {
 }
 
 # Timing repair on extracted wires
+# Setup keeps 5 ps against the sign-off's own extraction.
 set setup_misses 0
 set hold_misses 0
 foreach corner $corners {
@@ -132,7 +133,7 @@ if {$setup_misses || $hold_misses} {
   set cells_before [logic_cells]
   remove_fillers
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 0
   global_connect
   detailed_placement
