@@ -15,3 +15,8 @@ boucle_mme_place_1,boucle_mme,placement,-143.7,-871.7,31.6,,,5839.5,39597,90b4f5
 boucle_mme_place_2,boucle_mme,placement,27.1,0.0,21.4,0,,6371.8,39431,16b74d8
 mme_tile_signoff_2,mme_tile,sign-off,27.2,0.0,9.3,,0,3163.5,17886,16b74d8
 mme_tile_eco_1,mme_tile,eco trial at 860 ps,10.1,0.0,12.0,,0,,,131754b
+boucle_mme_place_3,boucle_mme,placement,48.2,0.0,29.2,,,5622.8,32830,2050863
+boucle_mme_cts_1,boucle_mme,clock tree,6.5,0.0,10.0,,,6152.5,40184,uncommitted
+boucle_mme_cts_2,boucle_mme,clock tree,11.5,0.0,10.4,,,5881.4,35032,9b075e8
+boucle_mme_route_1,boucle_mme,detailed route,0.6,0.0,9.0,0,2,6212.2,38989,uncommitted
+boucle_mme_route_2,boucle_mme,detailed route,5.4,0.0,10.2,0,0,6258.7,39076,9ae2d14
