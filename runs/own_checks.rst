@@ -10,9 +10,11 @@ miss. A missing input, an unparsed line, a crash or a time-out is a miss.
 
 Every check prefers the sign-off command's own export of a level
 (``build/signoff/LEVEL/layout/final.v``, ``final.def`` and
-``parasitics/SS.spef`` and ``FF.spef``), but only from a finished run that is
-newer than the flow's ``final.def``. Otherwise it reads the flow's
-``final.v``, ``final.def`` and ``final.spef``.
+``parasitics/SS.spef`` and ``FF.spef``), but only from a finished run whose
+report holds the checksum of the flow's current ``final.def``. Otherwise it
+reads the flow's ``final.v``, ``final.def`` and ``final.spef``. A first
+version compared dates instead, which would have taken a sign-off export as
+current after the flow rewrote the top's DEF during the sign-off run.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,7 @@
 """Inputs and reports shared by the project's own sign-off checks."""
 
+import hashlib
+import json
 import pathlib
 import sys
 
@@ -12,14 +14,12 @@ def final_layout(level):
     """Netlist, DEF and parasitics of a level's final layout.
 
     The sign-off command's own export is preferred, but only from a finished
-    run on the flow's current layout, because a run in progress empties its
-    folder and a later flow run leaves it stale.
+    run on the flow's current DEF, by the checksum that its report keeps: a run
+    in progress empties its folder, and a later flow run leaves it stale.
     """
     signoff = ROOT / "build" / "signoff" / level
     flow = ROOT / "build" / level
-    finished = signoff / "report.json"
-    if (finished.exists() and (flow / "final.def").exists()
-            and finished.stat().st_mtime > (flow / "final.def").stat().st_mtime):
+    if current_signoff(signoff / "report.json", f"build/{level}/final.def"):
         return {
             "source": f"build/signoff/{level}",
             "netlist": signoff / "layout" / "final.v",
@@ -32,6 +32,17 @@ def final_layout(level):
         "def": flow / "final.def",
         "spef": {corner: flow / "final.spef" for corner in CORNERS},
     }
+
+
+def current_signoff(report, layout):
+    if not report.exists() or not (ROOT / layout).exists():
+        return False
+    recorded = json.loads(report.read_text()).get("inputs", {}).get(layout)
+    digest = hashlib.sha256()
+    with open(ROOT / layout, "rb") as source:
+        for block in iter(lambda: source.read(1 << 20), b""):
+            digest.update(block)
+    return recorded == digest.hexdigest()
 
 
 def relative(path):
