@@ -216,6 +216,39 @@ wrong or unknown bit: two tile chains of 2,476 flops, eight column chains of
 4,446 flops, 88,353 scan flops in all. The reset check passed three seeds at
 each level, with 290 to 650 result beats a run.
 
+Later run
+---------
+
+The top was routed again with its clock tree's nets renamed (9b075e8), and
+``make own-checks`` passed at commit 0b1fee1 on the flow's files of both
+levels (top ``final.v`` sha256 ``69eaecd2365e``, tile ``4ba50331970e``), the
+tile's sign-off export having been emptied by a new sign-off run. The same top
+was also timed on its sign-off export, whose parasitics the command extracts
+afresh, and it passed there too, with 4 to 6 ps less setup and hold slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - flow's SPEF
+     - sign-off export's SPEF
+   * - setup and hold slack, func SS
+     - 5.7, 24.5 ps
+     - 4.0, 24.7 ps
+   * - setup and hold slack, func FF
+     - 207.8, 9.4 ps
+     - 200.2, 6.8 ps
+   * - hold slack, shift SS and FF
+     - 24.5, 9.4 ps
+     - 24.7, 6.8 ps
+   * - insertion and skew at SS
+     - 437.3, 35.8 ps
+     - 442.4, 36.5 ps
+   * - largest clock slew, SS and FF
+     - 93.6, 77.7 ps
+     - not kept, 83.7 ps
+
 What was not checked
 --------------------
 
