@@ -222,17 +222,18 @@ Later run
 The top was routed again with its clock tree's nets renamed (9b075e8), and
 ``make own-checks`` passed at commit 0b1fee1 on the flow's files of both
 levels (top ``final.v`` sha256 ``69eaecd2365e``, tile ``4ba50331970e``), the
-tile's sign-off export having been emptied by a new sign-off run. The same top
-was also timed on its sign-off export, whose parasitics the command extracts
-afresh, and it passed there too, with 4 to 6 ps less setup and hold slack.
+tile's sign-off export having been emptied by a new sign-off run. The build
+just before it, which the top's sign-off run had exported with parasitics that
+the command extracts afresh, was timed on that export with the same tile, and
+passed there too, with up to 8 ps less slack.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - figure
-     - flow's SPEF
-     - sign-off export's SPEF
+     - flow's files
+     - sign-off export
    * - setup and hold slack, func SS
      - 5.7, 24.5 ps
      - 4.0, 24.7 ps
@@ -247,7 +248,7 @@ afresh, and it passed there too, with 4 to 6 ps less setup and hold slack.
      - 442.4, 36.5 ps
    * - largest clock slew, SS and FF
      - 93.6, 77.7 ps
-     - not kept, 83.7 ps
+     - 99.4, 83.7 ps
 
 What was not checked
 --------------------
