@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/setup.tcl
+source $flow_dir/clock_data.tcl
 
 open_layout $build/placed.odb
 
@@ -35,19 +36,25 @@ clock_tree_synthesis -clk_nets $strip_nets -max_skew 40 -max_slew 45 -apply_ndr 
 estimate_parasitics -placement
 
 # SRAM clocks
-# Each SRAM takes the strip tree's leaf net whose buffer stands nearest its clock pin.
+# Each SRAM gets a buffer of its own at its clock pin, fed from the net above the
+# free registers' leaf buffer that stands nearest, so the SRAM sees the clock one
+# buffer down the tree as the registers do. A gated leaf would stop the SRAM's
+# clock with its gate, and a leaf net of its own would slow the edge at the SRAM.
 set leaf_drivers {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
-  set net [[$inst findITerm CLK] getNet]
-  foreach iterm [$net getITerms] {
+  set source [clock_source [$inst findITerm CLK]]
+  if {$source eq "" || [$source getName] ne "clock_strip_free"} continue
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      dict set leaf_drivers [$net getName] [$iterm getInst]
+      dict set leaf_drivers [[$iterm getInst] getName] [$iterm getInst]
     }
   }
 }
+set sram_count 0
 foreach iterm $sram_pins {
-  lassign [pin_centre $iterm] x y
+  set location [pin_centre $iterm]
+  lassign $location x y
   set nearest ""
   set best 1e9
   dict for {name driver} $leaf_drivers {
@@ -55,11 +62,14 @@ foreach iterm $sram_pins {
     set distance [expr {abs([microns $dx] - $x) + abs([microns $dy] - $y)}]
     if {$distance < $best} {
       set best $distance
-      set nearest $name
+      set nearest $driver
     }
   }
-  $iterm connect [$block findNet $nearest]
-  puts [format "SRAM %s clocked from %s, %.1f um away" [[$iterm getInst] getName] $nearest $best]
+  set feed [[$nearest findITerm A] getNet]
+  set sram_net [clock_buffer clock_sram_$sram_count BUFx6f_ASAP7_75t_SL $location $feed]
+  $iterm connect $sram_net
+  incr sram_count
+  puts [format "SRAM %s clocked beside %s, %.1f um away" [[$iterm getInst] getName] [$nearest getName] $best]
 }
 estimate_parasitics -placement
 
