@@ -910,6 +910,9 @@ module boucle_mme_tb;
     wide = new(2200, 3);
     wide.fill(STYLE_LARGE);
     submit(wide);
+    // G = 4,373 on 16 tiles: tile 1 starts 4,099 k-groups before the block's end, so bit 12 of
+    // its block counter is set at its first decrement
+    submit(random_job(1, 4373));
     wait_idle();
   endtask
 

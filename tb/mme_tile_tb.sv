@@ -540,6 +540,16 @@ module mme_tile_tb;
   // Random shapes, pulse timing, operand gaps and drain back-pressure
   task automatic run_random();
     longint end_cycle;
+
+    // Blocks of 2^n + 3 k-groups, entered at the start and after a block end, so that every bit of
+    // the block counter is set at a decrement three k-groups before the block ends
+    for (int n = 2; n < 13; n++) begin
+      void'(add_job(MAX_GROUPS - (1 << n) - 3, MAX_GROUPS, 6));
+      void'(add_job((1 << n) + 2, (1 << n) + 3, 8));
+      while (plan.size() > 1)
+        @(posedge clk);
+    end
+
     end_cycle = cycle + 12000;
     while (cycle < end_cycle) begin
       case ($urandom_range(9, 0))
