@@ -30,12 +30,12 @@ check-function:
 	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 
 # Constraints and taps of both placed levels
-check-early: tile-place top-place
+check-early: tile-place tile-abstract top-place
 	$(SIGNOFF) run signoff/mme_tile.toml --early build/mme_tile/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/boucle_mme.toml --early build/boucle_mme/placed.def -j $(SIGNOFF_CORES)
 
 # Landing checks
-ci: model-test tile-ci top-ci check-early check-function
+ci: model-test tile-ci tile-abstract top-ci check-early check-function
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks. A failed sign-off run
