@@ -8,10 +8,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump columns
 # Bumps of each rail stand on a 50 um grid, VSS 25 um north of VDD in the same columns.
 # A column runs over each SRAM, and M9 carries a VDD and a VSS strap 8 um apart under
-# every column and halfway between columns.
+# every column and halfway between columns. M9 and M8 straps are wide (4 um and 2 um)
+# because the sixteen tiles draw their supply through them: with 1.6 um and 1 um, the
+# drop at TT with the tiles' power read 4.4% on VSS.
 set strap_pitch [expr {$bump_pitch / 2.0}]
 set first_column [expr {$centre_x - $strap_pitch * floor(($centre_x - $core_margin - 5.0) / $strap_pitch)}]
-set m9_width 1.6
+set m9_width 4.0
 set m9_offset [expr {$first_column - 4.0 - $core_margin}]
 
 # Core grid
@@ -21,33 +23,36 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 1.0 -spacing 4.0 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {8.0 - $m9_width}] \
   -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Cuts of the M5 to M8 stacks are 78 nm apart, so V6 and V7 keep their 45 nm spacing.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# Six rows of cuts at most keep each stack's M6 pad 0.44 um tall: a stack as tall
+# as the 1 um M8 strap breaks M6's greatest width of 0.64 um (M6.W.2).
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 # M8 to M9 cuts 114 nm apart, above V8's 57 nm spacing.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
 # Each tile's supply pins are its M5 straps, joined from the M8 mesh above.
 define_pdn_grid -name tiles -macro -cells mme_tile -voltage_domains CORE -halo 0
-add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # SRAMs
 # M5 straps cross the SRAMs' M4 rails and stack up to the M8 mesh.
 define_pdn_grid -name srams -macro -cells fakeram_256x128 -voltage_domains CORE -halo 0
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 pdngen
 
 # Bumps
-# 16 um pads: VDD rows pass 12.5 um below the SRAMs' middle and VSS rows 12.5 um above
-# it, so a pad of each rail stands over each SRAM. The IR check feeds each rail at
+# 16 um pads: VDD rows pass 25 um below the SRAMs' middle and VSS rows through it, so
+# a pad of each rail stands over each SRAM and both rails have a row near the strip's
+# dense lower half. The IR check feeds each rail at
 # three points along every strap of its own under each of its pads.
 set pad_size 16.0
 set sram_box [[lindex $srams 0] getBBox]
@@ -67,7 +72,7 @@ foreach net_name {VDD VSS} {
 set bump_file [open $build/bumps.csv w]
 puts $bump_file "net,x,y,pad_um"
 set sources {VDD {} VSS {}}
-foreach net_name {VDD VSS} row_offset [list [expr {-$bump_pitch / 4.0}] [expr {$bump_pitch / 4.0}]] {
+foreach net_name {VDD VSS} row_offset [list [expr {-$bump_pitch / 2.0}] 0.0] {
   set y [expr {$sram_middle + $row_offset}]
   set y [expr {$y - $bump_pitch * floor(($y - $pad_size / 2.0) / $bump_pitch)}]
   for {} {$y + $pad_size / 2.0 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
