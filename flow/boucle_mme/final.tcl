@@ -18,13 +18,35 @@ write_spef $build/final.spef
 
 # IR drop
 # The platform gives M8 and M9 no resistance, so they get the extraction rules'
-# values. Each rail is fed at its bumps: 16 um pads on the M9 straps. Only the
-# top's own cells draw current here, since the tile and SRAM views carry no
-# power, so the figure is an estimate below sign-off's.
+# values. Each rail is fed at its bumps: 16 um pads on the M9 straps. The views of
+# the tiles and SRAMs carry no power, so each tile draws the power that its own
+# sign-off recorded and each SRAM the specification's 8 mW. Activity is the
+# tool's default, so the figure is an estimate beside the sign-off's.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 read_spef $build/final.spef
-set supply 0.63
+set tile_power_mw 0.0
+set record [open $::env(TOP_SIGNOFF_RECORD)]
+foreach line [split [read $record] \n] {
+  lassign [split $line ,] level figure value
+  if {$level eq "mme_tile" && $figure eq "power_mw"} {
+    set tile_power_mw $value
+  }
+}
+close $record
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  switch [[$inst getMaster] getName] {
+    mme_tile {
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tile_power_mw * 1e-3}]
+    }
+    fakeram_256x128 {
+      set_pdnsim_inst_power -inst [$inst getName] -power 8e-3
+    }
+  }
+}
+
+set supply 0.7
 set bumps [open $build/bumps.csv]
 gets $bumps
 set sources {VDD {} VSS {}}
@@ -34,6 +56,7 @@ while {[gets $bumps line] >= 0} {
 }
 close $bumps
 set summary [open $build/reports/final_ir.txt w]
+puts $summary [format "tile power %.2f mW each, SRAMs 8 mW each" $tile_power_mw]
 foreach net {VDD VSS} {
   set file $build/reports/final_ir_$net.vsrc
   set channel [open $file w]

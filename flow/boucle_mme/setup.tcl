@@ -7,11 +7,11 @@ set_thread_count $::env(TOP_THREADS)
 # Corners
 # Placement is timed at SS alone, the corner of the setup limits. From the clock
 # tree on, setup and hold are repaired at SS and FF together, each corner with its
-# own tile view. The cell libraries come first, because the first Liberty read
+# own tile view. The final IR estimate takes TT, the sign-off's power corner. The cell libraries come first, because the first Liberty read
 # sets the units. The SRAM has a typical view only, which serves both corners.
 set corners [expr {[info exists ::env(TOP_CORNERS)] ? $::env(TOP_CORNERS) : "slow"}]
-set corner_tags {slow SS fast FF}
-set corner_tiles {slow TOP_TILE_LIB fast TOP_TILE_LIB_FAST}
+set corner_tags {slow SS fast FF typical TT}
+set corner_tiles {slow TOP_TILE_LIB fast TOP_TILE_LIB_FAST typical TOP_TILE_LIB_TYPICAL}
 if {[llength $corners] > 1} {
   define_corners {*}$corners
 }
