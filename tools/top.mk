@@ -42,7 +42,8 @@ export TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* D
 # laypnr's own settings reach them through TOP_TOOL_SETTINGS.
 TOP_ENV = TOP_PLATFORM=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
   TOP_TILE_LEF=$(TOP_TILE_VIEWS)/mme_tile.lef TOP_TILE_LIB=$(TOP_TILE_VIEWS)/mme_tile_ss.lib \
-  TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/mme_tile_ff.lib \
+  TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/mme_tile_ff.lib TOP_TILE_LIB_TYPICAL=$(TOP_TILE_VIEWS)/mme_tile_tt.lib \
+  TOP_SIGNOFF_RECORD=$(TOP_ROOT)/runs/signoff.csv \
   TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_TOOL_SETTINGS=$(TOP_ROOT)/tools/boucle_mme_layout.tcl
 
 # One layout step; the second argument names the corners loaded together.
@@ -96,7 +97,8 @@ $(eval $(call top_stamp,cts,$(TOP_BUILD)/stamps/place.sum $(TOP_CLOCK) \
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/grt_shift.tcl,,))
 $(eval $(call top_stamp,route,$(TOP_BUILD)/stamps/grt.sum $(TOP_FLOW)/route.tcl $(TOP_FLOW)/fill.tcl,,))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/stamps/route.sum $(TOP_FLOW)/eco.tcl $(TOP_CLOCK),,))
-$(eval $(call top_stamp,final,$(TOP_BUILD)/stamps/eco.sum $(TOP_FLOW)/final.tcl,,))
+$(eval $(call top_stamp,final,$(TOP_BUILD)/stamps/eco.sum $(TOP_FLOW)/final.tcl,\
+  $(TOP_TILE_VIEWS)/mme_tile_tt.lib $(TOP_ROOT)/runs/signoff.csv,))
 $(eval $(call top_stamp,gds,$(TOP_BUILD)/stamps/final.sum,$(TOP_TILE_GDS),$(TOP_KLAYOUT_CMD)))
 
 # Synthesis
@@ -183,7 +185,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/stamps/eco.sum $(TOP_BUILD)/route.odb
 top-final: $(TOP_BUILD)/final.def
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/stamps/final.sum $(TOP_BUILD)/eco.odb
-	$(call top_layout_step,final,slow)
+	$(call top_layout_step,final,typical)
 	$(call top_layout_reports,final,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef)
 	$(call top_layout_report,final_shift,slow,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef,shift)
 	$(call top_layout_report,final_shift,fast,$(TOP_BUILD)/final.odb,$(TOP_BUILD)/final.spef,shift)
