@@ -49,3 +49,10 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what = "constant_output"
 names = ["acc_data[60]", "acc_data[61]", "acc_data[62]", "acc_data[63]"]
 reason = "bits 63 to 60 of the accumulator word are zero by the word's format"
+
+# The tile's own bench reaches states that the top never drives, such as noise
+# on the job bus between pulses and a drain stalled inside a short partial
+[[extra_bench]]
+top = "mme_tile_tb"
+files = ["tb/boucle_mme_tb_pkg.sv", "tb/mme_tile_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=drain", "+test=stream", "+test=reset"]

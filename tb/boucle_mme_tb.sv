@@ -673,11 +673,21 @@ module boucle_mme_tb;
 
   // One job at K = 128, where the collectors and the result stream are fully used
   task automatic run_k128();
+    real measured;
+    real predicted;
     set_traffic(0, 100, 0);
     clear_rates();
     submit(random_job(64, 16));
     wait_idle();
     void'(report_stream_rate("k128"));
+
+    // The converter's first round stalls tile 15 once, by one cycle
+    measured = stream_rate();
+    predicted = 32.0 * 256.0 * (15.0 / 260.0 + 1.0 / 261.0);
+    $display("k128: %0.3f predicted with the converter's first round, tolerance %0.3f", predicted, RATE_TOLERANCE);
+    $display("FIGURE k128_round_predicted_macs_per_cycle %0.3f", predicted);
+    if (predicted - measured > RATE_TOLERANCE)
+      fail($sformatf("K = 128 rate %0.3f MACs a cycle, below the prediction %0.3f", measured, predicted));
   endtask
 
   // Random shapes, tile counts, overlap and back-pressure
