@@ -6,12 +6,9 @@ quarter on 8 threads: the clock tree and repair, global routing with the
 strip's delay set again on its routes and repair at SS and FF, detailed
 routing, fill, the ECO stage and the final extraction. Four faults showed.
 
-* The router left two M8 spacing markers between VDD and VSS under the SRAMs::
-
-    violation type: Metal Spacing  srcs: net:VDD net:VSS
-    bbox = (141.7200, 1.8060) - (163.4400, 2.5800) on Layer M8
-
-  The core's M5 straps ended in short stubs between the core's lower edge and
+* The router left two M8 spacing markers between VDD and VSS under the SRAMs,
+  at (141.7, 1.8) to (163.4, 2.6) um and at (190.3, 1.8) to (217.4, 2.6) um
+  (the report's lines are in ``tools/logs/boucle_mme.txt``). The core's M5 straps ended in short stubs between the core's lower edge and
   each SRAM, and the grid generator joined the VSS stubs by an M8 piece 0.77 um
   under the first VDD strap. The SRAMs now stand on the core's lower edge, so
   no stubs are left there (8 um of the strip's height remain above them).
