@@ -9,9 +9,10 @@ routing, fill, the ECO stage and the final extraction. Four faults showed.
 * The router left two M8 spacing markers between VDD and VSS under the SRAMs,
   at (141.7, 1.8) to (163.4, 2.6) um and at (190.3, 1.8) to (217.4, 2.6) um
   (the report's lines are in ``tools/logs/boucle_mme.txt``). The core's M5
-  straps ended in short stubs between the core's lower edge and each SRAM, and the grid generator joined the VSS stubs by an M8 piece 0.77 um
-  under the first VDD strap. The SRAMs now stand on the core's lower edge, so
-  no stubs are left there (8 um of the strip's height remain above them).
+  straps ended in short stubs between the core's lower edge and each SRAM, and
+  the grid generator joined the VSS stubs by an M8 piece 0.77 um under the
+  first VDD strap. The SRAMs now stand on the core's lower edge, so no stubs
+  are left there (8 um of the strip's height remain above them).
 * Extraction read the H-tree's wide wires faster than the placement and route
   estimates had: the tile pins' clock came at 275 ps instead of 355 ps, and the
   strip's registers arrived 44 ps after the tile flops at SS (skew across the
