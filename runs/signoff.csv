@@ -7,6 +7,7 @@ mme_tile,bench_fixup_g5_cycles,17
 mme_tile,bench_fixup_g64_cycles,17
 mme_tile,bench_k128_macs_per_cycle,504.002
 mme_tile,bench_k128_predicted_macs_per_cycle,504.123
+mme_tile,bench_k128_round_predicted_macs_per_cycle,504.002
 mme_tile,bench_macs_per_cycle,512
 mme_tile,cell_area_um2,3163.47
 mme_tile,core_area_um2,5235.97
@@ -15,7 +16,7 @@ mme_tile,excepted_endpoints,0
 mme_tile,exceptions,1
 mme_tile,hold_slack_ns,0.00927
 mme_tile,period_ns,0.893
-mme_tile,power_mw,12.0676
+mme_tile,power_mw,12.0796
 mme_tile,setup_slack_ns,0.027237
 mme_tile,synth_cells,15939
 mme_tile,timed_endpoints,24939
