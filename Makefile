@@ -24,10 +24,10 @@ model-test:
 
 SIGNOFF_CORES ?= 12
 
-# Lock, design, bench and mutant checks of both levels
+# Lock, design, bench, mutant and coverage checks of both levels
 check-function:
-	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
-	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
+	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
+	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 
 # Constraints and taps of both placed levels
 check-early: tile-place tile-abstract top-place
