@@ -8,12 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bump columns
 # Bumps of each rail stand on a 50 um grid, VSS 25 um north of VDD in the same columns.
 # A column runs over each SRAM, and M9 carries a VDD and a VSS strap 8 um apart under
-# every column and halfway between columns. M9 and M8 straps are wide (4 um and 2 um)
-# because the sixteen tiles draw their supply through them: with 1.6 um and 1 um, the
-# drop at TT with the tiles' power read 4.4% on VSS.
+# every column and halfway between columns. The sixteen tiles draw their supply
+# through M9 and M8, so the straps are wide: 6 um on M9, and 1.5 um on M8 every
+# 5 um. With 1.6 um and 1 um every 10 um the sign-off's drop was 4.4% on VSS, and
+# with 4 um and 2 um every 10 um still 2.9%.
 set strap_pitch [expr {$bump_pitch / 2.0}]
 set first_column [expr {$centre_x - $strap_pitch * floor(($centre_x - $core_margin - 5.0) / $strap_pitch)}]
-set m9_width 4.0
+set m9_width 6.0
 set m9_offset [expr {$first_column - 4.0 - $core_margin}]
 
 # Core grid
@@ -23,7 +24,7 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0 -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {8.0 - $m9_width}] \
   -pitch $strap_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
