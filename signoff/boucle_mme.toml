@@ -1,4 +1,4 @@
-include = "signoff/boucle_mme.limits.toml"
+include = ["signoff/boucle_mme.limits.toml", "signoff/boucle_mme.sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -30,3 +30,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+# The IR check's feed points are the bumps, which the power grid script writes
+[[rebuilt]]
+committed = "signoff/boucle_mme.sources.toml"
+built = "build/boucle_mme/power_sources.toml"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[30]", "cmd_data[31]", "cmd_data[40]", "cmd_data[41]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]", "cmd_data[48]", "cmd_data[49]", "cmd_data[50]", "cmd_data[51]", "cmd_data[52]", "cmd_data[53]", "cmd_data[54]", "cmd_data[55]", "cmd_data[56]", "cmd_data[57]", "cmd_data[58]", "cmd_data[59]"]
+reason = "reserved bits of the command packet, which the decoder ignores by the specification's packet format"
