@@ -5,17 +5,16 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Bump columns
-# Bumps of each rail stand on a 50 um grid, VSS 25 um north of VDD in the same columns.
-# A column runs over each SRAM, and M9 carries a VDD and a VSS strap 8 um apart under
-# every column and halfway between columns. The sixteen tiles draw their supply
-# through M9 and M8, so the straps are wide: 6 um on M9, and 1.5 um on M8 every
-# 5 um. With 1.6 um and 1 um every 10 um the sign-off's drop was 4.4% on VSS, and
-# with 4 um and 2 um every 10 um still 2.9%.
-set strap_pitch [expr {$bump_pitch / 2.0}]
-set first_column [expr {$centre_x - $strap_pitch * floor(($centre_x - $core_margin - 5.0) / $strap_pitch)}]
-set m9_width 6.0
-set m9_offset [expr {$first_column - 4.0 - $core_margin}]
+# Upper meshes
+# Bumps of each rail stand on a 50 um grid, VSS 25 um north of VDD in the same columns,
+# and a column runs over each SRAM. The sixteen tiles draw their supply through M9 and
+# M8, so both are dense: M9 straps of 2 um, the kit's widest, alternate VDD and VSS
+# every 4 um, so that each 16 um pad covers two straps of its rail, and M8 straps of
+# 1.5 um alternate every 2.5 um. With 1.6 um M9 straps every 25 um and 1 um M8 straps
+# every 10 um the sign-off's drop was 4.4% on VSS.
+set m9_width 2.0
+set m9_pitch 8.0
+set m9_offset [expr {$centre_x - $m9_width / 2.0 - $m9_pitch * floor(($centre_x - $core_margin) / $m9_pitch) - $core_margin}]
 
 # Core grid
 # Rails on M1 and M2 and M5 straps feed the cells of the strip, channels and ring.
@@ -25,8 +24,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 2.0 -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {8.0 - $m9_width}] \
-  -pitch $strap_pitch -offset $m9_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_pitch / 2.0 - $m9_width}] \
+  -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 # Cuts of the M5 to M8 stacks are 78 nm apart, so V6 and V7 keep their 45 nm spacing.
