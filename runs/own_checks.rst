@@ -259,3 +259,27 @@ Insertion and skew are judged at SS on the late arrivals, with the SDC's 5%
 derate in them. The reset check starts every register unknown, which stands
 for every concrete start state at once. A two-state run from a random start
 could show no unknown at all, so none was made.
+
+Run on the top's 2 um M9 grid
+-----------------------------
+
+``make own-checks`` ran again on the top's layout of commit 70dfe9a (the M9
+mesh of 2 um straps) with the tile's sign-off export of ``mme_tile_signoff_5``.
+Every check passed in 82 seconds:
+
+=====================================  ==================  ==============
+Figure                                 SS                  FF
+=====================================  ==================  ==============
+func setup / hold                      +16.8 / +23.3 ps    +198.6 / +9.3 ps
+shift setup / hold                     +4,725.4 / +23.3 ps +5,795.7 / +9.3 ps
+Insertion, latest of 88,355 flops      453.2 ps (595)      286.7 ps
+Skew across the hierarchy              40.4 ps (100)       24.9 ps
+Largest clock-tree slew                88.1 ps             not judged
+Vt mix, top (SLVT / RVT)               6.8% / 88.0%
+Vt mix, tile (SLVT / RVT)              4.3% / 87.5%
+Tile utilization, channels             60.9%, 11.88 um
+=====================================  ==================  ==============
+
+Every chain shifted 256 bits through with no wrong or unknown bit, and the
+four-state reset runs passed at both levels. The clock slew is measured but
+not judged, because the SDC sets no clock-path slew limit.
