@@ -67,3 +67,8 @@ signoff:
 	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
 	done; \
 	exit $$failed
+
+# README picture, scaled from the top's routed layout picture (top-picture)
+.PHONY: doc-picture
+doc-picture: build/boucle_mme/routed.png
+	convert $< -resize 560x doc/images/boucle_mme_routed.png

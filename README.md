@@ -14,7 +14,8 @@ split. The engine sustains 512 MACs a cycle.
 The die is 357.7 x 449.6 um: a 4 x 4 array of 74.52 um tiles with 11.88 um
 channels, a 12 um ring on the west, east and north sides, and a south strip
 with the command decoder, splitter, column collectors, partial buffer, fixup
-and result stream. The picture is the routed top of run `boucle_mme_route_2`.
+and result stream. The picture is the routed top on the layout of commit 70dfe9a,
+which `make doc-picture` scales from the layout flow's own picture.
 
 ## Status
 
