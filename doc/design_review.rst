@@ -10,9 +10,8 @@ and the port timing, gave four more. Every fix is in the specification, and
 none eases a requirement.
 
 "Covered by" names the run that checks each fix, with its result where it
-has run. The bench results are from commit 0c8ccf4 and the layout results
-from the runs named. Checks that need the routed top have not run yet and are
-marked so.
+has run. The bench results are from commit f6364a4, where every run passes,
+and the layout results from the runs named.
 
 .. list-table::
    :header-rows: 1
@@ -60,9 +59,10 @@ marked so.
      - medium
      - ``func`` holds ``scan_en`` at 0. ``shift`` leaves it free with its
        port budget.
-     - placed timing in shift at both levels with ``scan_en`` free (top
-       +5,073.6 ps in ``boucle_mme_place_2``). Sign-off timing in shift
-       mode not yet run
+     - sign-off timing in shift at both levels with ``scan_en`` free:
+       the tile passes (``mme_tile_signoff_5``) and the top passes its slack
+       checks in shift (``boucle_mme_signoff_3``, setup over 4.7 ns, hold
+       equal to func's)
    * - 5
      - A goal of 512 MACs a cycle can only be met with 16 tiles, although 12
        to 16 are allowed.
@@ -98,8 +98,10 @@ marked so.
        insertion to every flop and skew across the hierarchy, and a miss is
        listed as pending. The budget is 300 ps to the tile pins and 200 ps
        inside a tile.
-     - flat-timing script in ``make signoff`` (insertion and skew), not yet
-       run. The tile's own tree takes 156 to 174 ps (``mme_tile_cts_3``)
+     - the flat-timing check in ``make signoff`` on the top's layout of
+       commit 70dfe9a: insertion 453.2 ps at SS to the latest of 88,355
+       flops, skew 40.4 ps across the hierarchy, both passing. The tile's
+       own tree has a mean of 139 ps at SS (``mme_tile_signoff_5``)
    * - 9
      - The IR split (tile 1.0%, top 2.0%) rested on average power density.
        The two 8 mW SRAMs with the fixup unit between them reach about
@@ -107,7 +109,11 @@ marked so.
      - medium
      - Tile 0.5% and top 2.5%, with the bump grid aligned so that a VDD and
        a VSS bump stand over each SRAM.
-     - IR check at both levels, not yet run
+     - the IR check at both levels: the tile 0.26% (``mme_tile_signoff_5``),
+       the top 1.77% with the bumps as sources and every tile drawing its
+       own run's power (``boucle_mme_signoff_3``, on 6 um M9 straps). The
+       grid of 2 um straps that replaced them, for the kit's width rule, has
+       not yet been through the IR check
    * - 10
      - A third job can reuse the parity of a job still running. Job 0
        (parity 0) stalls on one tile, job 1 finishes first, and job 2 gets
@@ -144,8 +150,10 @@ marked so.
        registers of each level, at each corner. The specification publishes
        that latency (about 500 ps at SS, to be measured) and holds the
        fabric's registers to within 50 ps of it.
-     - flat-timing script in ``make signoff`` (clock arrival at the strip's
-       flops, from which the latency is published), not yet run
+     - the flat-timing check in ``make signoff`` on the layout of commit
+       70dfe9a (clock arrival 412.8 to 453.2 ps at SS over every flop) and
+       the top's sign-off, which reads the mean arrival at the top's own
+       registers as 407 ps at SS (``boucle_mme_signoff_3``)
 
 Other rules of the specification have runs of their own, although no finding
 names them, and all pass at the same commit: ``test=fixup`` checks a

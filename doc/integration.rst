@@ -12,8 +12,8 @@ Hand-off views
 --------------
 
 ``make`` builds the views into ``build/``, one level at a time. The tile's
-views are built and feed the top's flow. The top's flow runs through placement
-so far, so its views do not exist yet.
+views are built and feed the top's flow. The top is routed to GDS, but its own
+LEF and Liberty views are not built yet.
 
 .. list-table::
    :header-rows: 1
@@ -24,7 +24,8 @@ so far, so its views do not exist yet.
      - ``boucle_mme``
    * - GDS
      - ``build/mme_tile/final.gds`` (``make tile-final``)
-     - not built yet
+     - ``build/boucle_mme/final.gds`` (``make top-gds``), with the tiles'
+       and SRAMs' layouts merged
    * - LEF
      - ``build/mme_tile/views/mme_tile.lef`` (``make tile-abstract``)
      - not built yet
@@ -34,10 +35,10 @@ so far, so its views do not exist yet.
      - not built yet
    * - netlist
      - ``build/mme_tile/final.v``, copied to ``views/mme_tile.v``
-     - placed netlist only (``make top-place``)
+     - ``build/boucle_mme/final.v`` (``make top-final``)
    * - SPEF
      - ``build/mme_tile/final.spef``, copied to ``views/mme_tile.spef``
-     - not built yet
+     - ``build/boucle_mme/final.spef`` (``make top-final``)
    * - SDC
      - ``constraints/mme_tile.sdc``, copied to ``views/mme_tile.sdc``
      - ``constraints/boucle_mme.sdc``
@@ -98,10 +99,13 @@ corner, and the fabric's registers on every stream must be clocked within
      - measured latency
    * - SS
      - 500 ps
-     - not measured yet
+     - 407 ps, the mean at the top's own registers (sign-off run
+       ``boucle_mme_signoff_3``); 412.8 to 453.2 ps over every flop of both
+       levels (flat timing on the layout of commit 70dfe9a)
    * - FF
      -
-     - not measured yet
+     - mean not measured yet; 261.8 to 286.7 ps over every flop (flat
+       timing on the layout of commit 70dfe9a)
 
 The figure comes from flat timing on the routed top (``make own-flat-timing``,
 which ``make signoff`` runs), with the clock propagated through the top's
@@ -111,7 +115,8 @@ clock pin, at the strip's flops (the line ``func ss strip LOW to HIGH ps over
 N flops``) and at each tile's flops. The latency to publish is the mean
 arrival at the strip's flops, which lies in that range. The report prints
 the range but not yet the mean, which must be added to it before a figure is
-published. The top's clock tree is not built yet, so no figure is measured.
+published. The SS figure above is the sign-off command's own mean for the
+top's registers.
 
 Reset and scan
 --------------
