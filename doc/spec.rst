@@ -1033,11 +1033,12 @@ fixup).
 The results are from commit 0c8ccf4, where every run passes and the
 admission to an idle tile's first beat takes at most 91 cycles (89 for the
 split at A = 16 and 2 for the queue register). The bench prints 504.123 as
-its K = 128 prediction, from the preambles alone. The gate-level runs of the
-tile's sign-off failed from an all-ones start, where the fixup unit's latency
-assertion fired before reset had acted. The check is now masked until reset
-(commit 786ad1e), and those runs stay listed as pending until they are run
-again.
+the preamble-only figure and fails the K = 128 run when the rate falls more
+than 1 MAC a cycle below the 504.002 derived above. The gate-level runs of
+the tile's sign-off once failed from an all-ones start, where the fixup
+unit's latency assertion fired before reset had acted. The check is masked
+at that first edge (commit 786ad1e), and all 24 gate-level runs of the tile
+pass (``mme_tile_signoff_5``).
 
 Reference model
 ---------------
