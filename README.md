@@ -34,16 +34,18 @@ The tile `mme_tile` is signed off: `signoff run signoff/mme_tile.toml` gives
 SIGNOFF PASS (run `mme_tile_signoff_5` at commit af746b7, on the layout of
 `mme_tile_signoff_2`).
 
-The top `boucle_mme` is not signed off yet. Its third whole run
-(`boucle_mme_signoff_3`) failed only `drc:rule/M9.W.5`: 27 M9 power straps of
-6 um broke the kit's 2 um width limit. The grid now uses 2 um straps at the
-same metal per rail (commit 70dfe9a), and that layout has not been through a
-whole sign-off run. `signoff/pending` lists every open item.
+The top `boucle_mme` is signed off: `signoff run signoff/boucle_mme.toml`
+gives SIGNOFF PASS (run `boucle_mme_signoff_4`, on the layout of commit
+70dfe9a). The project's own checks pass on the same layouts
+(`runs/own_checks.rst`). `make signoff` has been run stage by stage, not yet
+end to end from a clean checkout.
 
-Open, besides the top's sign-off: the tile ignores a job pulse in a window that
+Open: the tile ignores a job pulse in a window that
 the interface allows but the top never uses (`tile_job_hold` in
-`signoff/pending`); the clock wiring rule is double spacing at minimum width,
-because the kit's width table has no double width on M2 to M7; the outer
+`signoff/pending`); the top's own LEF and Liberty hand-off views are not
+built yet (its GDS, netlist, SPEF and SDC are); the tile's clock wiring rule is
+double spacing at minimum width, because the kit's width table on M2 to M5
+has no double width; the outer
 column collectors sit beside the SRAMs, not under their columns, because
 holding them there cost setup; one mutant survivor of seed 2 (a collector's
 round-robin pick) changes only the free block order and is not caught.
@@ -65,22 +67,24 @@ Figures are from the runs named, on the layouts of the commits in
 | tile die | square at 58% | 74.52 um square, 58.6% placed, 60.9% final | `mme_tile_place_3`, `mme_tile_signoff_5` |
 | channels and ring | at most 12 um, 12 um ring | 11.88 um channels, 11.86 to 12.00 um ring | `boucle_mme_place_2`, own check `final_floorplan` |
 | top die | | 357.696 x 449.55 um | `boucle_mme_place_2` |
+| cells of all levels | about 448,000 planned | 281,710 | `boucle_mme_signoff_4` |
+| top clock latency at its registers, SS | 500 ps planned | 407 ps mean | `boucle_mme_signoff_4` |
 | tile setup slack, SS | 0 | +27.2 ps | `mme_tile_signoff_5` |
 | tile hold slack, FF | 0 | +9.3 ps | `mme_tile_signoff_5` |
-| top setup slack, SS | 0 | +3.4 ps | `boucle_mme_signoff_3` |
-| top hold slack, FF | 0 | +9.6 ps | `boucle_mme_signoff_3` |
+| top setup slack, SS | 0 | +3.8 ps | `boucle_mme_signoff_4` |
+| top hold slack, FF | 0 | +9.7 ps | `boucle_mme_signoff_4` |
 | flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +198.6 ps, hold +23.3 / +9.3 ps | own check `flat_timing`, layout of 70dfe9a |
 | clock insertion to any flop, SS | 595 ps | 453.2 ps | own check `flat_timing`, layout of 70dfe9a |
 | skew across the hierarchy, SS | 100 ps | 40.4 ps | own check `flat_timing`, layout of 70dfe9a |
 | tile clock pin to its flops, SS | 200 ps | 139 ps mean | `mme_tile_signoff_5` |
 | static IR drop, tile | 0.5% | 0.26% | `mme_tile_signoff_5` |
-| static IR drop, top | 2.5% | 1.77% | `boucle_mme_signoff_3` |
+| static IR drop, top | 2.5% | 1.69% VDD, 1.72% VSS | `boucle_mme_signoff_4` |
 | Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, RVT 87.5% | own check `vt_mix` |
 | Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 6.8%, RVT 88.0% | own check `vt_mix`, layout of 70dfe9a |
 | DRC and router markers, tile | none | 0 | `mme_tile_signoff_5` |
-| DRC markers, top | none | 27 (M9.W.5), fixed in the next layout, not yet signed off | `boucle_mme_signoff_3` |
+| DRC and router markers, top | none | 0 | `boucle_mme_signoff_4` |
 | scan chains | tile 2, top 10 | every chain shifts 256 bits through (tile chains 2,476; column chains 9,904; strip 4,675 and 4,446) | own check `scan_flush`, layout of 70dfe9a |
-| power at TT, workload | | tile 12.1 mW, top 226.9 mW with the tiles | `mme_tile_signoff_5`, `boucle_mme_signoff_3` |
+| power at TT, workload | | tile 12.1 mW, top 226.9 mW with the tiles | `mme_tile_signoff_5`, `boucle_mme_signoff_4` |
 
 IR figures at the top rest on the SRAMs taken as 8 mW each, so they are
 estimates.
