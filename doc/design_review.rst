@@ -110,10 +110,9 @@ and the layout results from the runs named.
      - Tile 0.5% and top 2.5%, with the bump grid aligned so that a VDD and
        a VSS bump stand over each SRAM.
      - the IR check at both levels: the tile 0.26% (``mme_tile_signoff_5``),
-       the top 1.77% with the bumps as sources and every tile drawing its
-       own run's power (``boucle_mme_signoff_3``, on 6 um M9 straps). The
-       grid of 2 um straps that replaced them, for the kit's width rule, has
-       not yet been through the IR check
+       the top 1.69% on VDD and 1.72% on VSS with the bumps as sources and
+       every tile drawing its own run's power (``boucle_mme_signoff_4``),
+       both passing
    * - 10
      - A third job can reuse the parity of a job still running. Job 0
        (parity 0) stalls on one tile, job 1 finishes first, and job 2 gets
