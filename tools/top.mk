@@ -98,7 +98,7 @@ $(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl $(TO
 $(eval $(call top_stamp,route,$(TOP_BUILD)/stamps/grt.sum $(TOP_FLOW)/route.tcl $(TOP_FLOW)/fill.tcl,,))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/stamps/route.sum $(TOP_FLOW)/eco.tcl $(TOP_CLOCK),,))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/stamps/eco.sum $(TOP_FLOW)/final.tcl,\
-  $(TOP_TILE_VIEWS)/mme_tile_tt.lib $(TOP_ROOT)/runs/signoff.csv,))
+  $(TOP_TILE_VIEWS)/mme_tile_tt.lib,$(shell grep -h '^mme_tile,power_mw,' $(TOP_ROOT)/runs/signoff.csv)))
 $(eval $(call top_stamp,gds,$(TOP_BUILD)/stamps/final.sum,$(TOP_TILE_GDS),$(TOP_KLAYOUT_CMD)))
 
 # Synthesis
