@@ -110,7 +110,7 @@ and the layout results from the runs named.
      - Tile 0.5% and top 2.5%, with the bump grid aligned so that a VDD and
        a VSS bump stand over each SRAM.
      - the IR check at both levels: the tile 0.26% (``mme_tile_signoff_5``),
-       the top 1.69% on VDD and 1.72% on VSS with the bumps as sources and
+       the top 1.70% on VDD and 1.72% on VSS with the bumps as sources and
        every tile drawing its own run's power (``boucle_mme_signoff_4``),
        both passing
    * - 10

@@ -78,7 +78,7 @@ Figures are from the runs named, on the layouts of the commits in
 | skew across the hierarchy, SS | 100 ps | 40.4 ps | own check `flat_timing`, layout of 70dfe9a |
 | tile clock pin to its flops, SS | 200 ps | 139 ps mean | `mme_tile_signoff_5` |
 | static IR drop, tile | 0.5% | 0.26% | `mme_tile_signoff_5` |
-| static IR drop, top | 2.5% | 1.69% VDD, 1.72% VSS | `boucle_mme_signoff_4` |
+| static IR drop, top | 2.5% | 1.70% VDD, 1.72% VSS | `boucle_mme_signoff_4` |
 | Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, RVT 87.5% | own check `vt_mix` |
 | Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 6.8%, RVT 88.0% | own check `vt_mix`, layout of 70dfe9a |
 | DRC and router markers, tile | none | 0 | `mme_tile_signoff_5` |
