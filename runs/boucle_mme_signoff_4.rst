@@ -40,3 +40,7 @@ Not judged by the command and not checked here: flat timing of the top with
 the tiles' own netlists and parasitics, which the sign-off leaves out (the
 tiles are timed by their views), and the SRAM's layout, which the kit does not
 have (a black box in DRC and LVS).
+
+``make top-signoff`` then ran the committed configuration in the checkout
+itself, on the same layout rebuilt by make (45 minutes): SIGNOFF PASS with 31
+checks passed, ``record`` among them against the figures above.
