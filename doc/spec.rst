@@ -659,6 +659,33 @@ and below them, rounded up to whole rows.
    * - die area
      - 0.161 mm2
 
+Die-area goals
+~~~~~~~~~~~~~~
+
+The specification's limits give each level a goal on its die area, taken
+from the outline at the RTL freeze with room for one more placement row
+(0.27 um) in each of the tile's two dimensions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - level
+     - outline at the freeze, and with one more row a side
+     - goal
+   * - tile
+     - 74.52 x 74.52 um = 5,553.2 um2; 74.79 x 74.79 um = 5,593.5 um2
+     - at most 5,600 um2
+   * - top
+     - 357.696 x 449.55 um = 160,802 um2; with tiles of 74.79 um,
+       358.776 x 450.63 um = 161,675 um2
+     - at most 161,700 um2
+
+A tile one row larger on each side adds 4 x 0.27 = 1.08 um to the die's
+width and height, since four tiles stand in each row and column of the array;
+channels, ring and strip keep their sizes. The tile stays at 74.52 um unless
+its utilization at the floorplan passes 58%.
+
 The strip then has about 30,100 um2 beside the SRAMs (357.7 x 92.07 um less
 two SRAMs of 16.72 x 84 um). The placed top has 6,372 um2 of cells in the
 run ``boucle_mme_place_2``, so the strip keeps plenty of room. Its height is

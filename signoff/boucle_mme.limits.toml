@@ -68,3 +68,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_macs_per_cycle"
 min = 512.0
+
+# Outline at RTL freeze: 4 x 4 tiles at 58% utilization, channels under 12 um,
+# a 12 um ring on the west, east and north sides and the SRAM strip on the south
+# (357.7 x 449.6 um), with room for one more placement row on each tile side.
+[[goal]]
+figure = "die_area_um2"
+max = 161700.0

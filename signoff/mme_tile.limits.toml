@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the square die that 58% utilization gives the frozen
+# netlist (74.52 um), with room for one more placement row on each side.
+[[goal]]
+figure = "die_area_um2"
+max = 5600.0
