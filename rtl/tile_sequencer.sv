@@ -6,6 +6,10 @@
 // queued job starts on the beat after the running job's last one. The beats of a
 // partial's last k-group are admitted only while their drain buffer row is free,
 // and the skid register holds the one beat that may arrive meanwhile.
+//
+// A job ends when its last beat is taken at the port. If that beat waits in the
+// skid register for its drain row, the register keeps the beat's own tags, so
+// the queued job starts, and a new job pulse is taken, while the beat waits.
 
 module tile_sequencer (
   input  logic            clk,
@@ -56,6 +60,11 @@ module tile_sequencer (
   logic skid_full;
   logic write_select;
 
+  // A running job's last beat held in the skid register, with its tags
+  logic skid_end;
+  logic skid_first;
+  logic skid_parity;
+
   // Admission
   // Everything below is prepared from registers, so the late operand handshake
   // only chooses between a beat taken and no beat.
@@ -66,34 +75,38 @@ module tile_sequencer (
   logic at_job_end;
   logic offered;
   logic advance;
+  logic job_end;
 
+  // While skid_end is set, the held beat is the last one of a job that has
+  // already ended, and the job registers may hold the next job.
   assign group_last = block_last || job_last;
-  assign needs_row = !preamble && group_last;
-  assign beat_allowed = active && !(needs_row && row_reserved[beat]);
+  assign needs_row = skid_end || (!preamble && group_last);
+  assign beat_allowed = (active || skid_end) && !(needs_row && row_reserved[beat]);
   assign at_group_end = beat == 2'd3;
-  assign at_job_end = at_group_end && !preamble && job_last;
+  assign at_job_end = at_group_end && !preamble && job_last && !skid_end;
 
   assign op_ready = reset_n && active && !skid_full;
   assign offered = op_valid && op_ready;
   assign advance = (skid_full || offered) && beat_allowed;
+  assign job_end = offered && at_job_end;
 
   // Staging controls
   assign skid_load = offered && !beat_allowed;
   assign skid_select = skid_full;
-  assign activation_load = advance && !preamble;
+  assign activation_load = advance && (skid_end || !preamble);
   assign reserve = advance && needs_row;
   assign reserve_row = beat;
 
   for (genvar b = 0; b < 2; b++) begin : g_weight_buffer
     for (genvar q = 0; q < 4; q++) begin : g_weight_quarter
-      assign weight_load[b][q] = advance && (preamble || !job_last) && write_select == b && beat == q;
+      assign weight_load[b][q] = advance && !skid_end && (preamble || !job_last) && write_select == b && beat == q;
     end
   end
 
   // Job intake
   // Every job passes through the queue register, so the job bus feeds only that
-  // register. The queued job starts when the tile is idle or on the running
-  // job's last beat.
+  // register. The queued job starts when the tile is idle or when the running
+  // job's last beat is taken.
   logic take_job;
 
   assign take_job = job_valid && !(active && queued);
@@ -102,12 +115,9 @@ module tile_sequencer (
     if (!reset_n) begin
       active <= 1'b0;
       queued <= 1'b0;
-    end else if (advance) begin
-      active <= !at_job_end || queued;
-      queued <= take_job || (queued && !at_job_end);
     end else begin
-      active <= active || queued;
-      queued <= take_job || (queued && active);
+      active <= (active && !job_end) || queued;
+      queued <= take_job || (queued && active && !job_end);
     end
   end
 
@@ -127,7 +137,7 @@ module tile_sequencer (
   logic        start;
 
   assign start_block_left = queued_groups - 14'(queued_offset);
-  assign start = queued && (advance ? at_job_end : !active);
+  assign start = queued && (job_end || !active);
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -139,9 +149,9 @@ module tile_sequencer (
       groups <= queued_groups;
       parity <= queued_parity;
       first_group <= 1'b1;
-    end else if (advance && at_group_end && preamble) begin
+    end else if (advance && !skid_end && at_group_end && preamble) begin
       preamble <= 1'b0;
-    end else if (advance && at_group_end) begin
+    end else if (advance && !skid_end && at_group_end) begin
       job_left <= job_left - 30'd1;
       job_last <= job_left == 30'd2;
       block_left <= block_last ? groups : block_left - 14'd1;
@@ -154,15 +164,24 @@ module tile_sequencer (
     if (!reset_n) begin
       beat <= 2'd0;
       skid_full <= 1'b0;
+      skid_end <= 1'b0;
       write_select <= 1'b0;
     end else begin
       if (advance) begin
         beat <= beat + 2'd1;
       end
       skid_full <= skid_full ? !advance : skid_load;
+      skid_end <= skid_end ? !advance : skid_load && at_job_end;
       if (advance && at_group_end) begin
         write_select <= !write_select;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_load) begin
+      skid_first <= first_group;
+      skid_parity <= parity;
     end
   end
 
@@ -185,10 +204,10 @@ module tile_sequencer (
   always_ff @(posedge clk) begin
     if (advance) begin
       stage_row[0] <= beat;
-      stage_first[0] <= first_group;
-      stage_last[0] <= group_last;
-      stage_last_partial[0] <= job_last;
-      stage_parity[0] <= parity;
+      stage_first[0] <= skid_end ? skid_first : first_group;
+      stage_last[0] <= skid_end || group_last;
+      stage_last_partial[0] <= skid_end || job_last;
+      stage_parity[0] <= skid_end ? skid_parity : parity;
       read_select <= !write_select;
     end
     stage_row[4:1] <= stage_row[3:0];
