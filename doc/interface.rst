@@ -553,9 +553,11 @@ Job bus
 The top sends each tile with iterations its job as one ``job_valid`` pulse,
 with ``job_offset`` = s_t mod G, ``job_count`` = C_t, ``job_groups`` = G and
 ``job_parity``. ``job_count`` is never 0. Every job enters the tile's queue
-register, and starts from there when the tile is idle or on the current
-job's last operand beat. A job is held from its pulse until its last operand
-beat is taken, and its partials may still drain after that. The admission
+register, and starts from there when the tile is idle or when the current
+job's last operand beat is taken. A job is held from its pulse until its last
+operand beat is taken, and its partials may still drain after that. A last
+beat that waits for its drain-buffer row has been taken, so the tile then
+holds at most one job and takes a pulse. The admission
 rule means that the top never pulses ``job_valid`` while a tile holds two
 jobs. A tile ignores such a pulse.
 

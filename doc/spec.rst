@@ -118,7 +118,11 @@ stalls.
 The sequencer holds the current job (offset, count, G and parity) and one
 queued job. Every job passes through the queue register, which is the only
 register that the job bus feeds, and starts from there when the tile is idle
-or on the current job's last operand beat. So ``op_ready`` rises 2 cycles
+or when the current job's last operand beat is taken. A job ends when its
+last beat is taken at the port, even if that beat then waits in the skid
+register for its drain row. The skid register keeps that beat's own tags
+(first k-group and parity), so the queued job can start, and a new job can
+be queued, while the beat waits. So ``op_ready`` rises 2 cycles
 after a ``job_valid`` pulse to an idle tile, and a pulse in the same cycle as
 the current job's last beat, with nothing queued, leaves one idle cycle
 between the jobs. A job queued earlier starts with its own 4 preamble beats
