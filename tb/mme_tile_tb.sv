@@ -180,7 +180,6 @@ module mme_tile_tb;
   int pulse_percent;
   bit acc_ready_hold;
 
-  bit port_hold_rule;
   int reset_left;
   int reset_request;
   int reset_count;
@@ -195,6 +194,9 @@ module mme_tile_tb;
   tile_job model_next;
   int model_beat;
   bit model_skid;
+  bit model_skid_needs_row;
+  bit [1:0] model_skid_row;
+  bit model_skid_job_end;
   bit [3:0] model_reserved;
   bit [3:0] model_written;
   bit [STAGE5_DELAY-1:0] pipe_valid;
@@ -209,6 +211,7 @@ module mme_tile_tb;
   longint handshakes;
   longint stall_cycles;
   longint drain_stall_beats;
+  longint window_pulses;
 
   // Reports
 
@@ -231,6 +234,9 @@ module mme_tile_tb;
     model_next = null;
     model_beat = 0;
     model_skid = 0;
+    model_skid_needs_row = 0;
+    model_skid_row = 0;
+    model_skid_job_end = 0;
     model_reserved = '0;
     model_written = '0;
     pipe_valid = '0;
@@ -252,7 +258,10 @@ module mme_tile_tb;
     bit needs_row;
     bit allowed;
     bit advance;
-    bit at_job_end;
+    bit taken;
+    bit taken_needs_row;
+    bit skid_load;
+    bit job_end;
     bit take;
     bit start;
     bit was_active;
@@ -322,15 +331,29 @@ module mme_tile_tb;
     acc_stalled = acc_valid && !acc_ready;
     stalled_word = acc_data;
 
-    // Admission: a beat of a partial's last k-group waits for its drain row
-    needs_row = model_active && model_current.needs_row(model_beat);
-    row = 2'(model_beat % 4);
-    allowed = model_active && !(needs_row && model_reserved[row]);
-    advance = (model_skid || handshake) && allowed;
-    at_job_end = model_active && model_beat == model_current.total - 1;
-    if (handshake && !allowed)
+    // Admission: a beat taken at the port goes on at once or waits in the skid register, and a
+    // beat of a partial's last k-group goes on only while its drain row is free. The skid beat
+    // keeps the row and flags of its own job, which may have ended already.
+    taken = handshake && expect_ready;
+    taken_needs_row = 0;
+    job_end = 0;
+    if (taken) begin
+      taken_needs_row = model_current.needs_row(model_beat);
+      job_end = model_beat == model_current.total - 1;
+    end
+    if (model_skid) begin
+      needs_row = model_skid_needs_row;
+      row = model_skid_row;
+    end else begin
+      needs_row = taken_needs_row;
+      row = 2'(model_beat % 4);
+    end
+    allowed = !(needs_row && model_reserved[row]);
+    advance = (model_skid || taken) && allowed;
+    skid_load = taken && !allowed;
+    if (skid_load)
       stall_cycles++;
-    if (needs_row && (model_skid || handshake) && !allowed)
+    if (needs_row && !allowed)
       drain_stall_beats++;
 
     // Drain: a row is written in stage 5 and frees when its fourth word enters the output register
@@ -340,25 +363,26 @@ module mme_tile_tb;
     if (output_load && model_read % 4 == 3)
       freed[read_row] = 1'b1;
 
-    // Job intake: the queue register takes a pulse unless the tile holds two jobs
+    // Job intake: a job is held from its pulse until its last beat is taken, and the queue
+    // register takes a pulse unless the tile holds two jobs
     take = job_valid && !(model_active && model_queued);
-    if (advance)
-      start = model_queued && at_job_end;
-    else
-      start = model_queued && !model_active;
-    if (job_valid && !take) begin
-      if (port_hold_rule)
-        stop_run("tile ignored a job pulse that came after the running job's last beat was taken");
-      else
-        stop_run("bench: job pulse while the tile holds two jobs");
-    end
-    if (take) begin
-      if (plan.size() == 0)
-        stop_run("bench: job pulse with no job planned");
-    end
+    start = model_queued && (job_end || !model_active);
+    if (job_valid && !take)
+      stop_run("bench: job pulse while the tile holds two jobs");
+    if (take && plan.size() == 0)
+      stop_run("bench: job pulse with no job planned");
+
+    // A pulse while a job's last beat waits in the skid register and the next job is held
+    if (take && model_skid && model_skid_job_end && (model_active || model_queued))
+      window_pulses++;
 
     // Next state
-    model_skid = model_skid ? !advance : (handshake && !allowed);
+    if (skid_load) begin
+      model_skid_needs_row = needs_row;
+      model_skid_row = row;
+      model_skid_job_end = job_end;
+    end
+    model_skid = model_skid ? !advance : skid_load;
     model_written = (model_written & ~freed) | (pipe_valid[STAGE5_DELAY-1] ? 4'(1 << pipe_row[STAGE5_DELAY-1]) : 4'd0);
     model_reserved = (model_reserved & ~freed) | ((advance && needs_row) ? 4'(1 << row) : 4'd0);
     pipe_valid = {pipe_valid[STAGE5_DELAY-2:0], advance && needs_row};
@@ -369,16 +393,12 @@ module mme_tile_tb;
 
     was_active = model_active;
     was_queued = model_queued;
-    if (advance) begin
+    model_active = (was_active && !job_end) || was_queued;
+    model_queued = take || (was_queued && was_active && !job_end);
+    if (taken)
       model_beat++;
-      model_active = !at_job_end || was_queued;
-      model_queued = take || (was_queued && !at_job_end);
-      if (at_job_end && !was_queued)
-        model_current = null;
-    end else begin
-      model_active = was_active || was_queued;
-      model_queued = take || (was_queued && was_active);
-    end
+    if (job_end && !was_queued)
+      model_current = null;
     if (start) begin
       model_current = model_next;
       model_beat = 0;
@@ -410,13 +430,11 @@ module mme_tile_tb;
   endfunction
 
   function automatic void drive_cycle();
-    bit holds_two;
     rst_n <= 1'b1;
 
-    // One pulse whenever the tile can take a job, never while it holds two. A job is held until its
-    // last beat leaves the skid register; port_hold takes the interface's rule, until that beat is taken.
-    holds_two = port_hold_rule ? stream.size() >= 2 : model_active && model_queued;
-    if (tile_reset_n && plan.size() > 0 && !holds_two && chance(pulse_percent)) begin
+    // A pulse may come whenever the tile holds fewer than two jobs, counting every pulsed job
+    // whose last beat has not been taken
+    if (tile_reset_n && plan.size() > 0 && stream.size() < 2 && chance(pulse_percent)) begin
       job_valid <= 1'b1;
       job_offset <= 13'(plan[0].offset);
       job_count <= 30'(plan[0].count);
@@ -616,6 +634,22 @@ module mme_tile_tb;
       fail($sformatf("stream: a beat waited for a drain row in %0d cycles", stall_cycles));
   endtask
 
+  // Short jobs whose last beat often waits for its drain row, with pulses at random points of
+  // that wait and of the cycles around it
+  task automatic run_port_hold();
+    repeat (80) begin
+      set_traffic($urandom_range(10, 0), $urandom_range(70, 10), $urandom_range(100, 10));
+      void'(random_job(3, 4));
+      if ($urandom_range(5, 0) == 0) begin
+        acc_ready_hold = 1;
+        wait_cycles($urandom_range(30, 2));
+        acc_ready_hold = 0;
+      end
+      while (plan.size() > 1)
+        @(posedge clk);
+    end
+  endtask
+
   // Resets of the minimum length at random points in mid-traffic
   task automatic run_reset();
     for (int scenario = 0; scenario < 12; scenario++) begin
@@ -667,12 +701,12 @@ module mme_tile_tb;
     beat_offered = 0;
     words_checked = 0;
     acc_ready_hold = 0;
-    port_hold_rule = 0;
     first_handshake = -1;
     last_handshake = -1;
     handshakes = 0;
     stall_cycles = 0;
     drain_stall_beats = 0;
+    window_pulses = 0;
     clear_model();
 
     if (!$value$plusargs("test=%s", test))
@@ -690,10 +724,7 @@ module mme_tile_tb;
       "drain": run_drain();
       "stream": run_stream();
       "reset": run_reset();
-      "port_hold": begin
-        port_hold_rule = 1;
-        run_drain();
-      end
+      "port_hold": run_port_hold();
       default: stop_run($sformatf("unknown test %s", test));
     endcase
     wait_idle();
@@ -702,6 +733,10 @@ module mme_tile_tb;
       fail($sformatf("op_ready %b acc_valid %b after the last word", op_ready, acc_valid));
     $display("%0d words checked, %0d cycles in which a beat waited for its drain row", words_checked,
              drain_stall_beats);
+    $display("%0d job pulses taken while a job's last beat waited in the skid register and the next job was held",
+             window_pulses);
+    if (test == "port_hold" && window_pulses == 0)
+      fail("port_hold: no pulse while a last beat waited in the skid register with the next job held");
     if (error_count == 0)
       $display("BENCH PASS");
     else
