@@ -133,6 +133,27 @@ if {$setup_misses || $hold_misses} {
   set cells_before [logic_cells]
   remove_fillers
   global_route -start_incremental
+
+  # Hold buffers on failing setup paths
+  # The tree and global-route stages repair hold on estimated wires, and some of
+  # those buffers sit on input paths that extraction shows short of setup, such
+  # as operand valid bits into the tiles. They are taken out, and the hold repair
+  # below puts back what the extracted wires still need.
+  set hold_buffers {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] - name]
+          && [string match BUF* [[[$block findInst $name] getMaster] getName]]} {
+        lappend hold_buffers $name
+      }
+    }
+  }
+  set hold_buffers [lsort -unique $hold_buffers]
+  puts $summary "eco hold_buffers_removed [llength $hold_buffers]"
+  if {[llength $hold_buffers]} {
+    remove_buffers {*}$hold_buffers
+  }
+
   repair_timing -setup -setup_margin 5
   repair_timing -hold -hold_margin 0
   global_connect

@@ -30,6 +30,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set members [lsort -integer -index 2 $members]
   set members [lsort -integer -index 1 $members]
 
+  # The last flop drives scan_out, which the top times in functional mode too.
+  # A flop whose output fans out widely is slow there, so among the last 20 the
+  # one with the fewest loads ends the chain.
+  set end_index [expr {[llength $members] - 1}]
+  set end_loads 1000000
+  for {set index [expr {max(0, [llength $members] - 20)}]} {$index < [llength $members]} {incr index} {
+    set net [[[lindex $members $index 0] findITerm QN] getNet]
+    set loads [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]]}]
+    if {$loads <= $end_loads} {
+      set end_index $index
+      set end_loads $loads
+    }
+  }
+  set members [concat [lreplace $members $end_index $end_index] [list [lindex $members $end_index]]]
+
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
   foreach member $members {
     set inst [lindex $member 0]
@@ -140,6 +155,10 @@ foreach cluster [split_by_location $leaf_inputs 16] {
 }
 lassign [place_driver $block BUFx12f_ASAP7_75t_R scan_enable_root $branch_inputs] root_input
 $root_input connect $enable_net
+
+# Timing repair may otherwise take the root out and leave the port driving the
+# branches directly, without an input buffer.
+[$root_input getInst] setDoNotTouch 1
 puts "Scan enable tree: [llength $enable_pins] pins, [llength $leaf_inputs] leaf and [llength $branch_inputs] branch buffers"
 
 # Supplies of the new buffers
