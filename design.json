@@ -47,7 +47,7 @@
   "plusargs": [
    "+test=workload",
    "+test=back_to_back",
-   "+test=k128",
+   "+test=k128 +contention",
    "+test=random +seed=1",
    "+test=random +seed=2",
    "+test=special",

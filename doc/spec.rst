@@ -273,6 +273,52 @@ granted, because it would overwrite row 0. Row 0 leaves in the cycle after
 the grant, at the same edge as that write. A collector granted in the cycle
 that it asks therefore takes one word in every cycle across partials.
 
+When all four tiles of a column have a partial waiting, the collector takes
+one partial from each row in turn, so a tile's partial waits behind at most
+three others. A partial then takes 16 cycles, one word a cycle, as long as the
+collector is granted in the cycle that it asks, because the pick in the cycle
+of a last word costs no cycle at the hand-over. Word 0 of a partial first
+offered on ``acc_valid`` in cycle v is therefore taken by cycle v + 48. A
+collector that is idle when the word appears picks in that cycle and takes
+the first word in the next, which adds one cycle for a tile that loses that
+pick. Each cycle that a collector waits for a grant holds the next partial's
+words and adds a cycle to every wait behind it.
+
+The tile sees the wait at ``op_ready``. Drain row 0 of the waiting partial
+frees at the end of the cycle in which word 3 moves to the output register,
+two cycles after word 0 is taken, and the beat held for that row is admitted
+in the next cycle. ``op_ready`` falls in the cycle after the held beat is
+taken and rises in the cycle after its admission. Under steady contention the
+tile refills its drain buffer right behind the partial before, so with
+partials of one k-group the row-0 beat of the next partial is taken in cycle
+v and ``op_ready`` is low from v + 1 to v + 51. Each further k-group brings
+that beat 4 cycles later and shortens the stall by 4 cycles. The first
+partial of a job finds its drain buffer empty and is offered 7 cycles after
+its row-0 beat, while the next partial's row-0 beat follows 4 cycles after
+that beat, so its stall starts 3 cycles earlier.
+
+.. list-table:: Collector wait and tile stall, partials of one k-group, every grant in the cycle of its ask
+   :header-rows: 1
+   :widths: 40 14 20 26
+
+   * - case
+     - partials ahead
+     - word 0 taken
+     - ``op_ready`` low
+   * - steady contention
+     - 3
+     - cycle v + 48
+     - 51 cycles, v + 1 to v + 51
+   * - first partial of a job, drain buffer empty, collector idle
+     - 3
+     - cycle v + 49
+     - 55 cycles, v - 2 to v + 52
+
+The contention case of the top-level testbench (run
+``test=k128,contention``) starts the four tiles of each column together and
+the columns 4 cycles apart, so that every collector is granted in the cycle
+that it asks, and it reaches both stalls.
+
 Buffering the whole partial matters at K = 256. A collector that asked for the
 converter as soon as its first row was complete would hold it for 13 cycles a
 block while rows arrive every four cycles. A block of 16 outputs at K = 256 is

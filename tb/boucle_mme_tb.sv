@@ -15,6 +15,10 @@ module boucle_mme_tb;
   localparam int JOB_TO_BEAT = 3;
   localparam int SWEEP_FIRST = 90;
   localparam int SWEEP_LAST = 10;
+  localparam int CONTENTION_ROUNDS = 8;
+  localparam int OTHER_PARTIALS_LIMIT = 3;
+  localparam int STEADY_STALL_LIMIT = 51;
+  localparam int FIRST_STALL_LIMIT = 55;
 
   // Clock
 
@@ -118,6 +122,22 @@ module boucle_mme_tb;
   int result_ready_percent;
   int command_gap_percent;
 
+  // Collector order and tile stalls of the contention job
+  job_record contention_job;
+  bit contention_ready;
+  int served_row[4];
+  int partials_left[TILE_COUNT];
+  int next_block[TILE_COUNT];
+  int passed_over[TILE_COUNT];
+  int stall_cycles[TILE_COUNT];
+  longint ready_cycle[TILE_COUNT];
+  int start_delay[TILE_COUNT];
+  int stalls_seen[TILE_COUNT];
+  int partials_checked;
+  int full_waits;
+  int longest_first_stall;
+  int longest_steady_stall;
+
   // Reports
 
   function automatic void fail(string message);
@@ -169,6 +189,11 @@ module boucle_mme_tb;
     error_expected = 0;
     result_in_block = 0;
     result_stalled = 0;
+    contention_job = null;
+    contention_ready = 0;
+    // A collector starts from row 3 after reset, so that row 0 is served first
+    for (int c = 0; c < 4; c++)
+      served_row[c] = 3;
     reset_count++;
   endfunction
 
@@ -343,6 +368,95 @@ module boucle_mme_tb;
     result_job = job;
     result_block = block;
     result_row = row;
+    if (job == contention_job && row == 0)
+      check_collector_order(job, block);
+  endfunction
+
+  // Every partial of the contention job is a whole block of one tile, so the blocks of a column
+  // leave the converter in the order in which its collector took them. In this job every tile with
+  // a partial still to send has one waiting at each pick, so the next row served is the first one
+  // after the last, in row order, that still has a partial.
+  function automatic void check_collector_order(job_record job, int block);
+    int tile;
+    int column;
+    int row;
+    int expected;
+    if (!contention_ready) begin
+      for (int t = 0; t < TILE_COUNT; t++) begin
+        if (job.tile_count[t] % job.groups != 0 || job.tile_start[t] % job.groups != 0)
+          stop_run($sformatf("bench: contention job gives tile %0d a split block", t));
+        partials_left[t] = int'(job.tile_count[t] / job.groups);
+        next_block[t] = int'(job.tile_start[t] / job.groups);
+        passed_over[t] = 0;
+      end
+      contention_ready = 1;
+    end
+
+    tile = -1;
+    for (int t = 0; t < TILE_COUNT; t++)
+      if (partials_left[t] > 0 && block >= next_block[t] && block < next_block[t] + partials_left[t])
+        tile = t;
+    if (tile < 0) begin
+      fail($sformatf("contention: block %0d belongs to no tile with a partial left", block));
+      return;
+    end
+    column = tile % 4;
+    row = tile / 4;
+    if (block != next_block[tile])
+      fail($sformatf("contention: tile %0d sent block %0d before block %0d", tile, block, next_block[tile]));
+
+    expected = -1;
+    for (int step = 1; step <= 4 && expected < 0; step++)
+      if (partials_left[4 * ((served_row[column] + step) % 4) + column] > 0)
+        expected = (served_row[column] + step) % 4;
+    if (row != expected)
+      fail($sformatf("contention: collector %0d served tile %0d after tile %0d, round-robin order gives tile %0d",
+                     column, tile, 4 * served_row[column] + column, 4 * expected + column));
+
+    for (int other = 0; other < 4; other++) begin
+      int t;
+      t = 4 * other + column;
+      if (other != row && partials_left[t] > 0) begin
+        passed_over[t]++;
+        if (passed_over[t] == OTHER_PARTIALS_LIMIT + 1)
+          fail($sformatf("contention: tile %0d waits behind more than %0d other partials of collector %0d", t,
+                         OTHER_PARTIALS_LIMIT, column));
+      end
+    end
+    if (passed_over[tile] == OTHER_PARTIALS_LIMIT)
+      full_waits++;
+    passed_over[tile] = 0;
+    partials_left[tile]--;
+    next_block[tile]++;
+    served_row[column] = row;
+    partials_checked++;
+  endfunction
+
+  // A tile in mid-job with op_ready low waits for a drain row. Its first stall may start before its
+  // first partial is offered, every later one starts behind a full drain buffer.
+  function automatic void check_stalls();
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      tile_stream stream;
+      bit running;
+      int limit;
+      stream = streams[t];
+      if (ready_cycle[t] < 0 && op_ready[t])
+        ready_cycle[t] = cycle;
+      running = stream.items.size() > 0 && stream.items[0].job == contention_job && stream.items[0].beat > 0;
+      limit = (stalls_seen[t] == 0) ? FIRST_STALL_LIMIT : STEADY_STALL_LIMIT;
+      if (running && op_valid[t] && !op_ready[t]) begin
+        stall_cycles[t]++;
+        if (stall_cycles[t] == limit + 1)
+          fail($sformatf("contention: tile %0d op_ready low for more than %0d cycles", t, limit));
+      end else if (stall_cycles[t] > 0) begin
+        if (stalls_seen[t] == 0 && stall_cycles[t] > longest_first_stall)
+          longest_first_stall = stall_cycles[t];
+        if (stalls_seen[t] > 0 && stall_cycles[t] > longest_steady_stall)
+          longest_steady_stall = stall_cycles[t];
+        stalls_seen[t]++;
+        stall_cycles[t] = 0;
+      end
+    end
   endfunction
 
   // Checks at each edge, on the values the engine saw and drove before it
@@ -417,6 +531,9 @@ module boucle_mme_tb;
         fail("result beat changed before it was taken");
     end
 
+    if (contention_job != null)
+      check_stalls();
+
     // Handshakes
     if (cmd_valid && cmd_ready) begin
       take_command();
@@ -455,8 +572,16 @@ module boucle_mme_tb;
     res_ready <= 1'($urandom);
   endfunction
 
+  // Each tile of the contention job takes its first beat start_delay cycles after op_ready first rises
+  function automatic void pace_contention();
+    if (contention_job != null)
+      for (int t = 0; t < TILE_COUNT; t++)
+        streams[t].hold = ready_cycle[t] < 0 || cycle < ready_cycle[t] + start_delay[t] - 1;
+  endfunction
+
   function automatic void drive_cycle();
     rst_n <= 1'b1;
+    pace_contention();
 
     if (!command_offered && command_queue.size() > 0 && (first_after_reset || !chance(command_gap_percent))) begin
       command_head = command_queue.pop_front();
@@ -1149,6 +1274,48 @@ module boucle_mme_tb;
     end
   endtask
 
+  // Blocks of one k-group, CONTENTION_ROUNDS whole blocks a tile, so that the four tiles of every
+  // column contend for their collector in every round. The order of each column's blocks at the
+  // result port shows the round-robin, and the tiles' op_ready stalls show how long each waits.
+  task automatic run_contention();
+    job_record job;
+    apply_reset();
+    set_traffic(0, 100, 0);
+    job = random_job(TILE_COUNT * CONTENTION_ROUNDS, 1);
+    partials_checked = 0;
+    full_waits = 0;
+    longest_first_stall = 0;
+    longest_steady_stall = 0;
+    // Tile t's op_ready first rises 76 + t cycles after admission, so the columns would start 1
+    // cycle apart and the rows 4. The delays start the four rows of a column together and the
+    // columns 4 cycles apart, so that each collector asks for the converter while it is free, as
+    // the bound assumes.
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      stall_cycles[t] = 0;
+      stalls_seen[t] = 0;
+      ready_cycle[t] = -1;
+      start_delay[t] = 1 + 3 * (t % 4) + 4 * (3 - t / 4);
+    end
+    contention_job = job;
+    submit(job);
+    wait_idle();
+    contention_job = null;
+    for (int t = 0; t < TILE_COUNT; t++)
+      streams[t].hold = 0;
+
+    $display("contention: %0d partials in round-robin order, %0d behind %0d others", partials_checked, full_waits,
+             OTHER_PARTIALS_LIMIT);
+    $display("contention: longest op_ready stall %0d cycles first, %0d later, limits %0d and %0d",
+             longest_first_stall, longest_steady_stall, FIRST_STALL_LIMIT, STEADY_STALL_LIMIT);
+    $display("FIGURE contention_stall_cycles %0d", longest_steady_stall);
+    if (partials_checked != TILE_COUNT * CONTENTION_ROUNDS)
+      fail($sformatf("contention: %0d partials checked, %0d sent", partials_checked, TILE_COUNT * CONTENTION_ROUNDS));
+    // Without steady contention the bound is never approached and the run shows nothing
+    if (longest_steady_stall != STEADY_STALL_LIMIT)
+      fail($sformatf("contention: longest later stall %0d cycles, steady contention gives %0d", longest_steady_stall,
+                     STEADY_STALL_LIMIT));
+  endtask
+
   // Tiles without a job in one job, then all tiles; reduced and raised tile counts
   task automatic run_skip_tiles();
     set_traffic(10, 80, 0);
@@ -1214,8 +1381,14 @@ module boucle_mme_tb;
       "fixup": run_fixup();
       "out_of_order": run_out_of_order();
       "skip_tiles": run_skip_tiles();
+      "contention": run_contention();
       default: stop_run($sformatf("unknown test %s", test));
     endcase
+    // The bench may have no more than twelve runs, so +contention adds this case to another run
+    if (test != "contention" && $test$plusargs("contention")) begin
+      wait_idle();
+      run_contention();
+    end
     finish_run();
   end
 
