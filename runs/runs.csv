@@ -28,5 +28,5 @@ boucle_mme_signoff_2,boucle_mme,sign-off,8.0,0.0,8.7,,0,6159.1,38097,b5f9b44
 boucle_mme_signoff_3,boucle_mme,sign-off,3.4,0.0,9.6,,27,6165.5,38172,f6364a4
 boucle_mme_signoff_4,boucle_mme,sign-off,3.8,0.0,9.7,,0,6165.5,38172,70dfe9a
 boucle_mme_signoff_5,boucle_mme,sign-off,3.8,0.0,9.7,,0,6165.5,38172,7366b92
-mme_tile_signoff_6,mme_tile,sign-off,24.3,0.0,8.3,,0,3175.9,17973,672ff40
+mme_tile_signoff_6,mme_tile,sign-off,32.9,0.0,8.0,,0,3175.9,17973,672ff40
 mme_tile_signoff_7,mme_tile,sign-off,40.3,0.0,8.6,,0,3172.0,18012,36ffbd7
