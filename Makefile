@@ -16,7 +16,8 @@ PYTHON ?= python3
 
 help:
 	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     both levels to GDS, then the whole sign-off"
+	@echo "make signoff     both levels to GDS, then the whole sign-off and the hand-off views"
+	@echo "make views       hand-off views of both routed levels in build/views"
 	@echo "make model-test  the reference model's tests"
 
 model-test:
@@ -38,9 +39,10 @@ check-early: tile-place tile-abstract top-place
 ci: model-test tile-ci tile-abstract top-ci check-early check-function
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
-# command, the tile first, then the project's own checks. A failed sign-off run
-# or check does not stop the others, and the target fails unless both levels
-# read SIGNOFF PASS and every own check passes.
+# command, the tile first, then the project's own checks and the hand-off views.
+# A failed sign-off run or check does not stop the others, and the target fails
+# unless both levels read SIGNOFF PASS, every own check passes and both levels'
+# views are built.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/own_checks
 
@@ -55,6 +57,7 @@ signoff:
 	$(MAKE) --no-print-directory top-final top-gds
 	$(call signoff_level,boucle_mme)
 	-$(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory views
 	@failed=0; \
 	for level in mme_tile boucle_mme; do \
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
@@ -65,6 +68,9 @@ signoff:
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$check.rpt 2>/dev/null); \
 	  echo "$$check: $${verdict:-no report}"; \
 	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
+	done; \
+	for level in mme_tile boucle_mme; do \
+	  [ -s $(VIEWS_OUT)/$$level/MANIFEST.tsv ] && echo "$$level views: built" || { echo "$$level views: not built"; failed=1; }; \
 	done; \
 	exit $$failed
 
