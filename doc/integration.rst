@@ -11,41 +11,60 @@ Floorplan, and the ports and their rules are in the Boucle-MME interface.
 Hand-off views
 --------------
 
-``make`` builds the views into ``build/``, one level at a time. The tile's
-views are built and feed the top's flow. The top is routed to GDS, but its own
-LEF and Liberty views are not built yet.
+``make views`` takes the views of both levels from their routed databases
+and writes them to ``build/views/mme_tile`` and ``build/views/boucle_mme``,
+and ``make signoff`` builds them after the sign-off runs. Each folder holds
+a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
+that built it. The tile's views in ``build/mme_tile/views``, which the top's
+flow reads, come from the same script and are identical in content.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 20 80
 
-   * - view
-     - ``mme_tile``
-     - ``boucle_mme``
-   * - GDS
-     - ``build/mme_tile/final.gds`` (``make tile-final``)
-     - ``build/boucle_mme/final.gds`` (``make top-gds``), with the tiles'
-       and SRAMs' layouts merged
-   * - LEF
-     - ``build/mme_tile/views/mme_tile.lef`` (``make tile-abstract``)
-     - not built yet
-   * - Liberty
-     - ``build/mme_tile/views/mme_tile_ss.lib``, ``_tt.lib`` and ``_ff.lib``
-       (``make tile-abstract``), each written with its corner alone
-     - not built yet
-   * - netlist
-     - ``build/mme_tile/final.v``, copied to ``views/mme_tile.v``
-     - ``build/boucle_mme/final.v`` (``make top-final``)
-   * - SPEF
-     - ``build/mme_tile/final.spef``, copied to ``views/mme_tile.spef``
-     - ``build/boucle_mme/final.spef`` (``make top-final``)
-   * - SDC
-     - ``constraints/mme_tile.sdc``, copied to ``views/mme_tile.sdc``
-     - ``constraints/boucle_mme.sdc``
+   * - file
+     - content
+   * - ``LEVEL.gds``
+     - the final layout. The top's has the tiles' layouts merged in. The kit
+       has no layout for ``fakeram_256x128``, so it stays an empty cell, a
+       black box to the decks.
+   * - ``LEVEL.lef``
+     - the abstract: pins on the die edge, every used layer blocked, and the
+       supply pins. The tile's VDD and VSS are its M5 straps. The top's are
+       the parts of its M9 straps under each bump of the rail, one port a
+       bump, at the places in ``build/boucle_mme/bumps.csv``.
+   * - ``LEVEL_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - the timing views, each written with its corner alone, from the final
+       database and SPEF and the ``func`` constraints without driving cells.
+       The top's were written with the tile's view of the same corner and the
+       SRAM's typical view under the constraints' derate.
+   * - ``LEVEL_synth.v``, ``LEVEL.v``, ``LEVEL_pg.v``
+     - the synthesized netlist, the final netlist, and the final netlist with
+       its supply connections
+   * - ``LEVEL.spef``
+     - the parasitics of the final layout. Both flows extract one RC corner,
+       so the one file serves SS, TT and FF.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints with the mode fixed, generated from
+       ``constraints/LEVEL.sdc``, which selects it from ``SIGNOFF_MODE``
+   * - ``LEVEL_vt_mix.rpt``
+     - the threshold mix of the final netlist's own cells against SLVT at
+       most 28% and RVT at least 35%
+   * - ``boucle_mme_liberty_check.rpt``
+     - the top's SS and FF views timed alone beside the routed top, port by
+       port
 
-Both SDC files select the mode from ``SIGNOFF_MODE`` (``func`` or
-``shift``). The Liberty views are written from an SDC without driving cells,
-so that no arc carries the driver's delay.
+The delay arcs and the clock tree path of the Liberty views carry no
+on-chip variation derate, while their setup and hold arcs include the 5% of
+the constraints. A reader must therefore apply its own derate to the views'
+delay arcs and none to their checks. The tile's views leave ``scan_en`` free,
+so its scan ports have arcs. The top's views hold ``scan_en`` low as the
+``func`` mode does, so ``scan_en`` and the reserved command bits have none.
+The tile's ``acc_data[63:60]`` are tied low and have none either.
+
+Timed alone, the top's views agree with the routed top within 1.2 ps at every
+port but one. At FF the view asks for 5.8 ps more hold at ``cmd_valid`` than
+the layout needs, which errs on the safe side (run ``boucle_mme_views_1``).
 
 Pins
 ----
