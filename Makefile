@@ -43,13 +43,20 @@ ci: model-test tile-ci tile-abstract top-ci check-early check-function
 # A failed sign-off run or check does not stop the others, and the target fails
 # unless both levels read SIGNOFF PASS, every own check passes and both levels'
 # views are built.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/own_checks
+
+# With nothing open in signoff/pending the command runs with its release bars.
+# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
+SIGNOFF_OPEN := $(shell grep -c . signoff/pending 2>/dev/null || true)
+SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
+SIGNOFF_RECORD ?=
 
 .PHONY: signoff
 
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).log && \
-  { $(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
+  { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) 2>&1 \
+  | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-abstract
@@ -62,7 +69,7 @@ signoff:
 	for level in mme_tile boucle_mme; do \
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
 	  echo "$$level: $$verdict"; \
-	  [ "$$verdict" = "SIGNOFF PASS" ] || failed=1; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$check.rpt 2>/dev/null); \
