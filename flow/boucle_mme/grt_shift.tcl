@@ -44,6 +44,10 @@ while {$slack < $hold_margin && $delays < 12} {
   set slack [scan_enable_hold]
   puts [format "Scan enable hold at FF after %d delay buffers: %.1f ps" $delays $slack]
 }
+# Electrical repair with the enable free
+# In functional mode the enable tree is a constant net, so its slew is seen only
+# here (an inverter of the tree drove 24 SE pins at 390 ps in one run).
+repair_design
 repair_timing -hold -hold_margin $hold_margin
 global_connect
 detailed_placement
