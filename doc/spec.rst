@@ -1075,9 +1075,13 @@ fixup).
    * - ``test=back_to_back``
      - four jobs of B = 64, G = 32 back to back
      - 508.031 measured, 508.031 predicted
-   * - ``test=k128``
-     - one job of B = 64, G = 16
-     - 504.002 measured, 504.002 predicted (section Back-to-back jobs)
+   * - ``test=k128,contention``
+     - one job of B = 64, G = 16, then a job of B = 128, G = 1 at A = 16,
+       whose one-k-group partials make the four tiles of each column
+       contend for their collector
+     - 504.002 measured, 504.002 predicted (section Back-to-back jobs);
+       round-robin order kept, ``op_ready`` low at most 55 cycles for a
+       first partial and 51 after (section Collectors)
    * - ``test=random,seed=1``, ``test=random,seed=2``
      - random shapes, tile counts, NaNs, overlapping jobs, operand gaps,
        held tiles and result back-pressure
@@ -1106,6 +1110,14 @@ fixup).
    * - ``test=skip_tiles``
      - jobs that leave tiles without work, reduced and raised tile counts
      - pass
+
+The contention case runs in the same simulation as ``test=k128``, because
+the sign-off command allows a bench twelve runs. It checks the order of each
+column's blocks and every ``op_ready`` stall at the ports, and fails unless
+the 51-cycle bound is reached, so that steady contention has occurred. The
+tile's own testbench adds the job-hold case ``test=port_hold`` (a job pulse
+while the last beat of the running job waits for its drain row), which the
+top never drives.
 
 The results are from commit 0c8ccf4, where every run passes and the
 admission to an idle tile's first beat takes at most 91 cycles (89 for the
