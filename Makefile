@@ -47,16 +47,20 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/own_checks
 
 # With nothing open in signoff/pending the command runs with its release bars.
-# SIGNOFF_RECORD=--record renews runs/signoff.csv from these runs.
+# A release compares its figures with runs/signoff.csv, which only a run without
+# them can renew: make signoff-record, on layouts already built.
 SIGNOFF_OPEN := $(shell grep -c . signoff/pending 2>/dev/null || true)
 SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
-SIGNOFF_RECORD ?=
 
-.PHONY: signoff
+.PHONY: signoff signoff-record
 
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).log && \
-  { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) -j $(SIGNOFF_JOBS) 2>&1 \
+  { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) 2>&1 \
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
+
+signoff-record:
+	$(SIGNOFF) run signoff/mme_tile.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme.toml --record -j $(SIGNOFF_JOBS)
 
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-abstract
