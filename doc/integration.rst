@@ -4,9 +4,18 @@ Boucle-MME integration
 Boucle-MME is delivered as one hard macro, ``boucle_mme``, of 357.696 x
 449.55 um in ASAP7. It contains sixteen copies of the hardened compute tile
 ``mme_tile`` (74.52 um square) in a 4 x 4 array and a south strip with the
-top logic and two ``fakeram_256x128`` SRAMs. Signals use M1 to M7, and M8 and
-M9 carry power. The die is derived in the Boucle-MME specification, section
-Floorplan, and the ports and their rules are in the Boucle-MME interface.
+top logic and two ``fakeram_256x128`` SRAMs. The die is derived in the
+Boucle-MME specification, section Floorplan, and the ports and their rules are
+in the Boucle-MME interface.
+
+Each measured figure in this note names the run that made it, and each
+subject keeps its figures in one table. They come from the latest run that
+has them. The tile was rebuilt after the job-hold fix and passed sign-off
+(``mme_tile_signoff_7``). The top's first sign-off on the rebuilt tile
+(``boucle_mme_signoff_6``, layout of commit 36ffbd7) failed on slew in the
+scan enable tree and on its record, not on any figure given here, and no
+sign-off of its repaired layout is recorded yet. Figures from runs before the
+rebuild are marked as such.
 
 Hand-off views
 --------------
@@ -69,134 +78,432 @@ the layout needs, which errs on the safe side (run ``boucle_mme_views_1``).
 Pins
 ----
 
+The signal pins stand on the die edge. The operand pins of each tile face
+that tile's pins, so the wires inside the macro stay straight. Positions
+are in um from the south-west corner, taken from the layout of
+``boucle_mme_signoff_6``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 30 10 10 50
 
    * - ports
      - edge
-     - layer and place
-   * - ``op_*`` of tiles in columns 0 and 1
+     - layer
+     - place
+   * - ``op_*`` of the tiles in column 0 (tiles 0, 4, 8, 12)
      - west
-     - at the height of the tile's own pin, M4 for column 0 and M6 for
-       column 1
-   * - ``op_*`` of tiles in columns 2 and 3
+     - M4
+     - at the tile's row, as in the table below
+   * - ``op_*`` of the tiles in column 1 (tiles 1, 5, 9, 13)
+     - west
+     - M6
+     - at the tile's row. M6 crosses the column 0 tile.
+   * - ``op_*`` of the tiles in column 2 (tiles 2, 6, 10, 14)
      - east
-     - as on the west, M6 for column 2 and M4 for column 3
+     - M6
+     - at the tile's row. M6 crosses the column 3 tile.
+   * - ``op_*`` of the tiles in column 3 (tiles 3, 7, 11, 15)
+     - east
+     - M4
+     - at the tile's row
    * - ``clk``
-     - south-west corner
-     - M5, on the south edge 6 um from the west edge
-   * - ``cmd_*``, ``busy``, ``cmd_error``, ``rst_n``, ``scan_en``,
-       ``scan_in[9:8]``, ``scan_out[9:8]``
      - south
-     - M5, west of centre
-   * - ``res_*``
+     - M5
+     - x = 6.012, the middle of the west ring
+   * - ``busy``, ``cmd_error``, ``rst_n``, ``scan_en``, ``scan_in[8]``,
+       ``scan_in[9]``, ``scan_out[8]``, ``scan_out[9]``
      - south
-     - M5, at the centre between the SRAMs
-   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M5
+     - x = 99.228 to 101.916 in this order, 0.384 um apart
+   * - ``cmd_data[0]`` to ``cmd_data[63]``, ``cmd_valid``, ``cmd_ready``
      - south
-     - M5, below each column's bottom tile and its chain returns
+     - M5
+     - x = 102.684 to 127.644 in this order, 0.384 um apart
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_row``, ``res_job``,
+       ``res_block``, ``res_data``
+     - south
+     - M5
+     - x = 163.884 to 193.836 in this order, each bus from bit 0, 0.192 um
+       apart, between the SRAMs
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - south
+     - M5
+     - in at x = 46.284 and 52.284 below tile 0, out at 7.980 and 8.364 in
+       the west ring
+   * - ``scan_in[3:2]``, ``scan_out[3:2]``
+     - south
+     - M5
+     - in at x = 132.684 and 138.684 below tile 1, out at 92.268 and 92.652
+       in the channel between columns 0 and 1
+   * - ``scan_in[5:4]``, ``scan_out[5:4]``
+     - south
+     - M5
+     - in at x = 219.036 and 225.036 below tile 2 (``scan_in[5]`` first,
+       because the tile is mirrored), out at 265.068 and 265.452 in the
+       channel between columns 2 and 3
+   * - ``scan_in[7:6]``, ``scan_out[7:6]``
+     - south
+     - M5
+     - in at x = 305.436 and 311.436 below tile 3 (``scan_in[7]`` first),
+       out at 351.516 and 351.900 in the east ring
+
+The 130 operand pins of a tile span 31 um of its row's height, with
+``op_valid`` lowest, then ``op_ready``, then ``op_data`` from bit 0 up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - tile row
+     - tiles
+     - y of the operand pins
+   * - 0
+     - 0 to 3
+     - 118.5 to 149.5
+   * - 1
+     - 4 to 7
+     - 204.9 to 235.9
+   * - 2
+     - 8 to 11
+     - 291.3 to 322.3
+   * - 3
+     - 12 to 15
+     - 377.7 to 408.7
+
+The rebuilt tile moved its operand pins, so the LEF of
+``boucle_mme_views_1``, which was written from the layout before the
+rebuild, has the operand pins about 7 um lower (111.5 to 401.7). Each other
+pin is where the table gives it in both layouts.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - level
+     - signal routing
+     - supply
+     - abstract (LEF)
+   * - tile
+     - M1 to M5
+     - M1 and M2 rails, and M5 straps of 0.12 um at a 5.4 um pitch, which
+       are the tile's supply pins
+     - signal pins on M4 (operands, west edge) and M5 (south edge, and
+       ``scan_out`` on the north edge), M1 to M5 blocked over the whole tile
+   * - top
+     - M1 to M7, with the clock trunk and H-tree on M6 and M7, and over
+       the tiles the inner columns' operand wires on M6 and the accumulator
+       and job wires on M7
+     - M1 and M2 rails and M5 straps in the strip, channels and ring. M8
+       straps of 1.5 um alternate VDD and VSS every 2.5 um, and M9 straps
+       of 2 um alternate every 4 um, both over the whole die.
+     - signal pins on M4, M5 and M6, supply pins on M9 under the bumps,
+       M1 to M9 blocked over the whole die
+
+The chip connects to the macro only at its edge pins and its bumps. No chip
+wire may cross the macro on any layer up to M9.
 
 Clock
 -----
 
 ``clk`` is the only clock and is used on its rising edge. It runs at 893 ps
-in functional mode and at 10 ns in scan shift. The accelerator's clock spine
-should land at the south-west corner, next to the pin.
+in functional mode and at 10 ns in scan shift, on the same pin. The
+accelerator's clock spine should land at the south-west corner, next to the
+pin.
 
-Every port delay is counted from the mean clock arrival at the top's
-registers, not from the clock pin. That latency is published for each
-corner, and the fabric's registers on every stream must be clocked within
-50 ps of it at each corner, so that the port budgets hold in the chip.
+A port budget counts from the mean clock arrival at the top's registers,
+not from the clock pin. The fabric's registers on every stream must be
+clocked within 50 ps of that latency at each corner, so that the budgets hold
+in the chip. The published latency is the sign-off command's own mean over
+the top's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 14 14 22
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - run
+   * - mean clock arrival at the top's registers
+     - 413 ps (500 planned)
+     - 315 ps
+     - 263 ps
+     - ``boucle_mme_signoff_6``
+   * - window for the fabric's registers (the mean and 50 ps either side)
+     - 363 to 463 ps
+     - 265 to 365 ps
+     - 213 to 313 ps
+     - from the row above
+   * - port registers, largest distance from the mean
+     - 11.8 ps (at most 44.65)
+     - not recorded
+     - not recorded
+     - ``boucle_mme_signoff_4``, before the rebuild
+   * - mean on the flow's parasitics, from which the views' comparison
+       counts
+     - 398.4 ps
+     - not measured
+     - 252.3 ps
+     - ``boucle_mme_views_1``, before the rebuild
+
+The Liberty views count their arcs from the clock pin, with the clock tree in
+the arc, so a chip timed with the views needs no latency figure. The latency
+serves to plan the fabric's clock and to read the budgets below.
+
+Port budgets
+------------
+
+The budgets are the ports' maximum input and output delays, counted from the
+latency above. The ready signal of a stream takes its stream's figure. The
+minimum delay of all ports is 0. The constraints assume that each input is
+driven by a ``BUFx4_ASAP7_75t_R`` and that each output drives 4 fF.
+
+The operand streams are registered only in the tiles. ``op_data`` and
+``op_valid`` run from the top's ports to tile registers, and each
+``op_ready`` leaves a tile register and reaches the top's port with no
+register at the top. Up to 100 ps of top wiring on these paths is inside the
+top's share. The column scan chains start and end at tile flops, and every
+other port meets a register in the south strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 12 20 20
+
+   * - stream
+     - ports
+     - budget
+     - left inside the macro
+     - setup slack at SS, inputs and outputs
+     - hold slack at FF, inputs and outputs
+   * - operand
+     - ``op_data``, ``op_valid``, ``op_ready``
+     - 400 ps
+     - 466 ps
+     - 16.9 and 101.0 ps
+     - 35.4 and 65.5 ps
+   * - command
+     - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - 360 ps
+     - 506 ps
+     - 59.9 and 186.9 ps
+     - 33.4 and 72.9 ps
+   * - result
+     - ``res_*``
+     - 445 ps
+     - 421 ps
+     - 26.2 and 114.6 ps
+     - 39.8 and 26.1 ps
+   * - other
+     - ``rst_n``, ``busy``, ``cmd_error``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 446.5 ps
+     - 419.5 ps
+     - not recorded by port
+     - not recorded by port
+   * - all ports in ``shift``
+     - all
+     - 3 ns
+     - about 7 ns
+     - +4,645 ps for the whole macro (``boucle_mme_signoff_6``)
+     - not recorded by mode
+
+What is left inside the macro is the period less 27 ps of setup uncertainty
+and the budget. The slacks of the three streams are the routed top's worst
+port against these budgets (run ``boucle_mme_views_1``, on the layout before
+the rebuild).
+
+The hold slacks assume a fabric register clocked at the mean. One clocked
+earlier launches into the top's inputs sooner, and one clocked later captures
+the top's outputs later, so a fabric clock off the mean uses up that slack.
+At FF the result outputs keep 26.1 ps, less than the 50 ps window, so a
+fabric register that captures them later than that after the mean needs hold
+repair on the fabric's side. Timing the chip with the Liberty views shows
+this directly.
+
+Power
+-----
+
+VDD and VSS reach the macro through bumps on M9. The bumps of each rail stand
+on a 50 um grid, with VSS 25 um north of VDD in the same columns. The columns
+at x = 153.848 and 203.848 stand over the two SRAMs, so that a VDD and a VSS
+bump stand over each. Each 16 um pad lands on one or two M9 straps of its
+rail, and the grid stacks down through M8 to the tiles' M5 straps and to the
+strip. The power grid script writes each bump's rail, place and pad size to
+``build/boucle_mme/bumps.csv``, and the top's LEF has one supply port for
+each bump.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - corner
-     - planned latency
-     - measured latency
-   * - SS
-     - 500 ps
-     - 407 ps, the mean at the top's own registers (sign-off run
-       ``boucle_mme_signoff_3``); 412.8 to 453.2 ps over every flop of both
-       levels (flat timing on the layout of commit 70dfe9a)
-   * - FF
-     -
-     - mean not measured yet; 261.8 to 286.7 ps over every flop (flat
-       timing on the layout of commit 70dfe9a)
+   * - bump grid
+     - VDD
+     - VSS
+   * - pad
+     - 16 um
+     - 16 um
+   * - columns (x)
+     - 53.848 to 303.848 um, 6 at a 50 um pitch
+     - the same
+   * - rows (y)
+     - 18.104 to 418.104 um, 9 at a 50 um pitch
+     - 43.104 to 393.104 um, 8 at a 50 um pitch
+   * - bumps
+     - 54
+     - 48
+   * - feed points of the IR check (three along each strap under a pad)
+     - 297
+     - 240
 
-The figure comes from flat timing on the routed top (``make own-flat-timing``,
-which ``make signoff`` runs), with the clock propagated through the top's
-tree and the tiles' trees. Its report, ``build/own_checks/flat_timing.rpt``,
-gives for each mode and corner the range of clock arrival, counted from the
-clock pin, at the strip's flops (the line ``func ss strip LOW to HIGH ps over
-N flops``) and at each tile's flops. The latency to publish is the mean
-arrival at the strip's flops, which lies in that range. The report prints
-the range but not yet the mean, which must be added to it before a figure is
-published. The SS figure above is the sign-off command's own mean for the
-top's registers.
-
-Reset and scan
---------------
-
-``rst_n`` is synchronous and active low, and it is the only reset. It must be
-low for at least 8 cycles. The engine registers it twice on its way to the
-tiles, so transfers offered in the first two cycles of a reset may be lost.
-The cycles at the ports around a reset are in the Boucle-MME interface,
-section Reset.
-
-The design has full scan with 10 chains, ``scan_in[i]`` to ``scan_out[i]``.
+Static IR drop is limited to 3% of the supply in all, shared as 0.5% in a
+tile and 2.5% in the top, because the drops of the two levels add. The
+top's check counts each tile as drawing the power of its sign-off run and
+feeds each rail at the points above.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 34 12 30 24
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - static IR drop in a tile
+     - 0.5%
+     - 0.26% (1.8 mV)
+     - ``mme_tile_signoff_2``, tile before the rebuild
+   * - static IR drop in the top
+     - 2.5%
+     - 1.73% (the record gives one figure for both rails)
+     - ``boucle_mme_signoff_6``
+   * - static IR drop of both levels
+     - 3%
+     - about 2.0%, the sum of the two rows above
+     - from the rows above
+   * - power at TT in the workload run, one tile
+     -
+     - 12.11 mW
+     - ``mme_tile_signoff_7``
+   * - power at TT in the workload run, whole macro
+     -
+     - 227.7 mW, the 16 tiles and both SRAMs included
+     - ``boucle_mme_signoff_6``
+
+The rebuilt tile's IR drop is not in a record yet.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, and it is the only reset. It must be
+low for at least 8 cycles, with ``clk`` running. The top registers it once
+and each tile once more, so a transfer offered in the first two cycles of a
+reset may be taken and then lost. A reset abandons every job, held packet and
+partial.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - ports
+     - from the third cycle with ``rst_n`` low
+     - after ``rst_n`` rises
+   * - ``cmd_ready``
+     - low
+     - high from the second cycle with ``rst_n`` high. A packet offered in
+       the first or second such cycle is taken at the end of the second.
+   * - ``op_ready[15:0]``
+     - low
+     - low until the tile's first job, 2 cycles after its job pulse at the
+       earliest
+   * - ``res_valid``
+     - low
+     - low until the first result
+   * - ``busy``, ``cmd_error``
+     - low
+     - low until a packet is taken
+   * - ``res_data``, ``res_block``, ``res_row``, ``res_job``, ``res_last``
+     - no meaning while ``res_valid`` is low
+     - the same
+   * - ``op_data``, ``op_valid``, ``cmd_data``, ``cmd_valid``,
+       ``res_ready``
+     - not taken
+     - taken by the handshakes
+   * - ``scan_en``
+     - low
+     - low
+
+After reset the engine uses all 16 tiles, has no job in flight and gives the
+next job parity 0. The cycles at the ports are in the Boucle-MME interface,
+section Reset.
+
+Scan
+----
+
+The design has full scan with 10 chains, ``scan_in[i]`` to ``scan_out[i]``,
+placed as the pin table gives. In ``shift`` mode ``scan_en`` is high, the
+clock runs at 10 ns, the clock gates are open through their SE pins, and
+all ports have the 3 ns budget. Capture cycles with ``scan_en`` low are the
+functional paths, timed at 893 ps. ``scan_en`` itself is timed only in
+``shift`` mode, so the cycles around a change of ``scan_en`` must run at the
+10 ns period. After a scan test the engine must be reset before functional
+use, because the shift leaves every control register in an arbitrary state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
 
    * - chains
      - path
      - flops
    * - 2c and 2c + 1
-     - the four tiles of column c, south to north, and back down the ring
-       or channel beside the column
+     - the four tiles of column c from south to north, one tile chain each,
+       and back down the ring or channel beside the column
      - 9,904 each (4 x 2,476)
    * - 8 and 9
-     - the strip's own flops
-     - 4,412 and 4,411
+     - the strip's flops, stitched by place
+     - 4,675 and 4,446
 
-The kit's scan flop has an inverting output only, so the data inverts at
-every flop of a chain, and a pattern generator must take each chain's
-inversions from the stitched netlist. In shift mode ``scan_en`` is high
-during shift, the clock gates are open through their SE pins, and every port
-has 3 ns of input and output delay on the 10 ns clock. After a scan test the
-engine must be reset before functional use, because the shift leaves every
-control register in an arbitrary state.
+The chain lengths come from the project's scan flush check on the layouts of
+commit 70dfe9a, before the rebuild (record ``own_checks``). The rebuilt
+layouts' chains have not been traced in a record yet.
 
-Power
------
+The kit's scan flop has an inverting output only (QN), so the data inverts at
+every flop of a chain, and buffers and inverters on the returns add to the
+count. Whether a chain inverts from end to end therefore depends on its
+stitched netlist, and a pattern generator must take each chain's inversions
+from it. The scan flush check lists each chain's flops and inversions in
+``build/own_checks/scan_flush.rpt``.
 
-VDD and VSS reach the top through bumps of 16 um on a 50 um grid for each
-rail, with VSS 25 um north of VDD in the same columns. One column stands over
-each SRAM, so that a VDD and a VSS bump stand over each. The bumps land on
-the M9 straps, and the grid stacks down through M8 to the tiles' M5 straps
-and to the strip. The locations are written by the floorplan step to
-``build/boucle_mme/bumps.csv``.
+Estimates from the SRAM model
+-----------------------------
 
-Static IR drop is limited to 3% of the supply in all, shared as 0.5% in a
-tile and 2.5% in the top, because the drops of the two levels add. The IR
-check has not run yet. Its results rest on the figure of 8 mW for each SRAM
-and will be estimates. The first power estimate is 0.1 to 0.15 W at TT
-(Boucle-MME specification, section Power).
+The kit's ``fakeram_256x128`` has a typical timing view only and no layout.
+The sign-off configuration takes each SRAM as drawing 8 mW,
+and the constraints time its typical view at SS and FF with twice the cells'
+derate (10% in place of 5%). The figures that rest on these assumptions are
+estimates.
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
 
-The input and output delays of every port, in both modes, are in the
-Boucle-MME interface, section Clock latency at the ports, and count from the
-latency above. The constraints assume that every input is driven by a
-``BUFx4_ASAP7_75t_R`` and that every output drives 4 fF. The operand streams
-are registered only in the tiles: ``op_data`` and ``op_valid`` run from the
-top's ports to tile registers, and each ``op_ready`` leaves a tile register
-and reaches the top's port with no register at the top. Up to 100 ps of top
-wiring on these paths is inside the top's budget. The column scan chains
-start and end at tile flops, and every other port meets a register in the
-south strip.
+   * - figure
+     - what it rests on
+   * - the top's setup and hold at SS and FF on paths to and from the SRAMs
+     - the typical view with the doubled derate
+   * - static IR drop in the top (1.73%)
+     - 8 mW for each SRAM
+   * - power of the whole macro at TT (227.7 mW)
+     - 16 mW for the two SRAMs
+   * - DRC and LVS over the SRAMs
+     - a black box in the GDS, with nothing inside checked
+
+No port path passes through an SRAM, because every port meets a register in
+a tile or in the strip. The port budgets' slacks and the Liberty views' port
+arcs therefore do not rest on the SRAM's model, and neither do the tile's
+figures.
