@@ -18,6 +18,7 @@ help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make signoff     both levels to GDS, then the whole sign-off and the hand-off views"
 	@echo "make views       hand-off views of both routed levels in build/views"
+	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
 model-test:
