@@ -780,8 +780,9 @@ accumulator and job wires on M7 down the columns. M8 and M9 carry power.
 
 The tile's grid is M1 and M2 rails with M5 straps (pitch 5.4 um), which are
 its power pins. The top has the same rails and M5 straps in the strip,
-channels and ring, an M8 mesh (1 um straps, 10 um pitch) over the whole die,
-and M9 straps of 1.6 um, a VDD and a VSS strap 8 um apart every 25 um, all
+channels and ring, an M8 mesh over the whole die (1.5 um straps, a VDD and a
+VSS strap in every 5 um), and M9 straps of 2 um, the kit's greatest M9 width,
+alternating VDD and VSS every 4 um (a strap of each rail in every 8 um), all
 stacked down to the tile straps and the strip's M5. M5 straps at 2.16 um
 pitch cross the SRAMs' M4 rails. Supply bumps of 16 um stand on a 50 um grid
 for each rail, with VSS 25 um north of VDD in the same columns and a column
