@@ -1,6 +1,7 @@
 name,figure,value
 boucle_mme,bench_back_to_back_macs_per_cycle,508.031
 boucle_mme,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme,bench_contention_stall_cycles,51
 boucle_mme,bench_cycles,8414
 boucle_mme,bench_fixup_g2_cycles,17
 boucle_mme,bench_fixup_g5_cycles,17
@@ -9,20 +10,21 @@ boucle_mme,bench_k128_macs_per_cycle,504.002
 boucle_mme,bench_k128_predicted_macs_per_cycle,504.123
 boucle_mme,bench_k128_round_predicted_macs_per_cycle,504.002
 boucle_mme,bench_macs_per_cycle,512
-boucle_mme,cell_area_um2,6165.5
+boucle_mme,cell_area_um2,6257.63
 boucle_mme,core_area_um2,159063
 boucle_mme,die_area_um2,160802
 boucle_mme,excepted_endpoints,0
 boucle_mme,exceptions,1
-boucle_mme,hold_slack_ns,0.009659
+boucle_mme,hold_slack_ns,0.005184
 boucle_mme,period_ns,0.893
-boucle_mme,power_mw,226.879
-boucle_mme,setup_slack_ns,0.00383
-boucle_mme,synth_cells,26785
+boucle_mme,power_mw,227.738
+boucle_mme,setup_slack_ns,0.00605
+boucle_mme,synth_cells,26749
 boucle_mme,timed_endpoints,52889
-boucle_mme,wire_length_um,635728
+boucle_mme,wire_length_um,655948
 mme_tile,bench_back_to_back_macs_per_cycle,508.031
 mme_tile,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile,bench_contention_stall_cycles,51
 mme_tile,bench_cycles,8414
 mme_tile,bench_fixup_g2_cycles,17
 mme_tile,bench_fixup_g5_cycles,17
@@ -31,37 +33,15 @@ mme_tile,bench_k128_macs_per_cycle,504.002
 mme_tile,bench_k128_predicted_macs_per_cycle,504.123
 mme_tile,bench_k128_round_predicted_macs_per_cycle,504.002
 mme_tile,bench_macs_per_cycle,512
-mme_tile,cell_area_um2,3163.47
+mme_tile,cell_area_um2,3171.98
 mme_tile,core_area_um2,5235.97
 mme_tile,die_area_um2,5553.23
 mme_tile,excepted_endpoints,0
 mme_tile,exceptions,1
-mme_tile,hold_slack_ns,0.00927
+mme_tile,hold_slack_ns,0.00858
 mme_tile,period_ns,0.893
-mme_tile,power_mw,12.0796
-mme_tile,setup_slack_ns,0.027237
-mme_tile,synth_cells,15939
-mme_tile,timed_endpoints,24939
-mme_tile,wire_length_um,90763.8
-boucle_mme,bench_back_to_back_macs_per_cycle,508.031
-boucle_mme,bench_back_to_back_predicted_macs_per_cycle,508.031
-boucle_mme,bench_cycles,8414
-boucle_mme,bench_fixup_g2_cycles,17
-boucle_mme,bench_fixup_g5_cycles,17
-boucle_mme,bench_fixup_g64_cycles,17
-boucle_mme,bench_k128_macs_per_cycle,504.002
-boucle_mme,bench_k128_predicted_macs_per_cycle,504.123
-boucle_mme,bench_k128_round_predicted_macs_per_cycle,504.002
-boucle_mme,bench_macs_per_cycle,512
-boucle_mme,cell_area_um2,6165.5
-boucle_mme,core_area_um2,159063
-boucle_mme,die_area_um2,160802
-boucle_mme,excepted_endpoints,0
-boucle_mme,exceptions,1
-boucle_mme,hold_slack_ns,0.009659
-boucle_mme,period_ns,0.893
-boucle_mme,power_mw,226.879
-boucle_mme,setup_slack_ns,0.00383
-boucle_mme,synth_cells,26785
-boucle_mme,timed_endpoints,52889
-boucle_mme,wire_length_um,635728
+mme_tile,power_mw,12.1102
+mme_tile,setup_slack_ns,0.040255
+mme_tile,synth_cells,15893
+mme_tile,timed_endpoints,24954
+mme_tile,wire_length_um,90777.5
