@@ -32,3 +32,5 @@ mme_tile_signoff_6,mme_tile,sign-off,32.9,0.0,8.0,,0,3175.9,17973,672ff40
 mme_tile_signoff_7,mme_tile,sign-off,40.3,0.0,8.6,,0,3172.0,18012,36ffbd7
 boucle_mme_views_1,boucle_mme,views,,,,,,6165.5,38172,a8f9338
 boucle_mme_signoff_6,boucle_mme,sign-off,5.4,0.0,5.8,,0,6257.5,39118,36ffbd7
+mme_tile_signoff_8,mme_tile,sign-off,40.3,0.0,8.6,,0,3172.0,18012,8366e8f
+boucle_mme_signoff_7,boucle_mme,sign-off,6.0,0.0,5.2,,0,6257.6,39127,8366e8f
