@@ -9,9 +9,16 @@ rows. A second review of the plan, working cases through the tiles, the top
 and the port timing, gave four more. Every fix is in the specification, and
 none eases a requirement.
 
-"Covered by" names the run that checks each fix, with its result where it
-has run. The bench results are from commit f6364a4, where every run passes,
-and the layout results from the runs named.
+"Covered by" names the run that checks each fix on the released design, with
+its result. Every run named is part of the release run ``release_1``, one
+``make signoff`` from a clean clone (``runs/release_1.rst``): the bench runs
+are from its bench checks, where every run passes, and the layout results
+from its sign-off runs and own checks on the final layouts.
+
+The job-hold fix of the tile after the RTL freeze (a job ends when its last
+beat is taken) made the tile follow the interface as it was written, and
+changed no port or rule of the interface, so it raised no finding here. The
+tile bench's ``test=port_hold`` covers it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +38,7 @@ and the layout results from the runs named.
      - A collector per tile column assembling rows. Whole blocks go straight
        to the converter, and only segments of split blocks use the partial
        buffer, at most two a tile a job.
-     - ``test=back_to_back`` (508.031 MACs a cycle) and ``test=k128``
+     - ``test=back_to_back`` (508.031 MACs a cycle) and ``test=k128,contention``
        (504.002), both passing and both as predicted
    * - 2
      - Jobs could not overlap. With N = 64 and K = 512 each job has 256 busy
@@ -60,9 +67,8 @@ and the layout results from the runs named.
      - ``func`` holds ``scan_en`` at 0. ``shift`` leaves it free with its
        port budget.
      - sign-off timing in shift at both levels with ``scan_en`` free:
-       the tile passes (``mme_tile_signoff_5``) and the top passes its slack
-       checks in shift (``boucle_mme_signoff_3``, setup over 4.7 ns, hold
-       equal to func's)
+       both levels pass their slack checks in shift (``release_1``: setup
+       +6,624 ps at the tile and +4,854 ps at the top, hold equal to func's)
    * - 5
      - A goal of 512 MACs a cycle can only be met with 16 tiles, although 12
        to 16 are allowed.
@@ -79,8 +85,9 @@ and the layout results from the runs named.
      - A 12 um ring on the west, east and north sides for port buffers, taps
        and scan returns. The die grew to about 392 x 484 um in the first
        estimate and is 357.696 x 449.55 um from the measured tile.
-     - ``boucle_mme_place_2`` with the ring kept free of logic, and the
-       floorplan check in CI, passing
+     - ``boucle_mme_place_2`` with the ring kept free of logic, the
+       floorplan check in CI, and the own check ``final_floorplan`` in
+       ``release_1``, passing
    * - 7
      - The cell limits are twice the estimates, so a 60,000-cell tile would
        pass and double the die.
@@ -88,7 +95,9 @@ and the layout results from the runs named.
      - None in the limits, because synthesis settings alone move a count by
        half. The estimate is held by the first-synthesis counts and the
        tile-count rule.
-     - first-synthesis counts: tile 15,904, top 26,107
+     - first-synthesis counts: tile 15,904, top 26,107; at the release the
+       tile synthesizes to 15,893 cells and all levels hold 280,938
+       (``release_1``)
    * - 8
      - Clock insertion (595 ps) and skew (100 ps) were in no limit, and
        sign-off at the top counts only the top's registers, so a 240 ps tile
@@ -98,10 +107,9 @@ and the layout results from the runs named.
        insertion to every flop and skew across the hierarchy, and a miss is
        listed as pending. The budget is 300 ps to the tile pins and 200 ps
        inside a tile.
-     - the flat-timing check in ``make signoff`` on the top's layout of
-       commit 70dfe9a: insertion 453.2 ps at SS to the latest of 88,355
-       flops, skew 40.4 ps across the hierarchy, both passing. The tile's
-       own tree has a mean of 139 ps at SS (``mme_tile_signoff_5``)
+     - the flat-timing check in ``release_1``: insertion 463.0 ps at SS to
+       the latest flop, skew 33.9 ps across the hierarchy, both passing. The
+       tile's own tree has a mean of 145 ps at SS
    * - 9
      - The IR split (tile 1.0%, top 2.0%) rested on average power density.
        The two 8 mW SRAMs with the fixup unit between them reach about
@@ -109,10 +117,9 @@ and the layout results from the runs named.
      - medium
      - Tile 0.5% and top 2.5%, with the bump grid aligned so that a VDD and
        a VSS bump stand over each SRAM.
-     - the IR check at both levels: the tile 0.26% (``mme_tile_signoff_5``),
-       the top 1.70% on VDD and 1.72% on VSS with the bumps as sources and
-       every tile drawing its own run's power (``boucle_mme_signoff_4``),
-       both passing
+     - the IR check at both levels in ``release_1``: the tile 0.28%, the top
+       1.73% with the bumps as sources and every tile drawing its own run's
+       power, both passing
    * - 10
      - A third job can reuse the parity of a job still running. Job 0
        (parity 0) stalls on one tile, job 1 finishes first, and job 2 gets
@@ -149,13 +156,12 @@ and the layout results from the runs named.
        registers of each level, at each corner. The specification publishes
        that latency (about 500 ps at SS, to be measured) and holds the
        fabric's registers to within 50 ps of it.
-     - the flat-timing check in ``make signoff`` on the layout of commit
-       70dfe9a (clock arrival 412.8 to 453.2 ps at SS over every flop) and
-       the top's sign-off, which reads the mean arrival at the top's own
-       registers as 407 ps at SS (``boucle_mme_signoff_3``)
+     - the flat-timing check in ``release_1`` (clock arrival 429.0 to 463.0 ps at
+       SS over every flop) and the top's sign-off, which reads the mean
+       arrival at the top's own registers as 413 ps at SS (``release_1``)
 
 Other rules of the specification have runs of their own, although no finding
-names them, and all pass at the same commit: ``test=fixup`` checks a
+names them, and all pass in the same run: ``test=fixup`` checks a
 two-segment fixup with the assertion of the 20-cycle limit (17 cycles from
 the macro write), ``test=special`` the NaN, subnormal and largest values and
 K = 65,536, ``test=small`` jobs with fewer iterations than tiles,

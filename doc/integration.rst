@@ -9,13 +9,11 @@ Boucle-MME specification, section Floorplan, and the ports and their rules are
 in the Boucle-MME interface.
 
 Each measured figure in this note names the run that made it, and each
-subject keeps its figures in one table. They come from the latest run that
-has them. The tile was rebuilt after the job-hold fix and passed sign-off
-(``mme_tile_signoff_7``). The top's first sign-off on the rebuilt tile
-(``boucle_mme_signoff_6``, layout of commit 36ffbd7) failed on slew in the
-scan enable tree and on its record, not on any figure given here, and no
-sign-off of its repaired layout is recorded yet. Figures from runs before the
-rebuild are marked as such.
+subject keeps its figures in one table. Most come from the release run
+``release_1``: one ``make signoff`` from a clean clone of commit 008ef98,
+where both levels pass sign-off with the release bars and every own check
+passes. Figures from runs before the tile's rebuild after the job-hold fix
+are marked as such.
 
 Hand-off views
 --------------
@@ -71,9 +69,10 @@ so its scan ports have arcs. The top's views hold ``scan_en`` low as the
 ``func`` mode does, so ``scan_en`` and the reserved command bits have none.
 The tile's ``acc_data[63:60]`` are tied low and have none either.
 
-Timed alone, the top's views agree with the routed top within 1.2 ps at every
-port but one. At FF the view asks for 5.8 ps more hold at ``cmd_valid`` than
-the layout needs, which errs on the safe side (run ``boucle_mme_views_1``).
+Timed alone, the top's views of ``release_1`` agree with the routed top
+within 1.3 ps at every port. On the layout before the rebuild the FF view
+asked for 5.8 ps more hold at ``cmd_valid`` than the layout needed (run
+``boucle_mme_views_1``), and the cause was not found.
 
 Pins
 ----
@@ -81,7 +80,7 @@ Pins
 The signal pins stand on the die edge. The operand pins of each tile face
 that tile's pins, so the wires inside the macro stay straight. Positions
 are in um from the south-west corner, taken from the layout of
-``boucle_mme_signoff_6``.
+``release_1``, whose LEF gives the same positions.
 
 .. list-table::
    :header-rows: 1
@@ -171,10 +170,8 @@ The 130 operand pins of a tile span 31 um of its row's height, with
      - 12 to 15
      - 377.7 to 408.7
 
-The rebuilt tile moved its operand pins, so the LEF of
-``boucle_mme_views_1``, which was written from the layout before the
-rebuild, has the operand pins about 7 um lower (111.5 to 401.7). Each other
-pin is where the table gives it in both layouts.
+The tile before the rebuild had its operand pins about 7 um lower, so
+the LEF of ``boucle_mme_views_1`` has them at 111.5 to 401.7 um.
 
 Layers
 ------
@@ -233,23 +230,23 @@ the top's registers.
      - 413 ps (500 planned)
      - 315 ps
      - 263 ps
-     - ``boucle_mme_signoff_6``
+     - ``release_1``
    * - window for the fabric's registers (the mean and 50 ps either side)
      - 363 to 463 ps
      - 265 to 365 ps
      - 213 to 313 ps
      - from the row above
    * - port registers, largest distance from the mean
-     - 11.8 ps (at most 44.65)
+     - 17.9 ps (at most 44.65)
      - not recorded
      - not recorded
-     - ``boucle_mme_signoff_4``, before the rebuild
+     - ``release_1``
    * - mean on the flow's parasitics, from which the views' comparison
        counts
-     - 398.4 ps
+     - 410.2 ps
      - not measured
-     - 252.3 ps
-     - ``boucle_mme_views_1``, before the rebuild
+     - 258.5 ps
+     - ``release_1``
 
 The Liberty views count their arcs from the clock pin, with the clock tree in
 the arc, so a chip timed with the views needs no latency figure. The latency
@@ -284,43 +281,45 @@ other port meets a register in the south strip.
      - ``op_data``, ``op_valid``, ``op_ready``
      - 400 ps
      - 466 ps
-     - 16.9 and 101.0 ps
-     - 35.4 and 65.5 ps
+     - 19.3 and 92.9 ps
+     - 20.8 and 85.8 ps
    * - command
      - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
      - 360 ps
      - 506 ps
-     - 59.9 and 186.9 ps
-     - 33.4 and 72.9 ps
+     - 18.5 and 189.8 ps
+     - 21.4 and 66.8 ps
    * - result
      - ``res_*``
      - 445 ps
      - 421 ps
-     - 26.2 and 114.6 ps
-     - 39.8 and 26.1 ps
+     - 21.3 and 142.5 ps
+     - 20.8 and 28.3 ps
    * - other
      - ``rst_n``, ``busy``, ``cmd_error``, ``scan_en``, ``scan_in``,
        ``scan_out``
      - 446.5 ps
      - 419.5 ps
-     - not recorded by port
-     - not recorded by port
+     - 87.2 and 26.6 ps
+     - 33.9 and 42.0 ps
    * - all ports in ``shift``
      - all
      - 3 ns
      - about 7 ns
-     - +4,645 ps for the whole macro (``boucle_mme_signoff_6``)
+     - +4,854 ps for the whole macro (``release_1``)
      - not recorded by mode
 
 What is left inside the macro is the period less 27 ps of setup uncertainty
 and the budget. The slacks of the three streams are the routed top's worst
-port against these budgets (run ``boucle_mme_views_1``, on the layout before
-the rebuild).
+port against these budgets, timed on the layout's own parasitics without
+derates by the views' comparison in ``release_1``. The sign-off command's
+figures for the whole macro, with its derates and its own extraction, are
++6.0 ps of setup at SS and +5.2 ps of hold at FF (``release_1``).
 
 The hold slacks assume a fabric register clocked at the mean. One clocked
 earlier launches into the top's inputs sooner, and one clocked later captures
 the top's outputs later, so a fabric clock off the mean uses up that slack.
-At FF the result outputs keep 26.1 ps, less than the 50 ps window, so a
+At FF the result outputs keep 28.3 ps, less than the 50 ps window, so a
 fabric register that captures them later than that after the mean needs hold
 repair on the fabric's side. Timing the chip with the Liberty views shows
 this directly.
@@ -375,12 +374,12 @@ feeds each rail at the points above.
      - run
    * - static IR drop in a tile
      - 0.5%
-     - 0.26% (1.8 mV)
-     - ``mme_tile_signoff_2``, tile before the rebuild
+     - 0.28% (1.96 mV)
+     - ``release_1``
    * - static IR drop in the top
      - 2.5%
-     - 1.73% (the record gives one figure for both rails)
-     - ``boucle_mme_signoff_6``
+     - 1.73% (12.1 mV; the report gives one figure for both rails)
+     - ``release_1``
    * - static IR drop of both levels
      - 3%
      - about 2.0%, the sum of the two rows above
@@ -388,13 +387,11 @@ feeds each rail at the points above.
    * - power at TT in the workload run, one tile
      -
      - 12.11 mW
-     - ``mme_tile_signoff_7``
+     - ``release_1``
    * - power at TT in the workload run, whole macro
      -
      - 227.7 mW, the 16 tiles and both SRAMs included
-     - ``boucle_mme_signoff_6``
-
-The rebuilt tile's IR drop is not in a record yet.
+     - ``release_1``
 
 Reset
 -----
@@ -463,14 +460,14 @@ use, because the shift leaves every control register in an arbitrary state.
    * - 2c and 2c + 1
      - the four tiles of column c from south to north, one tile chain each,
        and back down the ring or channel beside the column
-     - 9,904 each (4 x 2,476)
+     - 9,912 or 9,908 each (four tile chains of 2,478 or of 2,477)
    * - 8 and 9
      - the strip's flops, stitched by place
      - 4,675 and 4,446
 
-The chain lengths come from the project's scan flush check on the layouts of
-commit 70dfe9a, before the rebuild (record ``own_checks``). The rebuilt
-layouts' chains have not been traced in a record yet.
+The chain lengths come from the project's scan flush check in
+``release_1``, which shifts 256 bits through every chain of the routed
+netlists with no wrong bit.
 
 The kit's scan flop has an inverting output only (QN), so the data inverts at
 every flop of a chain, and buffers and inverters on the returns add to the

@@ -1120,7 +1120,9 @@ tile's own testbench adds the job-hold case ``test=port_hold`` (a job pulse
 while the last beat of the running job waits for its drain row), which the
 top never drives.
 
-The results are from commit 0c8ccf4, where every run passes and the
+Every run passes again in the bench check of the release run ``release_1``
+(commit 008ef98) with the figures in the table. The results were first
+taken at commit 0c8ccf4, where every run passes and the
 admission to an idle tile's first beat takes at most 91 cycles (89 for the
 split at A = 16 and 2 for the queue register). The bench prints 504.123 as
 the preamble-only figure and fails the K = 128 run when the rate falls more

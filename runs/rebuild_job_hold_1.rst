@@ -45,14 +45,14 @@ ECO stage now removes every hold buffer on a path that misses setup before
 it repairs, and the hold repair after it puts back what the extracted wires
 still need. It removed 57 buffers and added none back.
 
-=====================================  ===========  ===========  ===========
-Figure (flow reports)                  first tile   second tile  ECO change
-=====================================  ===========  ===========  ===========
-Tile setup SS / hold FF                +24.3 / +8.3 +27.2 / +9.2 same tile
-Top setup SS, before the ECO repair    -90.7 ps     -54.4 ps     -54.4 ps
-Top setup SS, final                    -14.2 ps     -6.5 ps      +6.0 ps
-Top hold FF, final                     +9.4 ps      +10.6 ps     +10.6 ps
-=====================================  ===========  ===========  ===========
+=====================================  ==============  ==============  ==============
+Figure (flow reports)                  first tile      second tile     ECO change
+=====================================  ==============  ==============  ==============
+Tile setup SS / hold FF                +24.3 / +8.3    +27.2 / +9.2    same tile
+Top setup SS, before the ECO repair    -90.7 ps        -54.4 ps        -54.4 ps
+Top setup SS, final                    -14.2 ps        -6.5 ps         +6.0 ps
+Top hold FF, final                     +9.4 ps         +10.6 ps        +10.6 ps
+=====================================  ==============  ==============  ==============
 
 The second tile passed its whole sign-off in run ``mme_tile_signoff_7`` (8
 minutes at 8 threads): SIGNOFF PASS with 28 checks passed, setup +40.3 ps at

@@ -14,77 +14,103 @@ split. The engine sustains 512 MACs a cycle.
 The die is 357.7 x 449.6 um: a 4 x 4 array of 74.52 um tiles with 11.88 um
 channels, a 12 um ring on the west, east and north sides, and a south strip
 with the command decoder, splitter, column collectors, partial buffer, fixup
-and result stream. The picture is the routed top on the layout of commit 70dfe9a,
-which `make doc-picture` scales from the layout flow's own picture.
+and result stream. The picture is the routed top of the release run
+(`release_1`, commit 008ef98), which `make doc-picture` scales from the layout
+flow's own picture.
 
-## Status
+## Release 1.0
 
-The RTL is frozen at commit 786ad1e. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+Release 1.0 is commit 008ef98. One `make signoff` in a clean clone of it, with
+`build/` linked to an empty folder and 8 threads, rebuilt both levels from
+synthesis to GDS, ran the sign-off command with its release bars at both
+levels, ran the project's own checks and built the hand-off views
+(run `release_1`, 59 minutes, `runs/release_1.rst`):
 
-Closed: the specification, interface and design review (`doc/`), the reference
-model, the RTL of both levels at full size (`NUM_TILES` = 16), the top-level
-and tile-level testbenches with all runs passing, 100% line and branch
-coverage, mutants at both levels, both levels through placement, clock tree,
-routing, fill and GDS from `make`, the tile's hand-off views, and the project's
-own checks (flat timing, insertion and skew, Vt mix, floorplan, scan flush,
-four-state reset).
+| step | verdict |
+|---|---|
+| `mme_tile`, `signoff run --release` | SIGNOFF PASS |
+| `boucle_mme`, `signoff run --release` | SIGNOFF PASS |
+| own check `flat_timing` (SS and FF, `func` and `shift`) | PASS |
+| own check `vt_mix` | PASS |
+| own check `final_floorplan` | PASS |
+| own check `scan_flush` (every chain) | PASS |
+| own check `reset_unknowns` | PASS |
+| hand-off views of both levels (`make views`) | built, with manifests |
 
-The tile `mme_tile` is signed off: `signoff run signoff/mme_tile.toml` gives
-SIGNOFF PASS (run `mme_tile_signoff_5` at commit af746b7, on the layout of
-`mme_tile_signoff_2`).
+Commits after 008ef98 change only documents and run records. `signoff/pending`
+is empty. The RTL was frozen at commit 786ad1e and changed
+once after that, in the tile's sequencer (commit 672ff40), because the tile
+bench's `test=port_hold` failed: the tile ignored a job pulse while the
+running job's last beat waited in the skid register, where the interface
+holds a job only until its last beat is taken.
 
-The top `boucle_mme` is signed off: `signoff run signoff/boucle_mme.toml`
-gives SIGNOFF PASS (run `boucle_mme_signoff_4`, on the layout of commit
-70dfe9a). The project's own checks pass on the same layouts
-(`runs/own_checks.rst`). `make signoff` has been run stage by stage, not yet
-end to end from a clean checkout.
+Closed: the specification, interface, design review and integration note
+(`doc/`), the reference model, the RTL of both levels at full size
+(`NUM_TILES` = 16), the top-level testbench (12 runs) and the tile's own
+bench (6 runs, `port_hold` among them), 100% line and branch coverage,
+mutants at both levels, both levels from synthesis to GDS from `make`, the
+die-area goals, the hand-off views of both levels (GDS, LEF, Liberty at SS,
+TT and FF, netlists, SPEF, SDC by mode, Vt-mix report), and the project's own
+checks.
 
-Open: the tile ignores a job pulse in a window that
-the interface allows but the top never uses (`tile_job_hold` in
-`signoff/pending`); the top's own LEF and Liberty hand-off views are not
-built yet (its GDS, netlist, SPEF and SDC are); the tile's clock wiring rule is
-double spacing at minimum width, because the kit's width table on M2 to M5
-has no double width; the outer
-column collectors sit beside the SRAMs, not under their columns, because
-holding them there cost setup; one mutant survivor of seed 2 (a collector's
-round-robin pick) changes only the free block order and is not caught.
+Open, with their reasons:
+
+- The tile's clock wiring rule is double spacing at minimum width, because
+  the kit's width table on M2 to M5 has no double width.
+- The collectors of columns 0 and 3 sit beside the SRAMs, not under their
+  columns, because holding them there cost setup.
+- Mutant survivors that no port shows are listed with their reasons in
+  `tb/README.rst`, among them two in the tile's sequencer that only the tile
+  bench catches.
+- Hold at the top's operand inputs is thin (+5.2 ps at FF), because the
+  tiles need 49 to 69 ps of hold at their operand pins, and flat timing reads
+  +2.7 ps at the result outputs at FF. The result outputs keep less hold
+  than the 50 ps clock tolerance asked of the fabric (`doc/integration.rst`).
+  What would widen the top's setup margin next is in `runs/release_1.rst`.
+- The first layout of the top's Liberty views showed 5.8 ps of extra hold at
+  `cmd_valid` at FF, with no cause found (`runs/boucle_mme_views_1.rst`); on
+  the release layout every arc is within 1.2 ps.
+- The SRAM has a typical timing view and no layout in the kit, so the paths
+  through it, its IR and the GDS's black box are estimates.
 
 ## Targets and measured results
 
-Figures are from the runs named, on the layouts of the commits in
-`runs/runs.csv`. Sign-off figures are the command's own.
+Sign-off figures are the command's own, from the release run `release_1`
+(commit 008ef98); the bench figures are from the same run's bench check, the
+first-synthesis counts from the runs named.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | bench `test=workload` |
-| back-to-back jobs, K = 256 | 508.031 predicted | 508.031 | bench `test=back_to_back` |
-| one job, K = 128 | 504.002 predicted | 504.002 | bench `test=k128` |
-| fixup, two segments | 20 cycles | 17 from the macro write (18 from the landing) | bench `test=fixup` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1`, bench `test=workload` |
+| back-to-back jobs, K = 256 | 508.031 predicted | 508.031 | `release_1`, bench `test=back_to_back` |
+| one job, K = 128 | 504.002 predicted | 504.002 | `release_1`, bench `test=k128` |
+| collector contention | op_ready low at most 51 cycles (55 for a first partial) | 51 (55) | `release_1`, bench `test=k128,contention` |
+| fixup, two segments | 20 cycles | 17 from the macro write (18 from the landing) | `release_1`, bench `test=fixup` |
 | tile cells at first synthesis | about 27,000 (54,000 limit) | 15,904 | `first_synthesis` |
 | top cells at first synthesis | about 16,000 (32,000 limit) | 26,107 | `boucle_mme_synth_1` |
 | NUM_TILES | 12 to 16, nearest 448,000 cells | 16 (280,571 cells) | `first_synthesis` |
-| tile die | square at 58% | 74.52 um square, 58.6% placed, 60.9% final | `mme_tile_place_3`, `mme_tile_signoff_5` |
-| channels and ring | at most 12 um, 12 um ring | 11.88 um channels, 11.86 to 12.00 um ring | `boucle_mme_place_2`, own check `final_floorplan` |
-| top die | | 357.696 x 449.55 um | `boucle_mme_place_2` |
-| cells of all levels | about 448,000 planned | 281,710 | `boucle_mme_signoff_4` |
-| top clock latency at its registers, SS | 500 ps planned | 407 ps mean | `boucle_mme_signoff_4` |
-| tile setup slack, SS | 0 | +27.2 ps | `mme_tile_signoff_5` |
-| tile hold slack, FF | 0 | +9.3 ps | `mme_tile_signoff_5` |
-| top setup slack, SS | 0 | +3.8 ps | `boucle_mme_signoff_4` |
-| top hold slack, FF | 0 | +9.7 ps | `boucle_mme_signoff_4` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +198.6 ps, hold +23.3 / +9.3 ps | own check `flat_timing`, layout of 70dfe9a |
-| clock insertion to any flop, SS | 595 ps | 453.2 ps | own check `flat_timing`, layout of 70dfe9a |
-| skew across the hierarchy, SS | 100 ps | 40.4 ps | own check `flat_timing`, layout of 70dfe9a |
-| tile clock pin to its flops, SS | 200 ps | 139 ps mean | `mme_tile_signoff_5` |
-| static IR drop, tile | 0.5% | 0.26% | `mme_tile_signoff_5` |
-| static IR drop, top | 2.5% | 1.70% VDD, 1.72% VSS | `boucle_mme_signoff_4` |
-| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 4.3%, RVT 87.5% | own check `vt_mix` |
-| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 6.8%, RVT 88.0% | own check `vt_mix`, layout of 70dfe9a |
-| DRC and router markers, tile | none | 0 | `mme_tile_signoff_5` |
-| DRC and router markers, top | none | 0 | `boucle_mme_signoff_4` |
-| scan chains | tile 2, top 10 | every chain shifts 256 bits through (tile chains 2,476; column chains 9,904; strip 4,675 and 4,446) | own check `scan_flush`, layout of 70dfe9a |
-| power at TT, workload | | tile 12.1 mW, top 226.9 mW with the tiles | `mme_tile_signoff_5`, `boucle_mme_signoff_4` |
+| tile die area | at most 5,600 um2 | 5,553.2 um2 (74.52 um square) | `release_1` |
+| tile utilization | 58% at the floorplan | 58% at the floorplan, 61.0% final | `release_1` |
+| top die area | at most 161,700 um2 | 160,802 um2 (357.696 x 449.55 um) | `release_1` |
+| channels and ring | at most 12 um, 12 um ring | 11.88 um channels, 11.86 to 12.00 um ring | own check `final_floorplan`, `release_1` |
+| cells of all levels | about 448,000 planned | 280,938 | `release_1` |
+| tile setup slack, SS | 0 | +40.3 ps | `release_1` |
+| tile hold slack, FF | 5 ps kept for flat timing | +8.6 ps | `release_1` |
+| top setup slack, SS | 0 | +6.0 ps | `release_1` |
+| top hold slack, FF | 0 | +5.2 ps | `release_1` |
+| shift-mode setup, SS | 0 | tile +6,624 ps, top +4,854 ps | `release_1` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +12.8 / +182.2 ps, hold +28.8 / +2.7 ps | own check `flat_timing`, `release_1` |
+| clock insertion to any flop, SS | 595 ps | 463.0 ps | own check `flat_timing`, `release_1` |
+| skew across the hierarchy, SS | 100 ps | 33.9 ps | own check `flat_timing`, `release_1` |
+| top clock latency at its registers | 500 ps planned at SS | 413 ps at SS, 315 at TT, 263 at FF (mean) | `release_1` |
+| tile clock pin to its flops, SS | 200 ps | 145 ps mean | `release_1` |
+| static IR drop, tile | 0.5% | 0.28% | `release_1` |
+| static IR drop, top | 2.5% | 1.73% | `release_1` |
+| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 3.1%, RVT 90.3% | own check `vt_mix`, `release_1` |
+| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 5.3%, RVT 88.3% | own check `vt_mix`, `release_1` |
+| DRC and router markers | none | 0 and 0 at both levels | `release_1` |
+| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `release_1` |
+| power at TT, workload | | tile 12.11 mW, top 227.7 mW with the tiles | `release_1` |
 
 IR figures at the top rest on the SRAMs taken as 8 mW each, so they are
 estimates.
@@ -99,11 +125,16 @@ on both placed levels, and runs the sign-off command's lock, design, bench and
 mutant checks at both levels. It takes about 15 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from the checkout to GDS, runs the whole
-sign-off at the tile and then at the top, and then runs the project's own
-checks (`make own-checks`): flat timing across the hierarchy, clock insertion
-and skew, the Vt mix, tile utilization and channel widths, a scan shift
-simulation through every chain of the routed netlists, and a four-state reset
-simulation. It runs outside CI and takes about an hour and a half.
+sign-off at the tile and then at the top (with the release bars while
+`signoff/pending` is empty), runs the project's own checks (`make
+own-checks`): flat timing across the hierarchy, clock insertion and skew, the
+Vt mix, tile utilization and channel widths, a scan shift simulation through
+every chain of the routed netlists, and a four-state reset simulation, and
+builds the hand-off views (`make views`, into `build/views/`, with a
+manifest for each level). It runs outside CI and takes about an hour. The
+release bars refuse to renew `runs/signoff.csv`, so after a change that moves
+the figures, `make signoff-record` signs off the built layouts once without
+them and records the figures.
 
 Required tools: the `signoff` command (the project's sign-off), and the
 synthesis, place-and-route, simulation and equivalence tools that
