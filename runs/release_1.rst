@@ -87,8 +87,8 @@ clock-to-output arcs are within 1.2 ps of the routed top's timing, under
 the check's 3 ps tolerance.
 
 The README's target table takes its sign-off, own-check and bench figures
-from this run, so they equal the ones above. Against the README of the
-previous landing (layouts of commit 70dfe9a), setup at SS rose at both
+from this run, so they equal the ones above. Against the README at commit
+e58ce41 (layouts of commit 70dfe9a), setup at SS rose at both
 levels (tile +27.2 to +40.3 ps, top +3.8 to +6.0 ps), hold at FF fell at
 both (tile +9.3 to +8.6 ps, top +9.7 to +5.2 ps, flat +9.3 to +2.7 ps), and
 the top's IR drop rose from 1.72% to 1.73%.
