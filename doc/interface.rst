@@ -113,7 +113,7 @@ Top ports
      - out
      - 1
      - south
-     - an illegal packet was dropped since reset
+     - an illegal packet was dropped since reset or the last CLEAR
    * - ``scan_en``
      - in
      - 1
@@ -257,7 +257,8 @@ and is seen at the ports as follows.
    * - ``cmd_error``
      - 1
      - 0
-     - Set by an illegal packet and held until reset.
+     - Set by an illegal packet. Held until a CLEAR leaves the command
+       register (release 1.1) or until reset.
    * - next parity
      - 1
      - 0
@@ -321,7 +322,7 @@ Command packet
      - field
    * - [63:60]
      - all
-     - opcode: 0 NOP, 1 CONFIG, 2 JOB
+     - opcode: 0 NOP, 1 CONFIG, 2 JOB, 3 CLEAR (new in release 1.1)
    * - [4:0]
      - CONFIG
      - active tile count A, 1 to NUM_TILES
@@ -335,9 +336,10 @@ Command packet
      - JOB
      - tag, returned on ``res_job``
 
-All other bits are reserved and ignored. A packet is illegal if its opcode is
-3 to 15, if a CONFIG has A = 0 or A > NUM_TILES, or if a JOB has B = 0, G = 0
-or G > 8,192.
+All other bits are reserved and ignored, so a NOP or a CLEAR reads only its
+opcode. A packet is illegal if its opcode is 4 to 15, if a CONFIG has A = 0 or
+A > NUM_TILES, or if a JOB has B = 0, G = 0 or G > 8,192. Release 1.0 has no
+CLEAR and takes opcode 3 as illegal.
 
 Operand beat
 ~~~~~~~~~~~~
@@ -441,6 +443,9 @@ happens next depends on the packet.
      - outcome
    * - NOP
      - Leaves the register at the next edge, with no other effect.
+   * - CLEAR (new in release 1.1)
+     - Leaves the register at the next edge and clears ``cmd_error`` at that
+       edge. Nothing else changes.
    * - illegal
      - Leaves the register at the next edge and sets ``cmd_error`` at that
        edge. Nothing else changes.
@@ -459,6 +464,53 @@ reuses the parity, partial-buffer slots or semaphores of a job that is still
 running, whatever order the running jobs finish in. For example, job 0
 (parity 0) may be held up by a stalled tile while job 1 (parity 1) finishes.
 Job 2 (parity 0) then waits for job 0 even though only one job is in flight.
+
+Clearing an error
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds CLEAR so that software can clear ``cmd_error`` without a
+reset, which would abandon every job in flight. CLEAR touches only the flag.
+Jobs in flight, a job's results, A, the next parity and the admission rule
+are the same as if a NOP had been sent in its place. Because the register
+holds one packet, commands take effect in the order they were sent, and
+``cmd_ready`` is low in the cycle after every packet is taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - CLEAR behind a waiting CONFIG or JOB
+     - The CLEAR is not taken while the CONFIG or JOB waits, because
+       ``cmd_ready`` is low. It is taken at the edge after the waiting
+       packet leaves and clears the flag one edge later. An error set before
+       the CONFIG or JOB stays visible until then.
+   * - CLEAR with ``cmd_error`` low
+     - No effect beyond the two cycles it occupies the register, as for a
+       NOP.
+   * - CLEAR in the first cycle after reset ends
+     - Taken at the end of the second cycle with ``rst_n`` high, as any
+       packet (section Reset), and leaves at the next edge. ``cmd_error`` is
+       already low from reset and stays low.
+   * - illegal packet right after a CLEAR
+     - The CLEAR leaves at edge e and clears the flag there. The illegal
+       packet can be taken at edge e + 1 at the earliest and sets the flag
+       when it leaves at edge e + 2. ``cmd_error`` therefore reads low in at
+       least the two cycles after edge e, and when high again it reports a
+       packet sent after the CLEAR.
+   * - illegal packet right before a CLEAR
+     - The illegal packet sets the flag when it leaves at edge e. The CLEAR
+       can be taken at edge e + 1 at the earliest and clears the flag when it
+       leaves at edge e + 2, so the flag is high for at least two cycles.
+   * - CLEAR while a job is in flight
+     - The job continues and returns the same results, in the same cycles,
+       as without the CLEAR.
+
+Example: with ``cmd_error`` high, ``cmd_valid`` held high and the register
+empty, a CLEAR offered in cycle 0 is taken at the end of cycle 0 and leaves
+at the end of cycle 1. ``cmd_error`` is low from cycle 2, and ``busy`` is high
+in cycle 1 unless a job is in flight.
 
 Results
 -------
