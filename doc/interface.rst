@@ -113,7 +113,8 @@ Top ports
      - out
      - 1
      - south
-     - an illegal packet was dropped since reset or the last CLEAR
+     - an illegal packet has left the command register since reset or
+       since the last CLEAR left it
    * - ``scan_en``
      - in
      - 1
@@ -487,8 +488,8 @@ holds one packet, commands take effect in the order they were sent, and
        packet leaves and clears the flag one edge later. An error set before
        the CONFIG or JOB stays visible until then.
    * - CLEAR with ``cmd_error`` low
-     - No effect beyond the two cycles it occupies the register, as for a
-       NOP.
+     - No effect beyond holding the register for one cycle (``busy`` high
+       and ``cmd_ready`` low in the cycle after it is taken), as for a NOP.
    * - CLEAR in the first cycle after reset ends
      - Taken at the end of the second cycle with ``rst_n`` high, as any
        packet (section Reset), and leaves at the next edge. ``cmd_error`` is
@@ -505,12 +506,14 @@ holds one packet, commands take effect in the order they were sent, and
        leaves at edge e + 2, so the flag is high for at least two cycles.
    * - CLEAR while a job is in flight
      - The job continues and returns the same results, in the same cycles,
-       as without the CLEAR.
+       as with a NOP in place of the CLEAR. A CLEAR with no packet behind it
+       changes no result and no result cycle.
 
-Example: with ``cmd_error`` high, ``cmd_valid`` held high and the register
-empty, a CLEAR offered in cycle 0 is taken at the end of cycle 0 and leaves
-at the end of cycle 1. ``cmd_error`` is low from cycle 2, and ``busy`` is high
-in cycle 1 unless a job is in flight.
+Example: with ``cmd_error`` high and the register empty, a CLEAR offered in
+cycle 0 is taken at the end of cycle 0 and leaves at the end of cycle 1.
+``cmd_error`` is low from cycle 2 until an illegal packet sent later leaves
+the register. ``busy`` is high in cycle 1, and in cycle 2 only if a job is in
+flight.
 
 Results
 -------
