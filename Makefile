@@ -16,8 +16,10 @@ PYTHON ?= python3
 
 help:
 	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     both levels to GDS, then the whole sign-off and the hand-off views"
-	@echo "make views       hand-off views of both routed levels in build/views"
+	@echo "make signoff     release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
+	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
+	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
+	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -26,10 +28,12 @@ model-test:
 
 SIGNOFF_CORES ?= 12
 
-# Lock, design, bench, mutant and coverage checks of both levels
-check-function:
+# Lock, design, bench, mutant and coverage checks of both levels, then the lock,
+# design and bench checks of release 1.1 on the patched copy
+check-function: eco-copy
 	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
 	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
+	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
 
 # Constraints and taps of both placed levels
 check-early: tile-place tile-abstract top-place
@@ -41,9 +45,11 @@ ci: model-test tile-ci tile-abstract top-ci check-early check-function
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks and the hand-off views.
-# A failed sign-off run or check does not stop the others, and the target fails
-# unless both levels read SIGNOFF PASS, every own check passes and both levels'
-# views are built.
+# Release 1.1 (make signoff) rebuilds release 1.0, applies the ECO to its top and
+# signs off the tile and the ECO's top; make signoff-1.0 signs off release 1.0's
+# top. A failed sign-off run or check does not stop the others, and the target
+# fails unless both levels read SIGNOFF PASS, every own check passes and both
+# levels' views are built.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_LOGS := build/own_checks
 
@@ -53,38 +59,57 @@ SIGNOFF_LOGS := build/own_checks
 SIGNOFF_OPEN := $(shell grep -c . signoff/pending 2>/dev/null || true)
 SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
 
-.PHONY: signoff signoff-record
+.PHONY: signoff signoff-1.0 signoff-record views-1.1
 
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).log && \
   { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) 2>&1 \
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
+# Verdicts: the two sign-off configurations, the own checks' folder and the views' folder
+define signoff_verdicts
+	@failed=0; \
+	for level in $(1); do \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
+	  echo "$$level: $$verdict"; \
+	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  verdict=$$(tail -n 1 $(2)/$$check.rpt 2>/dev/null); \
+	  echo "$$check: $${verdict:-no report}"; \
+	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
+	done; \
+	for level in mme_tile boucle_mme; do \
+	  [ -s $(3)/$$level/MANIFEST.tsv ] && echo "$$level views: built" || { echo "$$level views: not built"; failed=1; }; \
+	done; \
+	exit $$failed
+endef
+
 signoff-record:
 	$(SIGNOFF) run signoff/mme_tile.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_eco.toml --record -j $(SIGNOFF_JOBS)
+
+views-1.1:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
+	  VIEWS_TOP_SYNTH=$(ECO_BUILD)/synth.v
 
 signoff:
+	$(MAKE) --no-print-directory tile-final tile-abstract
+	$(call signoff_level,mme_tile)
+	$(MAKE) --no-print-directory eco-gds eco-picture
+	$(call signoff_level,boucle_mme_eco)
+	-OWN_TOP_LAYOUT=boucle_mme_eco OWN_DESIGN=eco/design.json $(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory views-1.1
+	$(call signoff_verdicts,mme_tile boucle_mme_eco,build/own_checks_boucle_mme_eco,build/views)
+
+signoff-1.0:
 	$(MAKE) --no-print-directory tile-final tile-abstract
 	$(call signoff_level,mme_tile)
 	$(MAKE) --no-print-directory top-final top-gds
 	$(call signoff_level,boucle_mme)
 	-$(MAKE) --no-print-directory own-checks
 	-$(MAKE) --no-print-directory views
-	@failed=0; \
-	for level in mme_tile boucle_mme; do \
-	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
-	  echo "$$level: $$verdict"; \
-	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
-	done; \
-	for check in $(OWN_CHECKS); do \
-	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/$$check.rpt 2>/dev/null); \
-	  echo "$$check: $${verdict:-no report}"; \
-	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
-	done; \
-	for level in mme_tile boucle_mme; do \
-	  [ -s $(VIEWS_OUT)/$$level/MANIFEST.tsv ] && echo "$$level views: built" || { echo "$$level views: not built"; failed=1; }; \
-	done; \
-	exit $$failed
+	$(call signoff_verdicts,mme_tile boucle_mme,$(SIGNOFF_LOGS),$(VIEWS_OUT))
 
 # README picture, scaled from the top's routed layout picture (top-picture)
 .PHONY: doc-picture

@@ -1120,6 +1120,9 @@ tile's own testbench adds the job-hold case ``test=port_hold`` (a job pulse
 while the last beat of the running job waits for its drain row), which the
 top never drives.
 
+The runs and figures above are those of release 1.0. Release 1.1 adds the
+CLEAR cases to the same runs (section Release 1.1).
+
 Every run passes again in the bench check of the release run ``release_1``
 (commit 008ef98) with the figures in the table. The results were first
 taken at commit 0c8ccf4, where every run passes and the
@@ -1137,9 +1140,92 @@ Reference model
 
 The Python package in ``model/`` implements this specification: E4M3 decode,
 exact fixed-point products and sums, the split with segment slots and
-semaphores, FP32 rounding, command decoding with the parity rule, and each
-tile's operand stream. It computes a job through the tiles' own operand beats,
+semaphores, FP32 rounding, command decoding with the parity rule and CLEAR
+(with release 1.0's decoding, where opcode 3 is illegal, as an option), and
+each tile's operand stream. It computes a job through the tiles' own operand beats,
 the partial buffer and the fixup, and checks the result against a direct
 product. Its tests use values typed in by hand and run with
 ``make model-test``. The testbench takes its expected results from the same
 rules.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the CLEAR command, which clears ``cmd_error`` without a
+reset (interface, section Clearing an error). Nothing else changes: no port,
+register width or latency, and neither the tiles nor the SRAMs. The change is
+made the way a block changes after hand-off. The released RTL, bench and
+scripts stay as they are, so that ``make`` still rebuilds release 1.0 exactly,
+and release 1.1 is an ECO on the released top's routed database.
+
+How the ECO is made
+~~~~~~~~~~~~~~~~~~~
+
+The RTL and bench changes are patches in ``eco/``, which ``make`` applies to
+a copy of ``rtl/`` and ``tb/`` in ``build/eco``. The decoder patch adds the
+opcode, takes it out of the illegal set and clears the flag when a CLEAR
+leaves the register. The patched RTL is synthesized with the released top's
+script and settings.
+
+``scripts/eco_patch.py`` then compares the two syntheses register by
+register. A register whose next state differs under 4,096 random values of
+every register output and port has changed. Only ``cmd_error`` differs: a
+CLEAR leaves the register at the next edge exactly as an illegal opcode 3
+did in release 1.0, so the packet-valid flag keeps its function. Synthesis
+rebuilt the logic of 4,351 other registers without changing their values, and
+those keep their released logic. The equivalence checks of the sign-off then
+prove the whole netlist. The script copies the patched cone of ``cmd_error``
+from its register input back to the nets whose logic the released netlist
+already has, and connects to those.
+
+The layout script (``flow/boucle_mme/clear_eco.tcl``) works on the released
+top's final database as ``make`` rebuilds it. It adds the copied cells,
+drives ``cmd_error``'s released input net from the new cone, and removes the
+released cells that nothing reads any more. Each new cell starts at the mean
+place of the released cells on its nets. The filler and decap cells within a
+few microns move aside, every released cell is held where it stands, and the
+legalizer places the new cells on free sites. The fillers that no new cell
+covers come back in their places, and new fillers take the rest. Only the
+nets whose pins changed lose their wires and are routed again. The final
+step, extraction and GDS are the released top's own.
+
+Size of the change
+~~~~~~~~~~~~~~~~~~
+
+The sign-off configuration of release 1.1 bounds the change from the size of
+the logic it touches. In the patched synthesis the whole cone of
+``cmd_error``'s next state, from the register input back to register outputs
+and ports, has 26 cells with 103 pins; in the released synthesis it has 25
+cells with 96 pins. Copying less than the whole cone, or removing less than
+the whole released cone, is allowed, so these are the bounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - figure
+     - bound
+     - reason
+   * - cells added
+     - 26
+     - the patched cone
+   * - cells removed
+     - 25
+     - the released cone
+   * - cells moved
+     - 0
+     - every released cell keeps its place
+   * - cells resized
+     - 0
+     - no released cell is touched
+   * - nets rerouted
+     - 199
+     - each changed net has a pin on an added or a removed cell
+
+New cells keep the flavour that synthesis gave them, from the same three
+libraries and the same cells to avoid as the released top, so they follow the
+released Vt rules.
+
+The change is small against the top's margins. The ECO layout's path into
+``cmd_error`` keeps +326 ps of setup at SS and +46.8 ps of hold at FF on the
+flow's parasitics, so it never becomes the worst path.

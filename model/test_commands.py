@@ -1,4 +1,4 @@
-from boucle_model import CommandQueue, config_packet, decode_packet, job_packet
+from boucle_model import CommandQueue, clear_packet, config_packet, decode_packet, job_packet
 
 
 def test_packets_typed_by_hand():
@@ -28,12 +28,16 @@ def test_field_limits():
 
 
 def test_other_opcodes_are_illegal():
-    for opcode in range(3, 16):
+    for opcode in range(4, 16):
         assert decode_packet(opcode << 60 | 5).kind == "illegal"
+    for opcode in range(3, 16):
+        assert decode_packet(opcode << 60 | 5, release="1.0").kind == "illegal"
 
 
 def test_reserved_bits_are_ignored():
     assert decode_packet(0x0FFFFFFFFFFFFFFF).kind == "nop"
+    assert decode_packet(0x3FFFFFFFFFFFFFFF).kind == "clear"
+    assert decode_packet(0x3000000000000000).kind == "clear"
     assert decode_packet(0x1FFFFFFFFFFFFFE3).active == 3
     job = decode_packet(0x2FFFFF07C0030002)
     assert (job.kind, job.blocks, job.groups, job.tag) == ("job", 2, 3, 7)
@@ -98,3 +102,97 @@ def test_nop_and_illegal_packets():
     assert queue.error
     queue.reset()
     assert not queue.error and queue.next_parity == 0
+
+
+def test_clear_packet_typed_by_hand():
+    assert clear_packet() == 0x3000000000000000
+    assert decode_packet(0x3000000000000000).kind == "clear"
+    assert decode_packet(0x3000000000000000, release="1.0").kind == "illegal"
+
+
+def test_clear_after_an_illegal_packet():
+    queue = CommandQueue()
+    queue.offer(0x5000000000000000)
+    queue.step()
+    assert queue.error
+    queue.offer(clear_packet())
+    assert queue.error and not queue.ready and queue.busy
+    assert queue.step() is None
+    assert not queue.error and queue.ready and not queue.busy
+
+    # an illegal packet after the CLEAR sets the flag again
+    queue.offer(job_packet(0, 1))
+    queue.step()
+    assert queue.error
+
+
+def test_clear_with_no_error_is_a_nop():
+    queue = CommandQueue()
+    queue.offer(clear_packet())
+    queue.step()
+    assert not queue.error and queue.ready
+    assert (queue.active, queue.next_parity, queue.admitted) == (16, 0, 0)
+
+
+def test_clear_waits_behind_a_waiting_config():
+    queue = CommandQueue()
+    queue.offer(job_packet(8, 8))
+    job = queue.step()
+    queue.offer(config_packet(0x1F))
+    queue.step()
+    assert queue.error
+    queue.offer(config_packet(4))
+    assert queue.step() is None
+    assert not queue.offer(clear_packet())
+    assert queue.error
+    queue.finish(job.parity)
+    queue.step()
+    assert queue.active == 4 and queue.error
+    assert queue.offer(clear_packet())
+    queue.step()
+    assert not queue.error and queue.active == 4
+
+
+def test_clear_waits_behind_a_waiting_job():
+    queue = CommandQueue()
+    queue.offer(0xF000000000000000)
+    queue.step()
+    first = [queue.offer(job_packet(1, 1, tag)) and queue.step() for tag in (1, 2)]
+    queue.offer(job_packet(3, 3, tag=3))
+    assert queue.step() is None
+    assert not queue.offer(clear_packet())
+    queue.finish(first[0].parity)
+    third = queue.step()
+    assert (third.parity, third.tag) == (0, 3) and queue.error
+    queue.offer(clear_packet())
+    queue.step()
+    assert not queue.error
+
+
+def test_clear_leaves_jobs_in_flight_alone():
+    cleared = CommandQueue()
+    plain = CommandQueue()
+    for queue, middle in ((cleared, clear_packet()), (plain, 0)):
+        queue.offer(0x4000000000000000)
+        queue.step()
+        queue.offer(job_packet(6, 2, tag=9))
+        queue.step()
+        queue.offer(middle)
+        queue.step()
+        queue.offer(job_packet(5, 3, tag=10))
+        queue.step()
+    assert cleared.in_flight == plain.in_flight
+    assert (cleared.next_parity, cleared.admitted) == (plain.next_parity, plain.admitted)
+    assert not cleared.error and plain.error
+
+
+def test_reset_keeps_the_release():
+    queue = CommandQueue(release="1.0")
+    queue.offer(clear_packet())
+    queue.step()
+    assert queue.error
+    queue.reset()
+    assert not queue.error
+    queue.offer(clear_packet())
+    queue.step()
+    assert queue.error

@@ -2,11 +2,17 @@
 
 import hashlib
 import json
+import os
 import pathlib
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-REPORTS = ROOT / "build" / "own_checks"
+
+# Release 1.1's top is the ECO's layout of the patched design; the tile is the
+# same in both releases.
+TOP_LAYOUT = os.environ.get("OWN_TOP_LAYOUT", "boucle_mme")
+DESIGN = os.environ.get("OWN_DESIGN", "design.json")
+REPORTS = ROOT / "build" / ("own_checks" if TOP_LAYOUT == "boucle_mme" else f"own_checks_{TOP_LAYOUT}")
 CORNERS = ("ss", "ff")
 
 

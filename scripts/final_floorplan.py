@@ -126,7 +126,7 @@ def main():
     sizes = lef_sizes(report.need(path) for path in args.lef)
     tile = read_def(report.need(args.tile or checks.final_layout("mme_tile")["def"]))
     utilization(report, tile, sizes)
-    top = read_def(report.need(args.top or checks.final_layout("boucle_mme")["def"]))
+    top = read_def(report.need(args.top or checks.final_layout(checks.TOP_LAYOUT)["def"]))
     channels(report, top, tile)
     report.finish()
 

@@ -90,7 +90,7 @@ def main():
     args = parser.parse_args()
 
     report = checks.Report("flat_timing")
-    inputs = {"top": checks.final_layout("boucle_mme"), "tile": checks.final_layout("mme_tile")}
+    inputs = {"top": checks.final_layout(checks.TOP_LAYOUT), "tile": checks.final_layout("mme_tile")}
     for level, netlist, spef in (("top", args.top_netlist, args.top_spef),
                                  ("tile", args.tile_netlist, args.tile_spef)):
         if netlist:

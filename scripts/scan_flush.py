@@ -183,7 +183,7 @@ def main():
     tile_path = report.need(args.tile_netlist or checks.final_layout("mme_tile")["netlist"])
     top_path = None
     if "boucle_mme" in args.levels:
-        top_path = report.need(args.top_netlist or checks.final_layout("boucle_mme")["netlist"])
+        top_path = report.need(args.top_netlist or checks.final_layout(checks.TOP_LAYOUT)["netlist"])
     models, outputs = cell_models(checks.REPORTS / "scan_flush" / "cells")
     models.append(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                   / "platforms/asap7/verilog/fakeram_256x128.v")

@@ -45,4 +45,26 @@ reason = "reserved bits of the command packet, which the decoder ignores by the 
 [frozen]
 start = "build/boucle_mme/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is a functional ECO on the released routed top"
+except = ["_45618_"]
+reason = "release 1.1 is a functional ECO on the released routed top; _45618_ drove cmd_error's next state in release 1.0, and the patched cone drives it now, so it is removed"
+
+# Size of the change, derived in the specification (section Release 1.1)
+[[goal]]
+figure = "cells_added"
+max = 26
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 199

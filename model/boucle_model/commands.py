@@ -5,6 +5,10 @@ from dataclasses import dataclass
 OP_NOP = 0
 OP_CONFIG = 1
 OP_JOB = 2
+OP_CLEAR = 3
+
+# Release 1.0 has no CLEAR and takes opcode 3 as illegal.
+RELEASES = ("1.0", "1.1")
 
 MAX_BLOCKS = 65535
 MAX_GROUPS = 8192
@@ -37,10 +41,18 @@ def job_packet(blocks, groups, tag=0):
     return (OP_JOB << 60) | (tag << 32) | (groups << 16) | blocks
 
 
-def decode_packet(packet, num_tiles=16):
+def clear_packet():
+    return OP_CLEAR << 60
+
+
+def decode_packet(packet, num_tiles=16, release="1.1"):
+    if release not in RELEASES:
+        raise ValueError(f"unknown release {release}")
     opcode = (packet >> 60) & 0xF
     if opcode == OP_NOP:
         return Command("nop")
+    if opcode == OP_CLEAR and release != "1.0":
+        return Command("clear")
     if opcode == OP_CONFIG:
         active = packet & 0x1F
         if 1 <= active <= num_tiles:
@@ -63,8 +75,9 @@ class CommandQueue:
     held packet leave if it may, and finish() reports a job's last result beat.
     """
 
-    def __init__(self, num_tiles=16):
+    def __init__(self, num_tiles=16, release="1.1"):
         self.num_tiles = num_tiles
+        self.release = release
         self.active = num_tiles
         self.error = False
         self.held = None
@@ -83,7 +96,7 @@ class CommandQueue:
     def offer(self, packet):
         if self.held is not None:
             return False
-        self.held = decode_packet(packet, self.num_tiles)
+        self.held = decode_packet(packet, self.num_tiles, self.release)
         return True
 
     def step(self):
@@ -91,8 +104,8 @@ class CommandQueue:
         command = self.held
         if command is None:
             return None
-        if command.kind in ("nop", "illegal"):
-            self.error = self.error or command.kind == "illegal"
+        if command.kind in ("nop", "illegal", "clear"):
+            self.error = (self.error or command.kind == "illegal") and command.kind != "clear"
             self.held = None
             return None
         if command.kind == "config":
@@ -122,4 +135,4 @@ class CommandQueue:
         return self.in_flight.pop(parity)
 
     def reset(self):
-        self.__init__(self.num_tiles)
+        self.__init__(self.num_tiles, self.release)
