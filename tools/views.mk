@@ -8,7 +8,7 @@ PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 
 VIEWS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-VIEWS_OUT ?= $(VIEWS_ROOT)/build/views
+VIEWS_OUT ?= $(VIEWS_ROOT)/build/views_1.0
 VIEWS_WORK := $(VIEWS_OUT)/work
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS_CORNERS := ss tt ff
