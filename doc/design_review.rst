@@ -166,3 +166,79 @@ two-segment fixup with the assertion of the 20-cycle limit (17 cycles from
 the macro write), ``test=special`` the NaN, subnormal and largest values and
 K = 65,536, ``test=small`` jobs with fewer iterations than tiles,
 ``test=commands`` the command rules and ``test=reset`` the reset rules.
+
+Release 1.1: CLEAR
+------------------
+
+CLEAR changes the interface, so its specification was read against the
+requirements and the specification before the RTL patch was written, by a
+reader who had no part in the change. The reader worked every case where
+CLEAR meets another packet, a reset or a job cycle by cycle, and reported the
+five faults below. Sixteen other cases showed no fault, among them CLEAR
+behind a JOB that a reset abandons, CLEAR and illegal packets alternating
+back to back, and a CLEAR sent to a release 1.0 engine, which sets
+``cmd_error`` there. Every fix is in the interface or the specification, and
+the bench runs named check it on the patched design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 14
+     - A CLEAR taken at the end of cycle 0 with ``cmd_error`` low is in the
+       register only in cycle 1 and leaves at its end. The text said it had
+       no effect "beyond the two cycles it occupies the register", so a bench
+       would expect ``busy`` high for two cycles.
+     - medium
+     - The row says the CLEAR holds the register for one cycle, with
+       ``busy`` high and ``cmd_ready`` low in the cycle after it is taken.
+     - COVERED_14
+   * - 15
+     - Job 0 in flight, then a CLEAR and JOB 1 back to back. JOB 1 is
+       admitted 2 cycles later than without the CLEAR, so its partials meet
+       job 0's at the collectors and the converter in other cycles, and job
+       0's result cycles can change. The text promised the same result
+       cycles "as without the CLEAR".
+     - medium
+     - The row compares with a NOP in place of the CLEAR, and adds that a
+       CLEAR with no packet behind it changes no result and no result cycle.
+     - COVERED_15
+   * - 16
+     - The specification's Verification section listed release 1.0's runs
+       as passing with ``test=commands`` covering "every kind of illegal
+       packet", while the interface now makes opcode 3 a CLEAR. A reader
+       would take the release 1.1 rules as verified by those runs.
+     - medium
+     - The section says its runs and figures are release 1.0's, and section
+       Release 1.1 lists the CLEAR cases of each run. The model decodes
+       CLEAR, with release 1.0's decoding as an option.
+     - COVERED_16
+   * - 17
+     - The example said ``busy`` is high in cycle 1 "unless a job is in
+       flight", but it is high in cycle 1 either way, and with ``cmd_valid``
+       held high a later illegal packet sets the flag again two cycles on.
+     - low
+     - The example says ``busy`` is high in cycle 1, and in cycle 2 only with
+       a job in flight, and that the flag stays low until an illegal packet
+       sent later leaves the register.
+     - COVERED_17
+   * - 18
+     - The port table's "since reset or the last CLEAR" does not say whether
+       the CLEAR counts when it is taken or when it leaves. Read as taken,
+       the flag would read low one cycle before the register table clears
+       it.
+     - low
+     - The port table counts from the edge where the CLEAR leaves the
+       register.
+     - COVERED_18
+
+Row 13's window of 50 ps either side of the published latency was wider than
+the routed top's hold slack at FF allows (about 21 ps at the operand and
+command inputs and 28 ps at the result outputs in ``release_1``). The
+integration note, section Fabric clock offset, now gives for each stream the
+offset that its hold slack allows, and what the fabric must add for 50 ps.

@@ -212,10 +212,10 @@ accelerator's clock spine should land at the south-west corner, next to the
 pin.
 
 A port budget counts from the mean clock arrival at the top's registers,
-not from the clock pin. The fabric's registers on every stream must be
-clocked within 50 ps of that latency at each corner, so that the budgets hold
-in the chip. The published latency is the sign-off command's own mean over
-the top's registers.
+not from the clock pin. The published latency is the sign-off command's own
+mean over the top's registers. How far the fabric's registers may be clocked
+from that mean is set by each stream's slack, and is given in section Port
+budgets.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +231,6 @@ the top's registers.
      - 315 ps
      - 263 ps
      - ``release_1``
-   * - window for the fabric's registers (the mean and 50 ps either side)
-     - 363 to 463 ps
-     - 265 to 365 ps
-     - 213 to 313 ps
-     - from the row above
    * - port registers, largest distance from the mean
      - 17.9 ps (at most 44.65)
      - not recorded
@@ -316,13 +311,70 @@ derates by the views' comparison in ``release_1``. The sign-off command's
 figures for the whole macro, with its derates and its own extraction, are
 +6.0 ps of setup at SS and +5.2 ps of hold at FF (``release_1``).
 
-The hold slacks assume a fabric register clocked at the mean. One clocked
-earlier launches into the top's inputs sooner, and one clocked later captures
-the top's outputs later, so a fabric clock off the mean uses up that slack.
-At FF the result outputs keep 28.3 ps, less than the 50 ps window, so a
-fabric register that captures them later than that after the mean needs hold
-repair on the fabric's side. Timing the chip with the Liberty views shows
-this directly.
+Fabric clock offset
+~~~~~~~~~~~~~~~~~~~
+
+The budgets and slacks above assume a fabric register clocked exactly at the
+mean latency, with no clock-to-output delay on the inputs and no hold time on
+the outputs, because every minimum port delay is 0. A fabric register clocked
+t ps after the mean (t is negative when it is clocked earlier) uses up slack as
+follows, where d is its own minimum clock-to-output delay plus the wire to the
+port, and h is its hold time.
+
+- Hold at an input holds while t + d is at least minus the input's hold slack
+  at FF. An input register may thus be clocked that slack plus d early, and
+  any amount late as far as hold goes.
+- Hold at an output holds while t + h is at most the output's hold slack at
+  FF. An output's capturing register may thus be clocked that slack less h
+  late, and any amount early as far as hold goes.
+- Setup is the budget itself. The input budget covers t plus the fabric's
+  maximum clock-to-output and wire, and the output budget covers the wire and
+  the fabric's setup time less t.
+
+The block therefore guarantees its hold within these offsets of the mean at
+FF, with d = 0 and h = 0. For a fabric clocked anywhere within 50 ps of the
+mean, which release 1.0's note asked for, the last column gives what the
+fabric must add itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 20 22 22
+
+   * - stream
+     - ports
+     - hold slack at FF, inputs and outputs
+     - fabric clock allowed, inputs early and outputs late
+     - for 50 ps either side
+   * - operand
+     - ``op_data``, ``op_valid`` in, ``op_ready`` out
+     - 20.7 and 85.8 ps
+     - 20.7 ps early, 85.8 ps late
+     - d at least 29.3 ps at the inputs
+   * - command
+     - ``cmd_data``, ``cmd_valid`` in, ``cmd_ready`` out
+     - 21.4 and 71.9 ps
+     - 21.4 ps early, 71.9 ps late
+     - d at least 28.6 ps at the inputs
+   * - result
+     - ``res_ready`` in, the other ``res_*`` out
+     - 20.8 and 28.3 ps
+     - 20.8 ps early, 28.3 ps late
+     - d at least 29.2 ps at ``res_ready``, and 21.7 ps plus h of extra
+       delay on the result wires, or a capturing register clocked at most
+       28.3 ps less h after the mean
+   * - other
+     - ``rst_n``, ``scan_en``, ``scan_in`` in, ``busy``, ``cmd_error``,
+       ``scan_out`` out
+     - 33.9 and 45.5 ps
+     - 33.9 ps early, 45.5 ps late
+     - d at least 16.1 ps at the inputs
+
+The slacks are those of the release 1.1 top's views against its routed
+layout (``release_1_1``), timed on the layout's own parasitics without
+derates. Release 1.0's differ by at most 5.1 ps, at ``cmd_ready``, whose
+register the ECO's new cells also load (``release_1``: 66.8 ps, and 42.0 ps
+for the other outputs). Timing the chip with the Liberty views shows all of
+this directly, since their arcs count from the clock pin.
 
 Power
 -----

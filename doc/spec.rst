@@ -873,9 +873,13 @@ at every corner, and use the ideal clock before the tree is built.
 
 The latency is published for integration: about 500 ps at SS at the top
 (planned insertion, to be measured after the clock tree), and about 200 ps
-from a tile's clock pin. Integration must clock the fabric's registers on
-every stream within 50 ps of the published figure at each corner, so that
-the port budgets hold in the chip. Flat timing reports the range of clock
+from a tile's clock pin. The fabric's registers may be clocked off the
+published figure only as far as each stream's hold slack at FF allows, with
+their own clock-to-output and hold time counted, and the integration note
+(section Fabric clock offset) gives those offsets by stream. Release 1.0's
+note asked for 50 ps either side, which the hold slacks at FF (about 21 ps at
+the operand and command inputs and 28 ps at the result outputs) do not give
+without delay on the fabric's side. Flat timing reports the range of clock
 arrival at the strip's flops and at each tile's flops, at SS and FF, from
 which the latency is published (Boucle-MME integration, section
 Clock).
