@@ -111,7 +111,10 @@ signoff-1.0:
 	-$(MAKE) --no-print-directory views
 	$(call signoff_verdicts,mme_tile boucle_mme,$(SIGNOFF_LOGS),$(VIEWS_OUT))
 
-# README picture, scaled from the top's routed layout picture (top-picture)
+# README pictures, scaled from the layout flow's own pictures: the routed top
+# (release 1.1's, which differs from release 1.0's only in the ECO's cells) and
+# the ECO's part of the strip
 .PHONY: doc-picture
-doc-picture: build/boucle_mme/routed.png
-	convert $< -resize 560x doc/images/boucle_mme_routed.png
+doc-picture: build/boucle_mme_eco/routed.png build/boucle_mme_eco/eco_detail.png
+	convert build/boucle_mme_eco/routed.png -resize 560x doc/images/boucle_mme_routed.png
+	convert build/boucle_mme_eco/eco_detail.png -resize 220x doc/images/boucle_mme_eco_detail.png
