@@ -13,7 +13,7 @@ ECO_LEFS = $(TOP_CELL_LEFS) $(TOP_TILE_VIEWS)/mme_tile.lef $(TOP_PLATFORM)/lef/f
 
 ECO_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(ECO_BUILD),$(TOP_ENV)) ECO_RELEASED=$(TOP_BUILD)
 
-.PHONY: eco-copy eco-synth eco-patch eco-layout eco-final eco-gds eco-picture eco-signoff
+.PHONY: eco-copy eco-synth eco-patch eco-layout eco-final eco-gds eco-picture eco-detail-picture
 
 # Patched copy of the RTL and bench
 eco-copy: $(ECO_COPY)/copy.sum
@@ -109,3 +109,11 @@ $(ECO_BUILD)/routed.png: $(ECO_BUILD)/final.def $(TOP_FLOW)/picture.tcl
 	cd $(ECO_BUILD) && $(ECO_ENV) TOP_PICTURE_DEF=$(ECO_BUILD)/final.def TOP_PICTURE=$@ \
 	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) -exit $(TOP_FLOW)/picture.tcl > logs/routed_picture.log 2>&1 \
 	  || { tail -20 logs/routed_picture.log; exit 1; }
+
+# Picture of the ECO's part of the strip, the new cells highlighted
+eco-detail-picture: $(ECO_BUILD)/eco_detail.png
+
+$(ECO_BUILD)/eco_detail.png: $(ECO_BUILD)/final.def $(TOP_FLOW)/picture_eco.tcl
+	cd $(ECO_BUILD) && $(ECO_ENV) TOP_PICTURE_DEF=$(ECO_BUILD)/final.def TOP_PICTURE=$@ \
+	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) -exit $(TOP_FLOW)/picture_eco.tcl > logs/picture_eco.log 2>&1 \
+	  || { tail -20 logs/picture_eco.log; exit 1; }
