@@ -22,6 +22,29 @@ boucle_mme,setup_slack_ns,0.00605
 boucle_mme,synth_cells,26749
 boucle_mme,timed_endpoints,52889
 boucle_mme,wire_length_um,655948
+boucle_mme_eco,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_eco,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_eco,bench_contention_stall_cycles,51
+boucle_mme_eco,bench_cycles,8414
+boucle_mme_eco,bench_fixup_g2_cycles,17
+boucle_mme_eco,bench_fixup_g5_cycles,17
+boucle_mme_eco,bench_fixup_g64_cycles,17
+boucle_mme_eco,bench_k128_macs_per_cycle,504.002
+boucle_mme_eco,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_eco,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_eco,bench_macs_per_cycle,512
+boucle_mme_eco,cell_area_um2,6259.27
+boucle_mme_eco,core_area_um2,159063
+boucle_mme_eco,die_area_um2,160802
+boucle_mme_eco,excepted_endpoints,0
+boucle_mme_eco,exceptions,1
+boucle_mme_eco,hold_slack_ns,0.005477
+boucle_mme_eco,period_ns,0.893
+boucle_mme_eco,power_mw,227.738
+boucle_mme_eco,setup_slack_ns,0.006076
+boucle_mme_eco,synth_cells,26804
+boucle_mme_eco,timed_endpoints,52889
+boucle_mme_eco,wire_length_um,656068
 mme_tile,bench_back_to_back_macs_per_cycle,508.031
 mme_tile,bench_back_to_back_predicted_macs_per_cycle,508.031
 mme_tile,bench_contention_stall_cycles,51
