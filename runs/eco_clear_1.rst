@@ -6,8 +6,8 @@ The ECO takes the released top's final database as ``make`` rebuilds it
 ``release_1``) and adds the decoder's CLEAR (section Release 1.1 of the
 specification). ``make eco-gds`` ran at 8 threads: synthesis of the patched
 RTL, the patch data, the layout ECO (7 s), the final step and the GDS.
-Commit 27b9ce7 holds the scripts of this run; the sign-off configuration
-and the ECO's own targets are those of commit 3569688.
+The layout scripts are those of commit 2b5a430 (unchanged since), and the
+sign-off configuration with the ECO's own targets that of commit 3569688.
 
 What the patch data found
 -------------------------
