@@ -452,15 +452,20 @@ happens next depends on the packet.
        edge. Nothing else changes.
    * - CONFIG
      - Waits in the register until no job is in flight, then leaves and sets A.
+       It leaves at the next edge if no job is in flight, else at the edge
+       after the one where the last job in flight sends its last result beat.
        Jobs behind it wait, so A applies to every later job.
    * - JOB
      - Waits in the register until it is admitted, then leaves and starts the
-       split.
+       split. It is admitted at the first edge that ends a cycle in which the
+       admission rule below holds.
 
 A JOB is admitted when the previous job of the same parity (two admissions
 earlier) has sent its last result beat, and the splitter has finished the
 previous job's split. The first two jobs after reset wait only for the
-splitter. This rule keeps at most two jobs in flight, and a new job never
+splitter. Both conditions are registered, so a JOB that waits only for the
+job two admissions back leaves at the edge after the one where that job's
+last result beat moves. This rule keeps at most two jobs in flight, and a new job never
 reuses the parity, partial-buffer slots or semaphores of a job that is still
 running, whatever order the running jobs finish in. For example, job 0
 (parity 0) may be held up by a stalled tile while job 1 (parity 1) finishes.
