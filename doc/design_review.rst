@@ -174,11 +174,12 @@ CLEAR changes the interface, so its specification was read against the
 requirements and the specification before the RTL patch was written, by a
 reader who had no part in the change. The reader worked every case where
 CLEAR meets another packet, a reset or a job cycle by cycle, and reported the
-five faults below. Sixteen other cases showed no fault, among them CLEAR
+five faults of rows 14 to 18. Sixteen other cases showed no fault, among them CLEAR
 behind a JOB that a reset abandons, CLEAR and illegal packets alternating
 back to back, and a CLEAR sent to a release 1.0 engine, which sets
-``cmd_error`` there. Every fix is in the interface or the specification, and
-the bench runs named check it on the patched design.
+``cmd_error`` there. Row 19 was found while the bench's CLEAR cases were
+written. Every fix is in the interface or the specification, and the bench
+runs named check it on the patched design.
 
 .. list-table::
    :header-rows: 1
@@ -197,7 +198,8 @@ the bench runs named check it on the patched design.
      - medium
      - The row says the CLEAR holds the register for one cycle, with
        ``busy`` high and ``cmd_ready`` low in the cycle after it is taken.
-     - COVERED_14
+     - ``test=commands``, which checks ``cmd_ready`` and ``busy`` in the
+       cycles after every CLEAR, passing in ``release_1_1``
    * - 15
      - Job 0 in flight, then a CLEAR and JOB 1 back to back. JOB 1 is
        admitted 2 cycles later than without the CLEAR, so its partials meet
@@ -207,7 +209,8 @@ the bench runs named check it on the patched design.
      - medium
      - The row compares with a NOP in place of the CLEAR, and adds that a
        CLEAR with no packet behind it changes no result and no result cycle.
-     - COVERED_15
+     - ``test=commands``, whose three jobs return their 64 result beats in
+       the same cycles with a CLEAR as with a NOP, passing in ``release_1_1``
    * - 16
      - The specification's Verification section listed release 1.0's runs
        as passing with ``test=commands`` covering "every kind of illegal
@@ -217,7 +220,8 @@ the bench runs named check it on the patched design.
      - The section says its runs and figures are release 1.0's, and section
        Release 1.1 lists the CLEAR cases of each run. The model decodes
        CLEAR, with release 1.0's decoding as an option.
-     - COVERED_16
+     - the model's CLEAR tests (``make model-test``, passing) and the
+       CLEAR cases of section Release 1.1, passing in ``release_1_1``
    * - 17
      - The example said ``busy`` is high in cycle 1 "unless a job is in
        flight", but it is high in cycle 1 either way, and with ``cmd_valid``
@@ -226,7 +230,8 @@ the bench runs named check it on the patched design.
      - The example says ``busy`` is high in cycle 1, and in cycle 2 only with
        a job in flight, and that the flag stays low until an illegal packet
        sent later leaves the register.
-     - COVERED_17
+     - ``test=commands``, which compares ``busy`` and ``cmd_error`` with
+       the bench's model at every edge, passing in ``release_1_1``
    * - 18
      - The port table's "since reset or the last CLEAR" does not say whether
        the CLEAR counts when it is taken or when it leaves. Read as taken,
@@ -235,7 +240,20 @@ the bench runs named check it on the patched design.
      - low
      - The port table counts from the edge where the CLEAR leaves the
        register.
-     - COVERED_18
+     - ``test=commands`` and ``test=reset``, where the flag must read
+       changed two edges after the CLEAR is taken, passing in ``release_1_1``
+   * - 19
+     - A CLEAR behind a waiting CONFIG: the job's last result beat moves at
+       edge 5,317 of ``test=commands``, the CONFIG leaves at 5,318 and the
+       CLEAR is taken at 5,319. The interface said only that the CONFIG
+       "then leaves", so a bench could not tell a decoder that let it leave
+       several edges late. Found while the bench's CLEAR cases were written.
+     - low
+     - The Commands table gives the edge at which a waiting CONFIG leaves,
+       and the admission paragraph the edge at which a JOB that waits for
+       the job two admissions back leaves.
+     - ``test=commands``, which checks both edges and the CLEAR taken at
+       the next edge, passing in ``release_1_1``
 
 Row 13's window of 50 ps either side of the published latency was wider than
 the routed top's hold slack at FF allows (about 21 ps at the operand and
