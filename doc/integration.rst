@@ -8,19 +8,27 @@ top logic and two ``fakeram_256x128`` SRAMs. The die is derived in the
 Boucle-MME specification, section Floorplan, and the ports and their rules are
 in the Boucle-MME interface.
 
+Two releases are delivered. Release 1.1 is the current one and differs from
+release 1.0 only in the CLEAR command (section Errors and CLEAR), made as an
+ECO of 17 cells on release 1.0's routed top. The tile is the same in both.
+
 Each measured figure in this note names the run that made it, and each
 subject keeps its figures in one table. Most come from the release run
-``release_1``: one ``make signoff`` from a clean clone of commit 008ef98,
-where both levels pass sign-off with the release bars and every own check
-passes. Figures from runs before the tile's rebuild after the job-hold fix
-are marked as such.
+``release_1``: one ``make signoff-1.0`` (then ``make signoff``) from a clean
+clone of commit 008ef98, where both levels pass sign-off with the release
+bars and every own check passes. Figures of release 1.1's top come from
+``release_1_1``, one ``make signoff`` from a clean clone of release 1.1, and
+section Release 1.1 figures compares them with release 1.0's. Figures from
+runs before the tile's rebuild after the job-hold fix are marked as such.
 
 Hand-off views
 --------------
 
-``make views`` takes the views of both levels from their routed databases
-and writes them to ``build/views/mme_tile`` and ``build/views/boucle_mme``,
-and ``make signoff`` builds them after the sign-off runs. Each folder holds
+``make views-1.1`` takes release 1.1's views of both levels from their
+routed databases (the top's from the ECO's layout) and writes them to
+``build/views/mme_tile`` and ``build/views/boucle_mme``, and ``make signoff``
+builds them after the sign-off runs. ``make views`` and ``make signoff-1.0``
+write release 1.0's to ``build/views_1.0``. Each folder holds
 a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
 that built it. The tile's views in ``build/mme_tile/views``, which the top's
 flow reads, come from the same script and are identical in content.
@@ -489,6 +497,25 @@ partial.
 After reset the engine uses all 16 tiles, has no job in flight and gives the
 next job parity 0. The cycles at the ports are in the Boucle-MME interface,
 section Reset.
+
+Errors and CLEAR
+----------------
+
+``cmd_error`` rises when an illegal packet leaves the command register, and
+the packet is dropped with no other effect. In release 1.0 the flag stays
+high until reset. Release 1.1 adds CLEAR (opcode 3, all other bits ignored),
+which leaves the register at the next edge like a NOP and clears the flag at
+that edge, so software can clear an error while jobs run. A CLEAR waits
+behind a held packet as any packet does, and the flag reads low from the
+second cycle after the CLEAR is taken until an illegal packet sent later
+leaves the register. The Boucle-MME interface, section Clearing an error,
+gives every case.
+
+Release 1.0 takes opcode 3 as illegal. Software that must run on both can
+tell them apart: a CLEAR sent with the flag low leaves it low on release 1.1
+and raises it on release 1.0. The two releases have the same ports, pins,
+views' pin lists, clock latency and budgets, and their layouts differ only
+in the cells of the ECO (section Hand-off views).
 
 Scan
 ----
