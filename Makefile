@@ -96,7 +96,7 @@ views-1.1:
 signoff:
 	$(MAKE) --no-print-directory tile-final tile-abstract
 	$(call signoff_level,mme_tile)
-	$(MAKE) --no-print-directory eco-gds eco-picture
+	$(MAKE) --no-print-directory top-gds eco-gds eco-picture eco-detail-picture
 	$(call signoff_level,boucle_mme_eco)
 	-OWN_TOP_LAYOUT=boucle_mme_eco OWN_DESIGN=eco/design.json $(MAKE) --no-print-directory own-checks
 	-$(MAKE) --no-print-directory views-1.1

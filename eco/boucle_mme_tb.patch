@@ -16,7 +16,7 @@
    longint error_cycle;
    longint admission_to_beat;
  
-@@ -122,6 +124,27 @@
+@@ -122,6 +124,33 @@
    int result_ready_percent;
    int command_gap_percent;
  
@@ -41,10 +41,16 @@
 +  int clears_after_illegal;
 +  int illegals_after_clear;
 +
++  // Command offer in the first two cycles of the next reset, in place of noise, held until taken
++  bit reset_offer_set;
++  bit reset_offer_valid;
++  bit [63:0] reset_offer_data;
++  int reset_offer_edge;
++
    // Collector order and tile stalls of the contention job
    job_record contention_job;
    bit contention_ready;
-@@ -180,13 +203,17 @@
+@@ -180,13 +209,17 @@
      command_head = null;
      held_job = null;
      command_offered = 0;
@@ -62,7 +68,7 @@
      result_in_block = 0;
      result_stalled = 0;
      contention_job = null;
-@@ -235,11 +262,49 @@
+@@ -235,11 +268,82 @@
  
    // Handshakes
  
@@ -84,10 +90,42 @@
 +    endcase
 +  endfunction
 +
++  // A CLEAR offered by the time the CONFIG or JOB ahead of it was taken is taken at the first edge
++  // with cmd_ready high, so its handshake gives the edge after the one where that packet left. A
++  // JOB may also wait for the previous job's split, so its edge is checked only when the last beat
++  // it waits for comes more than the split limit after that job's admission.
++  function automatic bit check_clear_behind();
++    job_record gate;
++    job_record previous;
++    string name;
++    if (last_kind != PACKET_CONFIG && last_kind != PACKET_JOB)
++      return 0;
++    if (command_offer_cycle > command_taken_cycle)
++      return 0;
++    gate = null;
++    foreach (gate_jobs[i])
++      if (gate == null || gate_jobs[i].complete_cycle > gate.complete_cycle)
++        gate = gate_jobs[i];
++    if (gate == null)
++      return 0;
++    name = (last_kind == PACKET_CONFIG) ? "CONFIG" : "JOB";
++    if (last_kind == PACKET_JOB) begin
++      previous = jobs[gate.index + 1];
++      if (gate.complete_cycle <= previous.admit_cycle + SPLIT_LIMIT)
++        return 0;
++    end
++    if (cycle != gate.complete_cycle + 2)
++      fail($sformatf("clear: the %s waiting for job tag %0d left at edge %0d, expected %0d, the edge after that job's last result beat (the CLEAR behind it, offered since edge %0d, was taken at edge %0d)",
++                     name, gate.tag, cycle - 1, gate.complete_cycle + 1, command_offer_cycle, cycle));
++    else
++      $display("clear: the %s waiting for job tag %0d left at edge %0d and the CLEAR behind it was taken at edge %0d, after the last result beat at edge %0d",
++               name, gate.tag, cycle - 1, cycle, gate.complete_cycle);
++    return 1;
++  endfunction
++
 +  // Which rows of the interface's CLEAR table a packet taken now meets
 +  function automatic void count_clear_case(packet_kind_t kind);
-+    bit waited;
-+    waited = command_offer_cycle <= command_taken_cycle && cycle > command_taken_cycle + 2;
++    bit behind;
 +    if (kind == PACKET_ILLEGAL && last_kind == PACKET_CLEAR && cycle == command_taken_cycle + 2)
 +      illegals_after_clear++;
 +    if (kind != PACKET_CLEAR)
@@ -97,9 +135,10 @@
 +      clears_with_error++;
 +    else
 +      clears_without_error++;
-+    if (error_expected && waited && last_kind == PACKET_CONFIG)
++    behind = check_clear_behind();
++    if (error_expected && behind && last_kind == PACKET_CONFIG)
 +      clears_behind_config++;
-+    if (error_expected && waited && last_kind == PACKET_JOB)
++    if (error_expected && behind && last_kind == PACKET_JOB)
 +      clears_behind_job++;
 +    if (job_in_flight(cycle))
 +      clears_in_flight++;
@@ -114,7 +153,7 @@
      command_item item;
      item = command_head;
      if (!command_offered || item == null)
-@@ -247,34 +312,41 @@
+@@ -247,34 +351,41 @@
      foreach (gate_jobs[i])
        if (!gate_jobs[i].done_before(cycle))
          fail($sformatf("packet %h taken while the register had to hold the previous packet for job tag %0d", item.data, gate_jobs[i].tag));
@@ -179,7 +218,7 @@
    endfunction
  
    function automatic void take_operand(int t);
-@@ -354,6 +426,7 @@
+@@ -354,6 +465,7 @@
      if (res_data !== job.expected[4 * block + row])
        fail($sformatf("tag %0d block %0d row %0d: expected %h, seen %h",
                       res_job, block, row, job.expected[4 * block + row], res_data));
@@ -187,7 +226,7 @@
      job.beats_seen++;
      last_expected = job.beats_seen == 4 * job.blocks;
      if (res_last !== last_expected)
-@@ -463,7 +536,6 @@
+@@ -463,11 +575,12 @@
  
    function automatic void check_edge();
      bit expected_busy;
@@ -195,7 +234,13 @@
  
      if (!rst_n) begin
        low_edges++;
-@@ -503,7 +575,7 @@
+       high_edges = 0;
++      if (reset_offer_set && reset_offer_edge == 0 && low_edges <= 2 && cmd_valid && cmd_ready)
++        reset_offer_edge = low_edges;
+       if (low_edges >= 3) begin
+         if (cmd_ready !== 1'b0)
+           fail("cmd_ready not low from the third cycle of reset");
+@@ -503,7 +616,7 @@
        if (command_taken_cycle == cycle - 1 && cmd_ready !== 1'b0)
          fail("cmd_ready high in the cycle after a packet was taken");
        if (quick_leave_cycle == cycle - 2 && cmd_ready !== 1'b1)
@@ -204,7 +249,7 @@
        // A JOB leaves the register when it is admitted, which cmd_ready shows an edge later
        if (held_job != null && cmd_ready === 1'b1) begin
          held_job.admit_cycle = cycle - 1;
-@@ -514,9 +586,12 @@
+@@ -514,9 +627,12 @@
          fail($sformatf("busy %b, expected %b (cmd_ready %b, job in flight %b)", busy, expected_busy, cmd_ready,
                         job_in_flight(cycle)));
      end
@@ -220,7 +265,18 @@
  
      // A tile with no beats owed holds no job
      for (int t = 0; t < TILE_COUNT; t++)
-@@ -587,6 +662,7 @@
+@@ -570,6 +686,10 @@
+     op_valid <= TILE_COUNT'($urandom);
+     op_data <= noise;
+     res_ready <= 1'($urandom);
++    if (reset_offer_set && low_edges < 2) begin
++      cmd_valid <= reset_offer_valid && reset_offer_edge == 0;
++      cmd_data <= reset_offer_data;
++    end
+   endfunction
+ 
+   // Each tile of the contention job takes its first beat start_delay cycles after op_ready first rises
+@@ -587,6 +707,7 @@
        command_head = command_queue.pop_front();
        offer_command(command_head);
        command_offered = 1;
@@ -228,7 +284,7 @@
        cmd_data <= command_head.data;
      end else if (!command_offered) begin
        cmd_data <= {$urandom, $urandom};
-@@ -676,6 +752,10 @@
+@@ -676,6 +797,10 @@
      push_command(nop_word());
    endfunction
  
@@ -239,7 +295,7 @@
    function automatic void submit(job_record job);
      job.compute_expected();
      job.tag = next_tag;
-@@ -829,8 +909,12 @@
+@@ -829,8 +954,12 @@
        if (choice < 10) begin
          tiles = $urandom_range(TILE_COUNT, 1);
          send_config(tiles);
@@ -253,7 +309,7 @@
        end else begin
          int groups;
          int blocks;
-@@ -1092,7 +1176,7 @@
+@@ -1092,7 +1221,7 @@
      wait_idle();
  
      illegal[0] = nop_word();
@@ -262,7 +318,7 @@
      illegal[1] = nop_word();
      illegal[1][63:60] = 4'd15;
      illegal[2] = nop_word();
-@@ -1118,6 +1202,137 @@
+@@ -1118,6 +1247,139 @@
        push_command(illegal[(i + 1) % 12]);
        wait_idle();
      end
@@ -314,7 +370,8 @@
 +    submit(random_job(3, 11));
 +    wait_idle();
 +
-+    // Behind a CONFIG that waits for a job in flight, with the flag set before the job
++    // Behind a CONFIG that waits for a job in flight, with the flag set before the job. The CLEAR is
++    // offered as the CONFIG is taken, which check_clear_behind needs.
 +    push_command(unknown_word());
 +    submit(random_job(6, 20));
 +    send_config(5);
@@ -322,7 +379,8 @@
 +    submit(random_job(5, 9));
 +    wait_idle();
 +
-+    // Behind a JOB that waits for the job two admissions back
++    // Behind a JOB that waits for the job two admissions back. The first job runs long enough that
++    // its last beat comes well after the middle job's split has finished.
 +    push_command(config_word(0));
 +    send_config(TILE_COUNT);
 +    submit(random_job(6, 20));
@@ -340,9 +398,9 @@
 +    if (clears_with_error == 0 || clears_without_error == 0)
 +      fail("clear: no CLEAR taken with cmd_error high, or none with it low");
 +    if (clears_behind_config == 0)
-+      fail("clear: no CLEAR waited behind a CONFIG with cmd_error high");
++      fail("clear: no CLEAR with cmd_error high was offered behind a waiting CONFIG in time to check its leave edge");
 +    if (clears_behind_job == 0)
-+      fail("clear: no CLEAR waited behind a JOB with cmd_error high");
++      fail("clear: no CLEAR with cmd_error high was offered behind a JOB that waited only for the job two admissions back");
 +    if (clears_in_flight == 0)
 +      fail("clear: no CLEAR taken with a job in flight");
 +  endtask
@@ -400,11 +458,75 @@
    endtask
  
    // Reset at the minimum length from states in mid-traffic, then an access on every stream at once
-@@ -1184,6 +1399,29 @@
+@@ -1184,6 +1446,93 @@
      end
  
      run_reset_sweep();
 +    run_reset_clear();
++    run_reset_clear_low();
++  endtask
++
++  // A CLEAR offered in the first cycle with rst_n low, to an empty register, is taken at the first
++  // low edge and may be lost. The run compares a reset that takes it with one that is offered
++  // nothing in its first two cycles. The flag set before either reset must be low from the third
++  // low cycle, and an illegal packet and two jobs after the reset must keep the same cycles.
++  task automatic run_reset_clear_low();
++    bit [63:0] illegal;
++    job_record first[2];
++    job_record second[2];
++    job_record job;
++    job_record other;
++    longint base[2];
++    int beats;
++    set_traffic(0, 100, 0);
++    illegal = unknown_word();
++    for (int variant = 0; variant < 2; variant++) begin
++      push_command(illegal);
++      wait_idle();
++      wait_cycles(4);
++      if (cmd_error !== 1'b1)
++        fail("reset: cmd_error low after an illegal packet, before the reset");
++      if (variant == 0) begin
++        first[0] = random_job(5, 7);
++        second[0] = random_job(3, 4);
++      end else begin
++        first[1] = first[0].copy();
++        second[1] = second[0].copy();
++      end
++      reset_offer_set = 1;
++      reset_offer_valid = variant == 1;
++      reset_offer_data = clear_word();
++      reset_offer_edge = 0;
++      begin_reset(RESET_CYCLES);
++      base[variant] = cycle;
++      push_command(illegal);
++      submit(first[variant]);
++      submit(second[variant]);
++      wait_reset_end();
++      reset_offer_set = 0;
++      wait_idle();
++      if (cmd_error !== 1'b1)
++        fail("reset: cmd_error low after the illegal packet that followed the reset");
++    end
++    if (reset_offer_edge == 0)
++      fail("reset: the CLEAR offered in the first cycle with rst_n low was not taken");
++
++    beats = 0;
++    for (int j = 0; j < 2; j++) begin
++      job = (j == 0) ? first[0] : second[0];
++      other = (j == 0) ? first[1] : second[1];
++      if (other.accept_cycle - base[1] != job.accept_cycle - base[0])
++        fail($sformatf("reset clear: JOB %0d taken at cycle +%0d after a CLEAR with rst_n low, +%0d without", j,
++                       other.accept_cycle - base[1], job.accept_cycle - base[0]));
++      foreach (job.beat_cycle[i]) begin
++        if (other.beat_cycle[i] - base[1] != job.beat_cycle[i] - base[0])
++          fail($sformatf("reset clear: job %0d block %0d row %0d at cycle +%0d after a CLEAR with rst_n low, +%0d without",
++                         j, i / 4, i % 4, other.beat_cycle[i] - base[1], job.beat_cycle[i] - base[0]));
++        beats++;
++      end
++    end
++    $display("reset clear: CLEAR taken at low edge %0d, %0d result beats of 2 jobs in the same cycles as after a reset without it",
++             reset_offer_edge, beats);
 +  endtask
 +
 +  // A CLEAR offered in the first cycle after reset is taken at the end of the second. The flag was
@@ -430,7 +552,7 @@
    endtask
  
    // One block in two segments and nothing else in flight: last landing to last FP32 beat
-@@ -1356,6 +1594,15 @@
+@@ -1356,6 +1705,15 @@
      low_edges = 0;
      high_edges = 0;
      first_after_reset = 0;
@@ -446,7 +568,7 @@
      for (int t = 0; t < TILE_COUNT; t++)
        streams[t] = new();
  
-@@ -1403,6 +1650,9 @@
+@@ -1403,6 +1761,9 @@
      if (admission_to_beat > 0)
        $display("admission to an idle tile's first beat: at most %0d cycles, limit %0d",
                 admission_to_beat, SPLIT_LIMIT + JOB_TO_BEAT);
