@@ -1230,6 +1230,37 @@ New cells keep the flavour that synthesis gave them, from the same three
 libraries and the same cells to avoid as the released top, so they follow the
 released Vt rules.
 
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench patch adds the CLEAR cases to three of the twelve runs, and the
+bench's model of ``cmd_error`` follows release 1.1: the flag is compared at
+every edge and reads changed two edges after the packet that changes it is
+taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - run
+     - CLEAR cases
+   * - ``test=commands``
+     - a CLEAR with the flag low, idle and with a job running; opcodes 4 to
+       15 each followed by a CLEAR at the shortest spacing; CLEARs with
+       reserved bits set; a CLEAR behind a waiting CONFIG and behind a
+       waiting JOB, with the edge at which each leaves; the same three jobs
+       with a NOP and then a CLEAR in two places, whose result beats must
+       come in the same cycles
+   * - ``test=reset``
+     - a CLEAR offered in the first cycle after reset ends, taken at the end
+       of the second, and one offered in the first cycle of a reset
+   * - ``test=random``, seeds 1 and 2
+     - CLEARs and opcodes 4 to 15 in place of some NOPs
+
+The patched bench fails three runs on the released decoder, which takes
+opcode 3 as illegal (``tb/README.rst``), and passes every run on the patched
+one.
+
 The change is small against the top's margins. The ECO layout's path into
 ``cmd_error`` keeps +326 ps of setup at SS and +46.8 ps of hold at FF on the
 flow's parasitics, so it never becomes the worst path.

@@ -14,64 +14,50 @@ split. The engine sustains 512 MACs a cycle.
 The die is 357.7 x 449.6 um: a 4 x 4 array of 74.52 um tiles with 11.88 um
 channels, a 12 um ring on the west, east and north sides, and a south strip
 with the command decoder, splitter, column collectors, partial buffer, fixup
-and result stream. The picture is the routed top of the release run
-(`release_1`, commit 008ef98), which `make doc-picture` scales from the layout
-flow's own picture.
+and result stream. The picture is the routed top of release 1.1 (run
+`release_1_1`), which `make doc-picture` scales from the layout flow's own
+picture. It differs from release 1.0's only in the ECO's 17 cells.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 008ef98. One `make signoff` in a clean clone of it, with
-`build/` linked to an empty folder and 8 threads, rebuilt both levels from
-synthesis to GDS, ran the sign-off command with its release bars at both
-levels, ran the project's own checks and built the hand-off views
-(run `release_1`, 59 minutes, `runs/release_1.rst`):
+Release 1.1 adds the CLEAR command (opcode 3), which clears `cmd_error`
+without a reset, so that software no longer drops every job in flight to
+clear an error. Nothing else changes: no port, register width, latency, tile
+or SRAM. It is made as a functional ECO on release 1.0's routed top, the way
+a block changes after hand-off. The released RTL, bench and scripts stay as
+they are, and `make` still rebuilds release 1.0 exactly. The RTL and bench
+changes are patches in `eco/`, applied to a copy in `build/eco`; the layout
+ECO (`flow/boucle_mme/clear_eco.tcl`) adds 17 cells and removes one beside
+the command decoder, moves no released cell and routes 48 nets again
+(`runs/eco_clear_1.rst`, and the specification, section Release 1.1).
 
-| step | verdict |
-|---|---|
-| `mme_tile`, `signoff run --release` | SIGNOFF PASS |
-| `boucle_mme`, `signoff run --release` | SIGNOFF PASS |
-| own check `flat_timing` (SS and FF, `func` and `shift`) | PASS |
-| own check `vt_mix` | PASS |
-| own check `final_floorplan` | PASS |
-| own check `scan_flush` (every chain) | PASS |
-| own check `reset_unknowns` | PASS |
-| hand-off views of both levels (`make views`) | built, with manifests |
+![The ECO's cells in the strip](doc/images/boucle_mme_eco_detail.png)
 
-Commits after 008ef98 change only documents and run records. `signoff/pending`
-is empty. The RTL was frozen at commit 786ad1e and changed
-once after that, in the tile's sequencer (commit 672ff40), because the tile
-bench's `test=port_hold` failed: the tile ignored a job pulse while the
-running job's last beat waited in the skid register, where the interface
-holds a job only until its last beat is taken.
+RELEASE_1_1_RUN
 
-Closed: the specification, interface, design review and integration note
-(`doc/`), the reference model, the RTL of both levels at full size
-(`NUM_TILES` = 16), the top-level testbench (12 runs) and the tile's own
-bench (6 runs, `port_hold` among them), 100% line and branch coverage,
-mutants at both levels, both levels from synthesis to GDS from `make`, the
-die-area goals, the hand-off views of both levels (GDS, LEF, Liberty at SS,
-TT and FF, netlists, SPEF, SDC by mode, Vt-mix report), and the project's own
-checks.
+Closed in release 1.1: CLEAR in the interface (reviewed before the patch
+was written, findings 14 to 19 in `doc/design_review.rst`), the reference
+model with CLEAR and its tests, the RTL and bench patches, the bench patch
+seen to fail on the released RTL (three runs, `tb/README.rst`) and to pass
+on the patched one, the mutant draws on the patched design, the ECO stage on
+the released routed database, its own sign-off configuration
+(`signoff/boucle_mme_eco.toml`, with a frozen table and the ECO's size
+goals), release 1.1's views, and the integration note's fabric clock
+offsets by stream (section Fabric clock offset), which replace the 50 ps
+window that the hold slack at FF did not give.
 
 Open, with their reasons:
 
-- The tile's clock wiring rule is double spacing at minimum width, because
-  the kit's width table on M2 to M5 has no double width.
-- The collectors of columns 0 and 3 sit beside the SRAMs, not under their
-  columns, because holding them there cost setup.
-- Mutant survivors that no port shows are listed with their reasons in
-  `tb/README.rst`, among them two in the tile's sequencer that only the tile
-  bench catches.
-- Hold at the top's operand inputs is thin (+5.2 ps at FF), because the
-  tiles need 49 to 69 ps of hold at their operand pins, and flat timing reads
-  +2.7 ps at the result outputs at FF. The result outputs keep less hold
-  than the 50 ps clock tolerance asked of the fabric (`doc/integration.rst`).
-  What would widen the top's setup margin next is in `runs/release_1.rst`.
-- The first layout of the top's Liberty views showed 5.8 ps of extra hold at
-  `cmd_valid` at FF, with no cause found (`runs/boucle_mme_views_1.rst`); on
-  the release layout every arc is within 1.2 ps.
-- The SRAM has a typical timing view and no layout in the kit, so the paths
-  through it, its IR and the GDS's black box are estimates.
+OPEN_LIST
+
+## Release 1.0
+
+Release 1.0 is commit 008ef98 (run `release_1`, `runs/release_1.rst`): one
+`make signoff` in a clean clone of it (now `make signoff-1.0`) rebuilt both
+levels from synthesis to GDS, ran the sign-off command with its release bars
+at both levels (both SIGNOFF PASS), every own check (all PASS) and built the
+hand-off views. Its configuration `signoff/boucle_mme.toml` stays, and its
+RTL and bench are the locked files in `rtl/` and `tb/`.
 
 ## Targets and measured results
 
@@ -121,20 +107,29 @@ The test command is `make ci`. It runs the reference model's tests, takes the
 tile through global and detailed placement with its floorplan, scan and
 equivalence checks, routes the tile far enough to write the views the top is
 placed with, places the top with its floorplan check, runs the early sign-off
-on both placed levels, and runs the sign-off command's lock, design, bench and
-mutant checks at both levels. It takes about 15 minutes on 15 cores.
+on both placed levels, runs the sign-off command's lock, design, bench and
+mutant checks at both levels of release 1.0, and the lock, design and bench
+checks of release 1.1 on the patched copy (`make eco-copy`). It takes about
+CI_MINUTES minutes on 15 cores.
 
-`make signoff` rebuilds both levels from the checkout to GDS, runs the whole
-sign-off at the tile and then at the top (with the release bars while
-`signoff/pending` is empty), runs the project's own checks (`make
-own-checks`): flat timing across the hierarchy, clock insertion and skew, the
+`make signoff` builds and signs off release 1.1. It rebuilds both levels of
+release 1.0 from the checkout to GDS, applies the ECO to the top
+(`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch
+data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS),
+runs the whole sign-off at the tile and at the ECO's top
+(`signoff/boucle_mme_eco.toml`, with the release bars while `signoff/pending`
+is empty), runs the project's own checks on the ECO's layout (flat timing
+across the hierarchy at SS and FF in both modes, clock insertion and skew, the
 Vt mix, tile utilization and channel widths, a scan shift simulation through
-every chain of the routed netlists, and a four-state reset simulation, and
-builds the hand-off views (`make views`, into `build/views/`, with a
-manifest for each level). It runs outside CI and takes about an hour. The
-release bars refuse to renew `runs/signoff.csv`, so after a change that moves
-the figures, `make signoff-record` signs off the built layouts once without
-them and records the figures.
+every chain of the routed netlists, and a four-state reset simulation of the
+patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into
+`build/views/`, with a manifest for each level). `make signoff-1.0` does the
+same for release 1.0 (`signoff/boucle_mme.toml`, own checks into
+`build/own_checks`, views into `build/views_1.0/`). Each runs outside CI and
+takes about an hour. The release bars refuse to renew `runs/signoff.csv`, so
+after a change that moves the figures, `make signoff-record` signs off the
+built layouts once without them and records the figures of all three
+configurations.
 
 Required tools: the `signoff` command (the project's sign-off), and the
 synthesis, place-and-route, simulation and equivalence tools that
@@ -150,8 +145,9 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review and integration note |
 | `constraints/` | the SDC of each level, by mode and interface |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level |
-| `scripts/` | the project's own checks |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, and the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`) |
+| `eco/` | release 1.1's patches of the RTL and the bench, and the patched copy's design file |
+| `scripts/` | the project's own checks, and the ECO's patch data (`eco_patch.py`) |
 | `signoff/` | the sign-off configurations, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
