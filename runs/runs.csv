@@ -39,3 +39,5 @@ release_1_boucle_mme,boucle_mme,release sign-off,6.0,0.0,5.2,,0,6257.6,39127,008
 boucle_mme_eco_signoff_1,boucle_mme,ECO sign-off,6.1,0.0,5.5,,0,6259.3,39143,3569688
 eco_bench_released_2,boucle_mme,bench on released RTL,,,,,,,,14db3ea
 eco_bench_patched_2,boucle_mme,bench on patched RTL,,,,,,,,14db3ea
+release_1_1_mme_tile,mme_tile,release sign-off,40.3,0.0,8.6,,0,3172.0,18012,14db3ea
+release_1_1_boucle_mme_eco,boucle_mme,release sign-off (ECO),6.1,0.0,5.5,,0,6259.3,39143,14db3ea
