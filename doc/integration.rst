@@ -317,7 +317,8 @@ and the budget. The slacks of the three streams are the routed top's worst
 port against these budgets, timed on the layout's own parasitics without
 derates by the views' comparison in ``release_1``. The sign-off command's
 figures for the whole macro, with its derates and its own extraction, are
-+6.0 ps of setup at SS and +5.2 ps of hold at FF (``release_1``).
++6.1 ps of setup at SS and +5.5 ps of hold at FF in release 1.1
+(``release_1_1``), and +6.0 and +5.2 ps in release 1.0 (``release_1``).
 
 Fabric clock offset
 ~~~~~~~~~~~~~~~~~~~
@@ -554,6 +555,46 @@ count. Whether a chain inverts from end to end therefore depends on its
 stitched netlist, and a pattern generator must take each chain's inversions
 from it. The scan flush check lists each chain's flops and inversions in
 ``build/own_checks/scan_flush.rpt``.
+
+Release 1.1 figures
+-------------------
+
+Release 1.1's top is release 1.0's with the ECO's 17 cells added and one
+removed, so its figures are release 1.0's but for these, from the sign-off
+command's runs of the two releases and the own checks on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``release_1``
+     - ``release_1_1``
+     - limit
+   * - setup slack at SS, whole macro
+     - +6.0 ps
+     - +6.1 ps
+     - 0
+   * - hold slack at FF, whole macro
+     - +5.2 ps
+     - +5.5 ps
+     - 0
+   * - flat timing, setup at SS and hold at FF
+     - +12.8 and +2.7 ps
+     - +12.6 and +2.5 ps
+     - 0
+   * - placed cells of the top
+     - 39,127
+     - 39,143
+     -
+   * - hold slack at FF of ``cmd_ready`` and the other outputs, views
+     - 66.8 and 42.0 ps
+     - 71.9 and 45.5 ps
+     - 0
+   * - IR drop of the top, power at TT, clock latency, skew, Vt mix
+     - as in the tables above
+     - the same
+     -
 
 Estimates from the SRAM model
 -----------------------------

@@ -1226,6 +1226,9 @@ the whole released cone, is allowed, so these are the bounds.
      - 199
      - each changed net has a pin on an added or a removed cell
 
+The ECO comes out at 17 cells added, 1 removed, none moved or resized and
+48 nets rerouted (``release_1_1``).
+
 New cells keep the flavour that synthesis gave them, from the same three
 libraries and the same cells to avoid as the released top, so they follow the
 released Vt rules.

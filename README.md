@@ -33,10 +33,32 @@ the command decoder, moves no released cell and routes 48 nets again
 
 ![The ECO's cells in the strip](doc/images/boucle_mme_eco_detail.png)
 
-RELEASE_1_1_RUN
+Release 1.1 is commit 14db3ea. One `make signoff` in a clean clone of it,
+with `build/` linked to an empty folder and 8 threads, rebuilt release 1.0's
+tile and top, applied the ECO, ran the sign-off command with its release bars
+at the tile and at the ECO's top, ran the project's own checks on the ECO's
+layout and built release 1.1's hand-off views (run `release_1_1`, 56 minutes,
+`runs/release_1_1.rst`):
+
+| step | verdict |
+|---|---|
+| `mme_tile`, `signoff run --release` | SIGNOFF PASS (27 passed) |
+| `boucle_mme_eco`, `signoff run --release`, frozen table and ECO goals | SIGNOFF PASS (31 passed) |
+| own check `flat_timing` (SS and FF, `func` and `shift`) | PASS |
+| own check `vt_mix` | PASS |
+| own check `final_floorplan` | PASS |
+| own check `scan_flush` (every chain) | PASS |
+| own check `reset_unknowns` (patched RTL) | PASS |
+| hand-off views of both levels (`make views-1.1`) | built, with manifests |
+
+Commits after 14db3ea change only documents and run records.
+`signoff/pending` is empty. To build and sign off release 1.1, run
+`make signoff`; for release 1.0, `make signoff-1.0` (its top configuration
+`signoff/boucle_mme.toml` is kept and passed in `release_1`).
 
 Closed in release 1.1: CLEAR in the interface (reviewed before the patch
-was written, findings 14 to 19 in `doc/design_review.rst`), the reference
+was written, findings 14 to 18 in `doc/design_review.rst`, and 19, found
+while the bench was written), the reference
 model with CLEAR and its tests, the RTL and bench patches, the bench patch
 seen to fail on the released RTL (three runs, `tb/README.rst`) and to pass
 on the patched one, the mutant draws on the patched design, the ECO stage on
@@ -48,7 +70,40 @@ window that the hold slack at FF did not give.
 
 Open, with their reasons:
 
-OPEN_LIST
+- Hold at the top is thin: +5.5 ps at FF at the operand inputs (sign-off),
+  and flat timing reads +2.5 ps at the result outputs at FF, because the
+  tiles need 49 to 69 ps of hold at their operand pins. The fabric's clock may
+  be off the published latency only by the offsets by stream in
+  `doc/integration.rst` (20.7 ps early at the operand inputs, 28.3 ps late
+  at the result outputs, with the fabric's own clock-to-output and hold time
+  counted). What would widen the top's setup margin next is in
+  `runs/release_1.rst`.
+- The bench's CLEAR cases leave some cases unchecked (`tb/README.rst`,
+  section Release 1.1): the leave edge is checked only for a CLEAR behind the
+  waiting packet, a JOB that waits for the splitter is not checked to the
+  edge, the result-cycle comparison runs one traffic pattern, and the random
+  runs send almost no CLEAR.
+- Mutant survivors that no port shows are listed with their reasons in
+  `tb/README.rst`, among them tile-sequencer mutants that only the tile bench
+  catches; release 1.1's default draw reads 17 of 20 in control logic
+  (release 1.0's 18), because the draw moved off the decoder.
+- The ECO's patch data finds the registers with a new next state by 4,096
+  random values of register outputs and ports; the sign-off's equivalence
+  checks then prove the ECO's netlist equal to the patched synthesis and to
+  the patched RTL, so a change that the random values missed would fail
+  there, not pass unseen.
+- The tile's clock wiring rule is double spacing at minimum width, because
+  the kit's width table on M2 to M5 has no double width.
+- The collectors of columns 0 and 3 sit beside the SRAMs, not under their
+  columns, because holding them there cost setup.
+- The SRAM has a typical timing view and no layout in the kit, so the paths
+  through it, its IR and the GDS's black box are estimates. DRC at release
+  ran on the command's drawn windows (36 of 64 in the tile, 324 of 1,620 at
+  the top). The lock check is not applicable in a clone outside the project
+  folder; it passes in the checkout.
+- The first layout of the top's Liberty views showed 5.8 ps of extra hold at
+  `cmd_valid` at FF, with no cause found (`runs/boucle_mme_views_1.rst`); on
+  both release layouts every arc is within 1.3 ps.
 
 ## Release 1.0
 
@@ -59,44 +114,65 @@ at both levels (both SIGNOFF PASS), every own check (all PASS) and built the
 hand-off views. Its configuration `signoff/boucle_mme.toml` stays, and its
 RTL and bench are the locked files in `rtl/` and `tb/`.
 
+Closed in release 1.0: the specification, interface, design review and
+integration note (`doc/`), the reference model, the RTL of both levels at
+full size (`NUM_TILES` = 16), the top-level testbench (12 runs) and the
+tile's own bench (6 runs, `port_hold` among them), 100% line and branch
+coverage, mutants at both levels, both levels from synthesis to GDS from
+`make`, the die-area goals, the hand-off views of both levels (GDS, LEF,
+Liberty at SS, TT and FF, netlists, SPEF, SDC by mode, Vt-mix report), and
+the project's own checks. The RTL was frozen at commit 786ad1e and changed
+once after that, in the tile's sequencer (commit 672ff40), because the tile
+bench's `test=port_hold` failed: the tile ignored a job pulse while the
+running job's last beat waited in the skid register.
+
 ## Targets and measured results
 
-Sign-off figures are the command's own, from the release run `release_1`
-(commit 008ef98); the bench figures are from the same run's bench check, the
-first-synthesis counts from the runs named.
+Sign-off figures are the command's own, from release 1.1's release run
+`release_1_1` (commit 14db3ea): the tile's and the ECO's top's; the bench
+figures are from the same run's bench check (the patched bench), the own
+checks' from the same run, and the first-synthesis counts from the runs
+named. Release 1.0's figures (`release_1`) differ only where the last column
+says.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1`, bench `test=workload` |
-| back-to-back jobs, K = 256 | 508.031 predicted | 508.031 | `release_1`, bench `test=back_to_back` |
-| one job, K = 128 | 504.002 predicted | 504.002 | `release_1`, bench `test=k128` |
-| collector contention | op_ready low at most 51 cycles (55 for a first partial) | 51 (55) | `release_1`, bench `test=k128,contention` |
-| fixup, two segments | 20 cycles | 17 from the macro write (18 from the landing) | `release_1`, bench `test=fixup` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1_1`, bench `test=workload` |
+| back-to-back jobs, K = 256 | 508.031 predicted | 508.031 | `release_1_1`, bench `test=back_to_back` |
+| one job, K = 128 | 504.002 predicted | 504.002 | `release_1_1`, bench `test=k128` |
+| collector contention | op_ready low at most 51 cycles (55 for a first partial) | 51 (55) | `release_1_1`, bench `test=k128,contention` |
+| fixup, two segments | 20 cycles | 17 from the macro write (18 from the landing) | `release_1_1`, bench `test=fixup` |
+| CLEAR (release 1.1) | interface, section Clearing an error | every case passes; three runs fail on the released decoder | `release_1_1` bench; `eco_bench_released_2` |
+| ECO cells added | at most 26 | 17 | `release_1_1`, goals |
+| ECO cells removed | at most 25 | 1 | `release_1_1`, goals |
+| ECO cells moved / resized | 0 / 0 | 0 / 0 | `release_1_1`, goals and frozen placement |
+| ECO nets rerouted | at most 199 | 48 | `release_1_1`, goals |
+| ECO frozen: ports, pins, pin order, outline, clock tree, placement | unchanged but the removed cell | 7 of 7 items pass | `release_1_1`, frozen |
 | tile cells at first synthesis | about 27,000 (54,000 limit) | 15,904 | `first_synthesis` |
 | top cells at first synthesis | about 16,000 (32,000 limit) | 26,107 | `boucle_mme_synth_1` |
 | NUM_TILES | 12 to 16, nearest 448,000 cells | 16 (280,571 cells) | `first_synthesis` |
-| tile die area | at most 5,600 um2 | 5,553.2 um2 (74.52 um square) | `release_1` |
-| tile utilization | 58% at the floorplan | 58% at the floorplan, 61.0% final | `release_1` |
-| top die area | at most 161,700 um2 | 160,802 um2 (357.696 x 449.55 um) | `release_1` |
-| channels and ring | at most 12 um, 12 um ring | 11.88 um channels, 11.86 to 12.00 um ring | own check `final_floorplan`, `release_1` |
-| cells of all levels | about 448,000 planned | 280,938 | `release_1` |
-| tile setup slack, SS | 0 | +40.3 ps | `release_1` |
-| tile hold slack, FF | 5 ps kept for flat timing | +8.6 ps | `release_1` |
-| top setup slack, SS | 0 | +6.0 ps | `release_1` |
-| top hold slack, FF | 0 | +5.2 ps | `release_1` |
-| shift-mode setup, SS | 0 | tile +6,624 ps, top +4,854 ps | `release_1` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +12.8 / +182.2 ps, hold +28.8 / +2.7 ps | own check `flat_timing`, `release_1` |
-| clock insertion to any flop, SS | 595 ps | 463.0 ps | own check `flat_timing`, `release_1` |
-| skew across the hierarchy, SS | 100 ps | 33.9 ps | own check `flat_timing`, `release_1` |
-| top clock latency at its registers | 500 ps planned at SS | 413 ps at SS, 315 at TT, 263 at FF (mean) | `release_1` |
-| tile clock pin to its flops, SS | 200 ps | 145 ps mean | `release_1` |
-| static IR drop, tile | 0.5% | 0.28% | `release_1` |
-| static IR drop, top | 2.5% | 1.73% | `release_1` |
-| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 3.1%, RVT 90.3% | own check `vt_mix`, `release_1` |
-| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 5.3%, RVT 88.3% | own check `vt_mix`, `release_1` |
-| DRC and router markers | none | 0 and 0 at both levels | `release_1` |
-| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `release_1` |
-| power at TT, workload | | tile 12.11 mW, top 227.7 mW with the tiles | `release_1` |
+| tile die area | at most 5,600 um2 | 5,553.2 um2 (74.52 um square) | `release_1_1` |
+| tile utilization | 58% at the floorplan | 58% at the floorplan, 61.0% final | `release_1_1` |
+| top die area | at most 161,700 um2 | 160,802 um2 (357.696 x 449.55 um) | `release_1_1` |
+| channels and ring | at most 12 um, 12 um ring | 11.88 um channels, 11.86 to 12.00 um ring | own check `final_floorplan`, `release_1_1` |
+| cells of all levels | about 448,000 planned | 280,993 (release 1.0: 280,938) | `release_1_1` |
+| tile setup slack, SS | 0 | +40.3 ps | `release_1_1` |
+| tile hold slack, FF | 5 ps kept for flat timing | +8.6 ps | `release_1_1` |
+| top setup slack, SS | 0, and release 1.0's less 2 ps | +6.1 ps (release 1.0: +6.0) | `release_1_1` |
+| top hold slack, FF | 0, and release 1.0's less 2 ps | +5.5 ps (release 1.0: +5.2) | `release_1_1` |
+| shift-mode setup, SS | 0 | tile +6,624 ps, top +4,854 ps | `release_1_1` |
+| flat timing across the hierarchy, SS / FF | 0, and release 1.0's less 2 ps | setup +12.6 / +182.0 ps, hold +28.8 / +2.5 ps (release 1.0: +12.8 / +182.2, +28.8 / +2.7) | own check `flat_timing`, `release_1_1` |
+| clock insertion to any flop, SS | 595 ps | 463.0 ps | own check `flat_timing`, `release_1_1` |
+| skew across the hierarchy, SS | 100 ps | 33.9 ps | own check `flat_timing`, `release_1_1` |
+| top clock latency at its registers | 500 ps planned at SS | 413 ps at SS, 315 at TT, 263 at FF (mean) | `release_1_1` |
+| tile clock pin to its flops, SS | 200 ps | 145 ps mean | `release_1_1` |
+| static IR drop, tile | 0.5% | 0.28% | `release_1_1` |
+| static IR drop, top | 2.5% | 1.73% | `release_1_1` |
+| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 3.1%, RVT 90.3% | own check `vt_mix`, `release_1_1` |
+| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 5.3%, RVT 88.3% | own check `vt_mix`, `release_1_1` |
+| DRC and router markers | none | 0 and 0 at both levels | `release_1_1` |
+| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `release_1_1` |
+| power at TT, workload | | tile 12.11 mW, top 227.7 mW with the tiles | `release_1_1` |
 
 IR figures at the top rest on the SRAMs taken as 8 mW each, so they are
 estimates.
@@ -110,7 +186,7 @@ placed with, places the top with its floorplan check, runs the early sign-off
 on both placed levels, runs the sign-off command's lock, design, bench and
 mutant checks at both levels of release 1.0, and the lock, design and bench
 checks of release 1.1 on the patched copy (`make eco-copy`). It takes about
-CI_MINUTES minutes on 15 cores.
+13 minutes on 15 cores.
 
 `make signoff` builds and signs off release 1.1. It rebuilds both levels of
 release 1.0 from the checkout to GDS, applies the ECO to the top
