@@ -90,7 +90,8 @@ shift through every chain, four-state reset).
 What was not checked here
 -------------------------
 
-The bench in this run is release 1.0's, because the bench patch with the
-CLEAR cases was not ready. The release run of release 1.1 runs the patched
-bench. The sign-off's DRC ran on its drawn windows of the die, as in
+The bench in this run was the first round of the bench patch, the one later
+committed at 3658781 (the patched copy in ``build/eco`` had been refreshed
+with it shortly before the run started, as the run's input checksums show).
+The release run of release 1.1 runs the final patch of commit 14db3ea. The sign-off's DRC ran on its drawn windows of the die, as in
 ``release_1``.

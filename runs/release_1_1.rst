@@ -54,6 +54,7 @@ IR drop (limit)                         0.28 % (0.5 %)      1.73 % (2.5 %)
 DRC markers judged / router markers     0 / 0               0 / 0
 Power at TT                             12.11 mW            227.7 mW
 Synthesized / placed cells              15,893 / 18,012     26,804 / 39,143
+Cells of all levels                                         280,993
 Die area (goal)                         5,553.2 um2         160,802 um2
                                         (5,600)             (161,700)
 Coverage, lines / branches              100 % / 100 %       100 % / 100 %
@@ -78,5 +79,6 @@ Against ``release_1`` (the README's table before this run), setup at SS
 moves from +6.0 to +6.1 ps and hold at FF from +5.2 to +5.5 ps at the top;
 flat timing from +12.8 to +12.6 ps of setup at SS and from +2.7 to +2.5 ps
 of hold at FF, within the 2 ps that release 1.1 may give away. The top
-gains 16 placed cells and 55 synthesized ones (the patched synthesis). Every
+gains 16 placed cells and 55 synthesized ones (the patched synthesis), and
+the command's count of all levels goes from 280,938 to 280,993. Every
 other figure of the table is unchanged.
