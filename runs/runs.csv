@@ -41,3 +41,4 @@ eco_bench_released_2,boucle_mme,bench on released RTL,,,,,,,,14db3ea
 eco_bench_patched_2,boucle_mme,bench on patched RTL,,,,,,,,14db3ea
 release_1_1_mme_tile,mme_tile,release sign-off,40.3,0.0,8.6,,0,3172.0,18012,14db3ea
 release_1_1_boucle_mme_eco,boucle_mme,release sign-off (ECO),6.1,0.0,5.5,,0,6259.3,39143,14db3ea
+boucle_mme_signoff_8,boucle_mme,release sign-off (release 1.0 again),6.0,0.0,5.2,,0,6257.6,39127,14db3ea

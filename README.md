@@ -53,8 +53,10 @@ layout and built release 1.1's hand-off views (run `release_1_1`, 56 minutes,
 
 Commits after 14db3ea change only documents and run records.
 `signoff/pending` is empty. To build and sign off release 1.1, run
-`make signoff`; for release 1.0, `make signoff-1.0` (its top configuration
-`signoff/boucle_mme.toml` is kept and passed in `release_1`).
+`make signoff`; for release 1.0, `make signoff-1.0`. Release 1.0's top
+configuration `signoff/boucle_mme.toml` is kept, and with the lock now
+holding the released RTL and bench it passes again with the release bars
+(run `boucle_mme_signoff_8`, `runs/boucle_mme_signoff_8.rst`).
 
 Closed in release 1.1: CLEAR in the interface (reviewed before the patch
 was written, findings 14 to 18 in `doc/design_review.rst`, and 19, found
