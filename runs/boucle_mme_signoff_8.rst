@@ -4,7 +4,7 @@ boucle_mme_signoff_8: release 1.0's top again, with the lock holding the release
 Release 1.1 keeps release 1.0's top configuration, ``signoff/boucle_mme.toml``.
 The lock now holds the RTL and the bench sources as released at 008ef98, so
 the whole sign-off of release 1.0's top ran again with ``--release`` in the
-project's checkout (8 jobs, 54 minutes), on the top that ``make`` rebuilt
+project's checkout (8 jobs, 41 minutes), on the top that ``make`` rebuilt
 this session. Its final DEF is byte for byte the one of the clean clone of
 ``release_1_1``, and the tile's run is ``mme_tile``'s of this session on the
 same GDS. ::
