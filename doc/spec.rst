@@ -1267,3 +1267,185 @@ one.
 The change is small against the top's margins. The ECO layout's path into
 ``cmd_error`` keeps +326 ps of setup at SS and +46.8 ps of hold at FF on the
 flow's parasitics, so it never becomes the worst path.
+
+Release 1.2: the 1.25 GHz grade
+-------------------------------
+
+Release 1.2 is a speed grade of release 1.1 for the accelerator's high-bin
+parts: the same engine at 1.25 GHz (800 ps). Its function, bench, pins,
+floorplan and every target other than the clock are release 1.1's. It has no
+RTL of its own. The tile is built from ``rtl/`` and the top from the patched
+copy in ``build/eco``, as release 1.1 is, and both levels are implemented
+again for the shorter period in build folders of their own
+(``build/mme_tile_1250``, ``build/boucle_mme_1250``). Release 1.1 stays as
+released and keeps rebuilding byte for byte. The grade's sign-off
+configurations are ``mme_tile_1250`` and ``boucle_mme_1250``. Their module
+names stay ``mme_tile`` and ``boucle_mme``.
+
+Logic per cycle
+~~~~~~~~~~~~~~~
+
+The corners, derates and uncertainty are release 1.1's, so the budget
+(section Timing) loses exactly the 93 ps by which the period shrinks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - item at SS, 0.63 V, 100 C
+     - ps
+     - left
+   * - period
+     -
+     - 800
+   * - setup uncertainty
+     - 27
+     - 773
+   * - 5% OCV on the data path and the uncommon clock path, about
+     - 45
+     - 728
+   * - scan flop clock to QN, about
+     - 60
+     - 668
+   * - setup, about
+     - 25
+     - 643
+
+About 640 ps of logic remain, against 730 ps in release 1.1. Release 1.1's
+tile kept +40.3 ps of setup at SS and its top +6.1 ps, so at 800 ps the tile
+would miss by about 55 ps and the top's internal paths by about 90 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets stay in picoseconds. They are the fabric's share of the
+cycle, its clock-to-output and its wires, and neither shrinks with our
+period. A budget scaled to 800/893 would pass an operand input at zero slack
+against 359 ps that misses by 41 ps once the fabric takes its 400 ps. The
+ports without a stream of their own keep half the period, now 400 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - ports
+     - delay
+     - inside the level (800 - 27 - delay)
+   * - top ``op_*``
+     - 400 ps
+     - 373 ps, from the port buffer through the top's wiring to the tile's
+       register
+   * - top ``cmd_*``
+     - 360 ps
+     - 413 ps
+   * - top ``res_*``
+     - 445 ps
+     - 328 ps
+   * - other top ports
+     - 400 ps
+     - 373 ps
+   * - tile ``op_*``
+     - 500 ps
+     - 273 ps, the top's 400 ps and up to 100 ps of its wiring outside
+   * - tile ``scan_out``
+     - 650 ps
+     - 123 ps, the top's 400 ps and about 180 ps of return wiring through
+       the ring outside (``func`` only)
+   * - other tile ports
+     - 400 ps
+     - 373 ps
+   * - every port in ``shift``
+     - 3 ns
+     - about 7 ns of the 10 ns period
+
+The port paths therefore lose the whole 93 ps, where internal paths lose it
+only in part. The scan outputs get a share of their own in the tile because
+their path leaves a north-row tile at its north edge and runs round the ring
+to the south edge. In release 1.1 the tile left them half a period and used
+about 170 ps of it from the flop's clock to the pin, which the 800 ps cycle
+cannot carry with the return wiring behind it.
+
+Clock, hold and Vt
+~~~~~~~~~~~~~~~~~~
+
+Insertion stays within 595 ps to any flop and skew within 100 ps across the
+hierarchy. Both depend on the wires and buffers of the tree, not on the
+period, and we keep release 1.1's plan of about 300 ps to the tile pins and
+200 ps inside a tile. Hold is checked at SS and FF with 8 ps of uncertainty
+and does not depend on the period, except where a port budget refers it to
+the strip's clock (section Where the time comes from).
+
+The Vt limits stay at SLVT at most 28% and RVT at least 35% in each level.
+Release 1.1 uses 3% SLVT and 90% RVT in the tile. The grade may spend up to
+20% SLVT and keep no less than 45% RVT, so the recovery after timing keeps a
+margin to the limits, and the mix is measured after the last ECO.
+
+Power and IR
+~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The workload's TT power at the top is
+expected near 260 mW (227.7 mW at 1.12 GHz, scaled by 1250/1120, plus the
+leakage of the added SLVT cells). Each SRAM is taken as 9.0 mW, the 8 mW
+figure scaled to 1.25 GHz and rounded up. The static drop is expected near
+2.0% at the top and 0.3% in the tile, inside the 2.5% and 0.5% split. IR
+results that rest on the SRAM figure are estimates.
+
+Outline
+~~~~~~~
+
+The outline follows the grade's own first synthesis at 58% utilization. The
+tile synthesized for 800 ps (run ``mme_tile_1250_synth_1``) to 15,791 cells,
+4,955 of them registers, and 2,673.4 um2, or 3,034.6 um2 with every flop at
+the size of its scan twin. At 58% that is a core of 72.36 um in whole rows
+and a tile of 74.52 um, release 1.1's outline, because the counters and
+adders that synthesis rebuilt for the shorter clock cost no more area than
+the cells it saved elsewhere. The die follows the tile as (4t + 59.64) x
+(4t + 151.52) um, so it stays 357.7 x 449.6 um (160,802 um2). The
+specification's goals of at most 5,860 um2 for the tile and 167,500 um2 for
+the die allow a tile of up to 76.55 um, about 5.5% of growth, which the grade
+does not need. The top synthesized to 24,713 cells of its own
+(``boucle_mme_1250_synth_1``).
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+*Tile.* Release 1.1's worst tile paths are the sequencer's down-counters
+(``job_left``, ``block_left``), which synthesis built for 893 ps as ripple
+chains, and the reduction trees' last adder. Synthesized and repaired for
+800 ps with a higher effort, the same RTL gets parallel structures there,
+and the Vt budget is spent only on the paths that still need it.
+
+*Operand inputs.* These are one path across the boundary. In release 1.1
+the top's worst path (``op_data[1650]`` into tile 12, +6.1 ps at SS) is a
+port buffer and three hold cells, 160 ps at SS, ending at a tile pin whose
+model asks 107.9 ps of setup at SS and 49.3 ps of hold at FF. A delay that
+the tile's longest and shortest paths from the pin both pass through gains
+nothing wherever it stands, since the model's setup at the pin rises by as
+much. Flat timing of release 1.1 (run ``operand_paths_1``) shows which
+registers set the two arcs of that pin. The setup arc ends at a weight-column
+register of the staging (``g_buffer[1].g_quarter[2].column[50]``), behind the
+skid multiplexer. The hold arc ends at the skid register (``skid_data[114]``),
+behind its load multiplexer only. The two are different branches after the
+pin's input buffer, so hold delay belongs on the skid register's branch, and
+the delay on the shared segment (one hold cell in the tile at the pin and
+the top's three) costs the long path for nothing. The same run shows that
+the top's three cells are not needed by the model at all: with them the
+pin's hold slack at FF is +42.6 ps, where about 5 ps would do. The layout
+stages before the ECO repair hold on estimated wires and before the strip's
+delay is set for the last time, and their hold buffers on these paths were
+never taken out again.
+
+*Top.* The strip's clock branch is balanced to the tile flops at SS, the
+corner of the setup limits, instead of at the mean of SS and FF, because
+the port budgets refer to the strip's clock and an operand input loses at SS
+whatever the strip lags the tile flops there. The port buffers are sized for
+their wires (in release 1.1 the inputs of the inner columns are BUFx2 cells
+on about 18 fF). The fixup, converter and collector paths are synthesized
+and repaired for 800 ps as the tile's are. The ECO on the routed top takes
+out the operand inputs' hold buffers and repairs hold again on extracted
+wires, so that only what the final clock needs remains.
+
+*Recovery.* After timing closes, cells return to RVT where slack allows, and
+the Vt mix is measured after the last ECO. Where a path cannot close after
+three different attempts, each with its cause, it is listed with its best
+figure, and the grade is reported at the frequency that it reaches.

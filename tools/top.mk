@@ -15,9 +15,14 @@ TOP_SIGNOFF_CORES ?= 8
 TOP_SYNTH_EFFORT ?= medium
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TOP_BUILD := $(TOP_ROOT)/build/boucle_mme
+TOP_BUILD ?= $(TOP_ROOT)/build/boucle_mme
 TOP_FLOW := $(TOP_ROOT)/flow/boucle_mme
-TOP_SDC := $(TOP_ROOT)/constraints/boucle_mme.sdc
+TOP_SDC ?= $(TOP_ROOT)/constraints/boucle_mme.sdc
+# The tile level whose recorded power the IR estimate takes, and each SRAM's power
+TOP_TILE_LEVEL ?= mme_tile
+TOP_SRAM_MW ?= 8
+# A speed grade's settings file, which the layout scripts source after setup.tcl
+TOP_SETTINGS ?=
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -43,8 +48,9 @@ export TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* D
 TOP_ENV = TOP_PLATFORM=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
   TOP_TILE_LEF=$(TOP_TILE_VIEWS)/mme_tile.lef TOP_TILE_LIB=$(TOP_TILE_VIEWS)/mme_tile_ss.lib \
   TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/mme_tile_ff.lib TOP_TILE_LIB_TYPICAL=$(TOP_TILE_VIEWS)/mme_tile_tt.lib \
-  TOP_SIGNOFF_RECORD=$(TOP_ROOT)/runs/signoff.csv \
-  TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_TOOL_SETTINGS=$(TOP_ROOT)/tools/boucle_mme_layout.tcl
+  TOP_SIGNOFF_RECORD=$(TOP_ROOT)/runs/signoff.csv TOP_TILE_LEVEL=$(TOP_TILE_LEVEL) TOP_SRAM_MW=$(TOP_SRAM_MW) \
+  TOP_NETLIST=$(TOP_BUILD)/synth.v TOP_SDC=$(TOP_SDC) TOP_TOOL_SETTINGS=$(TOP_ROOT)/tools/boucle_mme_layout.tcl \
+  $(if $(TOP_SETTINGS),TOP_SETTINGS=$(TOP_SETTINGS))
 
 # One layout step; the second argument names the corners loaded together.
 define top_layout_step
@@ -81,7 +87,7 @@ $(TOP_BUILD)/stamps/$(1).sum: FORCE $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "top $(1): inputs changed"; fi
 endef
 
-TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_ROOT)/tools/boucle_mme_layout.tcl
+TOP_SETUP := $(TOP_FLOW)/setup.tcl $(TOP_ROOT)/tools/boucle_mme_layout.tcl $(TOP_SETTINGS)
 TOP_CLOCK := $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_data.tcl strip_gates.tcl strip_delay.tcl strip_lags.tcl \
   supplies.tcl)
 
@@ -98,7 +104,7 @@ $(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl $(TO
 $(eval $(call top_stamp,route,$(TOP_BUILD)/stamps/grt.sum $(TOP_FLOW)/route.tcl $(TOP_FLOW)/fill.tcl,,))
 $(eval $(call top_stamp,eco,$(TOP_BUILD)/stamps/route.sum $(TOP_FLOW)/eco.tcl $(TOP_CLOCK),,))
 $(eval $(call top_stamp,final,$(TOP_BUILD)/stamps/eco.sum $(TOP_FLOW)/final.tcl,\
-  $(TOP_TILE_VIEWS)/mme_tile_tt.lib,$(shell grep -h '^mme_tile,power_mw,' $(TOP_ROOT)/runs/signoff.csv)))
+  $(TOP_TILE_VIEWS)/mme_tile_tt.lib,$(shell grep -h '^$(TOP_TILE_LEVEL),power_mw,' $(TOP_ROOT)/runs/signoff.csv) $(TOP_SRAM_MW)))
 $(eval $(call top_stamp,gds,$(TOP_BUILD)/stamps/final.sum,$(TOP_TILE_GDS),$(TOP_KLAYOUT_CMD)))
 
 # Synthesis

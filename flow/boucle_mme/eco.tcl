@@ -148,6 +148,32 @@ if {$setup_misses || $hold_misses} {
       }
     }
   }
+  # Where the settings ask for it, every hold buffer between an operand input and
+  # its tile pin goes as well. Those were set against the strip's delay of an
+  # earlier stage, and the repair below sizes them again on extracted wires.
+  if {[info exists eco_operand_hold_rebuild]} {
+    set operand_holds 0
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || ![string match op_* [$bterm getName]]} continue
+      set net [$bterm getNet]
+      while {$net ne "NULL"} {
+        set load ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set load [$iterm getInst]
+            break
+          }
+        }
+        if {$load eq "" || ![string match BUF* [[$load getMaster] getName]]} break
+        if {[string match hold* [$load getName]]} {
+          lappend hold_buffers [$load getName]
+          incr operand_holds
+        }
+        set net [[$load findITerm Y] getNet]
+      }
+    }
+    puts $summary "eco operand_hold_buffers $operand_holds"
+  }
   set hold_buffers [lsort -unique $hold_buffers]
   puts $summary "eco hold_buffers_removed [llength $hold_buffers]"
   if {[llength $hold_buffers]} {

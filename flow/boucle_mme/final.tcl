@@ -20,16 +20,19 @@ write_spef $build/final.spef
 # The platform gives M8 and M9 no resistance, so they get the extraction rules'
 # values. Each rail is fed at its bumps: 16 um pads on the M9 straps. The views of
 # the tiles and SRAMs carry no power, so each tile draws the power that its own
-# sign-off recorded and each SRAM the specification's 8 mW. Activity is the
-# tool's default, so the figure is an estimate beside the sign-off's.
+# sign-off recorded and each SRAM the specification's figure (8 mW, 9 mW in
+# the 1.25 GHz grade). Activity is the tool's default, so the figure is an
+# estimate beside the sign-off's.
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 read_spef $build/final.spef
+set tile_level [expr {[info exists ::env(TOP_TILE_LEVEL)] ? $::env(TOP_TILE_LEVEL) : "mme_tile"}]
+set sram_power_mw [expr {[info exists ::env(TOP_SRAM_MW)] ? $::env(TOP_SRAM_MW) : 8}]
 set tile_power_mw 0.0
 set record [open $::env(TOP_SIGNOFF_RECORD)]
 foreach line [split [read $record] \n] {
   lassign [split $line ,] level figure value
-  if {$level eq "mme_tile" && $figure eq "power_mw"} {
+  if {$level eq $tile_level && $figure eq "power_mw"} {
     set tile_power_mw $value
   }
 }
@@ -41,7 +44,7 @@ foreach inst [$block getInsts] {
       set_pdnsim_inst_power -inst [$inst getName] -power [expr {$tile_power_mw * 1e-3}]
     }
     fakeram_256x128 {
-      set_pdnsim_inst_power -inst [$inst getName] -power 8e-3
+      set_pdnsim_inst_power -inst [$inst getName] -power [expr {$sram_power_mw * 1e-3}]
     }
   }
 }
@@ -56,7 +59,7 @@ while {[gets $bumps line] >= 0} {
 }
 close $bumps
 set summary [open $build/reports/final_ir.txt w]
-puts $summary [format "tile power %.2f mW each, SRAMs 8 mW each" $tile_power_mw]
+puts $summary [format "tile power %.2f mW each, SRAMs %g mW each" $tile_power_mw $sram_power_mw]
 foreach net {VDD VSS} {
   set file $build/reports/final_ir_$net.vsrc
   set channel [open $file w]

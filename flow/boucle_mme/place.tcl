@@ -22,6 +22,9 @@ estimate_parasitics -placement
 buffer_ports
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_input -net_name scan_en_buffered
 repair_design -case_ports
+if {[info exists port_buffer_load_per_drive]} {
+  source $flow_dir/port_buffers.tcl
+}
 detailed_placement
 optimize_mirroring
 

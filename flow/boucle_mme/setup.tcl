@@ -54,3 +54,8 @@ proc read_constraints_on_tree {} {
   uplevel #0 [list read_sdc $::env(TOP_SDC)]
   set_propagated_clock [all_clocks]
 }
+
+# Settings of a speed grade, which the scripts read where they differ
+if {[info exists ::env(TOP_SETTINGS)]} {
+  source $::env(TOP_SETTINGS)
+}

@@ -32,6 +32,11 @@ proc strip_lags {} {
   return $lags
 }
 
+# The lag that the strip's delay is set by: the mean of the loaded corners, or
+# one corner's where the settings name it
 proc mean_lag {lags} {
+  if {[info exists ::strip_balance_corner] && [dict exists $lags $::strip_balance_corner]} {
+    return [dict get $lags $::strip_balance_corner]
+  }
   expr {[tcl::mathop::+ {*}[dict values $lags]] / [dict size $lags]}
 }

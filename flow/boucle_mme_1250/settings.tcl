@@ -1,0 +1,12 @@
+# Top layout settings of the 1.25 GHz grade, where they differ from release 1.1
+
+# Input port buffers get a drive of at least one unit for each 2.5 fF of wire.
+set port_buffer_load_per_drive 2.5
+
+# The strip's clock is balanced to the tile flops at SS, the corner of the setup
+# limits, instead of at the mean of SS and FF.
+set strip_balance_corner slow
+
+# The ECO takes out every hold buffer on the operand inputs before its hold
+# repair on extracted wires.
+set eco_operand_hold_rebuild 1
