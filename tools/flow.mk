@@ -17,8 +17,8 @@ TILE_UNITS := mme_tile tile_staging e4m3_product tile_reduction_tree tile_accumu
 TILE_RTL ?= $(foreach unit,$(TILE_UNITS),$(TILE_ROOT)/rtl/$(unit).sv)
 TILE_SDC ?= $(TILE_ROOT)/constraints/mme_tile.sdc
 TILE_FLOW := $(TILE_ROOT)/flow/mme_tile
-# Layout settings (config.mk, cts.mk, route.mk); a speed grade keeps its own
-# copies, which include these and change what differs.
+# Layout settings: a speed grade keeps its own config.mk, which includes this
+# folder's and changes what differs.
 TILE_SETTINGS ?= $(TILE_FLOW)
 TILE_SYNTH_EFFORT ?= medium
 
@@ -65,14 +65,14 @@ endef
 
 $(eval $(call tile_stamp,synth,$(TILE_RTL) $(TILE_SDC) $(TILE_ROOT)/tools/mme_tile_synth.tcl,\
   $(TILE_VTS) $(TILE_SYNTH_DONT_USE) $(TILE_SYNTH_EFFORT) $(notdir $(TILE_RTL))))
-$(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/synth.v $(TILE_SDC) $(sort $(TILE_FLOW)/config.mk $(TILE_SETTINGS)/config.mk) \
+$(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/synth.v $(TILE_SDC) $(sort $(wildcard $(TILE_FLOW)/config.mk $(TILE_SETTINGS)/config.mk)) \
   $(TILE_FLOW)/setRC.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl \
   $(TILE_FLOW)/pdn.tcl,$(TILE_DONT_USE) $(NUM_CORES)))
 $(eval $(call tile_stamp,place,$(TILE_BUILD)/stamps/floorplan.sum $(TILE_FLOW)/pins.tcl \
   $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/report_placed.tcl,))
-$(eval $(call tile_stamp,cts,$(TILE_BUILD)/stamps/place.sum $(sort $(TILE_FLOW)/cts.mk $(TILE_SETTINGS)/cts.mk) $(TILE_FLOW)/cts_post.tcl \
+$(eval $(call tile_stamp,cts,$(TILE_BUILD)/stamps/place.sum $(sort $(wildcard $(TILE_FLOW)/cts.mk $(TILE_SETTINGS)/cts.mk)) $(TILE_FLOW)/cts_post.tcl \
   $(TILE_FLOW)/report_layout.tcl,))
-$(eval $(call tile_stamp,grt,$(TILE_BUILD)/stamps/cts.sum $(sort $(TILE_FLOW)/route.mk $(TILE_SETTINGS)/route.mk) $(TILE_FLOW)/route_pre.tcl,))
+$(eval $(call tile_stamp,grt,$(TILE_BUILD)/stamps/cts.sum $(sort $(wildcard $(TILE_FLOW)/route.mk $(TILE_SETTINGS)/route.mk)) $(TILE_FLOW)/route_pre.tcl,))
 $(eval $(call tile_stamp,route,$(TILE_BUILD)/stamps/grt.sum,))
 $(eval $(call tile_stamp,eco,$(TILE_BUILD)/stamps/route.sum $(TILE_FLOW)/eco.tcl,))
 $(eval $(call tile_stamp,final,$(TILE_BUILD)/stamps/eco.sum,))
