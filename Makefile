@@ -16,10 +16,14 @@ PYTHON ?= python3
 
 help:
 	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
+	@echo "make signoff     every product: release 1.1 and the 1.25 GHz grade (release 1.2), each level to GDS,"
+	@echo "                 the whole sign-off, the own checks and the views"
+	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
+	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
 	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
 	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
 	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
+	@echo "make views-1.2   hand-off views of release 1.2 in build/views_1.2"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -65,21 +69,26 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).l
   { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) 2>&1 \
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
-# Verdicts: the two sign-off configurations, the own checks' folder and the views' folder
+# Verdicts: the sign-off configurations, the own checks' folders and the views' folders
 define signoff_verdicts
 	@failed=0; \
 	for level in $(1); do \
-	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log); \
-	  echo "$$level: $$verdict"; \
+	  verdict=$$(tail -n 1 $(SIGNOFF_LOGS)/signoff_$$level.log 2>/dev/null); \
+	  echo "$$level: $${verdict:-no sign-off log}"; \
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  verdict=$$(tail -n 1 $(2)/$$check.rpt 2>/dev/null); \
-	  echo "$$check: $${verdict:-no report}"; \
-	  [ "$$verdict" = "$$check PASS" ] || failed=1; \
+	for folder in $(2); do \
+	  for check in $(OWN_CHECKS); do \
+	    verdict=$$(tail -n 1 $$folder/$$check.rpt 2>/dev/null); \
+	    echo "$$folder $$check: $${verdict:-no report}"; \
+	    [ "$$verdict" = "$$check PASS" ] || failed=1; \
+	  done; \
 	done; \
-	for level in mme_tile boucle_mme; do \
-	  [ -s $(3)/$$level/MANIFEST.tsv ] && echo "$$level views: built" || { echo "$$level views: not built"; failed=1; }; \
+	for folder in $(3); do \
+	  for level in mme_tile boucle_mme; do \
+	    [ -s $$folder/$$level/MANIFEST.tsv ] && echo "$$folder $$level views: built" \
+	      || { echo "$$folder $$level views: not built"; failed=1; }; \
+	  done; \
 	done; \
 	exit $$failed
 endef
@@ -88,19 +97,49 @@ signoff-record:
 	$(SIGNOFF) run signoff/mme_tile.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mme_tile_1250.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_1250.toml --record -j $(SIGNOFF_JOBS)
 
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
 	  VIEWS_TOP_SYNTH=$(ECO_BUILD)/synth.v
 
-signoff:
+# Release 1.1: the tile, release 1.0's top and the ECO on it
+define release_1_1
 	$(MAKE) --no-print-directory tile-final tile-abstract
 	$(call signoff_level,mme_tile)
 	$(MAKE) --no-print-directory top-gds eco-gds eco-picture eco-detail-picture
 	$(call signoff_level,boucle_mme_eco)
 	-OWN_TOP_LAYOUT=boucle_mme_eco OWN_DESIGN=eco/design.json $(MAKE) --no-print-directory own-checks
 	-$(MAKE) --no-print-directory views-1.1
+endef
+
+# Release 1.2, the 1.25 GHz grade: both levels again from release 1.1's RTL
+define release_1_2
+	$(MAKE) --no-print-directory grade-tile-final grade-tile-abstract
+	$(call signoff_level,mme_tile_1250)
+	$(MAKE) --no-print-directory grade-top-gds grade-top-routed-picture
+	$(call signoff_level,boucle_mme_1250)
+	-OWN_TOP_LAYOUT=boucle_mme_1250 OWN_TILE_LAYOUT=mme_tile_1250 OWN_DESIGN=designs/boucle_mme_1250.json \
+	  $(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory views-1.2
+endef
+
+.PHONY: signoff-1.1 signoff-1.2
+
+signoff:
+	$(release_1_1)
+	$(release_1_2)
+	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250,\
+	  build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250,build/views build/views_1.2)
+
+signoff-1.1:
+	$(release_1_1)
 	$(call signoff_verdicts,mme_tile boucle_mme_eco,build/own_checks_boucle_mme_eco,build/views)
+
+signoff-1.2:
+	$(release_1_2)
+	$(call signoff_verdicts,mme_tile_1250 boucle_mme_1250,build/own_checks_boucle_mme_1250,build/views_1.2)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory tile-final tile-abstract

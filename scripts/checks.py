@@ -5,13 +5,17 @@ import json
 import os
 import pathlib
 import sys
+import tomllib
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-# Release 1.1's top is the ECO's layout of the patched design; the tile is the
-# same in both releases.
+# Layouts by build folder. Release 1.1's top is the ECO's layout of the patched
+# design on release 1.0's tile; the 1.25 GHz grade has a tile and a top of its
+# own. Each layout is signed off by signoff/<layout>.toml, whose limits the
+# checks take where the grades differ.
 TOP_LAYOUT = os.environ.get("OWN_TOP_LAYOUT", "boucle_mme")
-DESIGN = os.environ.get("OWN_DESIGN", "design.json")
+TILE_LAYOUT = os.environ.get("OWN_TILE_LAYOUT", "mme_tile")
+DESIGN = os.environ.get("OWN_DESIGN")
 REPORTS = ROOT / "build" / ("own_checks" if TOP_LAYOUT == "boucle_mme" else f"own_checks_{TOP_LAYOUT}")
 CORNERS = ("ss", "ff")
 
@@ -49,6 +53,92 @@ def current_signoff(report, layout):
         for block in iter(lambda: source.read(1 << 20), b""):
             digest.update(block)
     return recorded == digest.hexdigest()
+
+
+def read_configuration(path):
+    """A sign-off configuration with the files it includes.
+
+    The included files are read first and the configuration's own keys after
+    them; arrays of tables, such as the clocks and the goals, are joined.
+    """
+    data = tomllib.loads(path.read_text())
+    included = data.pop("include", [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        merge(merged, read_configuration(ROOT / name))
+    merge(merged, data)
+    return merged
+
+
+def merge(into, data):
+    for key, value in data.items():
+        if isinstance(value, dict) and isinstance(into.get(key), dict):
+            merge(into[key], value)
+        elif isinstance(value, list) and isinstance(into.get(key), list):
+            into[key] = into[key] + value
+        else:
+            into[key] = value
+
+
+class Configuration:
+    """The sign-off configuration of one layout: its constraints, clocks and design."""
+
+    def __init__(self, report, layout):
+        self.report = report
+        self.path = report.need(ROOT / "signoff" / f"{layout}.toml")
+        try:
+            self.data = read_configuration(self.path)
+        except (OSError, tomllib.TOMLDecodeError) as error:
+            report.miss(f"{relative(self.path)}: {error}")
+            report.finish()
+
+    def sdc(self, mode):
+        """Constraint files of a mode; none when the configuration has no such mode."""
+        for entry in self.data.get("mode", []):
+            if entry.get("name") == mode:
+                files = [ROOT / name for name in entry.get("sdc", [])]
+                if not files:
+                    self.report.miss(f"{relative(self.path)}: the {mode} mode names no SDC")
+                return [self.report.need(path) for path in files]
+        self.report.miss(f"{relative(self.path)}: no {mode} mode")
+        return []
+
+    def period_ps(self, mode, clock="clk"):
+        for entry in self.data.get("timing", {}).get("clock", []):
+            if entry.get("name") == clock and mode in entry.get("modes", []) and "period_ns" in entry:
+                return 1000.0 * entry["period_ns"]
+        self.report.miss(f"{relative(self.path)}: no period of {clock} in the {mode} mode")
+        return None
+
+    def macro_lef(self, name):
+        for entry in self.data.get("macro", []):
+            if entry.get("name") == name:
+                return entry.get("lef")
+        return None
+
+
+def check_tile_layout(report, top):
+    """The top's configuration must take its tile from the tile layout under check."""
+    lef = top.macro_lef("mme_tile")
+    folder = f"build/{TILE_LAYOUT}/"
+    if lef is None:
+        report.miss(f"{relative(top.path)} names no LEF of mme_tile")
+    elif not lef.startswith(folder):
+        report.miss(f"{relative(top.path)} takes the tile from {lef}, not from {folder}")
+    else:
+        report.line(f"top layout {TOP_LAYOUT} on tile layout {TILE_LAYOUT}, as {relative(top.path)} names")
+
+
+def design_file(report, top):
+    """The design file of the top: OWN_DESIGN, which must be the one its configuration names."""
+    named = top.data.get("design")
+    if named is None:
+        report.miss(f"{relative(top.path)} names no design file")
+        report.finish()
+    given = DESIGN or named
+    if pathlib.Path(given) != pathlib.Path(named):
+        report.miss(f"design {given}, but {relative(top.path)} names {named}")
+    return report.need(ROOT / given)
 
 
 def relative(path):

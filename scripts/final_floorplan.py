@@ -124,7 +124,8 @@ def main():
 
     report = checks.Report("final_floorplan")
     sizes = lef_sizes(report.need(path) for path in args.lef)
-    tile = read_def(report.need(args.tile or checks.final_layout("mme_tile")["def"]))
+    checks.check_tile_layout(report, checks.Configuration(report, checks.TOP_LAYOUT))
+    tile = read_def(report.need(args.tile or checks.final_layout(checks.TILE_LAYOUT)["def"]))
     utilization(report, tile, sizes)
     top = read_def(report.need(args.top or checks.final_layout(checks.TOP_LAYOUT)["def"]))
     channels(report, top, tile)

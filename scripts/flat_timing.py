@@ -19,7 +19,7 @@ SESSION_SECONDS = 1800
 FIGURE = re.compile(r"^(\w+) (\S+)(?: (.*))?$")
 
 
-def session(report, timer, corner, mode, inputs, threads):
+def session(report, timer, corner, mode, inputs, constraints, threads):
     """One corner and one mode in a session of their own; figures by name."""
     folder = checks.REPORTS / "flat_timing"
     folder.mkdir(parents=True, exist_ok=True)
@@ -27,7 +27,7 @@ def session(report, timer, corner, mode, inputs, threads):
     for stale in folder.glob(f"{mode}_{corner}*"):
         stale.unlink()
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_PREFIX=str(prefix),
-                       FLAT_THREADS=str(threads), FLAT_SDC=str(checks.ROOT / "constraints" / "boucle_mme.sdc"),
+                       FLAT_THREADS=str(threads), FLAT_SDC=" ".join(str(path) for path in constraints),
                        FLAT_TOP_NETLIST=str(inputs["top"]["netlist"]),
                        FLAT_TOP_SPEF=str(inputs["top"]["spef"][corner]),
                        FLAT_TILE_NETLIST=str(inputs["tile"]["netlist"]),
@@ -90,7 +90,17 @@ def main():
     args = parser.parse_args()
 
     report = checks.Report("flat_timing")
-    inputs = {"top": checks.final_layout(checks.TOP_LAYOUT), "tile": checks.final_layout("mme_tile")}
+    top = checks.Configuration(report, checks.TOP_LAYOUT)
+    checks.check_tile_layout(report, top)
+    constraints = {}
+    periods = {}
+    for mode in args.modes:
+        constraints[mode] = top.sdc(mode)
+        periods[mode] = top.period_ps(mode)
+        if constraints[mode] and periods[mode] is not None:
+            report.line(f"{mode}: {', '.join(checks.relative(path) for path in constraints[mode])}, "
+                        f"clk period {periods[mode]:.0f} ps")
+    inputs = {"top": checks.final_layout(checks.TOP_LAYOUT), "tile": checks.final_layout(checks.TILE_LAYOUT)}
     for level, netlist, spef in (("top", args.top_netlist, args.top_spef),
                                  ("tile", args.tile_netlist, args.tile_spef)):
         if netlist:
@@ -105,9 +115,15 @@ def main():
     for corner in args.corners:
         for mode in args.modes:
             where = f"{mode} {corner}"
-            figures = session(report, args.timer, corner, mode, inputs, args.threads)
+            if not constraints[mode] or periods[mode] is None:
+                continue
+            figures = session(report, args.timer, corner, mode, inputs, constraints[mode], args.threads)
             if figures is None:
                 continue
+            period = number(report, figures, "clock_period_ps", where)
+            if period is not None:
+                report.judge(f"flat_timing_period_{mode}_{corner}", abs(period - periods[mode]) < 0.05,
+                             f"clk timed at {period:.1f} ps, {periods[mode]:.1f} ps in the configuration")
             setup = number(report, figures, "setup_slack_ps", where)
             hold = number(report, figures, "hold_slack_ps", where)
             for check, worst in (("setup", setup), ("hold", hold)):

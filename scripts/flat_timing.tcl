@@ -38,13 +38,16 @@ read_spef $::env(FLAT_TOP_SPEF)
 # Constraints of the mode, with the tree built
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+foreach constraint_file $::env(FLAT_SDC) {
+  read_sdc $constraint_file
+}
 set_propagated_clock [all_clocks]
 
 # Slack
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > ${prefix}_setup.txt
 report_checks -path_delay min -group_path_count 20 -digits 1 > ${prefix}_hold.txt
 set summary [open ${prefix}.txt w]
+puts $summary [format "clock_period_ps %.1f" [get_property [get_clocks clk] period]]
 puts $summary [format "setup_slack_ps %.1f" [sta::worst_slack -max]]
 puts $summary [format "hold_slack_ps %.1f" [sta::worst_slack -min]]
 puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]

@@ -54,11 +54,12 @@ def mode_copy(text, source, mode):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", required=True)
+    parser.add_argument("--level", required=True, help="module, which names the copies")
+    parser.add_argument("--sdc", help="constraints to copy, constraints/<level>.sdc unless given")
     parser.add_argument("--out", required=True, help="folder of the copies")
     args = parser.parse_args()
 
-    source = ROOT / "constraints" / f"{args.level}.sdc"
+    source = pathlib.Path(args.sdc).resolve() if args.sdc else ROOT / "constraints" / f"{args.level}.sdc"
     text = source.read_text()
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)

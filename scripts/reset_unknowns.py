@@ -72,7 +72,7 @@ def main():
     args = parser.parse_args()
 
     report = checks.Report("reset_unknowns")
-    design = json.loads(report.need(checks.ROOT / checks.DESIGN).read_text())
+    design = json.loads(checks.design_file(report, checks.Configuration(report, checks.TOP_LAYOUT)).read_text())
     replacements = {pathlib.Path(path).name: pathlib.Path(path).absolute() for path in args.replace}
     files = [report.need(replacements.pop(pathlib.Path(name).name, checks.ROOT / name)) for name in design["files"]]
     if replacements:

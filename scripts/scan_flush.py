@@ -180,7 +180,8 @@ def main():
     args = parser.parse_args()
 
     report = checks.Report("scan_flush")
-    tile_path = report.need(args.tile_netlist or checks.final_layout("mme_tile")["netlist"])
+    checks.check_tile_layout(report, checks.Configuration(report, checks.TOP_LAYOUT))
+    tile_path = report.need(args.tile_netlist or checks.final_layout(checks.TILE_LAYOUT)["netlist"])
     top_path = None
     if "boucle_mme" in args.levels:
         top_path = report.need(args.top_netlist or checks.final_layout(checks.TOP_LAYOUT)["netlist"])

@@ -54,7 +54,7 @@ def main():
 
     report = checks.Report("vt_mix")
     for level, given in (("mme_tile", args.tile), ("boucle_mme", args.top)):
-        layout = checks.final_layout(checks.TOP_LAYOUT if level == "boucle_mme" else level)
+        layout = checks.final_layout(checks.TOP_LAYOUT if level == "boucle_mme" else checks.TILE_LAYOUT)
         path = report.need(given or layout["netlist"])
         mix(report, level, path)
     report.finish()

@@ -89,11 +89,13 @@ slack_lines $summary before
 # Placement and global routing estimate the H-tree's wide wires only roughly, so
 # the strip's lag to the tile flops is measured again here. Delay buffers before
 # the tap are added or taken out at once, each worth about 12 ps as the mean of
-# the corners, and the touched nets are routed again.
+# the corners (the settings may give its worth at the corner that they balance),
+# and the touched nets are routed again.
 source $flow_dir/strip_lags.tcl
 set lags [strip_lags]
 puts $summary "eco strip_lag_ps [join [lmap {corner lag} $lags {format "%s %.1f" $corner $lag}]]"
-set change [expr {int(round([mean_lag $lags] / 12.0))}]
+set strip_step_ps [expr {[info exists strip_buffer_ps] ? $strip_buffer_ps : 12.0}]
+set change [expr {int(round([mean_lag $lags] / $strip_step_ps))}]
 if {$change != 0} {
   set before [net_pins $block]
   remove_fillers
@@ -178,6 +180,11 @@ if {$setup_misses || $hold_misses} {
   puts $summary "eco hold_buffers_removed [llength $hold_buffers]"
   if {[llength $hold_buffers]} {
     remove_buffers {*}$hold_buffers
+  }
+
+  # Port buffers are sized again on the extracted wires, where the settings ask.
+  if {[info exists port_buffer_load_per_drive]} {
+    source $flow_dir/port_buffers.tcl
   }
 
   repair_timing -setup -setup_margin 5

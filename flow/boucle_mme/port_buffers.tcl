@@ -7,13 +7,14 @@
 set port_buffer_cells {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f BUFx16f}
 set resized 0
 set by_cell {}
-foreach port [get_ports -filter "direction == input"] {
+foreach port [all_inputs -no_clocks] {
   set net [get_nets -quiet -of_objects $port]
   if {$net eq ""} continue
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set cell [get_cells -of_objects $pin]
     set master [get_property $cell ref_name]
     if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} $master -> vt]} continue
+    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} continue
     set output [get_pins -of_objects $cell -filter "direction == output"]
     set load_ff [get_property [get_nets -of_objects $output] capacitance]
     foreach candidate $port_buffer_cells {

@@ -4,8 +4,10 @@
 set port_buffer_load_per_drive 2.5
 
 # The strip's clock is balanced to the tile flops at SS, the corner of the setup
-# limits, instead of at the mean of SS and FF.
+# limits, instead of at the mean of SS and FF. One delay buffer before the
+# strip's tap moves it by about 15.6 ps at SS (three moved it 46.8 ps).
 set strip_balance_corner slow
+set strip_buffer_ps 15.6
 
 # The ECO takes out every hold buffer on the operand inputs before its hold
 # repair on extracted wires.
