@@ -15,6 +15,12 @@ OWN_TIMER ?= /usr/local/bin/laypnr -exit
 OWN_SIMULATOR ?= poppy sim --threads $(OWN_THREADS) --seed {seed} --top {top} -f {files}
 OWN_NETLIST_SIMULATOR ?= poppy sim -nospecify --threads $(OWN_THREADS) --seed {seed} --top {top} -f {files}
 
+# The layouts under check come from the environment: OWN_TOP_LAYOUT and
+# OWN_TILE_LAYOUT name their build folders (boucle_mme and mme_tile unless set),
+# and each layout's constraints, clock periods and design file come from its
+# sign-off configuration, signoff/<layout>.toml. OWN_DESIGN, if set, must be the
+# design file that the top's configuration names. Reports go to build/own_checks
+# for release 1.0's top and to build/own_checks_<top layout> for any other.
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 OWN_CHECKS := flat_timing vt_mix final_floorplan scan_flush reset_unknowns
 

@@ -25,9 +25,15 @@ VIEWS_TILE_IN = $(abspath $(VIEWS_TILE_INPUT))
 VIEWS_TOP_IN = $(abspath $(VIEWS_TOP_INPUT))
 VIEWS_TILE_LIBS_IN = $(abspath $(VIEWS_TILE_LIBS))
 
+# Constraints of each level, which the views of a speed grade take from its own files
+VIEWS_TILE_SDC ?= $(VIEWS_ROOT)/constraints/mme_tile.sdc
+VIEWS_TOP_SDC ?= $(VIEWS_ROOT)/constraints/boucle_mme.sdc
+VIEWS_TILE_SDC_NAME = $(patsubst $(VIEWS_ROOT)/%,%,$(abspath $(VIEWS_TILE_SDC)))
+VIEWS_TOP_SDC_NAME = $(patsubst $(VIEWS_ROOT)/%,%,$(abspath $(VIEWS_TOP_SDC)))
+
 VIEWS_RC_NOTE := one RC corner: the flow extracts once, with model 0 of the platform's rcx_patterns.rules, so the one SPEF serves SS, TT and FF
 
-.PHONY: views views-tile views-top views-top-compare
+.PHONY: views views-tile views-top views-top-compare views-1.2
 
 views: views-tile views-top
 
@@ -55,7 +61,7 @@ views-tile:
 	rm -rf $(VIEWS_TILE) $(VIEWS_TILE_WORK)
 	mkdir -p $(VIEWS_TILE) $(VIEWS_TILE_WORK)/views
 	ln -s $(VIEWS_TILE_IN)/final.odb $(VIEWS_TILE_IN)/final.spef $(VIEWS_TILE_WORK)/
-	grep -v set_driving_cell $(VIEWS_ROOT)/constraints/mme_tile.sdc > $(VIEWS_TILE_WORK)/views/mme_tile_views.sdc
+	grep -v set_driving_cell $(abspath $(VIEWS_TILE_SDC)) > $(VIEWS_TILE_WORK)/views/mme_tile_views.sdc
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,liberty_$(corner),$(VIEWS_TILE_WORK),\
 	  TILE_CORNER=$(corner) TILE_PLATFORM=$(VIEWS_PLATFORM) TILE_LIBS='$(call tile_corner_libs,$(call tile_upper,$(corner)))',\
 	  $(VIEWS_ROOT)/flow/mme_tile/abstract.tcl,$(VIEWS_TILE_WORK)/views/mme_tile_$(corner).lib)$(newline))
@@ -67,17 +73,17 @@ views-tile:
 	cp $(abspath $(VIEWS_TILE_SYNTH)) $(VIEWS_TILE)/mme_tile_synth.v
 	cp $(VIEWS_TILE_IN)/final.v $(VIEWS_TILE)/mme_tile.v
 	cp $(VIEWS_TILE_IN)/final.spef $(VIEWS_TILE)/mme_tile.spef
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level mme_tile --out $(VIEWS_TILE)
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level mme_tile --sdc $(abspath $(VIEWS_TILE_SDC)) --out $(VIEWS_TILE)
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_vt_mix.py --level mme_tile --netlist $(VIEWS_TILE_IN)/final.v \
 	  --report $(VIEWS_TILE)/mme_tile_vt_mix.rpt > /dev/null || { cat $(VIEWS_TILE)/mme_tile_vt_mix.rpt; exit 1; }
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/views_manifest.py --folder $(VIEWS_TILE) --level mme_tile \
 	  --note "$(VIEWS_RC_NOTE)" \
-	  --note "Liberty written with the functional period and the scan enable free, from constraints/mme_tile.sdc without its driving cells" \
+	  --note "Liberty written with the functional period and the scan enable free, from $(VIEWS_TILE_SDC_NAME) without its driving cells" \
 	  $(foreach corner,$(VIEWS_CORNERS),--source mme_tile_$(corner).lib=$(VIEWS_TILE_IN)/final.odb,$(VIEWS_TILE_IN)/final.spef) \
 	  --source mme_tile.lef=$(VIEWS_TILE_IN)/final.odb --source mme_tile_pg.v=$(VIEWS_TILE_IN)/final.odb \
 	  --source mme_tile.gds=$(VIEWS_TILE_IN)/final.gds --source mme_tile_synth.v=$(abspath $(VIEWS_TILE_SYNTH)) \
 	  --source mme_tile.v=$(VIEWS_TILE_IN)/final.v --source mme_tile.spef=$(VIEWS_TILE_IN)/final.spef \
-	  $(foreach mode,func shift,--source mme_tile_$(mode).sdc=constraints/mme_tile.sdc) \
+	  $(foreach mode,func shift,--source mme_tile_$(mode).sdc=$(VIEWS_TILE_SDC_NAME)) \
 	  --source mme_tile_vt_mix.rpt=$(VIEWS_TILE_IN)/final.v
 	@cat $(VIEWS_TILE_WORK)/times.txt
 
@@ -96,7 +102,7 @@ views-top:
 	  $(abspath $(VIEWS_TOP_SYNTH)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib))
 	rm -rf $(VIEWS_TOP) $(VIEWS_TOP_WORK)
 	mkdir -p $(VIEWS_TOP) $(VIEWS_TOP_WORK)
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level boucle_mme --out $(VIEWS_TOP)
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level boucle_mme --sdc $(abspath $(VIEWS_TOP_SDC)) --out $(VIEWS_TOP)
 	grep -v set_driving_cell $(VIEWS_TOP)/boucle_mme_func.sdc > $(VIEWS_TOP_WORK)/boucle_mme_views.sdc
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,liberty_$(corner),$(VIEWS_TOP_WORK),\
 	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$(corner),$(VIEWS_ROOT)/flow/boucle_mme/views.tcl,\
@@ -120,7 +126,7 @@ views-top:
 	  --source boucle_mme_pg.v=$(VIEWS_TOP_IN)/final.odb \
 	  --source boucle_mme.gds=$(VIEWS_TOP_IN)/final.gds --source boucle_mme_synth.v=$(abspath $(VIEWS_TOP_SYNTH)) \
 	  --source boucle_mme.v=$(VIEWS_TOP_IN)/final.v --source boucle_mme.spef=$(VIEWS_TOP_IN)/final.spef \
-	  $(foreach mode,func shift,--source boucle_mme_$(mode).sdc=constraints/boucle_mme.sdc) \
+	  $(foreach mode,func shift,--source boucle_mme_$(mode).sdc=$(VIEWS_TOP_SDC_NAME)) \
 	  --source boucle_mme_vt_mix.rpt=$(VIEWS_TOP_IN)/final.v \
 	  --source boucle_mme_liberty_check.rpt=$(VIEWS_TOP)/boucle_mme_ss.lib,$(VIEWS_TOP)/boucle_mme_ff.lib,$(VIEWS_TOP_IN)/final.odb
 	@cat $(VIEWS_TOP_WORK)/times.txt $(VIEWS_TOP_WORK)/compare/times.txt
@@ -142,3 +148,10 @@ views-top-compare:
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_compare.py compare \
 	  $(foreach corner,ss ff,$(foreach timed,layout view,--$(timed)-$(corner) $(VIEWS_COMPARE)/$(timed)_$(corner).tsv)) \
 	  --report $(VIEWS_TOP)/boucle_mme_liberty_check.rpt
+
+# Release 1.2, the 1.25 GHz grade: both levels from the grade's own layouts and
+# constraints
+views-1.2:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(VIEWS_ROOT)/build/views_1.2 \
+	  VIEWS_TILE_INPUT=$(VIEWS_ROOT)/build/mme_tile_1250 VIEWS_TOP_INPUT=$(VIEWS_ROOT)/build/boucle_mme_1250 \
+	  VIEWS_TILE_SDC=$(VIEWS_ROOT)/constraints/mme_tile_1250.sdc VIEWS_TOP_SDC=$(VIEWS_ROOT)/constraints/boucle_mme_1250.sdc
