@@ -12,7 +12,7 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function check-early ci
+.PHONY: help model-test check-function check-early check-grade ci
 
 help:
 	@echo "make ci          the checks that run at every landing"
@@ -44,8 +44,19 @@ check-early: tile-place tile-abstract top-place
 	$(SIGNOFF) run signoff/mme_tile.toml --early build/mme_tile/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/boucle_mme.toml --early build/boucle_mme/placed.def -j $(SIGNOFF_CORES)
 
+# The 1.25 GHz grade at a landing: the lock of both its configurations, its
+# tile through global and detailed placement with the floorplan, scan and
+# equivalence checks and the early sign-off on the placed DEF. No bench runs
+# for it: its tile RTL and the tile's own bench are byte for byte the files that
+# check-function's mme_tile run judges, and its top bench with the patched
+# decoder is the one that the boucle_mme_eco run judges.
+check-grade: eco-copy grade-tile-ci
+	$(SIGNOFF) run signoff/mme_tile_1250.toml --only lock -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile_1250
+	$(SIGNOFF) run signoff/boucle_mme_1250.toml --only lock -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_1250
+	$(SIGNOFF) run signoff/mme_tile_1250.toml --early build/mme_tile_1250/placed.def -j $(SIGNOFF_CORES)
+
 # Landing checks
-ci: model-test tile-ci tile-abstract top-ci check-early check-function
+ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks and the hand-off views.

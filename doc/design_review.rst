@@ -9,6 +9,13 @@ rows. A second review of the plan, working cases through the tiles, the top
 and the port timing, gave four more. Every fix is in the specification, and
 none eases a requirement.
 
+The speed-grade plan of release 1.2 was read the same way, in one pass by a
+reader with no part in it, against the requirements and its two limits
+files. That gave rows 20 to 23. The specification's section on the grade
+was then read against the requirements and the rest of the specification,
+again by a reader with no part in it, before the grade's layouts were signed
+off. That gave rows 24 to 33.
+
 "Covered by" names the run that checks each fix on the released design, with
 its result. Every run named is part of the release run ``release_1``, one
 ``make signoff`` from a clean clone (``runs/release_1.rst``): the bench runs
@@ -254,6 +261,145 @@ runs named check it on the patched design.
        the job two admissions back leaves.
      - ``test=commands``, which checks both edges and the CLEAR taken at
        the next edge, passing in ``release_1_1``
+   * - 20
+     - The grade's port budgets were scaled by 800/893 (operand 359 ps,
+       command 323 ps, result 399 ps). An operand input closed at zero slack
+       against 359 ps misses by 41 ps once the fabric takes its 400 ps, and
+       a result output by 46 ps. No requirement lets the fabric's share
+       shrink with our period.
+     - high
+     - The grade keeps 400, 360 and 445 ps, and half the period (400 ps) for
+       the other ports, so the port paths lose the whole 93 ps.
+     - the grade's top sign-off in ``func`` and its flat timing (``release_1_2``)
+   * - 21
+     - Moving the operand inputs' hold repair from the top into the tile
+       was credited with about 115 ps on the top's worst path. Where that
+       delay sits on the part of the path that the tile's longest and
+       shortest paths from the pin share, the model's setup at the pin rises
+       by as much and the path gains nothing: recomputed at 800 ps the path
+       is then about -87 ps.
+     - high
+     - No credit until flat timing at SS and FF shows which tile registers
+       set the pin's setup and hold arcs. Where they differ, hold delay goes
+       on the short branch and the top's hold cells go; where they are one
+       path, the fix acts on the model's or the constraints' reference or on
+       the capture clock.
+     - ``operand_paths_1`` and ``operand_paths_2`` (scripts/operand_paths.py),
+       and the grade's top sign-off
+   * - 22
+     - The grade kept release 1.1's outline goal (tile at most 5,600 um2,
+       0.8% over the tile's 5,553 um2), which leaves about 27 um2 of cell
+       area at 58% utilization. Hold cells on 129 operand inputs and
+       parallel counters alone can use that up, and a correct 800 ps tile
+       would then fail utilization or the die-area goal.
+     - high
+     - The outline follows the grade's own first synthesis at 58%, with
+       growth capped near 5.5% of tile area: tile at most 5,860 um2, die at
+       most 167,500 um2.
+     - the grade's first synthesis (``mme_tile_1250_layout_1``), the
+       floorplan check and the die-area goals of both grade levels
+   * - 23
+     - The IR check kept each SRAM at 8 mW, a 1.12 GHz figure, while every
+       other current scales with the clock, so the region that sets the
+       top's drop was modelled about 10% light.
+     - low
+     - 9.0 mW a SRAM in the grade's top limits (8 mW x 1250/1120, rounded
+       up), and the IR results marked as estimates that rest on it.
+     - the ``ir`` check of ``boucle_mme_1250`` (``release_1_2``)
+   * - 24
+     - The section said the top's three hold cells on ``op_data[1650]`` were
+       not needed at all. They add 47.2 ps at FF, and without them the pin
+       misses hold by 4.6 ps, so only about 42 ps at FF (about 100 ps at SS)
+       of them is spare.
+     - medium
+     - The section gives the spare share with its figures. The grade's ECO
+       takes every hold buffer off the operand inputs and its hold repair
+       on extracted wires puts back what the final clock needs (1,001 cells
+       against release 1.1's 3,585).
+     - ``operand_paths_2`` and the grade's top sign-off at FF
+   * - 25
+     - The ECO moved the strip's delay in steps of 12 ps, one buffer's worth
+       at the mean of the corners, while balancing at SS, where a buffer is
+       worth 15.6 ps: round(-31.7 / 12) took out three buffers and left the
+       strip 15.1 ps early at SS. The section also left out what the
+       balance costs ``op_ready``, the accumulator words and hold at FF.
+     - medium
+     - The settings give a buffer's worth at the balanced corner
+       (15.6 ps): two buffers go and the strip stands 0.3 ps from the tile
+       flops at SS. The section states the trade and what it costs at FF.
+     - ``boucle_mme_1250_layout_3``, the grade's flat timing and top
+       sign-off
+   * - 26
+     - The tile's 650 ps share for ``scan_out`` was derived as the top's
+       400 ps plus 180 ps of ring, which is 580 ps, and the 70 ps left over
+       was not accounted for.
+     - low
+     - The table and text give the 70 ps as margin for the strip's clock
+       offset before the ECO balances it, and cite the measured 171 ps and
+       182 ps of the grade's first layout.
+     - ``mme_tile_1250_signoff_1`` (the tile's ``scan_out`` at 650 ps) and
+       the grade's top sign-off
+   * - 27
+     - "The grade is reported at the frequency that it reaches" would sell
+       the part against a target that was never met, where the statement of
+       work keeps the target, lists the miss and says that the design is
+       not signed off.
+     - medium
+     - A miss stays at 800 ps in ``signoff/pending`` with its best figure,
+       and the README says that the grade is not signed off and at what
+       frequency it closes.
+     - ``signoff/pending`` and the README's release 1.2 section
+   * - 28
+     - The section said nothing of the grade's hand-off views or of the
+       integration figures, though release 1.1's fabric clock offsets rest
+       on release 1.1's hold slack and strip clock.
+     - medium
+     - Subsection Hand-off lists the views in ``build/views_1.2`` and points
+       to the integration note's section on the grade, with its own
+       latencies and offsets by stream.
+     - ``make views-1.2`` in ``release_1_2`` and the integration note
+   * - 29
+     - The budget table lost 88 ps against 731 ps, not the "exactly 93 ps"
+       of the text, and the text called the top's +6.1 ps an internal
+       figure, while it is the ``op_data[1650]`` input. The command inputs
+       and ``res_ready`` also miss at 800 ps on release 1.1's figures and
+       were not named.
+     - low
+     - The text gives 88 ps, the tile's miss of about 50 ps, and each port
+       group's figure at 893 ps with its miss at 800 ps.
+     - the grade's top sign-off (``release_1_2``)
+   * - 30
+     - "Every target other than the clock is release 1.1's" left out the
+       die-area goals, the SRAM power and the half-period budgets, which
+       the grade's limits change.
+     - low
+     - A table lists every target that differs.
+     - the ``goals`` and ``ir`` checks of both grade levels
+   * - 31
+     - The die formula's constants (59.64 and 151.52 um) give 160,831 um2,
+       not the die's 160,802, and a tile of 76.55 um is not a whole number
+       of rows.
+     - low
+     - The constants are 59.616 and 151.47 um, and the largest tile in
+       whole rows inside 5,860 um2 is 76.41 um (5,838.5 um2).
+     - the floorplan check of the grade's top
+   * - 32
+     - Three runs that the section cited had no record, and the top's cell
+       count (24,713) was the estimate's, which counts buffers left to
+       layout, not the synthesized 24,610 of its own.
+     - low
+     - The runs are recorded in ``runs/`` and the count is the netlist's.
+     - ``runs/mme_tile_1250_layout.rst``, ``runs/boucle_mme_1250_layout.rst``,
+       ``runs/operand_paths.rst``
+   * - 33
+     - Port buffers were sized for their wires at placement only. On
+       extracted wires ``op_valid[2]``'s BUFx2 drove 13.6 fF, 5.4 fF a unit
+       of drive against the setting's 2.5, with 86 ps of slew, and was the
+       top's worst path at +7.3 ps.
+     - low
+     - The ECO sizes the port buffers again on extracted wires (1,258
+       resized in ``boucle_mme_1250_layout_3``).
+     - ``boucle_mme_1250_layout_3`` and the grade's top sign-off
 
 Row 13's window of 50 ps either side of the published latency was wider than
 the routed top's hold slack at FF allows (about 21 ps at the operand and

@@ -1272,9 +1272,8 @@ Release 1.2: the 1.25 GHz grade
 -------------------------------
 
 Release 1.2 is a speed grade of release 1.1 for the accelerator's high-bin
-parts: the same engine at 1.25 GHz (800 ps). Its function, bench, pins,
-floorplan and every target other than the clock are release 1.1's. It has no
-RTL of its own. The tile is built from ``rtl/`` and the top from the patched
+parts: the same engine at 1.25 GHz (800 ps). Its function, bench, pins and
+floorplan are release 1.1's. It has no RTL of its own. The tile is built from ``rtl/`` and the top from the patched
 copy in ``build/eco``, as release 1.1 is, and both levels are implemented
 again for the shorter period in build folders of their own
 (``build/mme_tile_1250``, ``build/boucle_mme_1250``). Release 1.1 stays as
@@ -1282,11 +1281,40 @@ released and keeps rebuilding byte for byte. The grade's sign-off
 configurations are ``mme_tile_1250`` and ``boucle_mme_1250``. Their module
 names stay ``mme_tile`` and ``boucle_mme``.
 
+The specification's targets for the grade differ from release 1.1's in these
+items only. Everything else (corners, derates, uncertainty, the operand,
+command and result budgets, insertion, skew, Vt mix, IR split, layers, pins,
+throughput and fixup latency) stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - period in ``func``
+     - 893 ps
+     - 800 ps
+   * - ports without a stream of their own
+     - 446.5 ps
+     - 400 ps (half the period)
+   * - tile die-area goal
+     - 5,600 um2
+     - 5,860 um2
+   * - die-area goal
+     - 161,700 um2
+     - 167,500 um2
+   * - each SRAM's power for IR
+     - 8.0 mW
+     - 9.0 mW
+
 Logic per cycle
 ~~~~~~~~~~~~~~~
 
-The corners, derates and uncertainty are release 1.1's, so the budget
-(section Timing) loses exactly the 93 ps by which the period shrinks.
+The corners, derates and uncertainty are release 1.1's. The budget of section
+Timing loses the 93 ps by which the period shrinks, less about 5 ps of OCV
+that the shorter path no longer carries, so about 88 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1312,8 +1340,14 @@ The corners, derates and uncertainty are release 1.1's, so the budget
      - 643
 
 About 640 ps of logic remain, against 730 ps in release 1.1. Release 1.1's
-tile kept +40.3 ps of setup at SS and its top +6.1 ps, so at 800 ps the tile
-would miss by about 55 ps and the top's internal paths by about 90 ps.
+tile kept +40.3 ps of setup at SS, so at 800 ps its netlist would miss by
+about 50 ps. At the top every port path loses the whole 93 ps (next
+section), and release 1.1's sign-off at SS shows how far each group falls
+short: the operand inputs (``op_data[1650]`` into tile 12, +6.1 ps), the
+command inputs (``cmd_valid`` into the decoder's packet register, +12.1 ps)
+and ``res_ready`` (into the converter arbiter, +15.1 ps) would all miss by
+78 to 87 ps. The top's internal paths, led by the accumulator words into the
+collectors (+15.3 ps), lose about 88 ps and would miss by about 73 ps.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -1349,8 +1383,8 @@ ports without a stream of their own keep half the period, now 400 ps.
      - 273 ps, the top's 400 ps and up to 100 ps of its wiring outside
    * - tile ``scan_out``
      - 650 ps
-     - 123 ps, the top's 400 ps and about 180 ps of return wiring through
-       the ring outside (``func`` only)
+     - 123 ps, with the top's 400 ps, about 180 ps of return wiring
+       through the ring and 70 ps of margin outside (``func`` only)
    * - other tile ports
      - 400 ps
      - 373 ps
@@ -1361,9 +1395,14 @@ ports without a stream of their own keep half the period, now 400 ps.
 The port paths therefore lose the whole 93 ps, where internal paths lose it
 only in part. The scan outputs get a share of their own in the tile because
 their path leaves a north-row tile at its north edge and runs round the ring
-to the south edge. In release 1.1 the tile left them half a period and used
-about 170 ps of it from the flop's clock to the pin, which the 800 ps cycle
-cannot carry with the return wiring behind it.
+to the south edge. In the grade's first layout, with release 1.1's half a
+period for them, the tile took 171 ps from the last chain flop's clock to
+its pin and the ring 182 ps from the tile pin to the port, and the top's
+``scan_out[1]`` missed by 12.2 ps (run ``boucle_mme_1250_layout_1``). The
+share of 650 ps holds the top's 400 ps and the measured return, and keeps
+70 ps for the strip's clock, which the port budget refers to and which may
+lag the tile flops until the ECO balances it (``scan_out`` is timed in
+``func`` like every other port).
 
 Clock, hold and Vt
 ~~~~~~~~~~~~~~~~~~
@@ -1376,7 +1415,7 @@ and does not depend on the period, except where a port budget refers it to
 the strip's clock (section Where the time comes from).
 
 The Vt limits stay at SLVT at most 28% and RVT at least 35% in each level.
-Release 1.1 uses 3% SLVT and 90% RVT in the tile. The grade may spend up to
+Release 1.1 uses 3.1% SLVT and 90.3% RVT in the tile. The grade may spend up to
 20% SLVT and keep no less than 45% RVT, so the recovery after timing keeps a
 margin to the limits, and the mix is measured after the last ECO.
 
@@ -1394,17 +1433,19 @@ Outline
 ~~~~~~~
 
 The outline follows the grade's own first synthesis at 58% utilization. The
-tile synthesized for 800 ps (run ``mme_tile_1250_synth_1``) to 15,791 cells,
+tile synthesized for 800 ps (run ``mme_tile_1250_layout_1``) to 15,791 cells,
 4,955 of them registers, and 2,673.4 um2, or 3,034.6 um2 with every flop at
 the size of its scan twin. At 58% that is a core of 72.36 um in whole rows
 and a tile of 74.52 um, release 1.1's outline, because the counters and
 adders that synthesis rebuilt for the shorter clock cost no more area than
-the cells it saved elsewhere. The die follows the tile as (4t + 59.64) x
-(4t + 151.52) um, so it stays 357.7 x 449.6 um (160,802 um2). The
+the cells it saved elsewhere. The die follows the tile as (4t + 59.616) x
+(4t + 151.47) um, with the two 11.988 um ring sides, three 11.88 um channels
+and the strip, so it stays 357.696 x 449.55 um (160,802 um2). The
 specification's goals of at most 5,860 um2 for the tile and 167,500 um2 for
-the die allow a tile of up to 76.55 um, about 5.5% of growth, which the grade
-does not need. The top synthesized to 24,713 cells of its own
-(``boucle_mme_1250_synth_1``).
+the die allow a tile of up to 76.41 um in whole rows (275 rows, 5,838.5 um2),
+about 5% of growth, which the grade does not need. The top synthesized to
+24,610 cells of its own beside the 16 tiles and 2 SRAMs
+(``boucle_mme_1250_layout_3``).
 
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1418,7 +1459,8 @@ and the Vt budget is spent only on the paths that still need it.
 *Operand inputs.* These are one path across the boundary. In release 1.1
 the top's worst path (``op_data[1650]`` into tile 12, +6.1 ps at SS) is a
 port buffer and three hold cells, 160 ps at SS, ending at a tile pin whose
-model asks 107.9 ps of setup at SS and 49.3 ps of hold at FF. A delay that
+model asks 107.9 ps of setup at SS and 49.3 ps of hold at FF, at the slews
+of that path. A delay that
 the tile's longest and shortest paths from the pin both pass through gains
 nothing wherever it stands, since the model's setup at the pin rises by as
 much. Flat timing of release 1.1 (run ``operand_paths_1``) shows which
@@ -1428,17 +1470,28 @@ skid multiplexer. The hold arc ends at the skid register (``skid_data[114]``),
 behind its load multiplexer only. The two are different branches after the
 pin's input buffer, so hold delay belongs on the skid register's branch, and
 the delay on the shared segment (one hold cell in the tile at the pin and
-the top's three) costs the long path for nothing. The same run shows that
-the top's three cells are not needed by the model at all: with them the
-pin's hold slack at FF is +42.6 ps, where about 5 ps would do. The layout
-stages before the ECO repair hold on estimated wires and before the strip's
-delay is set for the last time, and their hold buffers on these paths were
-never taken out again.
+the top's three) costs the long path for nothing. Over all 2,064 operand
+inputs, 1,657 have their two arcs at different registers, in every pairing
+of skid register, activation register and weight column. The top's three
+cells on ``op_data[1650]`` add 47.2 ps at FF and leave +42.6 ps of hold
+against the model. Without them the pin would miss by 4.6 ps, so about 42 of
+their 47 ps at FF, and about 100 of their 116 ps at SS, are spare. The
+layout stages before the ECO repair hold on estimated wires and before the
+strip's delay is set for the last time, and in release 1.1 their hold
+buffers on these paths were never taken out again: 3,585 hold cells stand
+between the 2,064 operand ports and their tile pins.
 
 *Top.* The strip's clock branch is balanced to the tile flops at SS, the
 corner of the setup limits, instead of at the mean of SS and FF, because
 the port budgets refer to the strip's clock and an operand input loses at SS
-whatever the strip lags the tile flops there. The port buffers are sized for
+whatever the strip lags the tile flops there. The balance is a trade. What
+the operand inputs and the job bus gain at SS, ``op_ready`` and the
+accumulator words into the collectors lose, since their capture or
+reference moves the same way. At FF the strip's registers then run ahead of
+the tile flops (by 16 ps in ``boucle_mme_1250_layout_3``), so the paths
+that the strip launches into the tiles, and the result outputs in flat
+timing, lose that much hold. The grade's own checks and sign-off judge
+both. The port buffers are sized for
 their wires (in release 1.1 the inputs of the inner columns are BUFx2 cells
 on about 18 fF). The fixup, converter and collector paths are synthesized
 and repaired for 800 ps as the tile's are. The ECO on the routed top takes
@@ -1447,5 +1500,18 @@ wires, so that only what the final clock needs remains.
 
 *Recovery.* After timing closes, cells return to RVT where slack allows, and
 the Vt mix is measured after the last ECO. Where a path cannot close after
-three different attempts, each with its cause, it is listed with its best
-figure, and the grade is reported at the frequency that it reaches.
+three different attempts, each with its cause, the 800 ps target stands: the
+miss is listed in ``signoff/pending`` with its best figure, and the README
+says that the grade is not signed off and at what frequency it does close.
+
+Hand-off
+~~~~~~~~
+
+The grade gets release 1.1's set of views, built from its own layouts into
+``build/views_1.2``: GDS, LEF, Liberty at SS, TT and FF, synthesized, final
+and supply-connected netlists, SPEF, SDC by mode and a Vt-mix report for each
+level, with manifests. Its port budgets, published latencies and the fabric
+clock offsets that its hold slack at FF allows, by stream, are in the
+Boucle-MME integration note, section Release 1.2, because the grade's strip
+clock and hold repair differ from release 1.1's and release 1.1's offsets do
+not carry over.

@@ -187,8 +187,11 @@ if {$setup_misses || $hold_misses} {
     source $flow_dir/port_buffers.tcl
   }
 
+  # Hold keeps the settings' margin where they give one: the sign-off takes the
+  # port budgets' reference at each corner alone, which can sit a few ps from
+  # where this session of two corners puts it.
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin 0
+  repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
   global_connect
   detailed_placement
   check_placement -verbose

@@ -12,3 +12,8 @@ set strip_buffer_ps 15.6
 # The ECO takes out every hold buffer on the operand inputs before its hold
 # repair on extracted wires.
 set eco_operand_hold_rebuild 1
+
+# The ECO's hold repair keeps 10 ps. In boucle_mme_1250_layout_3 it repaired
+# to 0 ps, and the sign-off then read ten operand inputs at FF up to 4.3 ps
+# short, against a reference register 21 ps ahead of the strip's mean.
+set eco_hold_margin 10
