@@ -68,3 +68,26 @@ mme_tile,setup_slack_ns,0.040255
 mme_tile,synth_cells,15893
 mme_tile,timed_endpoints,24954
 mme_tile,wire_length_um,90777.5
+mme_tile_1250,bench_back_to_back_macs_per_cycle,508.031
+mme_tile_1250,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile_1250,bench_contention_stall_cycles,51
+mme_tile_1250,bench_cycles,8414
+mme_tile_1250,bench_fixup_g2_cycles,17
+mme_tile_1250,bench_fixup_g5_cycles,17
+mme_tile_1250,bench_fixup_g64_cycles,17
+mme_tile_1250,bench_k128_macs_per_cycle,504.002
+mme_tile_1250,bench_k128_predicted_macs_per_cycle,504.123
+mme_tile_1250,bench_k128_round_predicted_macs_per_cycle,504.002
+mme_tile_1250,bench_macs_per_cycle,512
+mme_tile_1250,cell_area_um2,3202.85
+mme_tile_1250,core_area_um2,5235.97
+mme_tile_1250,die_area_um2,5553.23
+mme_tile_1250,excepted_endpoints,0
+mme_tile_1250,exceptions,1
+mme_tile_1250,hold_slack_ns,0.009537
+mme_tile_1250,period_ns,0.8
+mme_tile_1250,power_mw,13.7589
+mme_tile_1250,setup_slack_ns,0.027013
+mme_tile_1250,synth_cells,15791
+mme_tile_1250,timed_endpoints,24954
+mme_tile_1250,wire_length_um,90047.4
