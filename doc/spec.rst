@@ -1498,8 +1498,13 @@ and repaired for 800 ps as the tile's are. The ECO on the routed top takes
 out the operand inputs' hold buffers and repairs hold again on extracted
 wires, so that only what the final clock needs remains.
 
-*Recovery.* After timing closes, cells return to RVT where slack allows, and
-the Vt mix is measured after the last ECO. Where a path cannot close after
+*Recovery.* The Vt mix is measured on the final layouts, after the last ECO,
+by the own check. Synthesis and repair at 800 ps spent far less SLVT than the
+plan allows (7.1% in the tile and 7.5% at the top, with 79.7% and 84.6% RVT,
+in ``mme_tile_1250_signoff_2`` and ``boucle_mme_1250_layout_4``), so no step
+returns cells to RVT after timing closes: the mix keeps about 20 points of
+margin to each limit without one, and every such swap would cost setup
+margin on paths that are at +12 ps. Where a path cannot close after
 three different attempts, each with its cause, the 800 ps target stands: the
 miss is listed in ``signoff/pending`` with its best figure, and the README
 says that the grade is not signed off and at what frequency it does close.

@@ -130,14 +130,14 @@ register and ``cmd_valid`` into the decoder's packet register, all near
      - 1,888
    * - placed cells
      - 39,143
+     - not kept
      - 34,622
-     -
      - 34,011
      - 35,028
    * - SLVT / RVT
      - 5.3% / 88.3%
+     - not kept
      - 7.6% / 84.2%
-     -
      - 7.7% / 84.0%
      - 7.5% / 84.6%
    * - detailed-route markers

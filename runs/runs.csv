@@ -42,3 +42,14 @@ eco_bench_patched_2,boucle_mme,bench on patched RTL,,,,,,,,14db3ea
 release_1_1_mme_tile,mme_tile,release sign-off,40.3,0.0,8.6,,0,3172.0,18012,14db3ea
 release_1_1_boucle_mme_eco,boucle_mme,release sign-off (ECO),6.1,0.0,5.5,,0,6259.3,39143,14db3ea
 boucle_mme_signoff_8,boucle_mme,release sign-off (release 1.0 again),6.0,0.0,5.2,,0,6257.6,39127,14db3ea
+operand_paths_1,boucle_mme,operand path analysis (release 1.1),12.6,,19.9,,,,,14db3ea
+mme_tile_1250_layout_1,mme_tile_1250,route,18.5,0.0,8.0,,,3191.1,18027,1efbcad
+mme_tile_1250_layout_2,mme_tile_1250,route,23.3,0.0,8.4,,,3202.8,18183,1efbcad
+boucle_mme_1250_layout_1,boucle_mme_1250,final,-12.2,-91.6,10.3,,0,,,1efbcad
+boucle_mme_1250_layout_2,boucle_mme_1250,final,7.3,0.0,10.4,,0,5960.8,34622,9057627
+boucle_mme_1250_layout_3,boucle_mme_1250,final,11.9,0.0,10.4,,0,5968.8,34011,9057627
+operand_paths_2,boucle_mme_1250,operand path analysis (grade layout 3),20.3,,17.0,,,,,9057627
+mme_tile_1250_signoff_1,mme_tile_1250,sign-off (record),27.0,0.0,9.5,,0,3202.8,18183,1efbcad
+boucle_mme_1250_signoff_1,boucle_mme_1250,sign-off stopped after slack failed,,,-4.3,,,,,9057627
+boucle_mme_1250_layout_4,boucle_mme_1250,final,11.7,0.0,14.1,,0,6002.3,35028,23eccf7
+mme_tile_1250_signoff_2,mme_tile_1250,sign-off (record),27.0,0.0,9.5,,0,3202.8,18183,23eccf7

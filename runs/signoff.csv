@@ -22,6 +22,29 @@ boucle_mme,setup_slack_ns,0.00605
 boucle_mme,synth_cells,26749
 boucle_mme,timed_endpoints,52889
 boucle_mme,wire_length_um,655948
+boucle_mme_1250,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_1250,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_1250,bench_contention_stall_cycles,51
+boucle_mme_1250,bench_cycles,8414
+boucle_mme_1250,bench_fixup_g2_cycles,17
+boucle_mme_1250,bench_fixup_g5_cycles,17
+boucle_mme_1250,bench_fixup_g64_cycles,17
+boucle_mme_1250,bench_k128_macs_per_cycle,504.002
+boucle_mme_1250,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_1250,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_1250,bench_macs_per_cycle,512
+boucle_mme_1250,cell_area_um2,6002.27
+boucle_mme_1250,core_area_um2,159063
+boucle_mme_1250,die_area_um2,160802
+boucle_mme_1250,excepted_endpoints,0
+boucle_mme_1250,exceptions,1
+boucle_mme_1250,hold_slack_ns,0.001437
+boucle_mme_1250,period_ns,0.8
+boucle_mme_1250,power_mw,257.801
+boucle_mme_1250,setup_slack_ns,0.009804
+boucle_mme_1250,synth_cells,24610
+boucle_mme_1250,timed_endpoints,52889
+boucle_mme_1250,wire_length_um,676189
 boucle_mme_eco,bench_back_to_back_macs_per_cycle,508.031
 boucle_mme_eco,bench_back_to_back_predicted_macs_per_cycle,508.031
 boucle_mme_eco,bench_contention_stall_cycles,51
