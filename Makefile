@@ -162,9 +162,10 @@ signoff-1.0:
 	$(call signoff_verdicts,mme_tile boucle_mme,$(SIGNOFF_LOGS),$(VIEWS_OUT))
 
 # README pictures, scaled from the layout flow's own pictures: the routed top
-# (release 1.1's, which differs from release 1.0's only in the ECO's cells) and
-# the ECO's part of the strip
+# (release 1.1's, which differs from release 1.0's only in the ECO's cells),
+# the ECO's part of the strip and the routed top of the 1.25 GHz grade
 .PHONY: doc-picture
-doc-picture: build/boucle_mme_eco/routed.png build/boucle_mme_eco/eco_detail.png
+doc-picture: build/boucle_mme_eco/routed.png build/boucle_mme_eco/eco_detail.png build/boucle_mme_1250/routed.png
 	convert build/boucle_mme_eco/routed.png -resize 560x doc/images/boucle_mme_routed.png
 	convert build/boucle_mme_eco/eco_detail.png -resize 220x doc/images/boucle_mme_eco_detail.png
+	convert build/boucle_mme_1250/routed.png -resize 360x doc/images/boucle_mme_1250_routed.png

@@ -314,9 +314,9 @@ runs named check it on the patched design.
      - medium
      - The section gives the spare share with its figures. The grade's ECO
        takes every hold buffer off the operand inputs and its hold repair
-       on extracted wires puts back what the final clock needs (1,001 cells
-       against release 1.1's 3,585).
-     - ``operand_paths_2`` and the grade's top sign-off at FF
+       on extracted wires puts back what the final clock needs (1,888 cells
+       with 10 ps of margin, against release 1.1's 3,585).
+     - ``operand_paths_3`` and the grade's top sign-off at FF
    * - 25
      - The ECO moved the strip's delay in steps of 12 ps, one buffer's worth
        at the mean of the corners, while balancing at SS, where a buffer is

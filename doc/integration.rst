@@ -8,9 +8,14 @@ top logic and two ``fakeram_256x128`` SRAMs. The die is derived in the
 Boucle-MME specification, section Floorplan, and the ports and their rules are
 in the Boucle-MME interface.
 
-Two releases are delivered. Release 1.1 is the current one and differs from
-release 1.0 only in the CLEAR command (section Errors and CLEAR), made as an
-ECO of 17 cells on release 1.0's routed top. The tile is the same in both.
+Two releases are delivered at 1.12 GHz, and a speed grade of the newer one.
+Release 1.1 is the current one and differs from release 1.0 only in the
+CLEAR command (section Errors and CLEAR), made as an ECO of 17 cells on
+release 1.0's routed top. The tile is the same in both. Release 1.2 is
+release 1.1's engine at 1.25 GHz (800 ps), laid out again at both levels
+with the same pins, outline and function. Sections up to Release 1.1 figures
+describe releases 1.0 and 1.1, and section Release 1.2 gives what differs in
+the grade.
 
 Each measured figure in this note names the run that made it, and each
 subject keeps its figures in one table. Most come from the release run
@@ -595,6 +600,170 @@ command's runs of the two releases and the own checks on them.
      - as in the tables above
      - the same
      -
+
+Release 1.2
+-----------
+
+Release 1.2 is a second pair of hard macros with release 1.1's ports, pin
+places, outline (357.696 x 449.55 um, tiles of 74.52 um), function and
+registers, implemented for an 800 ps clock. A chip takes either release 1.1
+or release 1.2, not both in one socket: their Liberty views differ. Its views
+are built by ``make views-1.2`` into ``build/views_1.2/mme_tile`` and
+``build/views_1.2/boucle_mme``, with the same files and manifests as release
+1.1's, and its sign-off configurations are ``signoff/mme_tile_1250.toml`` and
+``signoff/boucle_mme_1250.toml``.
+
+``clk`` runs at 800 ps in functional mode and 10 ns in scan shift. The port
+budgets stay in picoseconds, because they are the fabric's share and do not
+shrink with the period, and the ports without a stream of their own take
+half the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 10 12 20 20
+
+   * - stream
+     - ports
+     - budget
+     - left inside the macro
+     - setup slack at SS, inputs and outputs
+     - hold slack at FF, inputs and outputs
+   * - operand
+     - ``op_data``, ``op_valid``, ``op_ready``
+     - 400 ps
+     - 373 ps
+     - 27.1 and 62.8 ps
+     - 11.4 and 52.9 ps
+   * - command
+     - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - 360 ps
+     - 413 ps
+     - 19.9 and 148.5 ps
+     - 24.4 and 71.0 ps
+   * - result
+     - ``res_*``
+     - 445 ps
+     - 328 ps
+     - 27.8 and 70.0 ps
+     - 14.6 and 48.4 ps
+   * - other
+     - ``rst_n``, ``busy``, ``cmd_error``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - 400 ps
+     - 373 ps
+     - 33.9 and 74.8 ps
+     - 33.1 and 49.4 ps
+   * - all ports in ``shift``
+     - all
+     - 3 ns
+     - about 7 ns
+     - see section Release 1.2 figures below
+     - not recorded by mode
+
+The slacks are the grade top's worst port of each stream against these
+budgets, timed by the views' comparison on the layout's own parasitics
+without derates (``build/views_1.2/work/boucle_mme/compare``), on the layout
+of ``boucle_mme_1250_layout_4``, which ``boucle_mme_1250_signoff_2`` signed
+off. The mean clock arrival at the top's
+registers, which the budgets count from, is 409.0 ps at SS and 256.6 ps at
+FF on the same parasitics.
+
+The grade's strip clock is balanced to the tile flops at SS, and its
+operand inputs carry about half of release 1.1's hold cells, so its hold
+slacks at FF, and with them the fabric clock offsets, differ from release
+1.1's. With the rules of section Fabric clock offset (d the fabric's own
+minimum clock-to-output and wire, h its hold time):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 26 32
+
+   * - stream
+     - hold slack at FF, inputs and outputs
+     - fabric clock allowed, inputs early and outputs late
+     - for 50 ps either side
+   * - operand
+     - 11.4 and 52.9 ps
+     - 11.4 ps early, 52.9 ps late
+     - d at least 38.6 ps at the inputs, h at most 2.9 ps at ``op_ready``
+   * - command
+     - 24.4 and 71.0 ps
+     - 24.4 ps early, 71.0 ps late
+     - d at least 25.6 ps at the inputs
+   * - result
+     - 14.6 and 48.4 ps
+     - 14.6 ps early, 48.4 ps late
+     - d at least 35.4 ps at ``res_ready``, and 1.6 ps plus h of extra
+       delay on the result wires, or a capturing register clocked at most
+       48.4 ps less h after the mean
+   * - other
+     - 33.1 and 49.4 ps
+     - 33.1 ps early, 49.4 ps late
+     - d at least 16.9 ps at the inputs, and 0.6 ps plus h at the outputs
+
+Release 1.2 figures
+~~~~~~~~~~~~~~~~~~~
+
+The grade's figures beside release 1.1's, from the sign-off command's record
+runs of the grade (``mme_tile_1250_signoff_2``, ``boucle_mme_1250_signoff_2``)
+and the own checks on the same layouts (``grade_own_checks_1``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - ``release_1_1``
+     - release 1.2
+     - limit
+   * - period in ``func``
+     - 893 ps
+     - 800 ps
+     -
+   * - setup slack at SS, whole macro
+     - +6.1 ps
+     - +9.8 ps
+     - 0
+   * - hold slack at FF, whole macro
+     - +5.5 ps
+     - +1.4 ps
+     - 0
+   * - flat timing, setup at SS and hold at FF
+     - +12.6 and +2.5 ps
+     - +14.6 and +5.8 ps
+     - 0
+   * - mean clock arrival at the top's registers, SS / TT / FF
+     - 413 / 315 / 263 ps
+     - 415.6 / 318.3 / 266.2 ps
+     -
+   * - setup slack in ``shift`` at SS, whole macro
+     - +4,854 ps
+     - +5,564 ps
+     - 0
+   * - port registers, largest distance from the mean at SS
+     - 17.9 ps
+     - 9.6 ps
+     - 40 ps
+   * - clock insertion and skew across the hierarchy at SS
+     - 463.0 and 33.9 ps
+     - 465.9 and 38.0 ps
+     - 595 and 100 ps
+   * - static IR drop of the top (SRAMs at 8 and 9 mW)
+     - 1.73%
+     - 1.93% VDD, 1.96% VSS
+     - 2.5%
+   * - power at TT, workload, whole macro
+     - 227.7 mW
+     - 257.8 mW
+     -
+   * - placed cells of the top, cells of all levels
+     - 39,143 and 280,993
+     - 35,028 and 277,167
+     -
+   * - Vt mix of the tile and the top, SLVT / RVT
+     - 3.1 / 90.3% and 5.3 / 88.3%
+     - 7.1 / 79.7% and 7.5 / 84.6%
+     - at most 28 / at least 35%
 
 Estimates from the SRAM model
 -----------------------------

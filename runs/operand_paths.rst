@@ -1,5 +1,5 @@
-operand_paths_1 and _2: the operand inputs as one path across the boundary
-==========================================================================
+operand_paths_1 to _3: the operand inputs as one path across the boundary
+=========================================================================
 
 ``scripts/operand_paths.py`` times every operand input of the whole engine
 flat (the top's netlist with the tile's netlist in each of the 16 instances,
@@ -13,8 +13,9 @@ the top's netlist. Each session took about 10 s on 4 threads.
 ``operand_paths_1`` ran on release 1.1 as signed off in ``release_1_1``
 (the sign-off's exported netlists and SPEF of ``mme_tile`` and
 ``boucle_mme_eco``). ``operand_paths_2`` ran on the grade's layouts of
-``mme_tile_1250_layout_2`` and ``boucle_mme_1250_layout_3`` (the flows'
-netlists and SPEF).
+``mme_tile_1250_layout_2`` and ``boucle_mme_1250_layout_3``, and
+``operand_paths_3`` on ``boucle_mme_1250_layout_4``, the grade's signed-off
+top (the flows' netlists and SPEF).
 
 Which registers set the two arcs
 --------------------------------
@@ -35,19 +36,19 @@ ahead of it, the port buffer, the top's three hold cells (116 ps at SS,
 SS), is shared, so its delay lengthens the setup path as much as the hold
 path. Over all ports::
 
-  setup arc ends at / hold arc ends at: ports      release 1.1   grade
+  setup arc ends at / hold arc ends at: ports      release 1.1   grade (_3)
     skid register / activation register                  688     192
-    weight column / skid register                        464     762
-    activation register / skid register                  272     526
-    weight column / weight column                        263      79
-    skid register / weight column                        233      89
-    skid register / skid register                        128     336
+    weight column / skid register                        464     749
+    activation register / skid register                  272     502
+    weight column / weight column                        263      75
+    skid register / weight column                        233      93
+    skid register / skid register                        128     373
     activation register / activation register              0      64
     sequencer register / sequencer register               16      16
-  ports whose two arcs end at different registers       1657    1569
+  ports whose two arcs end at different registers       1657    1536
 
 The arcs part at different registers on most pins, but in every pairing: on
-617 of the grade's ports (and 1,049 of release 1.1's) the skid register sets
+658 of the grade's ports (and 1,049 of release 1.1's) the skid register sets
 the setup arc, so delay on the skid branch is not free there.
 
 Model arcs and hold cells, before and after
@@ -58,7 +59,7 @@ Model arcs and hold cells, before and after
 
    * - figure (ps, first table entry)
      - release 1.1
-     - grade
+     - grade (``operand_paths_3``)
    * - setup arc at SS, mean / max over the 129 pins
      - 53.6 / 177.2
      - 16.2 / 82.0
@@ -73,13 +74,19 @@ Model arcs and hold cells, before and after
      - 81
    * - top hold cells between the 2,064 operand ports and their pins
      - 3,585 (831 ports with 3, 65 with 4)
-     - 1,001 (895 ports with 1, 53 with 2)
+     - 1,888 (420 ports with 1, 680 with 2, 36 with 3); 1,001 in
+       ``operand_paths_2``, before the ECO kept 10 ps of hold margin
    * - worst operand setup, flat at SS (period)
      - +12.6 (893), ``op_valid[1]`` into ``job_left[2]``
-     - +20.3 (800), ``op_valid[6]`` into ``block_left[6]``
+     - +13.0 (800), ``op_data[1911]`` into a weight column of tile 14
+       (+20.3 in ``operand_paths_2``)
    * - worst operand hold, flat at FF
      - +19.9, ``op_valid[0]`` into ``skid_full``
-     - +17.0, ``op_data[1422]`` into ``skid_data[14]``
+     - +22.5, ``op_valid[0]`` into ``block_left[1]``
+   * - the same in the sign-off, with the tile's model
+     - setup +6.1 at SS, hold +5.5 at FF
+     - setup +9.8 at SS (``op_data[1119]``), hold +1.4 at FF
+       (``op_valid[0]``), ``boucle_mme_1250_signoff_2``
 
 What was done with it
 ---------------------
@@ -90,14 +97,17 @@ stages set and nothing took out. The grade's top sizes the port buffers for
 their wires, balances the strip's clock at SS, and its ECO takes every hold
 buffer off the operand inputs (5,026 in ``boucle_mme_1250_layout_3``) and
 lets the hold repair on extracted wires put back what the final clock needs
-(1,001). The tile synthesized for 800 ps has a much shorter setup arc at its
+(1,001 at a margin of 0 ps, 1,888 at the 10 ps that the sign-off's reference
+needs). The tile synthesized for 800 ps has a much shorter setup arc at its
 operand pins (its staging multiplexers are faster), and its hold arc at FF
 rose by 12 ps, which the top's one hold cell per port on about half of the
 ports covers.
 
 Not done: the tile's own 81 hold cells on the shared segment of its pins
 were not moved onto the branches that need them, and no hold delay was added
-on the skid register's branch. The operand inputs close without it (+20.3 ps
-flat at SS), and on 617 ports the skid register sets the setup arc, so each
-pin would need its own choice of branch. It stays open, with its figure, in
+on the skid register's branch. The operand inputs close without it (+13.0 ps
+flat at SS, +9.8 ps in the sign-off), and on 658 ports the skid register sets
+the setup arc, so each pin would need its own choice of branch. With the
+top's hold cells at about one a port, this is where the grade's operand
+margin would come from next. It stays open, with its figure, in
 the README.

@@ -53,3 +53,6 @@ mme_tile_1250_signoff_1,mme_tile_1250,sign-off (record),27.0,0.0,9.5,,0,3202.8,1
 boucle_mme_1250_signoff_1,boucle_mme_1250,sign-off stopped after slack failed,,,-4.3,,,,,9057627
 boucle_mme_1250_layout_4,boucle_mme_1250,final,11.7,0.0,14.1,,0,6002.3,35028,23eccf7
 mme_tile_1250_signoff_2,mme_tile_1250,sign-off (record),27.0,0.0,9.5,,0,3202.8,18183,23eccf7
+operand_paths_3,boucle_mme_1250,operand path analysis (grade layout 4),13.0,,22.5,,,,,23eccf7
+release_1_1_rebuild,boucle_mme,release 1.1 rebuilt after the grade's changes (DEFs byte for byte),,,,,,,,23eccf7
+grade_own_checks_1,boucle_mme_1250,own checks (all PASS),14.6,,5.8,,,,,a241142

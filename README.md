@@ -7,7 +7,9 @@ k-group) pairs is split evenly over sixteen hardened compute tiles, whatever
 the block boundaries. Blocks that fall across tiles wait in a partial buffer of
 two SRAMs until a fixup unit adds their segments exactly, in K order, and
 converts each output once. Results are bit-exact and do not depend on the
-split. The engine sustains 512 MACs a cycle.
+split. The engine sustains 512 MACs a cycle. Release 1.2 is a 1.25 GHz
+(800 ps) speed grade of release 1.1, laid out again at both levels with the
+same function, pins and outline.
 
 ![Routed top level](doc/images/boucle_mme_routed.png)
 
@@ -17,6 +19,105 @@ with the command decoder, splitter, column collectors, partial buffer, fixup
 and result stream. The picture is the routed top of release 1.1 (run
 `release_1_1`), which `make doc-picture` scales from the layout flow's own
 picture. It differs from release 1.0's only in the ECO's 17 cells.
+
+## Release 1.2: the 1.25 GHz grade
+
+Release 1.2 is release 1.1's engine for the accelerator's high-bin parts,
+at 1.25 GHz (800 ps). It has release 1.1's RTL (the tile from `rtl/`, the
+top from the patched copy in `build/eco`), bench, pins and outline, and its
+own implementation of both levels: constraints at 800 ps
+(`constraints/mme_tile_1250.sdc`, `constraints/boucle_mme_1250.sdc`), layout
+settings (`flow/mme_tile_1250/config.mk`, `flow/boucle_mme_1250/settings.tcl`)
+and build folders (`build/mme_tile_1250`, `build/boucle_mme_1250`), signed
+off by `signoff/mme_tile_1250.toml` and `signoff/boucle_mme_1250.toml` on the
+grade's locked limits. The specification derives its budgets in section
+Release 1.2: the port budgets stay in picoseconds (operand 400, command 360,
+result 445 ps, the others half the period), so the port paths lose the whole
+93 ps, and the outline from the grade's first synthesis at 58% is release
+1.1's (tiles of 74.52 um, a die of 160,802 um2).
+
+Where the time came from (`runs/mme_tile_1250_layout.rst`,
+`runs/boucle_mme_1250_layout.rst`, `runs/operand_paths.rst`):
+
+- The tile, synthesized and repaired for 800 ps at the higher effort, needs
+  no more area; its down-counters no longer lead, and its scan outputs get a
+  share of their own in `func` (650 ps outside), since they return from the
+  north row through the ring.
+- The operand inputs were treated as one path across the boundary. Flat
+  timing of release 1.1 shows the tile pin's setup arc at a weight-column
+  register behind the skid multiplexer and its hold arc at the skid
+  register, and that the delay ahead of the fork (port buffer, the top's
+  three hold cells, a tile hold cell) was the cost. The grade's top sizes
+  its port buffers for their wires (at placement and again on extracted
+  wires), balances the strip's clock at SS, and its ECO takes all 5,026 hold
+  buffers off the operand inputs and repairs hold again on extracted wires
+  with 10 ps of margin: 1,888 remain, against release 1.1's 3,585.
+
+![Routed top of the grade](doc/images/boucle_mme_1250_routed.png)
+
+The figures below are those of the grade's record sign-off runs,
+`mme_tile_1250_signoff_2` and `boucle_mme_1250_signoff_2` (both SIGNOFF PASS,
+`runs/mme_tile_1250_signoff.rst`), and of the own checks on the same layouts
+(`grade_own_checks_1`, every check PASS), at commit a241142. The release run
+of both products from a clean clone (`release_1_2`) is recorded in
+`runs/release_1_2.rst` once it has ended.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock | 800 ps in `func`, 10 ns in `shift` | both levels signed off at 800 ps | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_1250_signoff_2`, bench `test=workload` |
+| back-to-back jobs, K = 256 / one job, K = 128 | 508.031 / 504.002 predicted | 508.031 / 504.002 | `boucle_mme_1250_signoff_2`, bench |
+| fixup, two segments | 20 cycles | 17 from the macro write | `boucle_mme_1250_signoff_2`, bench `test=fixup` |
+| tile die area | at most 5,860 um2 | 5,553.2 um2 (74.52 um square) | `mme_tile_1250_signoff_2` |
+| top die area | at most 167,500 um2 | 160,802 um2 (357.696 x 449.55 um) | `boucle_mme_1250_signoff_2` |
+| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.6% final; 11.88 um | own check `final_floorplan`, `grade_own_checks_1` |
+| cells of all levels | about 448,000 planned | 277,167 | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+| tile setup slack, SS | 0 | +27.0 ps | `mme_tile_1250_signoff_2` |
+| tile hold slack, FF | 5 ps kept for flat timing | +9.5 ps | `mme_tile_1250_signoff_2` |
+| top setup slack, SS | 0 | +9.8 ps (`op_data[1119]` into tile 8) | `boucle_mme_1250_signoff_2` |
+| top hold slack, FF | 0 | +1.4 ps (`op_valid[0]` into tile 0) | `boucle_mme_1250_signoff_2` |
+| shift-mode setup, SS | 0 | tile +6,660 ps, top +5,564 ps | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +14.6 / +138.9 ps, hold +26.3 / +5.8 ps | own check `flat_timing`, `grade_own_checks_1` |
+| clock insertion to any flop, SS | 595 ps | 465.9 ps | own check `flat_timing`, `grade_own_checks_1` |
+| skew across the hierarchy, SS | 100 ps | 38.0 ps | own check `flat_timing`, `grade_own_checks_1` |
+| top clock latency at its registers | 500 ps planned at SS | 415.6 ps at SS, 318.3 at TT, 266.2 at FF (mean) | `boucle_mme_1250_signoff_2` |
+| tile clock pin to its flops, SS | 200 ps | 146.3 ps mean | `mme_tile_1250_signoff_2` |
+| static IR drop, tile | 0.5% | 0.333% VDD, 0.357% VSS | `mme_tile_1250_signoff_2` |
+| static IR drop, top (SRAMs at 9.0 mW) | 2.5% | 1.93% VDD, 1.96% VSS (estimate) | `boucle_mme_1250_signoff_2` |
+| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 7.1%, RVT 79.7% | own check `vt_mix`, `grade_own_checks_1` |
+| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 7.5%, RVT 84.6% | own check `vt_mix`, `grade_own_checks_1` |
+| DRC and router markers | none | 0 and 0 at both levels | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `grade_own_checks_1` |
+| power at TT, workload | | tile 13.76 mW, top 257.8 mW with the tiles | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+
+Closed in release 1.2: the specification's section on the grade with its
+review (rows 20 to 33 of `doc/design_review.rst`), constraints at 800 ps by
+mode and interface, the two sign-off configurations on the locked limits,
+both levels to SIGNOFF PASS, the operand paths' analysis and fix
+(`runs/operand_paths.rst`: the tile model's arcs and the top's hold cells
+before and after), the own checks on the grade's layouts, the grade's views
+(`make views-1.2`), its section in the integration note (port budgets,
+latencies, fabric clock offsets by stream), CI for the grade, and release 1.1
+rebuilding byte for byte (`runs/release_1_1_rebuild.rst`).
+
+Open in release 1.2, with their figures:
+
+- Hold at the top is thinner than release 1.1's: +1.4 ps at FF at
+  `op_valid[0]` in the sign-off, with the tile's model, and +5.8 ps in flat
+  timing. The fabric's clock may be off the published latency by only
+  11.4 ps early at the operand inputs and 48.4 ps late at the result
+  outputs (integration note, section Release 1.2).
+- The tile's 81 hold cells on the shared segment of its operand pins were
+  not moved onto the branches that need them, and no hold delay was added on
+  the skid register's branch (`runs/operand_paths.rst`). The top carries
+  1,888 hold cells on its operand inputs instead, and its worst operand
+  input keeps +9.8 ps of setup at SS.
+- No Vt recovery step runs after timing: the mix after the last ECO (SLVT
+  7.1% and 7.5%, RVT 79.7% and 84.6%) keeps about 20 points to each limit
+  without one.
+- The release 1.1 items below that are not release-specific (SRAM model,
+  DRC windows, the tile clock rule, outer collectors, the lock in a clone
+  outside the project folder) hold for the grade as well.
 
 ## Release 1.1
 
@@ -51,9 +152,11 @@ layout and built release 1.1's hand-off views (run `release_1_1`, 56 minutes,
 | own check `reset_unknowns` (patched RTL) | PASS |
 | hand-off views of both levels (`make views-1.1`) | built, with manifests |
 
-Commits after 14db3ea change only documents and run records.
-`signoff/pending` is empty. To build and sign off release 1.1, run
-`make signoff`; for release 1.0, `make signoff-1.0`. Release 1.0's top
+Commits after 14db3ea up to the grade's change only documents and run
+records, and the grade's changes leave release 1.1's final DEFs byte for byte
+as released (`runs/release_1_1_rebuild.rst`). To build and sign off release
+1.1 alone, run `make signoff-1.1` (at 14db3ea it was `make signoff`); for
+release 1.0, `make signoff-1.0`. Release 1.0's top
 configuration `signoff/boucle_mme.toml` is kept, and with the lock now
 holding the released RTL and bench it passes again with the release bars
 (run `boucle_mme_signoff_8`, `runs/boucle_mme_signoff_8.rst`).
@@ -128,7 +231,7 @@ once after that, in the tile's sequencer (commit 672ff40), because the tile
 bench's `test=port_hold` failed: the tile ignored a job pulse while the
 running job's last beat waited in the skid register.
 
-## Targets and measured results
+## Targets and measured results, release 1.1
 
 Sign-off figures are the command's own, from release 1.1's release run
 `release_1_1` (commit 14db3ea): the tile's and the ECO's top's; the bench
@@ -187,10 +290,22 @@ equivalence checks, routes the tile far enough to write the views the top is
 placed with, places the top with its floorplan check, runs the early sign-off
 on both placed levels, runs the sign-off command's lock, design, bench and
 mutant checks at both levels of release 1.0, and the lock, design and bench
-checks of release 1.1 on the patched copy (`make eco-copy`). It takes about
-13 minutes on 15 cores.
+checks of release 1.1 on the patched copy (`make eco-copy`), and for the
+1.25 GHz grade the lock check of both its configurations, its tile through
+global and detailed placement with the floorplan, scan and equivalence checks
+(the placed netlist against the RTL) and the early sign-off on the placed
+tile (`make check-grade`). The grade's design and bench files are release
+1.1's, so their bench runs once, under release 1.1's configurations. It takes
+about 15 minutes on 15 cores.
 
-`make signoff` builds and signs off release 1.1. It rebuilds both levels of
+`make signoff` builds and signs off every product that the repository
+holds: release 1.1 as below, then the grade (`make signoff-1.2` alone), whose
+both levels are built from the checkout to GDS (`make grade-tile-final
+grade-tile-abstract grade-top-gds`), signed off with the release bars
+(`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by
+every own check (into `build/own_checks_boucle_mme_1250`) and given their
+views (`make views-1.2`, into `build/views_1.2/`). `make signoff-1.1` builds
+and signs off release 1.1 alone. It rebuilds both levels of
 release 1.0 from the checkout to GDS, applies the ECO to the top
 (`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch
 data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS),
@@ -204,10 +319,10 @@ patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into
 `build/views/`, with a manifest for each level). `make signoff-1.0` does the
 same for release 1.0 (`signoff/boucle_mme.toml`, own checks into
 `build/own_checks`, views into `build/views_1.0/`). Each runs outside CI and
-takes about an hour. The release bars refuse to renew `runs/signoff.csv`, so
-after a change that moves the figures, `make signoff-record` signs off the
-built layouts once without them and records the figures of all three
-configurations.
+takes about an hour, and `make signoff` about two. The release bars refuse
+to renew `runs/signoff.csv`, so after a change that moves the figures,
+`make signoff-record` signs off the built layouts once without them and
+records the figures of all five configurations.
 
 Required tools: the `signoff` command (the project's sign-off), and the
 synthesis, place-and-route, simulation and equivalence tools that
