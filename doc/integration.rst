@@ -33,7 +33,8 @@ Hand-off views
 routed databases (the top's from the ECO's layout) and writes them to
 ``build/views/mme_tile`` and ``build/views/boucle_mme``, and ``make signoff``
 builds them after the sign-off runs. ``make views`` and ``make signoff-1.0``
-write release 1.0's to ``build/views_1.0``. Each folder holds
+write release 1.0's to ``build/views_1.0``, and ``make views-1.2`` the
+grade's to ``build/views_1.2`` (section Release 1.2). Each folder holds
 a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
 that built it. The tile's views in ``build/mme_tile/views``, which the top's
 flow reads, come from the same script and are identical in content.

@@ -1273,13 +1273,13 @@ Release 1.2: the 1.25 GHz grade
 
 Release 1.2 is a speed grade of release 1.1 for the accelerator's high-bin
 parts: the same engine at 1.25 GHz (800 ps). Its function, bench, pins and
-floorplan are release 1.1's. It has no RTL of its own. The tile is built from ``rtl/`` and the top from the patched
-copy in ``build/eco``, as release 1.1 is, and both levels are implemented
-again for the shorter period in build folders of their own
-(``build/mme_tile_1250``, ``build/boucle_mme_1250``). Release 1.1 stays as
-released and keeps rebuilding byte for byte. The grade's sign-off
-configurations are ``mme_tile_1250`` and ``boucle_mme_1250``. Their module
-names stay ``mme_tile`` and ``boucle_mme``.
+floorplan are release 1.1's. It has no RTL of its own. The tile is built from
+``rtl/`` and the top from the patched copy in ``build/eco``, as release 1.1
+is, and both levels are implemented again for the shorter period in build
+folders of their own (``build/mme_tile_1250``, ``build/boucle_mme_1250``).
+Release 1.1 stays as released and keeps rebuilding byte for byte. The grade's
+sign-off configurations are ``mme_tile_1250`` and ``boucle_mme_1250``. Their
+module names stay ``mme_tile`` and ``boucle_mme``.
 
 The specification's targets for the grade differ from release 1.1's in these
 items only. Everything else (corners, derates, uncertainty, the operand,
@@ -1415,9 +1415,9 @@ and does not depend on the period, except where a port budget refers it to
 the strip's clock (section Where the time comes from).
 
 The Vt limits stay at SLVT at most 28% and RVT at least 35% in each level.
-Release 1.1 uses 3.1% SLVT and 90.3% RVT in the tile. The grade may spend up to
-20% SLVT and keep no less than 45% RVT, so the recovery after timing keeps a
-margin to the limits, and the mix is measured after the last ECO.
+Release 1.1 uses 3.1% SLVT and 90.3% RVT in the tile. The grade may spend up
+to 20% SLVT and keep no less than 45% RVT, so a recovery after timing would
+keep a margin to the limits, and the mix is measured after the last ECO.
 
 Power and IR
 ~~~~~~~~~~~~
@@ -1426,8 +1426,10 @@ Dynamic power scales with the clock. The workload's TT power at the top is
 expected near 260 mW (227.7 mW at 1.12 GHz, scaled by 1250/1120, plus the
 leakage of the added SLVT cells). Each SRAM is taken as 9.0 mW, the 8 mW
 figure scaled to 1.25 GHz and rounded up. The static drop is expected near
-2.0% at the top and 0.3% in the tile, inside the 2.5% and 0.5% split. IR
-results that rest on the SRAM figure are estimates.
+2.0% at the top and 0.3% in the tile, inside the 2.5% and 0.5% split. The
+record runs measured 257.8 mW, 1.93% and 1.96% at the top and 0.333% and
+0.357% in the tile (``boucle_mme_1250_signoff_2``, ``mme_tile_1250_signoff_2``).
+IR results that rest on the SRAM figure are estimates.
 
 Outline
 ~~~~~~~
@@ -1450,64 +1452,66 @@ about 5% of growth, which the grade does not need. The top synthesized to
 Where the time comes from
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-*Tile.* Release 1.1's worst tile paths are the sequencer's down-counters
-(``job_left``, ``block_left``), which synthesis built for 893 ps as ripple
-chains, and the reduction trees' last adder. Synthesized and repaired for
-800 ps with a higher effort, the same RTL gets parallel structures there,
-and the Vt budget is spent only on the paths that still need it.
+*Tile.* Release 1.1's worst routed tile paths end at the sequencer's
+down-counters (``job_left[28]``, +27.2 ps at 893 ps on the flow's extraction)
+and at the reduction trees' sums (``sum[24]``, +37.6 ps). Synthesized and
+repaired for 800 ps at the higher effort, the same RTL builds the counters'
+next state from two levels of OA332 gates behind ``op_valid``, and the ten
+worst routed paths at SS are port paths at the tile's 500 ps operand budget
+and one scan output (``mme_tile_1250_layout_2``). The tile signs off at +27.0
+ps with 7.1% SLVT (``mme_tile_1250_signoff_2``).
 
-*Operand inputs.* These are one path across the boundary. In release 1.1
-the top's worst path (``op_data[1650]`` into tile 12, +6.1 ps at SS) is a
-port buffer and three hold cells, 160 ps at SS, ending at a tile pin whose
-model asks 107.9 ps of setup at SS and 49.3 ps of hold at FF, at the slews
-of that path. A delay that
-the tile's longest and shortest paths from the pin both pass through gains
-nothing wherever it stands, since the model's setup at the pin rises by as
-much. Flat timing of release 1.1 (run ``operand_paths_1``) shows which
-registers set the two arcs of that pin. The setup arc ends at a weight-column
-register of the staging (``g_buffer[1].g_quarter[2].column[50]``), behind the
-skid multiplexer. The hold arc ends at the skid register (``skid_data[114]``),
-behind its load multiplexer only. The two are different branches after the
-pin's input buffer, so hold delay belongs on the skid register's branch, and
-the delay on the shared segment (one hold cell in the tile at the pin and
-the top's three) costs the long path for nothing. Over all 2,064 operand
-inputs, 1,657 have their two arcs at different registers, in every pairing
-of skid register, activation register and weight column. The top's three
-cells on ``op_data[1650]`` add 47.2 ps at FF and leave +42.6 ps of hold
-against the model. Without them the pin would miss by 4.6 ps, so about 42 of
-their 47 ps at FF, and about 100 of their 116 ps at SS, are spare. The
-layout stages before the ECO repair hold on estimated wires and before the
-strip's delay is set for the last time, and in release 1.1 their hold
-buffers on these paths were never taken out again: 3,585 hold cells stand
-between the 2,064 operand ports and their tile pins.
+*Operand inputs.* These are one path across the boundary. In release 1.1 the
+top's worst path (``op_data[1650]`` into tile 12, +6.1 ps at SS) is a port
+buffer and three hold cells, 160 ps at SS, ending at a tile pin whose model
+asks 107.9 ps of setup at SS and 49.3 ps of hold at FF, at the slews of that
+path. A delay that the tile's longest and shortest paths from the pin both
+pass through gains nothing wherever it stands, since the model's setup at the
+pin rises by as much. Flat timing of release 1.1 (run ``operand_paths_1``)
+shows which registers set the two arcs of that pin. The setup arc ends at a
+weight-column register of the staging
+(``g_buffer[1].g_quarter[2].column[50]``), behind the skid multiplexer. The
+hold arc ends at the skid register (``skid_data[114]``), behind its load
+multiplexer only. The two are different branches after the pin's input buffer,
+so hold delay belongs on the skid register's branch, and the delay on the
+shared segment (one hold cell in the tile at the pin and the top's three)
+costs the long path for nothing. Over all 2,064 operand inputs, 1,657 have
+their two arcs at different registers, in every pairing of skid register,
+activation register and weight column. The top's three cells on
+``op_data[1650]`` add 47.2 ps at FF and leave +42.6 ps of hold against the
+model. Without them the pin would miss by 4.6 ps, so about 42 of their 47 ps
+at FF, and about 100 of their 116 ps at SS, are spare. The layout stages
+before the ECO repair hold on estimated wires and before the strip's delay is
+set for the last time, and in release 1.1 their hold buffers on these paths
+were never taken out again: 3,585 hold cells stand between the 2,064 operand
+ports and their tile pins.
 
 *Top.* The strip's clock branch is balanced to the tile flops at SS, the
-corner of the setup limits, instead of at the mean of SS and FF, because
-the port budgets refer to the strip's clock and an operand input loses at SS
-whatever the strip lags the tile flops there. The balance is a trade. What
-the operand inputs and the job bus gain at SS, ``op_ready`` and the
-accumulator words into the collectors lose, since their capture or
-reference moves the same way. At FF the strip's registers then run ahead of
-the tile flops (by 16 ps in ``boucle_mme_1250_layout_3``), so the paths
-that the strip launches into the tiles, and the result outputs in flat
-timing, lose that much hold. The grade's own checks and sign-off judge
-both. The port buffers are sized for
-their wires (in release 1.1 the inputs of the inner columns are BUFx2 cells
-on about 18 fF). The fixup, converter and collector paths are synthesized
-and repaired for 800 ps as the tile's are. The ECO on the routed top takes
-out the operand inputs' hold buffers and repairs hold again on extracted
-wires, so that only what the final clock needs remains.
+corner of the setup limits, instead of at the mean of SS and FF, because the
+port budgets refer to the strip's clock and an operand input loses at SS
+whatever the strip lags the tile flops there. The balance is a trade. What the
+operand inputs and the job bus gain at SS, ``op_ready`` and the accumulator
+words into the collectors lose, since their capture or reference moves the
+same way. At FF the strip's registers then run ahead of the tile flops (by 16
+ps in ``boucle_mme_1250_layout_3``), so the paths that the strip launches into
+the tiles, and the result outputs in flat timing, lose that much hold. The
+grade's own checks and sign-off judge both. The port buffers are sized for
+their wires (in release 1.1 the inputs of the inner columns are BUFx2 cells on
+about 18 fF). The fixup, converter and collector paths are synthesized and
+repaired for 800 ps as the tile's are. The ECO on the routed top takes out the
+operand inputs' hold buffers and repairs hold again on extracted wires, so
+that only what the final clock needs remains.
 
 *Recovery.* The Vt mix is measured on the final layouts, after the last ECO,
 by the own check. Synthesis and repair at 800 ps spent far less SLVT than the
 plan allows (7.1% in the tile and 7.5% at the top, with 79.7% and 84.6% RVT,
 in ``mme_tile_1250_signoff_2`` and ``boucle_mme_1250_layout_4``), so no step
 returns cells to RVT after timing closes: the mix keeps about 20 points of
-margin to each limit without one, and every such swap would cost setup
-margin on paths that are at +12 ps. Where a path cannot close after
-three different attempts, each with its cause, the 800 ps target stands: the
-miss is listed in ``signoff/pending`` with its best figure, and the README
-says that the grade is not signed off and at what frequency it does close.
+margin to each limit without one, and every such swap would cost setup margin
+on paths that are at +12 ps. Where a path cannot close after three different
+attempts, each with its cause, the 800 ps target stands: the miss is listed in
+``signoff/pending`` with its best figure, and the README says that the grade
+is not signed off and at what frequency it does close.
 
 Hand-off
 ~~~~~~~~

@@ -337,10 +337,10 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `tb/` | the top-level and tile-level testbenches and the SRAM's simulation model |
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review and integration note |
-| `constraints/` | the SDC of each level, by mode and interface |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, and the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`) |
-| `eco/` | release 1.1's patches of the RTL and the bench, and the patched copy's design file |
-| `scripts/` | the project's own checks, and the ECO's patch data (`eco_patch.py`) |
-| `signoff/` | the sign-off configurations, the locked limits and the open items (`signoff/pending`) |
+| `constraints/` | the SDC of each level, by mode and interface, at 893 ps and for the 1.25 GHz grade (`*_1250.sdc`) |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), and the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`) |
+| `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file; the tile's and the grade's design files |
+| `scripts/` | the project's own checks, the ECO's patch data (`eco_patch.py`) and the operand paths' report (`operand_paths.py`) |
+| `signoff/` | the sign-off configurations of every product, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
