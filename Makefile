@@ -44,16 +44,18 @@ check-early: tile-place tile-abstract top-place
 	$(SIGNOFF) run signoff/mme_tile.toml --early build/mme_tile/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/boucle_mme.toml --early build/boucle_mme/placed.def -j $(SIGNOFF_CORES)
 
-# The 1.25 GHz grade at a landing: the lock of both its configurations, its
-# tile through global and detailed placement with the floorplan, scan and
-# equivalence checks and the early sign-off on the placed DEF. No bench runs
-# for it: its tile RTL and the tile's own bench are byte for byte the files that
+# The 1.25 GHz grade at a landing: its tile through global and detailed
+# placement with the floorplan, scan and equivalence checks, the early sign-off
+# on the placed DEF (with the tile configuration's lock check), and the lock and
+# design checks of the top's configuration. The lock check is not applicable in
+# a clone outside the project folder, and a run of it alone would then judge
+# nothing, so it runs beside checks that judge. No bench runs for the grade: its
+# tile RTL and the tile's own bench are byte for byte the files that
 # check-function's mme_tile run judges, and its top bench with the patched
 # decoder is the one that the boucle_mme_eco run judges.
 check-grade: eco-copy grade-tile-ci
-	$(SIGNOFF) run signoff/mme_tile_1250.toml --only lock -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile_1250
-	$(SIGNOFF) run signoff/boucle_mme_1250.toml --only lock -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_1250
 	$(SIGNOFF) run signoff/mme_tile_1250.toml --early build/mme_tile_1250/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/boucle_mme_1250.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_1250
 
 # Landing checks
 ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade

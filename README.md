@@ -291,10 +291,11 @@ placed with, places the top with its floorplan check, runs the early sign-off
 on both placed levels, runs the sign-off command's lock, design, bench and
 mutant checks at both levels of release 1.0, and the lock, design and bench
 checks of release 1.1 on the patched copy (`make eco-copy`), and for the
-1.25 GHz grade the lock check of both its configurations, its tile through
-global and detailed placement with the floorplan, scan and equivalence checks
-(the placed netlist against the RTL) and the early sign-off on the placed
-tile (`make check-grade`). The grade's design and bench files are release
+1.25 GHz grade its tile through global and detailed placement with the
+floorplan, scan and equivalence checks (the placed netlist against the RTL),
+the early sign-off on the placed tile with its configuration's lock check,
+and the lock and design checks of the top's configuration
+(`make check-grade`). The grade's design and bench files are release
 1.1's, so their bench runs once, under release 1.1's configurations. It takes
 about 15 minutes on 15 cores.
 
