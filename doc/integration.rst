@@ -705,9 +705,11 @@ minimum clock-to-output and wire, h its hold time):
 Release 1.2 figures
 ~~~~~~~~~~~~~~~~~~~
 
-The grade's figures beside release 1.1's, from the sign-off command's record
-runs of the grade (``mme_tile_1250_signoff_2``, ``boucle_mme_1250_signoff_2``)
-and the own checks on the same layouts (``grade_own_checks_1``).
+The grade's figures beside release 1.1's, from the release run of both
+products from a clean clone, ``release_1_2`` (commit a241142), whose
+figures equal those of the grade's record runs (``mme_tile_1250_signoff_2``,
+``boucle_mme_1250_signoff_2``) and of the own checks on the same layouts
+(``grade_own_checks_1``).
 
 .. list-table::
    :header-rows: 1

@@ -56,3 +56,7 @@ mme_tile_1250_signoff_2,mme_tile_1250,sign-off (record),27.0,0.0,9.5,,0,3202.8,1
 operand_paths_3,boucle_mme_1250,operand path analysis (grade layout 4),13.0,,22.5,,,,,23eccf7
 release_1_1_rebuild,boucle_mme,release 1.1 rebuilt after the grade's changes (DEFs byte for byte),,,,,,,,23eccf7
 grade_own_checks_1,boucle_mme_1250,own checks (all PASS),14.6,,5.8,,,,,a241142
+release_1_2_mme_tile_1250,mme_tile_1250,release sign-off,27.0,0.0,9.5,,0,3202.8,18183,a241142
+release_1_2_boucle_mme_1250,boucle_mme_1250,release sign-off,9.8,0.0,1.4,,0,6002.3,35028,a241142
+release_1_2_mme_tile,mme_tile,release sign-off (release 1.1 again),40.3,0.0,8.6,,0,3172.0,18012,a241142
+release_1_2_boucle_mme_eco,boucle_mme,release sign-off (release 1.1 ECO again),6.1,0.0,5.5,,0,6259.3,39143,a241142

@@ -55,40 +55,57 @@ Where the time came from (`runs/mme_tile_1250_layout.rst`,
 
 ![Routed top of the grade](doc/images/boucle_mme_1250_routed.png)
 
-The figures below are those of the grade's record sign-off runs,
-`mme_tile_1250_signoff_2` and `boucle_mme_1250_signoff_2` (both SIGNOFF PASS,
-`runs/mme_tile_1250_signoff.rst`), and of the own checks on the same layouts
-(`grade_own_checks_1`, every check PASS), at commit a241142. The release run
-of both products from a clean clone (`release_1_2`) is recorded in
-`runs/release_1_2.rst` once it has ended.
+Release 1.2 is commit a241142. One `make signoff` in a clean clone of it,
+with `build/` linked to an empty folder and 8 threads, built and signed off
+both products: release 1.1 as released (its three final DEFs byte for byte
+those of `release_1_1`) and the grade, whose final DEFs are those of the
+checkout's record runs. Run `release_1_2`, 102 minutes 52 seconds,
+`runs/release_1_2.rst`:
+
+| step | verdict |
+|---|---|
+| `mme_tile`, `boucle_mme_eco` (release 1.1), `signoff run --release` | SIGNOFF PASS (27 and 31 passed) |
+| `mme_tile_1250`, `signoff run --release` | SIGNOFF PASS (27 passed) |
+| `boucle_mme_1250`, `signoff run --release` | SIGNOFF PASS (30 passed) |
+| own checks on release 1.1 and on the grade (flat timing, Vt mix, floorplan, scan flush, reset) | every one PASS, for both |
+| hand-off views of both levels of both products (`make views-1.1`, `make views-1.2`) | built, with manifests; the grade top's Liberty check PASS |
+
+The figures below are the grade's in `release_1_2`, which equal those of its
+record runs (`mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2`,
+`runs/mme_tile_1250_signoff.rst`, `runs/boucle_mme_1250_signoff.rst`) and of
+the own checks on the same layouts (`grade_own_checks_1`). Commits after
+a241142 change only documents, run records, the make target of the README
+pictures and the CI target (`make check-grade`). `signoff/pending` is empty.
+To build and sign off the grade alone, run `make signoff-1.2`; both products,
+`make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 800 ps in `func`, 10 ns in `shift` | both levels signed off at 800 ps | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_1250_signoff_2`, bench `test=workload` |
-| back-to-back jobs, K = 256 / one job, K = 128 | 508.031 / 504.002 predicted | 508.031 / 504.002 | `boucle_mme_1250_signoff_2`, bench |
-| fixup, two segments | 20 cycles | 17 from the macro write | `boucle_mme_1250_signoff_2`, bench `test=fixup` |
-| tile die area | at most 5,860 um2 | 5,553.2 um2 (74.52 um square) | `mme_tile_1250_signoff_2` |
-| top die area | at most 167,500 um2 | 160,802 um2 (357.696 x 449.55 um) | `boucle_mme_1250_signoff_2` |
-| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.6% final; 11.88 um | own check `final_floorplan`, `grade_own_checks_1` |
-| cells of all levels | about 448,000 planned | 277,167 | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
-| tile setup slack, SS | 0 | +27.0 ps | `mme_tile_1250_signoff_2` |
-| tile hold slack, FF | 5 ps kept for flat timing | +9.5 ps | `mme_tile_1250_signoff_2` |
-| top setup slack, SS | 0 | +9.8 ps (`op_data[1119]` into tile 8) | `boucle_mme_1250_signoff_2` |
-| top hold slack, FF | 0 | +1.4 ps (`op_valid[0]` into tile 0) | `boucle_mme_1250_signoff_2` |
-| shift-mode setup, SS | 0 | tile +6,660 ps, top +5,564 ps | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +14.6 / +138.9 ps, hold +26.3 / +5.8 ps | own check `flat_timing`, `grade_own_checks_1` |
-| clock insertion to any flop, SS | 595 ps | 465.9 ps | own check `flat_timing`, `grade_own_checks_1` |
-| skew across the hierarchy, SS | 100 ps | 38.0 ps | own check `flat_timing`, `grade_own_checks_1` |
-| top clock latency at its registers | 500 ps planned at SS | 415.6 ps at SS, 318.3 at TT, 266.2 at FF (mean) | `boucle_mme_1250_signoff_2` |
-| tile clock pin to its flops, SS | 200 ps | 146.3 ps mean | `mme_tile_1250_signoff_2` |
-| static IR drop, tile | 0.5% | 0.333% VDD, 0.357% VSS | `mme_tile_1250_signoff_2` |
-| static IR drop, top (SRAMs at 9.0 mW) | 2.5% | 1.93% VDD, 1.96% VSS (estimate) | `boucle_mme_1250_signoff_2` |
-| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 7.1%, RVT 79.7% | own check `vt_mix`, `grade_own_checks_1` |
-| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 7.5%, RVT 84.6% | own check `vt_mix`, `grade_own_checks_1` |
-| DRC and router markers | none | 0 and 0 at both levels | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
-| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `grade_own_checks_1` |
-| power at TT, workload | | tile 13.76 mW, top 257.8 mW with the tiles | `mme_tile_1250_signoff_2`, `boucle_mme_1250_signoff_2` |
+| clock | 800 ps in `func`, 10 ns in `shift` | both levels signed off at 800 ps | `release_1_2` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1_2`, bench `test=workload` |
+| back-to-back jobs, K = 256 / one job, K = 128 | 508.031 / 504.002 predicted | 508.031 / 504.002 | `release_1_2`, bench |
+| fixup, two segments | 20 cycles | 17 from the macro write | `release_1_2`, bench `test=fixup` |
+| tile die area | at most 5,860 um2 | 5,553.2 um2 (74.52 um square) | `release_1_2` |
+| top die area | at most 167,500 um2 | 160,802 um2 (357.696 x 449.55 um) | `release_1_2` |
+| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.6% final; 11.88 um | own check `final_floorplan`, `release_1_2` |
+| cells of all levels | about 448,000 planned | 277,167 | `release_1_2` |
+| tile setup slack, SS | 0 | +27.0 ps | `release_1_2` |
+| tile hold slack, FF | 5 ps kept for flat timing | +9.5 ps | `release_1_2` |
+| top setup slack, SS | 0 | +9.8 ps (`op_data[1119]` into tile 8) | `release_1_2` |
+| top hold slack, FF | 0 | +1.4 ps (`op_valid[0]` into tile 0) | `release_1_2` |
+| shift-mode setup, SS | 0 | tile +6,660 ps, top +5,564 ps | `release_1_2` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +14.6 / +138.9 ps, hold +26.3 / +5.8 ps | own check `flat_timing`, `release_1_2` |
+| clock insertion to any flop, SS | 595 ps | 465.9 ps | own check `flat_timing`, `release_1_2` |
+| skew across the hierarchy, SS | 100 ps | 38.0 ps | own check `flat_timing`, `release_1_2` |
+| top clock latency at its registers | 500 ps planned at SS | 415.6 ps at SS, 318.3 at TT, 266.2 at FF (mean) | `release_1_2` |
+| tile clock pin to its flops, SS | 200 ps | 146.3 ps mean | `release_1_2` |
+| static IR drop, tile | 0.5% | 0.333% VDD, 0.357% VSS | `release_1_2` |
+| static IR drop, top (SRAMs at 9.0 mW) | 2.5% | 1.93% VDD, 1.96% VSS (estimate) | `release_1_2` |
+| Vt mix, tile | SLVT at most 28%, RVT at least 35% | SLVT 7.1%, RVT 79.7% | own check `vt_mix`, `release_1_2` |
+| Vt mix, top | SLVT at most 28%, RVT at least 35% | SLVT 7.5%, RVT 84.6% | own check `vt_mix`, `release_1_2` |
+| DRC and router markers | none | 0 and 0 at both levels | `release_1_2` |
+| scan chains | tile 2, top 10 | every chain shifts 256 bits through | own check `scan_flush`, `release_1_2` |
+| power at TT, workload | | tile 13.76 mW, top 257.8 mW with the tiles | `release_1_2` |
 
 Closed in release 1.2: the specification's section on the grade with its
 review (rows 20 to 33 of `doc/design_review.rst`), constraints at 800 ps by
