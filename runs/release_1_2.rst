@@ -97,4 +97,5 @@ a run that judges nothing fails::
 
 Commit e1f9fe2 runs the lock checks beside checks that judge (the tile's
 early sign-off and the top configuration's design check); ``.ci/run`` then
-passed in a clean clone in 747 s, both runs beside the release run.
+passed in a clean clone in 747 s, both runs beside the release run, and
+again at 52b2219 in 705 s with nothing else running.

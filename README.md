@@ -313,8 +313,8 @@ floorplan, scan and equivalence checks (the placed netlist against the RTL),
 the early sign-off on the placed tile with its configuration's lock check,
 and the lock and design checks of the top's configuration
 (`make check-grade`). The grade's design and bench files are release
-1.1's, so their bench runs once, under release 1.1's configurations. It takes
-about 15 minutes on 15 cores.
+1.1's, so their bench runs once, under release 1.1's configurations. It took
+11 minutes 45 seconds in a clean clone with an empty HOME at 52b2219.
 
 `make signoff` builds and signs off every product that the repository
 holds: release 1.1 as below, then the grade (`make signoff-1.2` alone), whose
