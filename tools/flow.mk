@@ -21,6 +21,9 @@ TILE_FLOW := $(TILE_ROOT)/flow/mme_tile
 # folder's and changes what differs.
 TILE_SETTINGS ?= $(TILE_FLOW)
 TILE_SYNTH_EFFORT ?= medium
+# Scripts that a release's settings add to placement and later stages (release
+# 1.3's spare cells and its tile's repair after the clock tree)
+TILE_PLACE_HOOKS ?=
 
 # Kit views for synthesis: the slow corner in all three threshold flavours
 TILE_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -69,7 +72,7 @@ $(eval $(call tile_stamp,floorplan,$(TILE_BUILD)/synth.v $(TILE_SDC) $(sort $(wi
   $(TILE_FLOW)/setRC.tcl $(TILE_FLOW)/floorplan.tcl $(TILE_FLOW)/scan_swap.tcl $(TILE_FLOW)/tapcell.tcl \
   $(TILE_FLOW)/pdn.tcl,$(TILE_DONT_USE) $(NUM_CORES)))
 $(eval $(call tile_stamp,place,$(TILE_BUILD)/stamps/floorplan.sum $(TILE_FLOW)/pins.tcl \
-  $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/report_placed.tcl,))
+  $(TILE_FLOW)/scan_stitch.tcl $(TILE_FLOW)/report_placed.tcl $(TILE_PLACE_HOOKS),))
 $(eval $(call tile_stamp,cts,$(TILE_BUILD)/stamps/place.sum $(sort $(wildcard $(TILE_FLOW)/cts.mk $(TILE_SETTINGS)/cts.mk)) $(TILE_FLOW)/cts_post.tcl \
   $(TILE_FLOW)/report_layout.tcl,))
 $(eval $(call tile_stamp,grt,$(TILE_BUILD)/stamps/cts.sum $(sort $(wildcard $(TILE_FLOW)/route.mk $(TILE_SETTINGS)/route.mk)) $(TILE_FLOW)/route_pre.tcl,))

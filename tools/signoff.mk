@@ -24,7 +24,8 @@ OWN_NETLIST_SIMULATOR ?= poppy sim -nospecify --threads $(OWN_THREADS) --seed {s
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 OWN_CHECKS := flat_timing vt_mix final_floorplan scan_flush reset_unknowns
 
-.PHONY: own-checks own-flat-timing own-vt-mix own-final-floorplan own-scan-flush own-reset-unknowns
+.PHONY: own-checks own-flat-timing own-vt-mix own-final-floorplan own-scan-flush own-reset-unknowns \
+  own-spare-check own-fabric-offsets
 
 own-flat-timing:
 	$(OWN_RUN) scripts/flat_timing.py --timer '$(OWN_TIMER)' --threads $(OWN_THREADS)
@@ -40,6 +41,18 @@ own-scan-flush:
 
 own-reset-unknowns:
 	$(OWN_RUN) scripts/reset_unknowns.py --simulator '$(OWN_SIMULATOR)'
+
+# Release 1.3's spare cells at both levels, with the cluster counts of its grids,
+# and its fabric clock offsets from its views' port timing
+OWN_SPARE_COUNTS ?= --tile-clusters 9 --top-clusters 60 --top-channel-groups 18
+OWN_VIEWS ?= build/views_1.3
+
+own-spare-check:
+	$(OWN_RUN) scripts/spare_check.py --lef $(OWN_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+	  $(OWN_SPARE_COUNTS)
+
+own-fabric-offsets:
+	$(OWN_RUN) scripts/fabric_offsets.py --views $(OWN_VIEWS)
 
 # Every check runs, also after one fails; the target fails if any did.
 own-checks:

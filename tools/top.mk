@@ -23,6 +23,8 @@ TOP_TILE_LEVEL ?= mme_tile
 TOP_SRAM_MW ?= 8
 # A speed grade's settings file, which the layout scripts source after setup.tcl
 TOP_SETTINGS ?=
+# Scripts that a release's settings add to placement (release 1.3's spare cells)
+TOP_PLACE_HOOKS ?=
 TOP_RTL ?= $(sort $(wildcard $(TOP_ROOT)/rtl/*.sv))
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
@@ -97,7 +99,7 @@ $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/stamps/synth.sum $(TOP_BUILD)/syn
   $(TOP_SETUP) $(addprefix $(TOP_FLOW)/,floorplan.tcl scan_swap.tcl taps.tcl pins.tcl pdn.tcl),\
   $(TOP_TILE_VIEWS)/mme_tile.lef,$(TOP_THREADS)))
 $(eval $(call top_stamp,place,$(TOP_BUILD)/stamps/floorplan.sum \
-  $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl report.tcl),,))
+  $(addprefix $(TOP_FLOW)/,place.tcl scan_stitch.tcl report.tcl) $(TOP_PLACE_HOOKS),,))
 $(eval $(call top_stamp,cts,$(TOP_BUILD)/stamps/place.sum $(TOP_CLOCK) \
   $(addprefix $(TOP_FLOW)/,cts.tcl cts_repair.tcl report_layout.tcl),$(TOP_TILE_VIEWS)/mme_tile_ff.lib,))
 $(eval $(call top_stamp,grt,$(TOP_BUILD)/stamps/cts.sum $(TOP_FLOW)/grt.tcl $(TOP_FLOW)/grt_shift.tcl,,))
