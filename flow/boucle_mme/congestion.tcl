@@ -5,6 +5,9 @@ source $flow_dir/setup.tcl
 
 open_layout $build/placed.odb
 set_global_routing_layer_adjustment M2-M7 0.25
+if {[info exists grt_upper_adjustment]} {
+  set_global_routing_layer_adjustment M6-M7 $grt_upper_adjustment
+}
 global_route -allow_congestion -congestion_report_file $build/reports/placed_congestion.rpt
 
 estimate_parasitics -global_routing

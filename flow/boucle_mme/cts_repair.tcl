@@ -26,7 +26,7 @@ set hold_margin 5
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_connect
 detailed_placement
 check_placement -verbose

@@ -121,6 +121,7 @@ if {$change != 0} {
 # Setup keeps 5 ps against the sign-off's own extraction.
 set setup_misses 0
 set hold_misses 0
+set floors [apply_hold_floors]
 foreach corner $corners {
   if {[sta::worst_slack -corner $corner -max] < 0} {
     incr setup_misses
@@ -129,7 +130,10 @@ foreach corner $corners {
     incr hold_misses
   }
 }
-if {$setup_misses || $hold_misses} {
+if {$floors} {
+  read_constraints_on_tree
+}
+if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
   puts $summary "eco repair setup_corners $setup_misses hold_corners $hold_misses"
   set before [net_pins $block]
   set cells_before [logic_cells]
@@ -191,7 +195,7 @@ if {$setup_misses || $hold_misses} {
   # port budgets' reference at each corner alone, which can sit a few ps from
   # where this session of two corners puts it.
   repair_timing -setup -setup_margin 5
-  repair_timing -hold -hold_margin [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
+  repair_hold [expr {[info exists eco_hold_margin] ? $eco_hold_margin : 0}]
   global_connect
   detailed_placement
   check_placement -verbose

@@ -12,6 +12,9 @@ set_propagated_clock [all_clocks]
 # A quarter of every layer's tracks is kept back for the detailed router's access
 # to pins and for the trunk's wide wires.
 set_global_routing_layer_adjustment M2-M7 0.25
+if {[info exists grt_upper_adjustment]} {
+  set_global_routing_layer_adjustment M6-M7 $grt_upper_adjustment
+}
 global_route -congestion_report_file $build/reports/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
@@ -33,7 +36,7 @@ set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/grt_congestion_repair.rpt

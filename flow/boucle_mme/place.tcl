@@ -13,6 +13,9 @@ global_placement -timing_driven -density 0.55
 foreach blockage [[ord::get_db_block] getBlockages] {
   $blockage setSoft
 }
+if {[info exists spare_cells_script]} {
+  source $spare_cells_script
+}
 source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 
@@ -35,7 +38,8 @@ detailed_placement
 
 # Channel clean-up
 # Legalisation after repair pushes some logic cells into the channels. The
-# repeaters there are held in place while hard blockages move the rest back out.
+# repeaters and spare groups there are held in place while hard blockages move
+# the rest back out.
 proc remake_channel_blockages {soft} {
   set block [ord::get_db_block]
   set boxes {}
@@ -55,7 +59,8 @@ proc remake_channel_blockages {soft} {
 set held {}
 set channel_boxes [remake_channel_blockages 0]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set repeater [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  if {!($repeater || [string match spare_* [$inst getName]]) || [$inst getPlacementStatus] ne "PLACED"} continue
   lassign [$inst getLocation] x y
   foreach box $channel_boxes {
     lassign $box x1 y1 x2 y2

@@ -55,6 +55,53 @@ proc read_constraints_on_tree {} {
   set_propagated_clock [all_clocks]
 }
 
+# Hold repair against the fabric's clock offsets
+# Where the settings give each stream a floor, the stream's minimum port delays
+# move by it while hold is measured and repaired, so that the hold slack at its
+# ports keeps the floor over that of the constraints. The constraints are read
+# again afterwards.
+#
+# With SS and FF loaded together, the budgets' reference register is the one
+# nearest the mean at both, while the sign-off, one corner a session, takes the
+# one nearest the FF mean. The floors move by the difference of the two at FF.
+proc apply_hold_floors {} {
+  if {![info exists ::stream_hold_floors]} {
+    return 0
+  }
+  set shift 0.0
+  set index [lsearch -exact $::outside -reference_pin]
+  if {$index >= 0} {
+    set reference [get_full_name [lindex $::outside [expr {$index + 1}]]]
+    set arrivals [dict get [::clock_arrival::sinks clk] fast]
+    set shift {}
+    dict for {pin time} $arrivals {
+      if {[get_full_name $pin] eq $reference} {
+        set shift [expr {$time - [::clock_arrival::mean $arrivals]}]
+      }
+    }
+    if {$shift eq ""} {
+      error "hold floors: reference $reference is no register of the tree"
+    }
+  }
+  puts [format "Hold floors: reference %.1f ps from the mean at FF" $shift]
+  foreach {direction ports floor} $::stream_hold_floors {
+    if {$direction eq "input"} {
+      set_input_delay {*}$::outside -min [expr {-$floor - $shift}] [get_ports $ports]
+    } else {
+      set_output_delay {*}$::outside -min [expr {-$floor + $shift}] [get_ports $ports]
+    }
+  }
+  return 1
+}
+
+proc repair_hold {margin} {
+  set floors [apply_hold_floors]
+  repair_timing -hold -hold_margin $margin
+  if {$floors} {
+    read_constraints_on_tree
+  }
+}
+
 # Settings of a speed grade, which the scripts read where they differ
 if {[info exists ::env(TOP_SETTINGS)]} {
   source $::env(TOP_SETTINGS)
