@@ -11,6 +11,9 @@ CHANNEL_MAX = 12.0
 RING = 12.0
 RING_TOLERANCE = 0.25
 CHANNEL_CELLS = re.compile(r"^(BUF|INV|HB|TAPCELL|FILLER|DECAP)")
+# The spare groups at the channel crossings are kept for metal-only repeater
+# fixes on the long tile wires, and their tie cell holds the buffers' inputs.
+CHANNEL_SPARE_TIE = re.compile(r"^TIELO")
 STRIP_PORTS = re.compile(r"^(cmd_|res_|busy|cmd_error|rst_n|scan_)")
 
 failures = []
@@ -243,8 +246,9 @@ def main():
         if t < 12 and t % 4 < 3:
             channel_boxes.append((tile["box"][2], tile["box"][3], tiles[t + 1]["box"][0], tiles[t + 4]["box"][1]))
     logic = [c for c in components if c["master"] not in macros and not CHANNEL_CELLS.match(c["master"])
+             and not (CHANNEL_SPARE_TIE.match(c["master"]) and c["name"].startswith("spare_"))
              and any(b[0] <= c["x"] < b[2] and b[1] <= c["y"] < b[3] for b in channel_boxes)]
-    check("channel and ring contents", not logic, "buffers, inverters and taps only" if not logic
+    check("channel and ring contents", not logic, "buffers, inverters, taps and spare ties only" if not logic
           else f"{len(logic)} logic cells, such as {[(c['name'], c['master']) for c in logic[:3]]}")
 
     # Bumps

@@ -1,0 +1,126 @@
+#!/usr/bin/env python3
+"""Fabric clock offsets of the top at FF, from the views' port timing tables."""
+
+import argparse
+import pathlib
+
+import checks
+from view_compare import STREAMS, stream_of
+
+# Hold slack at FF in ps, inputs (the fabric clock allowed early) and outputs
+# (allowed late), with d = 0 and h = 0. Source: release 1.1's integration note,
+# section Fabric clock offset. A later release must offer at least as much.
+FLOOR_PS = {
+    "operand": (20.7, 85.8),
+    "command": (21.4, 71.9),
+    "result": (20.8, 28.3),
+    "other": (33.9, 45.5),
+}
+COLUMNS = ("port", "direction", "late", "early", "slack_late", "slack_early")
+
+
+def read_table(report, path):
+    """Rows of a port timing table by port; the clock's row is left out."""
+    rows = {}
+    header = None
+    for number, line in enumerate(report.need(path).read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if header is None:
+            header = fields
+            if tuple(header) != COLUMNS:
+                report.miss(f"{checks.relative(path)}: columns {header}, not {list(COLUMNS)}")
+                report.finish()
+            continue
+        if len(fields) != len(header) or fields[1] not in ("input", "output"):
+            report.miss(f"{checks.relative(path)}:{number}: unparsed line {line!r}")
+            report.finish()
+        if fields[0] != "clk":
+            rows[fields[0]] = dict(zip(header, fields))
+    if not rows:
+        report.miss(f"{checks.relative(path)}: no ports")
+        report.finish()
+    return rows
+
+
+def offsets(report, layout_path, view_path):
+    """Worst hold slack by stream and side, from the layout and from the view.
+
+    The view's table is timed on an ideal clock at the pin and so carries no
+    slack against the fabric. Each port's view slack is the layout's slack
+    moved by the view's difference from the layout at that port: a later hold
+    requirement at an input, or an earlier output, leaves less.
+    """
+    layout = read_table(report, layout_path)
+    view = read_table(report, view_path)
+    missing = sorted(set(layout) ^ set(view))
+    if missing:
+        report.miss(f"ports in only one of the layout's and the view's tables, such as {missing[:4]}")
+    worst = {}
+    untimed = []
+    for port, row in sorted(layout.items()):
+        if port not in view:
+            continue
+        figures = (row["slack_early"], row["early"], view[port]["early"])
+        if not any(figures):
+            untimed.append(port)
+            continue
+        try:
+            slack, routed, viewed = (float(figure) for figure in figures)
+        except ValueError:
+            report.miss(f"{port}: hold figures {figures} (layout slack, layout, view), not three numbers")
+            continue
+        side = "early" if row["direction"] == "input" else "late"
+        shift = routed - viewed if side == "early" else viewed - routed
+        key = (stream_of(port), side)
+        for source, value in (("layout", slack), ("view", slack + shift)):
+            if (source, *key) not in worst or value < worst[source, *key][0]:
+                worst[source, *key] = (value, port)
+    if untimed:
+        report.line(f"{len(untimed)} ports without a hold path in either table, left out: "
+                    + " ".join(untimed))
+    return worst
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True, help="views folder, such as build/views")
+    args = parser.parse_args()
+
+    report = checks.Report("fabric_offsets")
+    folder = checks.ROOT / args.views
+    compare = folder / "work" / "boucle_mme" / "compare"
+
+    # Layout behind the views
+    manifest = report.need(folder / "boucle_mme" / "MANIFEST.tsv")
+    sources = [line.split("\t")[3] for line in manifest.read_text().splitlines()
+               if line.startswith("boucle_mme_ff.lib\t") and line.count("\t") == 3]
+    layout_folder = str(pathlib.Path(sources[0].split(",")[0].strip()).parent) if sources else None
+    report.judge("fabric_offsets_layout", layout_folder == f"build/{checks.TOP_LAYOUT}",
+                 f"the FF Liberty view of {checks.relative(folder)} comes from {layout_folder}, "
+                 f"top layout under check build/{checks.TOP_LAYOUT}")
+
+    worst = offsets(report, compare / "layout_ff.tsv", compare / "view_ff.tsv")
+    report.line("hold slack at FF in ps with d = 0 and h = 0, inputs early and outputs late, "
+                "against release 1.1's published floor; figures are compared at the floor's 0.1 ps")
+    report.line(f"{'stream':9} {'side':6} {'floor':>6} {'layout':>8} {'port':18} {'view':>8} port")
+    for stream, _pattern in STREAMS:
+        for side, floor in zip(("early", "late"), FLOOR_PS[stream]):
+            found = [worst.get((source, stream, side)) for source in ("layout", "view")]
+            if None in found:
+                report.miss(f"fabric_offsets_{stream}_{side}  no {'inputs' if side == 'early' else 'outputs'} "
+                            f"of the {stream} stream in the layout's or the view's table")
+                continue
+            (routed, routed_port), (viewed, viewed_port) = found
+            report.line(f"{stream:9} {side:6} {floor:6.1f} {routed:8.2f} {routed_port:18} {viewed:8.2f} {viewed_port}")
+            short = [source for source, value in (("layout", routed), ("view", viewed))
+                     if float(f"{value:.1f}") < floor]
+            report.judge(f"fabric_offsets_{stream}_{side}", not short,
+                         f"layout {routed:.1f} ps, view {viewed:.1f} ps, floor {floor:.1f} ps"
+                         + (f"; {' and '.join(short)} below the floor" if short else ""))
+    report.finish()
+
+
+if __name__ == "__main__":
+    main()
