@@ -162,6 +162,7 @@ if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
     foreach bterm [$block getBTerms] {
       if {[$bterm getIoType] ne "INPUT" || ![string match op_* [$bterm getName]]} continue
       set net [$bterm getNet]
+      set chain {}
       while {$net ne "NULL"} {
         set load ""
         foreach iterm [$net getITerms] {
@@ -171,11 +172,21 @@ if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
           }
         }
         if {$load eq "" || ![string match BUF* [[$load getMaster] getName]]} break
+        lappend chain $load
+        set net [[$load findITerm Y] getNet]
+      }
+      # Where the settings ask, the last buffer, which drives the wire to the
+      # tile pin, stays as the port's buffer whatever its name: an earlier
+      # repair may have taken out the port buffer and sized a hold cell up in
+      # its place.
+      if {[info exists eco_keep_port_driver]} {
+        set chain [lrange $chain 0 end-1]
+      }
+      foreach load $chain {
         if {[string match hold* [$load getName]]} {
           lappend hold_buffers [$load getName]
           incr operand_holds
         }
-        set net [[$load findITerm Y] getNet]
       }
     }
     puts $summary "eco operand_hold_buffers $operand_holds"

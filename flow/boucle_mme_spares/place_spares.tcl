@@ -34,8 +34,9 @@ set tile_y2s [lsort -real -unique [lmap box $tile_boxes {lindex $box 3}]]
 # first tile row, whose blockage marks their top. Its grid
 # has the pitch nearest 24 um. Points over the gap between the SRAMs give way
 # to one column on the gap's centre line, where the fixup unit, the converter
-# and the result register stand, and points over an SRAM move beside its outer
-# edge, so that the logic along that edge keeps a cluster near.
+# and the result register stand. Points over an SRAM move beside its outer
+# edge, so that the logic along that edge keeps a cluster near, except in the
+# top row, whose points over an SRAM move into the rows above it.
 set strip_y2 [lindex $tile_y1s 0]
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
@@ -62,8 +63,11 @@ for {set row 0} {$row < $rows} {incr row} {
       foreach box $sram_boxes {
         lassign $box x1 - x2
         if {$x >= $x1 && $x <= $x2} {
-          set outer [expr {$x2 < $gap_x ? $x1 - 6.0 : $x2 + 6.0}]
-          lappend points [list $outer $y]
+          if {$row == $rows - 1} {
+            lappend points [list $x [expr {($sram_y2 + $strip_y2) / 2.0}]]
+          } else {
+            lappend points [list [expr {$x2 < $gap_x ? $x1 - 6.0 : $x2 + 6.0}] $y]
+          }
         }
       }
       continue

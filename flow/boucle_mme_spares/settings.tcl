@@ -6,11 +6,12 @@ set spare_cells_script [file dirname [file normalize [info script]]]/place_spare
 # Input port buffers get a drive of at least one unit for each 2.5 fF of wire.
 set port_buffer_load_per_drive 2.5
 
-# Global routing keeps a tenth of M6 and M7 back instead of a quarter. Those
-# layers carry no pin over the tiles, where with a quarter kept back the first
-# layout's route left 2,145 tracks over on 2,126 gcell edges, each with 7 wires
-# on 6 tracks of capacity but within its 8 real tracks. With a tenth the same
-# database routed with no overflow.
+# Global routing keeps a tenth of M6 and M7 back instead of a quarter. The
+# reserve is for the detailed router's access to pins, and those layers have
+# pins only at the west and east die edges (the inner columns' operand ports).
+# With a quarter kept back the first layout's route left 2,136 tracks over on
+# 2,130 gcell edges, most with 7 wires on 6 tracks of capacity but within their
+# 8 or 9 real tracks. With a tenth the same database routed with no overflow.
 set grt_upper_adjustment 0.10
 
 # The ECO takes out every hold buffer on the operand inputs and repairs hold on
@@ -21,20 +22,27 @@ set grt_upper_adjustment 0.10
 set eco_operand_hold_rebuild 1
 set eco_repair_always 1
 
+# The buffer that drives the wire to the tile pin stays. In
+# boucle_mme_spares_layout_10 the repairs after placement had taken out 182 of
+# the 2,119 input port buffers, op_valid[6]'s among them, and sized a hold cell
+# up in its place; the ECO then left the port driving the wire directly.
+set eco_keep_port_driver 1
+
 # Fabric clock offsets
 # Release 1.1's integration note publishes by stream how far the fabric's clock
 # may stand from the mean (at FF, with no delay of the fabric's own), and those
 # figures are this release's floor. Input floors give how early the fabric may
 # clock, output floors how late. Each stream's hold is repaired to its floor
-# and 5 ps more; inputs get 3 ps on top, because the offsets are measured as
-# the views measure them, on constraints without the ports' driving cells,
-# where an input buffer switches sooner than behind its driver (4.6 ps at
-# op_valid[0] in boucle_mme_spares_layout_3). The first layout without floors
-# left the operand inputs 13.1 ps early (op_valid[0]), op_ready 78.4 ps late,
-# scan_in[8] 25.4 ps and busy 40.6 ps. The operand valid bits could not carry
-# the delay at the top, and the tile now holds it on its short branches.
+# and 5 ps more, inputs 3 ps more again: the offsets are measured as the views
+# measure them, on constraints without the ports' driving cells, where an
+# input buffer switches sooner than behind its driver (4.6 ps at op_valid[0]
+# in boucle_mme_spares_layout_3). The operand inputs get another 4 ps for the
+# ECO's rebuilt hold cells, whose wires the repair estimates (op_valid[13]
+# ended 3.3 ps under its target in boucle_mme_spares_layout_9). The operand
+# valid bits could not carry the delay at the top, and the tile holds it on
+# their short branches instead.
 set stream_hold_floors {
-  input {op_data[*] op_valid[*]} 28.7
+  input {op_data[*] op_valid[*]} 32.7
   output {op_ready[*]} 90.8
   input {cmd_data[*] cmd_valid} 29.4
   output cmd_ready 76.9

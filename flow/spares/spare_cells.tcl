@@ -8,12 +8,13 @@
 # the chains like any other scan flop.
 
 # Cells of a cluster in row order: role and master
-# The tie cell stands in the middle, so that its net stays short.
+# A flop stands at each end and the tie cell at the middle, so that the tie
+# net stays short and the cells' mean position is the segment's centre.
 set ::spare_cluster_cells {
-  inv_0 INVx2 inv_1 INVx2 buf_0 BUFx4 buf_1 BUFx4 nand2_0 NAND2x1 nand2_1 NAND2x1
-  nor2_0 NOR2x1 nor2_1 NOR2x1 and2 AND2x2 or2 OR2x2 tie TIELOx1 xor2 XOR2x1
-  xnor2 XNOR2x1 aoi21 AOI21x1 oai21 OAI21x1 ao22 AO22x1 aoi22 AOI22x1
-  flop_0 SDFHx1 flop_1 SDFHx1
+  flop_0 SDFHx1 inv_0 INVx2 buf_0 BUFx4 nand2_0 NAND2x1 nor2_0 NOR2x1 and2 AND2x2
+  xor2 XOR2x1 aoi21 AOI21x1 ao22 AO22x1 tie TIELOx1 aoi22 AOI22x1 oai21 OAI21x1
+  xnor2 XNOR2x1 or2 OR2x2 nor2_1 NOR2x1 nand2_1 NAND2x1 buf_1 BUFx4 inv_1 INVx2
+  flop_1 SDFHx1
 }
 # Repeater group for the channels: two buffers and their tie
 set ::spare_channel_cells {buf_0 BUFx4 tie TIELOx1 buf_1 BUFx4}
