@@ -18,6 +18,24 @@ FLOOR_PS = {
 }
 COLUMNS = ("port", "direction", "late", "early", "slack_late", "slack_early")
 
+# Mean clock arrival at the top's registers at FF in ps, from release 1.1's
+# views (run release_1_1), the mean_arrival line of the layout's FF table. The
+# floor's offsets count from this mean.
+RELEASE_1_1_MEAN_FF_PS = 258.52
+
+
+def read_mean(report, path):
+    """The mean clock arrival that a port timing table's delays count from."""
+    for line in report.need(path).read_text().splitlines():
+        words = line.split()
+        if words[:2] == ["#", "mean_arrival"]:
+            try:
+                return float(words[2])
+            except (IndexError, ValueError):
+                break
+    report.miss(f"{checks.relative(path)}: no mean_arrival line with a number")
+    report.finish()
+
 
 def read_table(report, path):
     """Rows of a port timing table by port; the clock's row is left out."""
@@ -101,10 +119,23 @@ def main():
                  f"the FF Liberty view of {checks.relative(folder)} comes from {layout_folder}, "
                  f"top layout under check build/{checks.TOP_LAYOUT}")
 
+    # Mean clock arrival
+    mean_ss = read_mean(report, compare / "layout_ss.tsv")
+    mean_ff = read_mean(report, compare / "layout_ff.tsv")
+    shift = mean_ff - RELEASE_1_1_MEAN_FF_PS
+    report.line(f"mean clock arrival at the top's registers: {mean_ss:.2f} ps at SS, {mean_ff:.2f} ps at FF; "
+                f"release 1.1's at FF {RELEASE_1_1_MEAN_FF_PS:.2f} ps, shift {shift:+.2f} ps")
+
+    # A fabric that keeps release 1.1's clock, at release 1.1's mean plus t, is
+    # clocked t - shift from this release's mean. Its inputs then hold while
+    # t + d >= shift - slack, and its outputs while t + h <= slack + shift.
     worst = offsets(report, compare / "layout_ff.tsv", compare / "view_ff.tsv")
     report.line("hold slack at FF in ps with d = 0 and h = 0, inputs early and outputs late, "
                 "against release 1.1's published floor; figures are compared at the floor's 0.1 ps")
-    report.line(f"{'stream':9} {'side':6} {'floor':>6} {'layout':>8} {'port':18} {'view':>8} port")
+    report.line("own: from this release's mean; 1.1: from release 1.1's mean, inputs less the shift "
+                "and outputs plus the shift")
+    report.line(f"{'stream':9} {'side':6} {'floor':>6} {'layout':>8} {'view':>8} {'layout1.1':>9} {'view1.1':>8} "
+                f"{'layout port':18} view port")
     for stream, _pattern in STREAMS:
         for side, floor in zip(("early", "late"), FLOOR_PS[stream]):
             found = [worst.get((source, stream, side)) for source in ("layout", "view")]
@@ -113,12 +144,16 @@ def main():
                             f"of the {stream} stream in the layout's or the view's table")
                 continue
             (routed, routed_port), (viewed, viewed_port) = found
-            report.line(f"{stream:9} {side:6} {floor:6.1f} {routed:8.2f} {routed_port:18} {viewed:8.2f} {viewed_port}")
-            short = [source for source, value in (("layout", routed), ("view", viewed))
-                     if float(f"{value:.1f}") < floor]
+            moved = -shift if side == "early" else shift
+            figures = {"layout": routed, "view": viewed,
+                       "layout from 1.1's mean": routed + moved, "view from 1.1's mean": viewed + moved}
+            report.line(f"{stream:9} {side:6} {floor:6.1f} {routed:8.2f} {viewed:8.2f} {routed + moved:9.2f} "
+                        f"{viewed + moved:8.2f} {routed_port:18} {viewed_port}")
+            short = [source for source, value in figures.items() if float(f"{value:.1f}") < floor]
             report.judge(f"fabric_offsets_{stream}_{side}", not short,
-                         f"layout {routed:.1f} ps, view {viewed:.1f} ps, floor {floor:.1f} ps"
-                         + (f"; {' and '.join(short)} below the floor" if short else ""))
+                         f"layout {routed:.1f} ps, view {viewed:.1f} ps; from release 1.1's mean "
+                         f"layout {routed + moved:.1f} ps, view {viewed + moved:.1f} ps; floor {floor:.1f} ps"
+                         + (f"; {', '.join(short)} below the floor" if short else ""))
     report.finish()
 
 

@@ -373,15 +373,21 @@ def check_together(level, report, key, members_by_index, whole, kind, rows_limit
     report.judge(f"{key}_together", not problems, text)
 
 
-def check_ties(level, report, key, members_by_index, whole, kind, prefix):
-    """Every spare input and flop D on the set's tie net, which only its TIELO drives."""
+def check_ties(level, report, key, members_by_index, whole, kind, prefix, used):
+    """Every spare input and flop D on the set's tie net, which only its TIELO drives.
+
+    A spare that a fix has used may have left the tie net, and a used tie cell
+    may drive other loads too.
+    """
     if not whole:
         report.miss(f"{key}_ties  no whole {kind} to check")
         return
     problems = []
     nets = set()
+    exempt = []
     for index in whole:
         members = members_by_index[index]
+        exempt += sorted(name for name in members.values() if name in used)
         tie = members["tie"]
         tie_net = level.layout.pin_net.get((tie, "L"))
         if tie_net is None:
@@ -392,7 +398,7 @@ def check_ties(level, report, key, members_by_index, whole, kind, prefix):
             problems.append(f"{kind} {index} tie net is named {tie_net}")
         needed = {(tie, "L")}
         for role, name in members.items():
-            if role == "tie":
+            if role == "tie" or name in used:
                 continue
             if FLOP.match(level.layout.master(name)):
                 needed.add((name, "D"))
@@ -400,28 +406,33 @@ def check_ties(level, report, key, members_by_index, whole, kind, prefix):
                 needed.update((name, pin) for pin in level.inputs(name))
         connected = set(level.layout.nets[tie_net])
         off = sorted(f"{name}/{pin}" for name, pin in needed - connected)
-        extra = sorted(f"{name}/{pin}" for name, pin in connected - needed)
+        extra = [] if tie in used else sorted(f"{name}/{pin}" for name, pin in connected - needed
+                                              if name not in used)
         if off:
             problems.append(f"{kind} {index}: {counted(len(off), 'pin')} off {tie_net}, such as {off[:3]}")
         if extra:
             problems.append(f"{kind} {index}: {tie_net} also reaches {extra[:3]}")
-    report.judge(f"{key}_ties", not problems,
-                 f"{len(nets)} tie nets, each holding exactly the inputs of its {kind}'s cells"
-                 + (" (D of the flops)" if kind == "cluster" else "") + " and driven by its own TIELOx1"
-                 if not problems else "; ".join(problems[:4])
-                 + (f" and {len(problems) - 4} more" if len(problems) > 4 else ""))
+    text = (f"{len(nets)} tie nets, each holding exactly the inputs of its {kind}'s cells"
+            + (" (D of the flops)" if kind == "cluster" else "") + " and driven by its own TIELOx1"
+            if not problems else "; ".join(problems[:4])
+            + (f" and {len(problems) - 4} more" if len(problems) > 4 else ""))
+    report.judge(f"{key}_ties", not problems, text + exemption(exempt))
 
 
-def check_outputs(level, report, key, members_by_index, whole, kind):
-    """Combinational spare outputs drive nothing."""
+def check_outputs(level, report, key, members_by_index, whole, kind, used):
+    """Combinational spare outputs drive nothing, except those of used spares."""
     if not whole:
         report.miss(f"{key}_outputs  no whole {kind} to check")
         return
     problems = []
     count = 0
+    exempt = []
     for index in whole:
         for role, name in members_by_index[index].items():
             if role == "tie" or FLOP.match(level.layout.master(name)):
+                continue
+            if name in used:
+                exempt.append(name)
                 continue
             for pin in level.outputs(name):
                 count += 1
@@ -430,9 +441,41 @@ def check_outputs(level, report, key, members_by_index, whole, kind):
                     loads = [f"{other}/{other_pin}" for other, other_pin in level.layout.nets[net]
                              if (other, other_pin) != (name, pin)]
                     problems.append(f"{name}/{pin} drives {loads[:2]} on {net}")
-    report.judge(f"{key}_outputs", not problems, f"{count} combinational spare outputs of the {kind}s drive nothing"
-                 if not problems else "; ".join(problems[:4]) + (f" and {len(problems) - 4} more"
-                                                                if len(problems) > 4 else ""))
+    text = (f"{count} combinational spare outputs of the {kind}s drive nothing"
+            if not problems else "; ".join(problems[:4]) + (f" and {len(problems) - 4} more"
+                                                           if len(problems) > 4 else ""))
+    report.judge(f"{key}_outputs", not problems, text + exemption(sorted(exempt)))
+
+
+def exemption(names):
+    if not names:
+        return ""
+    return f"; {counted(len(names), 'used spare')} exempt, such as {names[:4]}"
+
+
+def read_used(report, path):
+    """Spare instance names that a fix has used, one a line, with # comments."""
+    path = report.need(path)
+    names = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.partition("#")[0].split()
+        if len(words) > 1:
+            report.miss(f"{checks.relative(path)}:{number}: unparsed line {line!r}, one name a line")
+            report.finish()
+        if words and words[0] not in names:
+            names.append(words[0])
+    return names
+
+
+def check_used(report, key, names, clusters, groups, path):
+    """Every name of a used spare is a spare instance of this level."""
+    spares = {name for members in list(clusters.values()) + list(groups.values()) for name in members.values()}
+    unknown = [name for name in names if name not in spares]
+    report.judge(f"{key}_used", not unknown,
+                 f"{counted(len(names), 'used spare')} from {checks.relative(path)}"
+                 + (f": {', '.join(names[:8])}" + (" ..." if len(names) > 8 else "") if names else "")
+                 + (f"; {len(unknown)} not a spare instance of the {key.removeprefix('spare_')}'s DEF: "
+                    f"{unknown[:4]}" if unknown else ""))
 
 
 def chain_sinks(level, net):
@@ -574,19 +617,24 @@ def standard_cells(level):
         yield name, level.centre(name)
 
 
-def check_level(report, level, key, expected_clusters, expected_groups, tile_chains, args):
+def check_level(report, level, key, expected_clusters, expected_groups, tile_chains, args, used_path):
     clusters, groups = gather(level, report, key)
+    used = set()
+    if used_path:
+        names = read_used(report, used_path)
+        check_used(report, key, names, clusters, groups, used_path)
+        used = set(names)
     check_counts(level, report, key, clusters, groups, expected_clusters, expected_groups)
     whole = check_whole(level, report, key, clusters, CLUSTER, "cluster")
     check_together(level, report, key, clusters, whole, "cluster", args.cluster_rows, args.cluster_width)
-    check_ties(level, report, key, clusters, whole, "cluster", "spare")
-    check_outputs(level, report, key, clusters, whole, "cluster")
+    check_ties(level, report, key, clusters, whole, "cluster", "spare", used)
+    check_outputs(level, report, key, clusters, whole, "cluster", used)
     if expected_groups is not None:
         groups_whole = check_whole(level, report, f"{key}_channel", groups, CHANNEL_GROUP, "channel group")
         check_together(level, report, f"{key}_channel", groups, groups_whole, "channel group",
                        args.cluster_rows, args.cluster_width)
-        check_ties(level, report, f"{key}_channel", groups, groups_whole, "channel group", "spare_channel")
-        check_outputs(level, report, f"{key}_channel", groups, groups_whole, "channel group")
+        check_ties(level, report, f"{key}_channel", groups, groups_whole, "channel group", "spare_channel", used)
+        check_outputs(level, report, f"{key}_channel", groups, groups_whole, "channel group", used)
     flops = sorted(name for members in clusters.values() for role, name in members.items()
                    if role.startswith("flop") and level.layout.components[name][1] is not None)
     chains = check_flops(level, report, key, flops, tile_chains)
@@ -630,11 +678,15 @@ def main():
     parser.add_argument("--gap-limit", type=float, default=GAP_LIMIT_UM, help="um")
     parser.add_argument("--cluster-rows", type=int, default=CLUSTER_ROWS)
     parser.add_argument("--cluster-width", type=float, default=CLUSTER_WIDTH_UM, help="um")
+    parser.add_argument("--used", help="spares of the top that a fix has used, such as a list in eco/")
+    parser.add_argument("--tile-used", help="spares of the tile that a fix has used")
     args = parser.parse_args()
 
     report = checks.Report("spare_check")
     if not args.tile_only and args.top_clusters is None:
         parser.error("--top-clusters is needed unless --tile-only is given")
+    if args.tile_only and args.used:
+        parser.error("--used lists the top's spares; give the tile's with --tile-used")
     tile_lef = args.tile_lef or checks.ROOT / "build" / checks.TILE_LAYOUT / "views" / "mme_tile.lef"
     macros, sites = read_lefs(report, args.lef + ([] if args.tile_only else [tile_lef]))
     report.line(f"distance limits: tile {args.tile_limit:.1f} um, strip {args.strip_limit:.1f} um, "
@@ -647,7 +699,8 @@ def main():
     # Tile
     tile_def = args.tile_def or checks.final_layout(checks.TILE_LAYOUT)["def"]
     tile = Level(report, "tile", Layout(report, tile_def), macros, sites)
-    tile_chains, centroids = check_level(report, tile, "spare_tile", args.tile_clusters, None, {}, args)
+    tile_chains, centroids = check_level(report, tile, "spare_tile", args.tile_clusters, None, {}, args,
+                                         args.tile_used)
     cells = list(standard_cells(tile))
     check_distance(report, "spare_tile_distance", centroids, cells, args.tile_limit, "in the tile")
     tile_chains = {port: (length, end) for port, (length, end, _, _) in tile_chains.items()}
@@ -660,7 +713,7 @@ def main():
     top_def = args.top_def or checks.final_layout(checks.TOP_LAYOUT)["def"]
     top = Level(report, "top", Layout(report, top_def), macros, sites)
     _, centroids = check_level(report, top, "spare_top", args.top_clusters, args.top_channel_groups,
-                               tile_chains, args)
+                               tile_chains, args, args.used)
     tiles = [name for name, (master, _) in top.layout.components.items() if master == "mme_tile"]
     srams = sorted((top.box(name) for name, (master, location) in top.layout.components.items()
                     if master.startswith("fakeram") and location is not None))
