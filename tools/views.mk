@@ -1,6 +1,7 @@
 # Hand-off views of both levels, from their routed databases: laypnr writes the
-# Liberty, LEF and supply-connected netlist, one corner a session; the rest are
-# copies, generated constraints and reports. Included by the top-level Makefile.
+# Liberty, LEF and supply-connected netlist, one corner a session; OpenROAD writes
+# the flat constraints, which OpenSTA checks; the rest are copies and reports.
+# Included by the top-level Makefile.
 
 VIEWS_PNR_CMD ?= /usr/local/bin/laypnr
 VIEWS_THREADS ?= 8
@@ -31,9 +32,35 @@ VIEWS_TOP_SDC ?= $(VIEWS_ROOT)/constraints/boucle_mme.sdc
 VIEWS_TILE_SDC_NAME = $(patsubst $(VIEWS_ROOT)/%,%,$(abspath $(VIEWS_TILE_SDC)))
 VIEWS_TOP_SDC_NAME = $(patsubst $(VIEWS_ROOT)/%,%,$(abspath $(VIEWS_TOP_SDC)))
 
+# Flat SDC views: each mode's constraints are read as the sign-off reads them, on
+# the final layout at one corner a session, and written out with every value and
+# the port budgets' reference resolved; a plain OpenSTA session then times every
+# port under each view beside the source constraints.
+VIEWS_TIMING_THREADS ?= 4
+VIEWS_TIMER_CMD ?= openroad -no_init -no_splash -threads $(VIEWS_TIMING_THREADS) -exit
+VIEWS_PLAIN_TIMER_CMD ?= sta -no_init -no_splash -threads $(VIEWS_TIMING_THREADS) -exit
+VIEWS_SDC_HELPER ?= /opt/signoff/sdc.tcl
+VIEWS_SDC_CHECK_CORNERS ?= ss ff
+
+# Final layout, netlist and parasitics the flat views are resolved and checked on,
+# and the LEF and Liberty of a corner ($(1)) that the sessions read with them
+VIEWS_TILE_DEF ?= $(VIEWS_TILE_INPUT)/final.def
+VIEWS_TILE_NETLIST ?= $(VIEWS_TILE_INPUT)/final.v
+VIEWS_TILE_SPEF ?= $(VIEWS_TILE_INPUT)/final.spef
+VIEWS_TOP_DEF ?= $(VIEWS_TOP_INPUT)/final.def
+VIEWS_TOP_NETLIST ?= $(VIEWS_TOP_INPUT)/final.v
+VIEWS_TOP_SPEF ?= $(VIEWS_TOP_INPUT)/final.spef
+VIEWS_KIT_LEFS = $(TILE_TECH_LEF) $(TILE_CELL_LEFS) $(VIEWS_PLATFORM)/lef/fakeram_256x128.lef
+VIEWS_TILE_LEFS ?= $(VIEWS_KIT_LEFS)
+VIEWS_TOP_LEFS ?= $(VIEWS_KIT_LEFS) $(VIEWS_TILE_LIBS_IN)/mme_tile.lef
+views_kit_liberty = $(call tile_corner_libs,$(call tile_upper,$(1))) $(VIEWS_PLATFORM)/lib/NLDM/fakeram_256x128.lib
+VIEWS_TILE_LIBERTY ?= $(call views_kit_liberty,$(1))
+VIEWS_TOP_LIBERTY ?= $(call views_kit_liberty,$(1)) $(VIEWS_TILE_LIBS_IN)/mme_tile_$(1).lib
+
+VIEWS_SDC_NOTE = SDC views flat, one a mode and corner, each with the port budgets' reference register as the sign-off's procedure picks it on the final DEF and SPEF at that corner. The sdc_check report times every port under them beside the source constraints, corners $(call tile_upper,$(VIEWS_SDC_CHECK_CORNERS)).
 VIEWS_RC_NOTE := one RC corner: the flow extracts once, with model 0 of the platform's rcx_patterns.rules, so the one SPEF serves SS, TT and FF
 
-.PHONY: views views-tile views-top views-top-compare views-1.2
+.PHONY: views views-tile views-top views-top-compare views-tile-sdc views-top-sdc views-1.2
 
 views: views-tile views-top
 
@@ -49,6 +76,34 @@ endef
 define views_inputs
 	@for file in $(1); do test -s $$file || { echo "views: missing input $$file"; exit 1; }; done
 endef
+
+# Flat SDC views of a level and their check: level, SDC, DEF, netlist, SPEF, LEFs,
+# the name of its Liberty variable, hand-off folder and work folder
+define views_flat_sdc
+	$(call views_inputs,$(abspath $(2) $(3) $(4) $(5)) $(6) \
+	  $(foreach corner,$(VIEWS_CORNERS),$(call $(7),$(corner))) $(VIEWS_SDC_HELPER))
+	rm -rf $(9)/sdc $(9)/sdc_check $(8)/$(1)_*.sdc $(8)/$(1)_sdc_check.rpt
+	@echo "views: flat SDC of $(1) in $(8)"
+	@cd $(VIEWS_ROOT) && $(PYTHON) scripts/flat_sdc.py write --timer '$(VIEWS_TIMER_CMD)' --level $(1) \
+	  --sdc $(abspath $(2)) --layout $(abspath $(3)) --spef $(abspath $(5)) --lef $(6) \
+	  $(foreach corner,$(VIEWS_CORNERS),--liberty $(corner)='$(call $(7),$(corner))') \
+	  --corners $(VIEWS_CORNERS) --helper $(VIEWS_SDC_HELPER) --work $(9)/sdc --out $(8)
+	@echo "views: check of the flat SDC of $(1)"
+	@cd $(VIEWS_ROOT) && $(PYTHON) scripts/flat_sdc.py check --timer '$(VIEWS_TIMER_CMD)' \
+	  --plain-timer '$(VIEWS_PLAIN_TIMER_CMD)' --level $(1) --sdc $(abspath $(2)) --layout $(abspath $(3)) \
+	  --netlist $(abspath $(4)) --spef $(abspath $(5)) --lef $(6) \
+	  $(foreach corner,$(VIEWS_SDC_CHECK_CORNERS),--liberty $(corner)='$(call $(7),$(corner))') \
+	  --corners $(VIEWS_SDC_CHECK_CORNERS) --views $(8) --work $(9)/sdc_check --report $(8)/$(1)_sdc_check.rpt \
+	  > $(9)/sdc_check.log || { tail -40 $(9)/sdc_check.log; exit 1; }
+	@tail -n 1 $(8)/$(1)_sdc_check.rpt
+endef
+
+# Manifest entries of a level's flat views: level, SDC name, DEF, netlist, SPEF and
+# the name of a variable of further sources of a corner
+comma := ,
+views_flat_sdc_sources = $(foreach mode,func shift,$(foreach corner,$(VIEWS_CORNERS),\
+  --source $(1)_$(mode)_$(corner).sdc=$(2),$(abspath $(3)),$(abspath $(5))$(if $(6),$(comma)$(call $(6),$(corner))))) \
+  --source $(1)_sdc_check.rpt=$(2),$(abspath $(3)),$(abspath $(4)),$(abspath $(5))
 
 # Compute tile
 # The Liberty views and the LEF come from the tile flow's own abstract script,
@@ -73,19 +128,24 @@ views-tile:
 	cp $(abspath $(VIEWS_TILE_SYNTH)) $(VIEWS_TILE)/mme_tile_synth.v
 	cp $(VIEWS_TILE_IN)/final.v $(VIEWS_TILE)/mme_tile.v
 	cp $(VIEWS_TILE_IN)/final.spef $(VIEWS_TILE)/mme_tile.spef
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level mme_tile --sdc $(abspath $(VIEWS_TILE_SDC)) --out $(VIEWS_TILE)
+	$(MAKE) --no-print-directory views-tile-sdc
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_vt_mix.py --level mme_tile --netlist $(VIEWS_TILE_IN)/final.v \
 	  --report $(VIEWS_TILE)/mme_tile_vt_mix.rpt > /dev/null || { cat $(VIEWS_TILE)/mme_tile_vt_mix.rpt; exit 1; }
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/views_manifest.py --folder $(VIEWS_TILE) --level mme_tile \
 	  --note "$(VIEWS_RC_NOTE)" \
 	  --note "Liberty written with the functional period and the scan enable free, from $(VIEWS_TILE_SDC_NAME) without its driving cells" \
+	  --note "$(VIEWS_SDC_NOTE)" \
 	  $(foreach corner,$(VIEWS_CORNERS),--source mme_tile_$(corner).lib=$(VIEWS_TILE_IN)/final.odb,$(VIEWS_TILE_IN)/final.spef) \
 	  --source mme_tile.lef=$(VIEWS_TILE_IN)/final.odb --source mme_tile_pg.v=$(VIEWS_TILE_IN)/final.odb \
 	  --source mme_tile.gds=$(VIEWS_TILE_IN)/final.gds --source mme_tile_synth.v=$(abspath $(VIEWS_TILE_SYNTH)) \
 	  --source mme_tile.v=$(VIEWS_TILE_IN)/final.v --source mme_tile.spef=$(VIEWS_TILE_IN)/final.spef \
-	  $(foreach mode,func shift,--source mme_tile_$(mode).sdc=$(VIEWS_TILE_SDC_NAME)) \
+	  $(call views_flat_sdc_sources,mme_tile,$(VIEWS_TILE_SDC_NAME),$(VIEWS_TILE_DEF),$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF)) \
 	  --source mme_tile_vt_mix.rpt=$(VIEWS_TILE_IN)/final.v
-	@cat $(VIEWS_TILE_WORK)/times.txt
+	@cat $(VIEWS_TILE_WORK)/times.txt $(VIEWS_TILE_WORK)/sdc/times.txt $(VIEWS_TILE_WORK)/sdc_check/times.txt
+
+views-tile-sdc:
+	$(call views_flat_sdc,mme_tile,$(VIEWS_TILE_SDC),$(VIEWS_TILE_DEF),$(VIEWS_TILE_NETLIST),$(VIEWS_TILE_SPEF),\
+	  $(VIEWS_TILE_LEFS),VIEWS_TILE_LIBERTY,$(VIEWS_TILE),$(VIEWS_TILE_WORK))
 
 # Engine top
 # Its sessions run the top's layout setup, one corner a session, with the functional
@@ -102,8 +162,8 @@ views-top:
 	  $(abspath $(VIEWS_TOP_SYNTH)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib))
 	rm -rf $(VIEWS_TOP) $(VIEWS_TOP_WORK)
 	mkdir -p $(VIEWS_TOP) $(VIEWS_TOP_WORK)
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level boucle_mme --sdc $(abspath $(VIEWS_TOP_SDC)) --out $(VIEWS_TOP)
-	grep -v set_driving_cell $(VIEWS_TOP)/boucle_mme_func.sdc > $(VIEWS_TOP_WORK)/boucle_mme_views.sdc
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level boucle_mme --sdc $(abspath $(VIEWS_TOP_SDC)) --out $(VIEWS_TOP_WORK)
+	grep -v set_driving_cell $(VIEWS_TOP_WORK)/boucle_mme_func.sdc > $(VIEWS_TOP_WORK)/boucle_mme_views.sdc
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,liberty_$(corner),$(VIEWS_TOP_WORK),\
 	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$(corner),$(VIEWS_ROOT)/flow/boucle_mme/views.tcl,\
 	  $(VIEWS_TOP)/boucle_mme_$(corner).lib)$(newline))
@@ -116,21 +176,30 @@ views-top:
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_vt_mix.py --level boucle_mme --netlist $(VIEWS_TOP_IN)/final.v \
 	  --report $(VIEWS_TOP)/boucle_mme_vt_mix.rpt > /dev/null || { cat $(VIEWS_TOP)/boucle_mme_vt_mix.rpt; exit 1; }
 	-$(MAKE) --no-print-directory views-top-compare
+	$(MAKE) --no-print-directory views-top-sdc
 	cd $(VIEWS_ROOT) && $(PYTHON) scripts/views_manifest.py --folder $(VIEWS_TOP) --level boucle_mme \
 	  --note "$(VIEWS_RC_NOTE)" \
 	  --note "fakeram_256x128 has no layout in the kit and stays an empty cell, a black box, in boucle_mme.gds" \
-	  --note "Liberty written in func mode from boucle_mme_func.sdc without its driving cells, with the tile's Liberty of each corner from $(VIEWS_TILE_LIBS_IN)" \
+	  --note "Liberty written with the func mode fixed in $(VIEWS_TOP_SDC_NAME), without its driving cells, with the tile's Liberty of each corner from $(VIEWS_TILE_LIBS_IN)" \
+	  --note "$(VIEWS_SDC_NOTE)" \
 	  --note "Liberty against the routed top: $$(tail -n 1 $(VIEWS_TOP)/boucle_mme_liberty_check.rpt 2>/dev/null)" \
 	  $(foreach corner,$(VIEWS_CORNERS),--source boucle_mme_$(corner).lib=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/final.spef,$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib) \
 	  --source boucle_mme.lef=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/bumps.csv \
 	  --source boucle_mme_pg.v=$(VIEWS_TOP_IN)/final.odb \
 	  --source boucle_mme.gds=$(VIEWS_TOP_IN)/final.gds --source boucle_mme_synth.v=$(abspath $(VIEWS_TOP_SYNTH)) \
 	  --source boucle_mme.v=$(VIEWS_TOP_IN)/final.v --source boucle_mme.spef=$(VIEWS_TOP_IN)/final.spef \
-	  $(foreach mode,func shift,--source boucle_mme_$(mode).sdc=$(VIEWS_TOP_SDC_NAME)) \
+	  $(call views_flat_sdc_sources,boucle_mme,$(VIEWS_TOP_SDC_NAME),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),views_top_corner_sources) \
 	  --source boucle_mme_vt_mix.rpt=$(VIEWS_TOP_IN)/final.v \
 	  --source boucle_mme_liberty_check.rpt=$(VIEWS_TOP)/boucle_mme_ss.lib,$(VIEWS_TOP)/boucle_mme_ff.lib,$(VIEWS_TOP_IN)/final.odb
-	@cat $(VIEWS_TOP_WORK)/times.txt $(VIEWS_TOP_WORK)/compare/times.txt
+	@cat $(VIEWS_TOP_WORK)/times.txt $(VIEWS_TOP_WORK)/compare/times.txt $(VIEWS_TOP_WORK)/sdc/times.txt \
+	  $(VIEWS_TOP_WORK)/sdc_check/times.txt
 	@tail -n 1 $(VIEWS_TOP)/boucle_mme_liberty_check.rpt
+
+views_top_corner_sources = $(VIEWS_TILE_LIBS_IN)/mme_tile_$(1).lib
+
+views-top-sdc:
+	$(call views_flat_sdc,boucle_mme,$(VIEWS_TOP_SDC),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),\
+	  $(VIEWS_TOP_LEFS),VIEWS_TOP_LIBERTY,$(VIEWS_TOP),$(VIEWS_TOP_WORK))
 
 # The top's Liberty at SS and FF beside the routed top's port timing, each corner
 # and each of the two in a session of its own. A failed comparison is kept in the
