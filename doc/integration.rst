@@ -65,9 +65,19 @@ flow reads, come from the same script and are identical in content.
    * - ``LEVEL.spef``
      - the parasitics of the final layout. Both flows extract one RC corner,
        so the one file serves SS, TT and FF.
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - the constraints with the mode fixed, generated from
-       ``constraints/LEVEL.sdc``, which selects it from ``SIGNOFF_MODE``
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - the constraints of one mode (``func``, ``shift``) at one corner (``ss``,
+       ``tt``, ``ff``) as flat SDC, generated from ``constraints/LEVEL.sdc``.
+       Every value is written out, and the port delays count from the clock
+       pin of the register that the sign-off's procedure finds nearest the
+       mean clock arrival on the final layout and SPEF at that corner
+       (``-reference_pin``), and that register can differ by corner. The
+       files hold no Tcl variables or conditions and source no other file.
+   * - ``LEVEL_sdc_check.rpt``
+     - every port's setup and hold slack at SS and FF in both modes, under
+       the SDC views read on the final netlist in OpenSTA and under the
+       source constraints read as the sign-off reads them, which must agree
+       within 0.1 ps
    * - ``LEVEL_vt_mix.rpt``
      - the threshold mix of the final netlist's own cells against SLVT at
        most 28% and RVT at least 35%
