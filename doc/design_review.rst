@@ -406,3 +406,189 @@ the routed top's hold slack at FF allows (about 21 ps at the operand and
 command inputs and 28 ps at the result outputs in ``release_1``). The
 integration note, section Fabric clock offset, now gives for each stream the
 offset that its hold slack allows, and what the fabric must add for 50 ps.
+
+Release 1.3: spare cells
+------------------------
+
+The spare-cell plan of release 1.3 was read against the requirements and the
+rest of the plan in one independent pass that had no part in writing it. It
+found the five faults of rows 34 to 38. Every fix is in the specification,
+section Release 1.3: spare cells, and none eases a requirement. The runs
+named under "covered by" are release 1.3's, and their results are filled in
+as the runs are recorded.
+
+The section was read again later, with release 1.3's first layouts and the
+checks' reports beside it, in a second independent pass. That pass found
+the eight faults of rows 39 to 46. Rows 44 and 45 needed only the text. For
+the others the layout or the checks changed as well, and the section gives
+the figures of the runs named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 34
+     - The plan held release 1.1's fabric clock offsets as release 1.3's
+       floor, and also took the grade's top methods, which narrow them. With
+       the strip balanced at SS and hold repaired to 10 ps of margin, the
+       grade allows the operand inputs 11.4 ps early (floor 20.7),
+       ``res_ready`` 14.6 ps early (floor 20.8) and ``op_ready`` 52.9 ps late
+       (floor 85.8). The strip has one balance point, so it cannot be set
+       stream by stream.
+     - high
+     - The floor stands. The strip keeps release 1.1's balance at the mean
+       of SS and FF. Each stream's hold repair at the top works to its floor
+       plus 5 ps (inputs 3 ps more), and ``op_valid``, whose setup at the
+       top cannot carry the hold delay, gets it on the tile's short branches.
+       A check in ``make signoff`` computes the offsets from the views and
+       fails below the floor.
+     - the fabric offsets check in ``make signoff`` on release 1.3's views,
+       and the top's sign-off at SS and FF (``release_1_3``:
+       [measured: offsets by stream])
+   * - 35
+     - Channel groups of two BUFx4 and a TIELOx1 at the channel crossings
+       and at the ring fail the top's floorplan check, which admits only
+       BUF, INV, HB, TAPCELL, FILLER and DECAP masters in the channels. Every
+       layout with the groups would fail it.
+     - medium
+     - The channel rule and its check admit tie cells named ``spare_``, with
+       the reason in the specification.
+     - the floorplan check in CI on a tie cell without the ``spare_`` name
+       in a channel, which must fail (``spare_checks_1``:
+       [measured: channel rule case]), and on release 1.3's top
+       (``boucle_mme_spares_layout``)
+   * - 36
+     - About 45 strip clusters at a 24 um pitch covered only the rows beside
+       the SRAMs. None stood in the 33.3 x 84 um gap between them, where the
+       fixup unit and the converter are, so a cell there was about 45 um
+       from a cluster, past a macro that blocks M1 to M4, against the 24 um
+       claimed.
+     - medium
+     - One column of clusters on the gap's centre line, and the grid points
+       over an SRAM moved 6 um beyond its outer edge, 60 clusters in the
+       strip. The grid's reach is about 23 um in the strip and 27 um in the
+       gap, and the spare check's limits are 26 um and 30 um.
+     - the spare check's largest distance on release 1.3's top
+       (``boucle_mme_spares_layout``: [measured: top spare distance])
+   * - 37
+     - The plan had ``make signoff`` drop release 1.1, although the sign-off
+       rebuilds every level, ECOs included, and release 1.3's top is built
+       from release 1.1's patched copy.
+     - medium
+     - ``make signoff`` rebuilds and signs off release 1.1 with its ECO, the
+       grade and release 1.3, and each has a target of its own.
+     - the release run from a clean clone (``release_1_3``)
+   * - 38
+     - A 4 x 4 grid of clusters in the tile adds 0.76 points of
+       utilization, from release 1.1's 61.0% to 61.8%, about 0.2 points
+       under the floorplan check's 62% before the hold cells of the new scan
+       links. The plan also gave about 130 spare flops where its grids make
+       602.
+     - medium
+     - A 3 x 3 grid in the tile (9 clusters, 171 cells, 0.43 points, to
+       about 61.5%), and the flop count restated: 18 in each tile, 288 in
+       the sixteen and two in each strip cluster.
+     - the floorplan check on release 1.3's tile
+       (``mme_tile_spares_layout``:
+       [measured: tile utilization, release 1.3]) and the spare check's
+       counts, with its failing inputs in ``spare_checks_1``
+   * - 39
+     - Release 1.3's tile ended at 62.05% utilization as the floorplan check
+       counts it (cells and taps over rows), with 1,014 hold cells, over the
+       check's 62% (``mme_tile_spares_layout_3``). The spare flops on the
+       clock root changed the tree, and at the clock tree stage 534
+       endpoints missed the 10 ps hold margin, against 288 in release 1.1
+       and 333 in a trial with the spare flops off the clock.
+     - high
+     - Release 1.3's tile repairs hold to 8 ps of margin, still over the 4
+       to 6 ps by which hold inside a block reads worse in flat timing at
+       the top. The tile has 896 hold cells and 61.9%, with +32.5 ps of
+       setup at SS and +6.5 ps of hold at FF in the flow's report.
+     - the floorplan check (``final_floorplan``) on
+       ``mme_tile_spares_layout_4``, and the tile's sign-off
+       ([measured: mme_tile_spares sign-off])
+   * - 40
+     - Cells in the strip's band above the SRAMs (y 85.1 to 92.07 um) were
+       up to 29.75 um from a cluster, against the limit of 26 um, because
+       the grid moved every point over an SRAM out beside that SRAM's outer
+       edge, in the top row too.
+     - high
+     - The top row's points over an SRAM move into the rows above it (y of
+       about 88.6 um).
+     - the spare check on ``boucle_mme_spares_layout_12``: farthest cell
+       23.94 um in the tile, 23.25 um in the strip and 26.83 um in the gap,
+       each cluster within 5 rows in the tile and 4 at the top
+   * - 41
+     - A metal-only fix takes the spares that it uses off the tie net and
+       loads their outputs, so the spare check would fail every fixed layout
+       on its tie and unloaded-output rules.
+     - medium
+     - The check takes the list of the spares that a fix used (``--used
+       FILE`` for the top, ``--tile-used FILE`` for the tile). Those still
+       count and must stay whole, in their box and in the chains, but are
+       exempt from the tie and unloaded-output rules. A name that is not a
+       spare of that level fails.
+     - ``spare_checks_1``, section Used spares, on fixed copies of both
+       levels with and without the list and with unknown names
+   * - 42
+     - The cluster had both flops at its east end, so the mean of its cell
+       centres, to which the check measures, sat 1.24 um west of the
+       segment's centre and used most of the 2 um allowed for a cluster's
+       move (tile centroids 0.87 to 1.23 um off their points).
+     - medium
+     - A flop at each end and the tie cell in the middle (4.48 to 4.64 um of
+       the 9.18 um segment).
+     - the spare check on ``boucle_mme_spares_layout_12``, with the
+       figures of row 40
+   * - 43
+     - The offsets were checked against release 1.3's own mean clock
+       arrival, which moved. The strip's mean at FF was about 4.8 ps earlier
+       than release 1.1's, so a fabric placed on release 1.1's latency
+       would see the outputs' late offsets shrink by as much.
+     - medium
+     - The fabric offsets check also judges every stream against release
+       1.1's mean arrival at FF (258.52 ps, from release 1.1's views). The
+       integration note gives release 1.3's own latency and offsets in its
+       section Release 1.3.
+     - ``spare_checks_1``, section Shift of the mean clock arrival, and the
+       check on release 1.3's views in ``make signoff`` (``release_1_3``:
+       [measured: offsets by stream])
+   * - 44
+     - The section said that the spare flops cost clock power and nothing
+       else. On the layouts reviewed, 6 of the tile's 18 spare-flop SI pins
+       and 1 of the top's 120 were behind a hold cell, and all of the
+       strip's 120 spare flops sat on chain 8, because they share the
+       ungated clock net, which the stitching treats as one branch.
+     - low
+     - The section states both.
+     - the spare check's chain trace on ``boucle_mme_spares_layout_12``
+       (strip chains of 4,647 and 4,594 flops)
+   * - 45
+     - The text on the global route's overflow did not add up. Its 2,145
+       tracks on 2,126 edges are not one track an edge, its counts by region
+       added to 2,122, and an edge has 8 or 9 real tracks (0.57 um gcells at a
+       0.064 um pitch), not 8. It also argued for a change over the whole
+       die from the tiles alone.
+     - low
+     - The figures as the run record gives them (the flow's 2,136 tracks on
+       2,130 edges, the trial route's 2,145 on 2,126), and the reason: M6
+       and M7 have pins only at the west and east die edges (the inner
+       columns' operand ports).
+     - ``boucle_mme_spares_layout`` 1 (the flow's and the trial's route),
+       and the detailed routing of every later layout, which ended with no
+       violation
+   * - 46
+     - The inputs' allowance of 3 ps was under the 4.6 ps that it covers,
+       by which an input buffer switches sooner on the views' constraints.
+     - low
+     - The operand inputs, where the floor binds, carry 4 ps more (floor
+       plus 12 ps in all).
+     - ``boucle_mme_spares_layout_12``, where every stream's offset is at
+       least 5.5 ps over its floor (operand inputs 26.25 ps at
+       ``op_data[1222]``, floor 20.7 ps), and the fabric offsets check on
+       release 1.3's views ([measured: offsets by stream])

@@ -1524,3 +1524,517 @@ clock offsets that its hold slack at FF allows, by stream, are in the
 Boucle-MME integration note, section Release 1.2, because the grade's strip
 clock and hold repair differ from release 1.1's and release 1.1's offsets do
 not carry over.
+
+Release 1.3: spare cells
+------------------------
+
+Releases 1.0 to 1.2 have no spare cells, so any fix to them needs new base
+layers. Release 1.3 is the 1.12 GHz product laid out again with clusters of
+spare gates and flops at both levels, so that a small logic or timing fix
+after tape-out can be made in the metal and via layers alone. It keeps
+release 1.1's function, bench, constraints (``constraints/mme_tile.sdc`` and
+``constraints/boucle_mme.sdc``), pins and outline, and every target of the
+specification at 893 ps. It has no RTL of its own. The tile is built from
+``rtl/`` and the top from the patched copy in ``build/eco``, as for release
+1.1. Releases 1.1 and 1.2 stay as released and keep rebuilding byte for
+byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name or value
+   * - levels
+     - ``mme_tile_spares`` (the tile, 16 copies) and ``boucle_mme_spares``
+       (the top). Module names stay ``mme_tile`` and ``boucle_mme``
+   * - sign-off configurations
+     - ``signoff/mme_tile_spares.toml`` and ``signoff/boucle_mme_spares.toml``,
+       which include release 1.1's locked limits
+   * - build folders
+     - ``build/mme_tile_spares`` and ``build/boucle_mme_spares``
+   * - outline
+     - release 1.1's, a tile of 74.52 um and a die of 357.696 x 449.55 um
+   * - spare names
+     - ``spare_<k>_<role>`` for the cells of cluster k (from 0) and
+       ``spare_<k>_tie_net`` for its tie net. ``spare_channel_<j>_buf_0``,
+       ``spare_channel_<j>_buf_1``, ``spare_channel_<j>_tie`` and
+       ``spare_channel_<j>_tie_net`` for channel group j
+
+Cluster
+~~~~~~~
+
+A cluster is 19 RVT cells of 2.48 um2, inserted as one row segment of
+9.18 um. A flop stands at each end and the tie cell in the middle (4.48 to
+4.64 um from the west end), so the tie net stays short and the mean of the
+cell centres, to which the spare check measures, falls within 0.01 um of the
+segment's centre (from the cells' widths in the kit's LEFs). From west to
+east the cells are ``flop_0``, ``inv_0``, ``buf_0``, ``nand2_0``,
+``nor2_0``, ``and2``, ``xor2``, ``aoi21``, ``ao22``, ``tie``, ``aoi22``,
+``oai21``, ``xnor2``, ``or2``, ``nor2_1``, ``nand2_1``, ``buf_1``, ``inv_1``
+and ``flop_1``. Every spare input and each spare flop's D is on the
+cluster's tie net, and the combinational outputs are left unconnected. The
+mix covers a fix of about ten gates and two flops, or a repeater or hold fix
+on one wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 8 54
+
+   * - role
+     - master
+     - count
+     - use
+   * - ``inv_0``, ``inv_1``
+     - INVx2
+     - 2
+     - inversion, and the true output of a spare flop, which has only QN
+   * - ``buf_0``, ``buf_1``
+     - BUFx4
+     - 2
+     - a repeater on a long wire, or hold delay
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1
+     - 2
+     - with the NOR2 and the inverters, any function
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1
+     - 2
+     - as the NAND2
+   * - ``and2``
+     - AND2x2
+     - 1
+     - a synchronous reset or an enable on a new register
+   * - ``or2``
+     - OR2x2
+     - 1
+     - an added case of an existing condition
+   * - ``xor2``, ``xnor2``
+     - XOR2x1, XNOR2x1
+     - 1 each
+     - parity and compare
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - two levels of logic in one cell
+   * - ``ao22``, ``aoi22``
+     - AO22x1, AOI22x1
+     - 1 each
+     - a 2-to-1 multiplexer, or two levels of logic
+   * - ``flop_0``, ``flop_1``
+     - SDFHx1
+     - 2
+     - new state
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - holds the cluster's spare inputs low
+
+The combinational spares and the tie cells are dont_touch, so no repair step
+sizes or removes them. The spare flops are not, because the clock tree
+builder must reach their clock pins.
+
+Where the spares stand
+~~~~~~~~~~~~~~~~~~~~~~
+
+Spares are inserted after global placement, so that the placer has spread
+the logic first, and before the scan chains are stitched. Each cluster goes
+to the free row segment nearest its grid point, within 10 um of it (6 um for
+a channel group), and is legalized with the rest of the logic. Legalization
+moves a cluster's cells by a few rows. The spare check holds each cluster
+within 8 rows (2.16 um) by 15 um. In its run on
+``boucle_mme_spares_layout_12``, which also reads the tile, a cluster spread
+over at most 5 rows and 9.40 um in the tile and 4 rows and 9.56 um at the
+top.
+
+In the tile the grid is 3 x 3 over the 72.36 um core, with its points at the
+centres of nine squares of 24.12 um. A 4 x 4 grid would add 0.76 points of
+utilization and leave about 0.2 points under the floorplan check's 62% before
+the hold cells of the new scan links. At the top the grid divides the
+strip's rows, from the core's south edge (y = 1.08 um) to the placement
+blockage of the channel under the first tile row (y = 92.07 um), into 15
+columns and 4 rows of about 23.7 x 22.7 um. A point over an SRAM moves to
+6 um beyond that SRAM's outer edge, so that the logic along the outer edges
+keeps a cluster near. In the top row, points over an SRAM move instead into
+the rows above it (y of about 88.6 um, between the SRAMs' top edge at
+85.1 um and the channel at 92.07 um), so that the logic in that band also
+keeps a cluster near. The points over the 33.3 um gap between the SRAMs give
+way to one column on the gap's centre line, at the same four rows, where the
+fixup unit, the converter and the result register stand. Without that column
+a cell in the gap could be about 45 um from a cluster, behind a macro that
+blocks M1 to M4. The strip gets 60 clusters. Channel groups of two BUFx4 and
+a TIELOx1 (0.92 um of row) stand at the 9 crossings of the channels and at the
+9 places where a channel meets the ring (three vertical channels at the north
+ring, three horizontal ones at each of the west and east rings), for repeater
+fixes on the long tile wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 16 14 20
+
+   * - level
+     - clusters
+     - cells
+     - spare flops
+     - area
+   * - tile
+     - 9
+     - 171
+     - 18
+     - 22.3 um2
+   * - sixteen tiles
+     - 144
+     - 2,736
+     - 288
+     - 356.9 um2
+   * - strip
+     - 60
+     - 1,140
+     - 120
+     - 148.7 um2
+   * - channels and ring
+     - 18 groups
+     - 54
+     - none
+     - 4.5 um2
+   * - all levels
+     - 204, and 18 groups
+     - 3,930
+     - 408
+     - 510.1 um2
+
+That is about 1.4% of release 1.1's 280,993 cells of all levels, and 408
+flops beside its 88,403. At the top the spares add 153.2 um2 to the
+6,259 um2 of release 1.1's top cells (``release_1_1``), in a strip with
+about 30,100 um2 of rows beside the SRAMs.
+
+The tile's outline stays, because it is sized at the floorplan from the
+netlist, which has no spares. The table gives release 1.1's final tile
+(``build/mme_tile/final.def`` of ``release_1_1``) over its core of 72.36 x
+72.36 um (5,236.0 um2), with the cells' sizes from the kit's LEFs, and the
+same tile with the 171 spares added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - tile utilization
+     - release 1.1
+     - with the spares
+   * - at the floorplan, from the netlist
+     - 58%
+     - 58%
+   * - final, cells other than fillers, taps and decaps
+     - 60.6% (18,012 cells, 3,172.0 um2)
+     - 61.0% (18,183 cells, 3,194.3 um2)
+   * - final, with the 806 taps, as the floorplan check counts (at most 62%)
+     - 61.0%
+     - 61.5%
+
+Release 1.3's layout repairs timing afresh, and the spare flops on the
+tile's clock root change its tree. With release 1.1's hold margin of 10 ps,
+534 endpoints missed hold at the clock tree stage, against 288 in release
+1.1 and 333 in a trial with the spare flops left off the clock, and the
+tile ended at 62.05% with 1,014 hold cells (``mme_tile_spares_layout_3``),
+over the floorplan check's 62%. Release 1.3's tile therefore repairs hold to
+8 ps of margin, which still covers the 4 to 6 ps by which hold inside a
+block reads worse in flat timing at the top. That gives 61.9% with 896 hold
+cells (``mme_tile_spares_layout_4``, own check ``final_floorplan``), and
+the flow's report reads +32.5 ps of setup at SS and +6.5 ps of hold at FF.
+The sign-off figures are [measured: mme_tile_spares sign-off].
+
+The spare check measures the Manhattan distance from each standard cell's
+centre to the mean of the cell centres of the nearest whole cluster. At the
+top it measures the strip's rows below the channel, because the channel's
+repeaters are not strip logic. Its limits are 26 um in the tile and in the
+strip and 30 um in the gap between the SRAMs. They add 2 um for a cluster's
+move to free sites to the grids' reach of about 24 um and 28 um. In the tile
+the farthest cell, at the corner of a grid square, is 24.1 um (12.06 + 12.06)
+from that square's point. In the strip the half pitches give 23.2 um (11.85 +
+11.37). In the gap a cell at the end of a row is 15.6 um across and up to
+11.4 um along from a cluster of the gap's column (27.0 um). In the spare
+check's run on ``boucle_mme_spares_layout_12`` the farthest cell is
+23.94 um from a cluster in the tile, 23.25 um in the strip and 26.83 um in
+the gap.
+
+Spare flops
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - spare flop
+   * - clock
+     - the level's ungated clock. In the tile that is the ``clk`` port's net,
+       which the tile's tree drives from its root, and at the top the ``clk``
+       net, which the top's tree puts on the strip's branch. A flop used by a
+       fix then clocks in each cycle, whatever unit the fix belongs to.
+   * - scan
+     - SE on the scan enable tree. The flops are stitched by location with
+       the other flops of their level, so the design stays full scan and a
+       flop that a fix uses is already testable.
+   * - ``func``
+     - captures 0 at each edge (D on the tie net, SE at 0). QN drives only
+       the next flop's scan input, which no ``func`` path observes.
+   * - ``shift``
+     - an ordinary member of its chain, inverting through QN like the
+       other flops
+   * - reset
+     - not reset. The flop holds 0 from the first ``func`` edge after
+       power-up or after a shift.
+
+The tile's stitching splits its flops evenly between the two chains, so the
+18 spare flops add 9 to each. Each column chain at the top passes four tiles
+and grows by 36. The strip's two chains are split by the location of the
+strip's clock branches, so the split moves from layout to layout and only
+the sum is fixed. The stitching takes each clock net as one branch, and the
+strip's 120 spare flops share the ungated clock net, so all of them sit on
+chain 8. Release 1.1's lengths are those of its stitching logs and of the
+scan flush in ``release_1``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chains
+     - release 1.1
+     - release 1.3
+   * - tile, 0 and 1
+     - 2,478 and 2,477
+     - 2,487 and 2,486
+   * - top, 2c and 2c + 1 (column c)
+     - 9,912 or 9,908 each
+     - 9,948 or 9,944 each
+   * - top, 8 and 9 (the strip)
+     - 4,675 and 4,446
+     - 9,241 together, 4,647 and 4,594 in ``boucle_mme_spares_layout_12``
+
+In ``func`` the spare flops cost clock power alone, because their data stays
+at 0. The kit's TT Liberty gives an SDFHx1 about 0.60 fJ from VDD for
+a clock cycle with D and SE low and QN high (0.23 fJ on the rising and 0.37 fJ
+on the falling edge at 20 to 40 ps of slew), and its clock pin of 0.48 fF
+takes 0.48 fF x 0.7 V x 0.7 V = 0.23 fJ a cycle from the tree. At 1.12 GHz
+that is about 0.94 uW a flop. A tile spends about 17 uW on its 18 spare flops
+(0.14% of its 12.11 mW at TT in ``release_1_1``), the sixteen tiles 0.27 mW
+and the strip about 0.11 mW, about 0.38 mW in all, or 0.17% of the macro's
+227.7 mW. The tree's extra wire and buffers come on top, and the workload's
+power run gives the total, [measured: workload power].
+
+Outside ``func`` the spare flops cost a few cells as well. The scan links
+into them are shift paths, and the hold repair puts cells on some of them:
+on the layouts reviewed, 6 of the tile's 18 spare-flop SI pins and 1 of the
+top's 120 were behind a hold cell. In the tile their clock pins on the root
+also change the hold repair behind the tree (section Where the spares
+stand).
+
+What the checks see
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's own checks in ``make signoff`` are release 1.1's, with two
+beside them: the spare check (``scripts/spare_check.py``) and the fabric
+offsets check (``scripts/fabric_offsets.py``, section Timing and margins).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - check
+     - what it sees of the spares
+   * - equivalence
+     - with ``scan_en`` held at 0, tied registers that nothing observes, and
+       combinational cells that drive nothing
+   * - LVS and structure
+     - ordinary cells with all inputs connected and the combinational
+       outputs left unconnected
+   * - timing
+     - no timed path into a spare flop's D at capture, because the tie cell's
+       output is a constant. The links through SI are shift paths, timed in
+       ``shift`` with the rest of each chain.
+   * - Vt mix
+     - RVT cells, which raise each level's RVT share a little
+   * - insertion and skew
+     - the spare flops' clock pins, like those of the other flops
+   * - spare check
+     - counts the spares of each level on the final DEF by master and
+       cluster, and checks that each cluster is whole and within its box,
+       that every combinational spare input is on a tie net and no
+       combinational spare output has a load, and that each spare flop is in
+       a chain. It also measures the largest distance from a standard cell to
+       a whole cluster. A fixed layout is checked with the list of the spares
+       that its fix used (``--used FILE`` for the top's, ``--tile-used FILE``
+       for the tile's). Those still count and must stay whole, in their box
+       and in the chains, but the tie rule and the unloaded-output rule skip
+       them. A name that is not a spare of that level fails.
+
+Where a check of the sign-off rejects a correct spare, the item stays open in
+``signoff/pending`` with the smallest project check that covers it standing
+in.
+
+Timing and margins
+~~~~~~~~~~~~~~~~~~
+
+Setup and hold are signed off as in release 1.1, and no margin that
+integration relies on may narrow. The fabric clock offsets by stream that
+release 1.1's integration note gives (Boucle-MME integration, section Fabric
+clock offset) are release 1.3's floor, at FF with d = 0 and h = 0:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stream
+     - inputs early
+     - outputs late
+   * - operand
+     - 20.7 ps
+     - 85.8 ps
+   * - command
+     - 21.4 ps
+     - 71.9 ps
+   * - result
+     - 20.8 ps
+     - 28.3 ps
+   * - other
+     - 33.9 ps
+     - 45.5 ps
+
+The fabric offsets check takes the worst hold slack at FF by stream from the
+port timing of release 1.3's views, as the layout gives it and as the views
+give it, and fails below the floor. The views' port delays count from
+release 1.3's own mean clock arrival at the top's registers, and that mean
+moves with the layout (about 4.8 ps earlier than release 1.1's at FF on the
+layouts reviewed). A fabric placed on release 1.1's latency would then see
+the outputs' late offsets shrink by as much. The check therefore judges every
+stream against release 1.1's mean arrival at FF as well (258.52 ps, from
+release 1.1's views). Release 1.3's own latency and offsets are published in
+the Boucle-MME integration note, section Release 1.3.
+
+The strip's clock is balanced at the mean of SS and FF by the ECO's strip
+delay step, as in release 1.1. The grade's balance at SS with 10 ps of hold
+margin left the operand inputs 11.4 ps early and ``res_ready`` 14.6 ps
+(Boucle-MME integration, section Release 1.2). The strip has one balance
+point for all streams, so release 1.3 does not take the grade's.
+
+Each stream's hold repair at the top (after the clock tree, on global routes,
+and in the ECO on extracted wires) runs with the stream's minimum port delays
+moved by its floor plus 5 ps. Inputs get 3 ps more, because the offsets are
+measured on the views' constraints, which have no driving cells, and there an
+input buffer switches sooner (4.6 ps sooner at ``op_valid[0]`` in
+``boucle_mme_spares_layout_3``). The operand inputs, where the floor binds,
+get 4 ps more again (floor plus 12 ps in all), which covers that difference.
+The other inputs stand well clear of their floors (table below). The
+constraints themselves are unchanged and are read again after each
+repair. On ``boucle_mme_spares_layout_12`` every stream's offset is at least
+5.5 ps over its floor:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - stream
+     - inputs early
+     - outputs late
+   * - operand
+     - 26.25 ps (``op_data[1222]``)
+     - 127.00 ps
+   * - command
+     - 66.35 ps
+     - 131.91 ps
+   * - result
+     - 55.95 ps
+     - 55.26 ps
+   * - other
+     - 57.95 ps
+     - 84.60 ps
+
+The operand valid bits take their hold delay in the tile. At the top
+``op_valid`` meets the tile's setup arc (the sequencer's counters, about 280
+ps inside the tile at SS) and its hold arc (``active``, ``skid_full``)
+through one wire, and a top hold cell there costs about twice its FF delay in
+SS setup. The top's hold repair could not bring every ``op_valid`` to its
+floor (``boucle_mme_spares_layout_5`` left ``op_valid[0]`` at 16.1 ps, which
+the repair could not improve). The tile therefore holds the delay on its
+short branches, as section Where the time comes from argues for the grade's
+operand data. After the clock tree's repair, the tile's repair runs once more
+with the input budget of ``op_valid`` 40 ps later, which leaves the long
+branch no room, so nothing goes on the shared wire. Its minimum input delay
+is 30 ps earlier in that repair, so every path from ``op_valid`` keeps 30 ps
+of hold over the tile's 8 ps margin. In ``mme_tile_spares_layout_3``, then
+with a 10 ps margin, that put 23 hold buffers onto the branches, and the tile
+model's hold requirement at ``op_valid`` at FF (first table entry) fell from
+52.2 ps to 39.3 ps (48.9 ps in release 1.1's tile). ``op_data`` needed
+nothing of the kind. Input port buffers are sized for their wires, one drive
+unit per 2.5 fF, as in the grade.
+
+Global routing keeps back 10% of M6 and M7 instead of 25%. With 25%, release
+1.3's first top layout (``boucle_mme_spares_layout_1``) left 2,136 tracks of
+overflow on 2,130 gcell edges. A trial route of the same database with only
+the reserve on M6 and M7 changed left 2,145 tracks on 2,126 edges at 25%, and
+none at 10% or 0%. Most of those edges carried 7 wires on a capacity of 6
+tracks after the reserve, but have 8 or 9 real tracks (0.57 um gcells at a
+0.064 um pitch), which is why the router reported no edge short of tracks.
+The overflow was of the reserve, not of the tracks. The reserve is kept for
+the detailed router's access to pins, and M6 and M7 have pins only at the
+west and east die edges (the inner columns' operand ports). Detailed routing
+of every later layout ended with no violation, the ports' edges included.
+The 2,535 tracks of overflow in
+release 1.2's record (``boucle_mme_1250_layout``) were of the same kind.
+
+The channels and the ring hold repeaters, the clock tree and their taps and
+no other logic. Release 1.3's rule, and the top's floorplan check, also admit
+tie cells named ``spare_`` there, and any other tie cell in a channel still
+fails the check. A spare buffer's input must sit on a constant, or it floats
+and the buffer can draw short-circuit current, and a tie cell outside the
+channel would need a net across a tile, which blocks M1 to M5. The tie cell
+drives only the two spare buffers beside it, so the channel still carries no
+logic in ``func``.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix with the spares changes only metal and vias. Spare inputs are taken
+off their tie net and connected to the signals of the fix, spare outputs
+are connected to the new loads, and those loads are taken off their old
+drivers. Every base layer, the cells' positions, the order of the scan
+chains and the clock tree stay as they are. A spare flop keeps its clock, SE
+and SI, so it stays in its chain and on its balanced branch.
+
+For example, a new decoder condition held in a register, cleared by the
+top's local reset (``reset_n``) and read by one new load, uses four spares of
+the cluster nearest the command decoder. Here the condition is the NAND of
+two decoder nets a and b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - spare
+     - wiring change
+   * - ``spare_<k>_nand2_0``
+     - A and B off the tie net, onto a and b
+   * - ``spare_<k>_and2``
+     - A off the tie net, onto the NAND2's output. B off the tie net, onto
+       ``reset_n``
+   * - ``spare_<k>_flop_0``
+     - D off the tie net, onto the AND2's output. CLK, SE and SI stay, and QN
+       keeps its scan link to the next flop.
+   * - ``spare_<k>_inv_0``
+     - A off the tie net, onto the flop's QN, because the scan flop has only
+       QN. Y onto the new load, whose input is taken off its old driver
+
+The flop's D then becomes a timed path, which the fix's timing run
+checks at SS and FF with the rest of the changed nets. In ``shift`` the flop
+still shifts as before, and the chain's inversions do not change. The fix
+lists the four spares under ``eco/``, one instance name a line, and the spare
+check of the fixed layout takes that list (section What the checks see).
+
+Hand-off
+~~~~~~~~
+
+Release 1.3 gets release 1.1's set of views, built from its own layouts.
+The spares appear in its final DEF and netlists under the names above, which
+is what a later fix works from. ``make signoff`` rebuilds and signs off
+release 1.1 with its ECO, the grade and release 1.3, and each product has a
+target of its own as well.
