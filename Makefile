@@ -12,18 +12,20 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function check-early check-grade ci
+.PHONY: help model-test check-function check-early check-grade check-spares ci
 
 help:
 	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     every product: release 1.1 and the 1.25 GHz grade (release 1.2), each level to GDS,"
-	@echo "                 the whole sign-off, the own checks and the views"
+	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2) and the spare-cell"
+	@echo "                 respin (release 1.3), each level to GDS, the whole sign-off, the own checks and the views"
 	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
 	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
+	@echo "make signoff-1.3 release 1.3, spare cells: both levels to GDS, the whole sign-off, the views and checks"
 	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
 	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
 	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
 	@echo "make views-1.2   hand-off views of release 1.2 in build/views_1.2"
+	@echo "make views-1.3   hand-off views of release 1.3 in build/views_1.3"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -57,8 +59,18 @@ check-grade: eco-copy grade-tile-ci
 	$(SIGNOFF) run signoff/mme_tile_1250.toml --early build/mme_tile_1250/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/boucle_mme_1250.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_1250
 
+# Release 1.3 at a landing: its tile through global and detailed placement
+# with the spare insertion, the floorplan check, equivalence of the placed
+# netlist, the spare check on the placed tile and the early sign-off on it. No
+# bench runs for it: its configuration names release 1.1's tile design and
+# bench, which check-function's mme_tile run judges.
+check-spares: spares-tile-ci
+	OWN_TOP_LAYOUT=boucle_mme_spares OWN_TILE_LAYOUT=mme_tile_spares $(PYTHON) scripts/spare_check.py --tile-only \
+	  --tile-def build/mme_tile_spares/placed.def --lef $(OWN_CELL_LEFS) --tile-clusters 9
+	$(SIGNOFF) run signoff/mme_tile_spares.toml --early build/mme_tile_spares/placed.def -j $(SIGNOFF_CORES)
+
 # Landing checks
-ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade
+ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks and the hand-off views.
@@ -82,7 +94,8 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).l
   { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) 2>&1 \
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
-# Verdicts: the sign-off configurations, the own checks' folders and the views' folders
+# Verdicts: the sign-off configurations, the own checks' folders and the views'
+# folders. Release 1.3's folder also holds the spare and fabric offset checks.
 define signoff_verdicts
 	@failed=0; \
 	for level in $(1); do \
@@ -91,7 +104,9 @@ define signoff_verdicts
 	  case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed=1 ;; esac; \
 	done; \
 	for folder in $(2); do \
-	  for check in $(OWN_CHECKS); do \
+	  checks="$(OWN_CHECKS)"; \
+	  [ "$$folder" = "$(SPARES_OWN_FOLDER)" ] && checks="$(SPARES_OWN_CHECKS)"; \
+	  for check in $$checks; do \
 	    verdict=$$(tail -n 1 $$folder/$$check.rpt 2>/dev/null); \
 	    echo "$$folder $$check: $${verdict:-no report}"; \
 	    [ "$$verdict" = "$$check PASS" ] || failed=1; \
@@ -112,6 +127,8 @@ signoff-record:
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/mme_tile_1250.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_1250.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mme_tile_spares.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_spares.toml --record -j $(SIGNOFF_JOBS)
 
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
@@ -127,6 +144,25 @@ define release_1_1
 	-$(MAKE) --no-print-directory views-1.1
 endef
 
+# Release 1.3, spare cells: both levels again from release 1.1's RTL with spare
+# clusters; the views come before the own checks, whose fabric offsets check
+# reads the views' port timing.
+SPARES_OWN_FOLDER := build/own_checks_boucle_mme_spares
+SPARES_OWN_CHECKS = $(OWN_CHECKS) spare_check fabric_offsets
+define release_1_3
+	$(MAKE) --no-print-directory spares-tile-final spares-tile-abstract
+	$(call signoff_level,mme_tile_spares)
+	$(MAKE) --no-print-directory spares-top-gds spares-top-routed-picture
+	$(call signoff_level,boucle_mme_spares)
+	-$(MAKE) --no-print-directory views-1.3
+	-OWN_TOP_LAYOUT=boucle_mme_spares OWN_TILE_LAYOUT=mme_tile_spares OWN_DESIGN=eco/design.json \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(SPARES_OWN_CHECKS)"
+endef
+
+views-1.3:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.3) \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_spares)
+
 # Release 1.2, the 1.25 GHz grade: both levels again from release 1.1's RTL
 define release_1_2
 	$(MAKE) --no-print-directory grade-tile-final grade-tile-abstract
@@ -138,13 +174,15 @@ define release_1_2
 	-$(MAKE) --no-print-directory views-1.2
 endef
 
-.PHONY: signoff-1.1 signoff-1.2
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 views-1.3
 
 signoff:
 	$(release_1_1)
 	$(release_1_2)
-	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250,\
-	  build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250,build/views build/views_1.2)
+	$(release_1_3)
+	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares,\
+	  build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 $(SPARES_OWN_FOLDER),\
+	  build/views build/views_1.2 build/views_1.3)
 
 signoff-1.1:
 	$(release_1_1)
@@ -153,6 +191,10 @@ signoff-1.1:
 signoff-1.2:
 	$(release_1_2)
 	$(call signoff_verdicts,mme_tile_1250 boucle_mme_1250,build/own_checks_boucle_mme_1250,build/views_1.2)
+
+signoff-1.3:
+	$(release_1_3)
+	$(call signoff_verdicts,mme_tile_spares boucle_mme_spares,$(SPARES_OWN_FOLDER),build/views_1.3)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory tile-final tile-abstract
