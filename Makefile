@@ -213,3 +213,16 @@ doc-picture: build/boucle_mme_eco/routed.png build/boucle_mme_eco/eco_detail.png
 	convert build/boucle_mme_eco/routed.png -resize 560x doc/images/boucle_mme_routed.png
 	convert build/boucle_mme_eco/eco_detail.png -resize 220x doc/images/boucle_mme_eco_detail.png
 	convert build/boucle_mme_1250/routed.png -resize 360x doc/images/boucle_mme_1250_routed.png
+
+# Spare map of release 1.3's top for the integration note: the strip's clusters
+# and the channel groups, numbered, over the tiles and SRAMs
+.PHONY: spare-picture
+spare-picture: build/boucle_mme_spares/spares.png
+	convert build/boucle_mme_spares/spares.png -resize 800x doc/images/boucle_mme_spares_map.png
+
+build/boucle_mme_spares/spares.png: build/boucle_mme_spares/final.def build/mme_tile_spares/views/mme_tile.lef \
+  flow/boucle_mme/picture_spares.tcl
+	cd build/boucle_mme_spares && TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(abspath build/mme_tile_spares/views/mme_tile.lef) \
+	  TOP_PICTURE_DEF=$(abspath build/boucle_mme_spares/final.def) TOP_PICTURE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) -exit $(abspath flow/boucle_mme/picture_spares.tcl) \
+	  > logs/spare_picture.log 2>&1 || { tail -20 logs/spare_picture.log; exit 1; }

@@ -15,7 +15,9 @@ release 1.0's routed top. The tile is the same in both. Release 1.2 is
 release 1.1's engine at 1.25 GHz (800 ps), laid out again at both levels
 with the same pins, outline and function. Sections up to Release 1.1 figures
 describe releases 1.0 and 1.1, and section Release 1.2 gives what differs in
-the grade.
+the grade. Release 1.3 is release 1.1 laid out again at both levels with
+spare cells for a later metal-only fix, and section Release 1.3 gives its
+spare map, scan chains and clock offsets.
 
 Each measured figure in this note names the run that made it, and each
 subject keeps its figures in one table. Most come from the release run
@@ -33,8 +35,9 @@ Hand-off views
 routed databases (the top's from the ECO's layout) and writes them to
 ``build/views/mme_tile`` and ``build/views/boucle_mme``, and ``make signoff``
 builds them after the sign-off runs. ``make views`` and ``make signoff-1.0``
-write release 1.0's to ``build/views_1.0``, and ``make views-1.2`` the
-grade's to ``build/views_1.2`` (section Release 1.2). Each folder holds
+write release 1.0's to ``build/views_1.0``, ``make views-1.2`` the grade's
+to ``build/views_1.2`` (section Release 1.2), and ``make views-1.3`` release
+1.3's to ``build/views_1.3`` (section Release 1.3). Each folder holds
 a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
 that built it. The tile's views in ``build/mme_tile/views``, which the top's
 flow reads, come from the same script and are identical in content.
@@ -777,6 +780,313 @@ figures equal those of the grade's record runs (``mme_tile_1250_signoff_2``,
      - 3.1 / 90.3% and 5.3 / 88.3%
      - 7.1 / 79.7% and 7.5 / 84.6%
      - at most 28 / at least 35%
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.1 laid out again at both levels with clusters of
+spare cells, so that a small fix after tape-out can be made in the metal and
+via layers alone. Its function, ports, pin places, outline, constraints and
+port budgets are release 1.1's, at 893 ps. Its clock trees and hold repair
+are new, so its Liberty views differ from release 1.1's, and a chip that
+takes it is timed with its own views. The levels are ``mme_tile_spares`` and
+``boucle_mme_spares``, with the module names ``mme_tile`` and ``boucle_mme``.
+The figures below come from the layouts of ``mme_tile_spares_layout_4`` and
+``boucle_mme_spares_layout_13``. The Boucle-MME specification, section
+Release 1.3: spare cells, gives the cluster, the rules for its placement and
+the checks.
+
+``make views-1.3`` builds the views of both levels from these layouts into
+``build/views_1.3/mme_tile`` and ``build/views_1.3/boucle_mme``. They are the
+files of section Hand-off views, with flat SDC views, one a mode and corner,
+and a manifest. The sign-off configurations are
+``signoff/mme_tile_spares.toml`` and ``signoff/boucle_mme_spares.toml``.
+
+Spare map
+~~~~~~~~~
+
+A cluster is 19 cells in one row segment of about 9.2 um, and a position
+below is the mean of its cell centres, in um, from the final DEF. Each tile
+has 9 clusters on a 3 x 3 grid, given here in the tile's own frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - tile grid row
+     - west
+     - middle
+     - east
+   * - north
+     - 6 at (13.19, 61.34)
+     - 7 at (37.16, 61.50)
+     - 8 at (61.54, 61.34)
+   * - middle
+     - 3 at (12.80, 37.07)
+     - 4 at (37.36, 37.52)
+     - 5 at (61.29, 36.95)
+   * - south
+     - 0 at (13.50, 13.11)
+     - 1 at (37.19, 12.97)
+     - 2 at (61.60, 12.91)
+
+Tile 4r + c stands in tile row r and column c with its south-west corner at
+x = 12.0 + 86.4c and y = 103.968 + 86.4r. The tiles of columns 2 and 3 are
+mirrored about the vertical axis, so there a cluster stands at 74.52 less
+the table's x.
+
+The strip has 60 clusters in 4 grid rows at y = 12.56, 35.24, 57.91 and
+80.59, each cluster within 0.2 um of its row. Each row numbers its 14
+clusters outside the gap between the SRAMs from west to east, and its
+cluster on the gap's centre line last. The grid points over the SRAMs move to
+6 um beyond each SRAM's outer edge, except in the top row, where they move
+into the band above the SRAMs. The x positions agree within 0.1 um from row
+to row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - x
+     - row 0
+     - row 1
+     - row 2
+     - row 3
+   * - 8.4
+     - 0
+     - 15
+     - 30
+     - 45
+   * - 32.3
+     - 1
+     - 16
+     - 31
+     - 46
+   * - 56.2
+     - 2
+     - 17
+     - 32
+     - 47
+   * - 80.1
+     - 3
+     - 18
+     - 33
+     - 48
+   * - 104.0
+     - 4
+     - 19
+     - 34
+     - 49
+   * - 127.9
+     - 5
+     - 20
+     - 35
+     - 50
+   * - 139.5, west of the first SRAM
+     - 6
+     - 21
+     - 36
+     - 51 at (150.54, 88.74), above the first SRAM
+   * - 178.8, the gap
+     - 14
+     - 29
+     - 44
+     - 59
+   * - 218.2, east of the second SRAM
+     - 7
+     - 22
+     - 37
+     - 52 at (207.23, 88.69), above the second SRAM
+   * - 229.9
+     - 8
+     - 23
+     - 38
+     - 53
+   * - 253.8
+     - 9
+     - 24
+     - 39
+     - 54
+   * - 277.7
+     - 10
+     - 25
+     - 40
+     - 55
+   * - 301.5
+     - 11
+     - 26
+     - 41
+     - 56
+   * - 325.5
+     - 12
+     - 27
+     - 42
+     - 57
+   * - 349.3
+     - 13
+     - 28
+     - 43
+     - 58
+
+A channel group is two BUFx4 and a TIELOx1 for repeater fixes on the long
+tile wires. The 18 groups stand at the crossings of the channels between the
+tiles and where each channel meets the ring, at the positions below (mean of
+the three cell centres).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 12 12 12 21
+
+   * - channel
+     - west ring
+     - x = 92.4
+     - x = 178.4
+     - x = 265.2
+     - east ring
+   * - north ring, y = 443.3
+     -
+     - 9
+     - 10
+     - 11
+     -
+   * - between tile rows 2 and 3, y = 357.4
+     - 16 at x = 22.09
+     - 6
+     - 7
+     - 8
+     - 17 at x = 334.20
+   * - between tile rows 1 and 2, y = 271.1
+     - 14 at (24.08, 270.68)
+     - 3
+     - 4
+     - 5
+     - 15 at (333.51, 270.13)
+   * - between tile rows 0 and 1, y = 184.6
+     - 12 at (20.28, 181.03)
+     - 0
+     - 1
+     - 2
+     - 13 at (335.66, 181.48)
+
+.. image:: images/boucle_mme_spares_map.png
+
+The picture shows the routed top of ``boucle_mme_spares_layout_13`` with the
+strip's clusters highlighted and numbered in green and the channel groups as
+yellow dots with their numbers. ``make spare-picture`` draws it from the
+final DEF.
+
+A metal-only fix
+~~~~~~~~~~~~~~~~
+
+A fix takes the spares nearest its logic and changes only metal and vias.
+Spare inputs are taken off their tie net and onto the fix's signals, and
+spare outputs drive the new loads. A spare flop keeps its clock, scan enable
+and place in its chain, and since the scan flop has only QN, a spare inverter
+gives its true output. A fix in the tile changes all 16 copies, because they
+are one layout. The Boucle-MME specification, section Release 1.3: spare
+cells, subsection A metal-only fix, works through an example with four
+spares. The fix lists the spares that it used in a file under ``eco/``, one
+instance name a line, and the spare check of the fixed layout reads that
+list with ``--used`` for the top's spares and ``--tile-used`` for the tile's.
+
+Scan chains
+~~~~~~~~~~~
+
+The spare flops are stitched into the chains with the other flops, so every
+chain is longer than in release 1.1 (section Scan). Each tile chain gains 9
+and each column chain at the top 36. The strip's 120 spare flops are all on
+chain 8, because they share the ungated clock net, which the stitching takes
+as one branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - chains
+     - release 1.1
+     - release 1.3
+   * - tile, 0 and 1
+     - 2,478 and 2,477
+     - 2,487 and 2,486
+   * - top, 2c and 2c + 1 (column c)
+     - 9,912 and 9,908
+     - 9,948 and 9,944
+   * - top, 8 and 9 (the strip)
+     - 4,675 and 4,446
+     - 4,647 and 4,594
+
+Release 1.3's lengths come from the spare check on
+``boucle_mme_spares_layout_13``, which reads the tile of
+``mme_tile_spares_layout_4`` and traces each chain of the final netlists
+through buffers, inverters and hold cells
+(``build/own_checks_boucle_mme_spares/spare_check.rpt``), and the scan
+flush check shifted 256 bits through every chain of both levels on the same
+layouts (``spares_own_checks_1``). The spare flops invert through QN
+like the others, so a pattern generator still takes each chain's inversions
+from its stitched netlist.
+
+Clock and fabric clock offset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's mean clock arrival at the top's registers, on the layout's own
+parasitics without derates as the views' comparison times it, is 392.54 ps
+at SS and 243.46 ps at FF. Release 1.1's at FF on the same terms is
+258.52 ps, so release 1.3's strip clocks 15.1 ps earlier at FF. The port
+budgets count from release 1.3's own mean.
+
+The table gives each stream's hold slack at FF with d = 0 and h = 0 (section
+Fabric clock offset), inputs early and outputs late. The floor is release
+1.1's published offsets, below which the fabric offsets check fails. A
+fabric clocked at release 1.1's mean stands 15.1 ps after release 1.3's, so
+counted from there each input gains 15.1 ps of early room and each output
+loses as much of its late room. The figures are the layout's, timed by the
+views' comparison, and the views give the same within 0.2 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 18 34
+
+   * - stream
+     - floor
+     - from release 1.3's mean
+     - from release 1.1's mean
+     - for 50 ps either side of release 1.3's mean
+   * - operand
+     - 20.7 and 85.8 ps
+     - 26.2 and 127.0 ps
+     - 41.3 and 111.9 ps
+     - d at least 23.8 ps at the inputs
+   * - command
+     - 21.4 and 71.9 ps
+     - 66.3 and 131.9 ps
+     - 81.4 and 116.9 ps
+     - nothing
+   * - result
+     - 20.8 and 28.3 ps
+     - 56.0 and 55.3 ps
+     - 71.0 and 40.2 ps
+     - h at most 5.3 ps at the result outputs
+   * - other
+     - 33.9 and 45.5 ps
+     - 58.0 and 84.6 ps
+     - 73.0 and 69.5 ps
+     - nothing
+
+For 50 ps either side of release 1.1's mean, the operand inputs need d of at
+least 8.7 ps, and the result outputs need 9.8 ps plus h of extra delay on
+the result wires, or a capturing register clocked at most 40.2 ps less h
+after that mean. The command and other streams need nothing. The figures
+come from the fabric offsets check on ``build/views_1.3``, built from the
+two layouts above
+(``build/own_checks_boucle_mme_spares/fabric_offsets.rpt``).
+
+Release 1.3 figures
+~~~~~~~~~~~~~~~~~~~
+
+The sign-off figures of release 1.3 beside release 1.1's, in the form of
+section Release 1.2 figures:
+
+[measured: release 1.3 figures]
 
 Estimates from the SRAM model
 -----------------------------

@@ -6,7 +6,10 @@ through the floorplan, placement with the spare insertion, the clock tree,
 global and detailed routing, the ECO and the final step with
 ``make spares-top-final`` (8 threads), about five minutes, on release 1.3's
 tile views of the time. Figures are the flow's own reports at one corner a
-session, on its extraction. The fabric clock offsets are each stream's
+session, on its extraction. Layouts 1 to 11 ran in the checkout between
+commits 01ccf2a and 14fc00c, each with the scripts that the next layout's
+paragraph describes; 14fc00c holds those of layouts 12 and 13. The fabric
+clock offsets are each stream's
 worst hold slack at FF at its inputs (how early the fabric may clock) and at
 its outputs (how late), timed as the views' comparison times them: the
 routed layout alone at FF on its own parasitics, with the constraints less

@@ -60,3 +60,23 @@ release_1_2_mme_tile_1250,mme_tile_1250,release sign-off,27.0,0.0,9.5,,0,3202.8,
 release_1_2_boucle_mme_1250,boucle_mme_1250,release sign-off,9.8,0.0,1.4,,0,6002.3,35028,a241142
 release_1_2_mme_tile,mme_tile,release sign-off (release 1.1 again),40.3,0.0,8.6,,0,3172.0,18012,a241142
 release_1_2_boucle_mme_eco,boucle_mme,release sign-off (release 1.1 ECO again),6.1,0.0,5.5,,0,6259.3,39143,a241142
+mme_tile_spares_layout_1,mme_tile_spares,final,30.4,0.0,7.1,,0,3219.1,18567,01120c6
+mme_tile_spares_signoff_1,mme_tile_spares,sign-off (record),36.8,0.0,7.0,,0,3219.1,18567,01120c6
+boucle_mme_spares_layout_1,boucle_mme_spares,final (offsets under the floor),6.7,0.0,9.0,2136,0,,,01120c6
+boucle_mme_spares_layout_2,boucle_mme_spares,final (operand offset 20.2 ps),6.2,0.0,9.3,0,0,,,01120c6
+boucle_mme_spares_layout_3,boucle_mme_spares,final (operand offset 20.5 ps),6.3,0.0,9.1,0,0,,,01120c6
+boucle_mme_spares_layout_4,boucle_mme_spares,final (operand offset 14.6 ps),-0.4,-0.4,8.6,0,0,,,01120c6
+boucle_mme_spares_layout_5,boucle_mme_spares,final (operand offset 16.1 ps),1.5,0.0,9.7,0,0,,,01120c6
+mme_tile_spares_layout_3,mme_tile_spares,final,33.2,0.0,9.0,,0,3225.5,18596,01120c6
+mme_tile_spares_signoff_2,mme_tile_spares,sign-off (record),45.7,0.0,8.1,,0,3225.5,18596,01120c6
+boucle_mme_spares_layout_7,boucle_mme_spares,final,2.4,0.0,11.0,0,0,6679.5,43378,01120c6
+boucle_mme_spares_layout_8,boucle_mme_spares,final,0.8,0.0,11.0,0,0,,,01120c6
+boucle_mme_spares_layout_9,boucle_mme_spares,final (operand offset 20.8 ps),22.4,0.0,11.0,0,0,,,01120c6
+boucle_mme_spares_layout_10,boucle_mme_spares,final (operand offset 20.4 ps),8.8,0.0,11.0,0,0,,,01120c6
+boucle_mme_spares_layout_11,boucle_mme_spares,final,10.0,0.0,11.0,0,0,,,01120c6
+mme_tile_spares_layout_4,mme_tile_spares,final,32.5,0.0,6.5,,0,3216.5,18341,14fc00c
+mme_tile_spares_signoff_3,mme_tile_spares,sign-off (record),39.1,0.0,7.3,,0,3216.5,18341,14fc00c
+boucle_mme_spares_layout_12,boucle_mme_spares,final,16.6,0.0,8.7,0,0,6442.6,40539,14fc00c
+boucle_mme_spares_layout_13,boucle_mme_spares,final,16.6,0.0,8.7,0,0,6442.6,40539,14fc00c
+release_1_3_rebuild,all,releases 1.0 to 1.2 rebuilt after release 1.3 (DEFs byte for byte),,,,,,,,1629e83
+spares_own_checks_1,boucle_mme_spares,own checks (all PASS),22.2,,7.2,,,,,b5d106a
