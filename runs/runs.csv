@@ -80,3 +80,6 @@ boucle_mme_spares_layout_12,boucle_mme_spares,final,16.6,0.0,8.7,0,0,6442.6,4053
 boucle_mme_spares_layout_13,boucle_mme_spares,final,16.6,0.0,8.7,0,0,6442.6,40539,14fc00c
 release_1_3_rebuild,all,releases 1.0 to 1.2 rebuilt after release 1.3 (DEFs byte for byte),,,,,,,,1629e83
 spares_own_checks_1,boucle_mme_spares,own checks (all PASS),22.2,,7.2,,,,,b5d106a
+mme_tile_spares_signoff_4,mme_tile_spares,sign-off (record),39.1,0.0,7.3,,0,3216.5,18341,9a2693a
+boucle_mme_spares_signoff_1,boucle_mme_spares,sign-off (record; levels failed on a rewritten tile GDS),19.5,0.0,8.8,0,0,6442.6,40539,9a2693a
+boucle_mme_spares_signoff_2,boucle_mme_spares,"sign-off --only levels,power,ir (record)",,,,,,,,9a2693a

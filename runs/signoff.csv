@@ -68,6 +68,29 @@ boucle_mme_eco,setup_slack_ns,0.006076
 boucle_mme_eco,synth_cells,26804
 boucle_mme_eco,timed_endpoints,52889
 boucle_mme_eco,wire_length_um,656068
+boucle_mme_spares,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_spares,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_spares,bench_contention_stall_cycles,51
+boucle_mme_spares,bench_cycles,8414
+boucle_mme_spares,bench_fixup_g2_cycles,17
+boucle_mme_spares,bench_fixup_g5_cycles,17
+boucle_mme_spares,bench_fixup_g64_cycles,17
+boucle_mme_spares,bench_k128_macs_per_cycle,504.002
+boucle_mme_spares,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_spares,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_spares,bench_macs_per_cycle,512
+boucle_mme_spares,cell_area_um2,6442.6
+boucle_mme_spares,core_area_um2,159063
+boucle_mme_spares,die_area_um2,160802
+boucle_mme_spares,excepted_endpoints,0
+boucle_mme_spares,exceptions,1
+boucle_mme_spares,hold_slack_ns,0.008796
+boucle_mme_spares,period_ns,0.893
+boucle_mme_spares,power_mw,231.256
+boucle_mme_spares,setup_slack_ns,0.019483
+boucle_mme_spares,synth_cells,26678
+boucle_mme_spares,timed_endpoints,53249
+boucle_mme_spares,wire_length_um,709919
 mme_tile,bench_back_to_back_macs_per_cycle,508.031
 mme_tile,bench_back_to_back_predicted_macs_per_cycle,508.031
 mme_tile,bench_contention_stall_cycles,51
@@ -114,3 +137,26 @@ mme_tile_1250,setup_slack_ns,0.027013
 mme_tile_1250,synth_cells,15791
 mme_tile_1250,timed_endpoints,24954
 mme_tile_1250,wire_length_um,90047.4
+mme_tile_spares,bench_back_to_back_macs_per_cycle,508.031
+mme_tile_spares,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile_spares,bench_contention_stall_cycles,51
+mme_tile_spares,bench_cycles,8414
+mme_tile_spares,bench_fixup_g2_cycles,17
+mme_tile_spares,bench_fixup_g5_cycles,17
+mme_tile_spares,bench_fixup_g64_cycles,17
+mme_tile_spares,bench_k128_macs_per_cycle,504.002
+mme_tile_spares,bench_k128_predicted_macs_per_cycle,504.123
+mme_tile_spares,bench_k128_round_predicted_macs_per_cycle,504.002
+mme_tile_spares,bench_macs_per_cycle,512
+mme_tile_spares,cell_area_um2,3216.48
+mme_tile_spares,core_area_um2,5235.97
+mme_tile_spares,die_area_um2,5553.23
+mme_tile_spares,excepted_endpoints,0
+mme_tile_spares,exceptions,1
+mme_tile_spares,hold_slack_ns,0.00725
+mme_tile_spares,period_ns,0.893
+mme_tile_spares,power_mw,12.284
+mme_tile_spares,setup_slack_ns,0.039082
+mme_tile_spares,synth_cells,15893
+mme_tile_spares,timed_endpoints,25008
+mme_tile_spares,wire_length_um,91286.1

@@ -9,7 +9,9 @@ two SRAMs until a fixup unit adds their segments exactly, in K order, and
 converts each output once. Results are bit-exact and do not depend on the
 split. The engine sustains 512 MACs a cycle. Release 1.2 is a 1.25 GHz
 (800 ps) speed grade of release 1.1, laid out again at both levels with the
-same function, pins and outline.
+same function, pins and outline. Release 1.3 is release 1.1's 1.12 GHz
+product laid out again at both levels with spare cells in its base layers,
+so that a later fix can be made in metal alone.
 
 ![Routed top level](doc/images/boucle_mme_routed.png)
 
@@ -19,6 +21,143 @@ with the command decoder, splitter, column collectors, partial buffer, fixup
 and result stream. The picture is the routed top of release 1.1 (run
 `release_1_1`), which `make doc-picture` scales from the layout flow's own
 picture. It differs from release 1.0's only in the ECO's 17 cells.
+
+## Release 1.3: spare cells
+
+Release 1.3 is release 1.1's engine at 1.12 GHz (893 ps), laid out again at
+both levels with spare cells in the base layers, so that a small logic or
+timing fix can later be made in metal alone. It has release 1.1's RTL (the
+tile from `rtl/`, the top from the patched copy in `build/eco`), bench,
+constraints (`constraints/mme_tile.sdc`, `constraints/boucle_mme.sdc`), pins
+and outline, and is signed off by `signoff/mme_tile_spares.toml` and
+`signoff/boucle_mme_spares.toml` on the specification's own locked limits.
+Its layout settings are `flow/mme_tile_spares/` and `flow/boucle_mme_spares/`,
+its build folders `build/mme_tile_spares` and `build/boucle_mme_spares`. The
+specification's section Release 1.3 derives the cluster, the grids and the
+margins, and its review is rows 34 to 46 of `doc/design_review.rst`.
+
+A cluster is one row segment of 19 RVT cells (9.18 um, 2.48 um2): two
+INVx2, two BUFx4, two NAND2x1, two NOR2x1, AND2x2, OR2x2, XOR2x1, XNOR2x1,
+AOI21x1, OAI21x1, AO22x1, AOI22x1, two SDFHx1 and the TIELOx1 whose net ties
+every spare input. `flow/spares/spare_cells.tcl` inserts them after global
+placement and before the scan chains are stitched, on the free row segment
+nearest each grid point, and the legalizer places the rest around them. The
+spare flops take the ungated clock and sit in the scan chains.
+
+| level | clusters | spare cells | spare flops | farthest standard cell from a whole cluster |
+|---|---|---|---|---|
+| tile (each of 16) | 9, on a 3 x 3 grid of 24.1 um | 171 | 18 | 23.94 um (limit 26) |
+| top, strip | 60: a 15 x 4 grid (23.7 x 22.7 um), one column in the gap between the SRAMs | 1,140 | 120 | 23.25 um, 26.83 um in the gap (limits 26 and 30) |
+| top, channels | 18 groups of two BUFx4 and a TIELOx1, at the 9 crossings and where the channels meet the ring | 54 | none | |
+| all levels | 204 clusters and 18 groups | 3,930 | 408 | |
+
+The chains grow to 2,487 and 2,486 flops in the tile, 9,948 and 9,944 in
+the top's column chains, and 4,647 and 4,594 in the strip's two (all 120
+strip spare flops on chain 8). `doc/integration.rst`, section Release 1.3,
+has the spare map (positions by level, and the picture below) and how a
+metal-only fix uses it; the fix lists the spares that it used in a file
+under `eco/`, which the spare check reads.
+
+![Spare map of the top](doc/images/boucle_mme_spares_map.png)
+
+How the release closed (`runs/mme_tile_spares_layout.rst`,
+`runs/boucle_mme_spares_layout.rst`):
+
+- No margin that integration relies on narrows. Release 1.1's published
+  fabric clock offsets by stream are release 1.3's floor, and each stream's
+  hold repair at the top runs against its floor plus a few ps. The operand
+  valid bits could not carry that delay at the top (a hold cell there costs
+  about twice its FF delay in SS setup), so the tile holds it on
+  `op_valid`'s short branches: the tile model's hold at `op_valid` at FF fell
+  from 48.9 ps (release 1.1) to 27.2 ps. The ECO takes the operand inputs'
+  hold cells out and repairs them on extracted wires against the floors,
+  keeping each port's wire driver. The strip's clock stays balanced at the
+  mean of SS and FF, as in release 1.1.
+- The spare flops on the tile's clock root raised its hold cells from 604
+  to 1,014 and its utilization over the floorplan check's 62%; the tile
+  repairs hold to 8 ps (still over the 4 to 6 ps that hold reads worse in
+  flat timing at the top): 896 hold cells, 61.9%.
+- Global routing of the top kept 25% of every layer back and ended with
+  2,136 tracks of "overflow" on 2,130 gcell edges, nearly all on M6 and M7
+  over the tiles and in the strip, each with 7 wires on 6 tracks of reduced
+  capacity but within its 8 or 9 real tracks, which is why the router found
+  no edge short of tracks. M6 and M7 have pins only at the die edges, so
+  release 1.3 keeps 10% of them back and routes with no overflow (the same
+  holds for release 1.2's 2,535 tracks).
+
+Fabric clock offsets at FF with d = 0 and h = 0, inputs early and outputs
+late, by the fabric offsets check on release 1.3's views (`make views-1.3`,
+`build/views_1.3`), against release 1.1's floor; the check also judges them
+from release 1.1's mean clock arrival, since release 1.3's strip clocks
+15.1 ps earlier at FF (243.5 ps against 258.5 ps):
+
+| stream | floor | release 1.3 | from release 1.1's mean |
+|---|---|---|---|
+| operand | 20.7 / 85.8 ps | 26.2 / 127.0 ps | 41.3 / 111.9 ps |
+| command | 21.4 / 71.9 ps | 66.3 / 131.9 ps | 81.4 / 116.9 ps |
+| result | 20.8 / 28.3 ps | 56.0 / 55.3 ps | 71.0 / 40.2 ps |
+| other | 33.9 / 45.5 ps | 58.0 / 84.6 ps | 73.0 / 69.5 ps |
+
+The figures below are those of the record runs in the checkout: the tile's
+`mme_tile_spares_signoff_3` and `_4` (SIGNOFF PASS, 27 checks) and the
+top's `boucle_mme_spares_signoff_1`, whose 29 other checks passed but whose
+`levels` check failed because the tile's GDS had been written again after
+the tile's sign-off; `boucle_mme_spares_signoff_2` then passed `levels`,
+`power` and `ir` on the same layouts and gives the top's power and IR
+(`runs/mme_tile_spares_signoff.rst`, `runs/boucle_mme_spares_signoff.rst`).
+The own checks are those of `spares_own_checks_1` on the same layouts, all
+PASS. To build and sign off release 1.3 alone, run `make signoff-1.3`; every
+product, `make signoff`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `boucle_mme_spares_signoff_1` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_spares_signoff_1`, bench `test=workload` |
+| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `boucle_mme_spares_signoff_1` |
+| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.9% final; 11.88 um | own check `final_floorplan`, `spares_own_checks_1` |
+| tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `mme_tile_spares_signoff_3` |
+| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `boucle_mme_spares_signoff_1` |
+| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +22.2 / +184.6 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `spares_own_checks_1` |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 444.2 ps, 33.7 ps | own check `flat_timing`, `spares_own_checks_1` |
+| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `spares_own_checks_1` |
+| DRC | none | 0 at both levels | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+| scan chains with the spare flops | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `spares_own_checks_1` |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass | own check `spare_check`, `spares_own_checks_1` |
+| fabric clock offsets by stream | release 1.1's | all at least 5.5 ps over the floor | own check `fabric_offsets`, `spares_own_checks_1` |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+
+Closed in release 1.3: the specification's section with its review, the
+spare insertion at both levels with its configurations, both levels to
+SIGNOFF PASS, the spare check and the fabric offsets check (each seen to
+fail, `runs/spare_checks_1.rst`), every own check on release 1.3, its
+views, flat SDC views for every release (`runs/sdc_views_1.rst`), the
+integration note's section, CI for release 1.3's tile, and releases 1.0 to
+1.2 rebuilding byte for byte after release 1.3's changes
+(`runs/release_1_3_rebuild.rst`).
+
+Open in release 1.3, with their figures:
+
+- The release run of `make signoff` from a clean clone, which signs off
+  all six configurations with the release bars in one sequence, is the
+  record of release 1.3 (`runs/release_1_3.rst`); until it has passed, the
+  top's SIGNOFF PASS rests on the two record runs above.
+- The tile's hold margin is 8 ps, against release 1.1's 10 ps; flat timing
+  across the hierarchy reads +7.2 ps of hold at FF.
+- The spare flops' scan links took hold cells in places (on the layouts
+  reviewed, 6 of the tile's 18 spare-flop scan inputs and 1 of the top's
+  120 sit behind one), and the strip's spare flops all sit on chain 8.
+- The spare check's reach limits (26 and 30 um) allow 2 um over the grid's
+  own reach for a cluster's move to free sites; the measured figures keep
+  2.06 um, 2.75 um and 3.17 um of that.
+- Release 1.1's own views read 0.10 to 0.15 ps under its published offsets
+  at three outputs (the views' Liberty against the routed layout), so the
+  fabric offsets check fails on release 1.1's views by that much; it judges
+  release 1.3 only.
+- The items of release 1.1 below that are not release-specific (SRAM model,
+  DRC windows, the tile clock rule, outer collectors, the lock in a clone
+  outside the project folder) hold for release 1.3 as well.
 
 ## Release 1.2: the 1.25 GHz grade
 
@@ -312,12 +451,22 @@ checks of release 1.1 on the patched copy (`make eco-copy`), and for the
 floorplan, scan and equivalence checks (the placed netlist against the RTL),
 the early sign-off on the placed tile with its configuration's lock check,
 and the lock and design checks of the top's configuration
-(`make check-grade`). The grade's design and bench files are release
-1.1's, so their bench runs once, under release 1.1's configurations. It took
-11 minutes 45 seconds in a clean clone with an empty HOME at 52b2219.
+(`make check-grade`), and for release 1.3 its tile through global and
+detailed placement with the spare insertion, the floorplan check, the spare
+check on the placed tile, equivalence of the placed netlist with the RTL and
+the early sign-off on it (`make check-spares`). The grade's and release
+1.3's design and bench files are release 1.1's, so their bench runs once,
+under release 1.1's configurations. It took 14 minutes 29 seconds in a clean
+clone with an empty HOME at b5d106a, beside a sign-off run.
 
 `make signoff` builds and signs off every product that the repository
-holds: release 1.1 as below, then the grade (`make signoff-1.2` alone), whose
+holds: release 1.1 as below, then the grade (`make signoff-1.2` alone), then
+release 1.3 (`make signoff-1.3` alone: `make spares-tile-final
+spares-tile-abstract spares-top-gds`, the sign-off of
+`signoff/mme_tile_spares.toml` and `signoff/boucle_mme_spares.toml`, its
+views with `make views-1.3` into `build/views_1.3/`, and every own check
+with the spare check and the fabric offsets check into
+`build/own_checks_boucle_mme_spares`). The grade's
 both levels are built from the checkout to GDS (`make grade-tile-final
 grade-tile-abstract grade-top-gds`), signed off with the release bars
 (`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by
@@ -337,10 +486,12 @@ patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into
 `build/views/`, with a manifest for each level). `make signoff-1.0` does the
 same for release 1.0 (`signoff/boucle_mme.toml`, own checks into
 `build/own_checks`, views into `build/views_1.0/`). Each runs outside CI and
-takes about an hour, and `make signoff` about two. The release bars refuse
+takes about an hour, and `make signoff` about three. The release bars refuse
 to renew `runs/signoff.csv`, so after a change that moves the figures,
 `make signoff-record` signs off the built layouts once without them and
-records the figures of all five configurations.
+records the figures of all seven configurations. Every set of views now has
+its SDC views flat, one a mode and corner, checked in a plain timing session
+against the source constraints (`runs/sdc_views_1.rst`).
 
 Required tools: the `signoff` command (the project's sign-off), and the
 synthesis, place-and-route, simulation and equivalence tools that
@@ -356,9 +507,9 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review and integration note |
 | `constraints/` | the SDC of each level, by mode and interface, at 893 ps and for the 1.25 GHz grade (`*_1250.sdc`) |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), and the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`) |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), and release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`) |
 | `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file; the tile's and the grade's design files |
-| `scripts/` | the project's own checks, the ECO's patch data (`eco_patch.py`) and the operand paths' report (`operand_paths.py`) |
+| `scripts/` | the project's own checks (release 1.3's spare and fabric offset checks among them), the flat SDC views' writer and check, the ECO's patch data (`eco_patch.py`) and the operand paths' report (`operand_paths.py`) |
 | `signoff/` | the sign-off configurations of every product, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
