@@ -448,8 +448,12 @@ the figures of the runs named.
        A check in ``make signoff`` computes the offsets from the views and
        fails below the floor.
      - the fabric offsets check in ``make signoff`` on release 1.3's views,
-       and the top's sign-off at SS and FF (``release_1_3``:
-       [measured: offsets by stream])
+       and the top's sign-off at SS and FF (``release_1_3``). The check on
+       ``build/views_1.3`` in ``spares_own_checks_1`` (layout
+       ``boucle_mme_spares_layout_13``) reads 26.2 and 127.0 ps at the
+       operand stream, 66.3 and 131.9 ps at command, 56.0 and 55.3 ps at
+       result and 58.0 and 84.6 ps at the others, inputs early and outputs
+       late
    * - 35
      - Channel groups of two BUFx4 and a TIELOx1 at the channel crossings
        and at the ring fail the top's floorplan check, which admits only
@@ -459,9 +463,13 @@ the figures of the runs named.
      - The channel rule and its check admit tie cells named ``spare_``, with
        the reason in the specification.
      - the floorplan check in CI on a tie cell without the ``spare_`` name
-       in a channel, which must fail (``spare_checks_1``:
-       [measured: channel rule case]), and on release 1.3's top
-       (``boucle_mme_spares_layout``)
+       in a channel, which must fail (``spare_checks_1``: on a copy of
+       release 1.2's placed top, a TIELOx1 named ``channel_fix_tie`` at a
+       channel crossing fails and ``spare_channel_0_tie`` at the same spot
+       passes), and on release 1.3's placed top
+       (``boucle_mme_spares_layout``), which passes with its 18 channel tie
+       cells in ``spare_checks_1`` and failed the check before the rule
+       changed
    * - 36
      - About 45 strip clusters at a 24 um pitch covered only the rows beside
        the SRAMs. None stood in the 33.3 x 84 um gap between them, where the
@@ -474,7 +482,8 @@ the figures of the runs named.
        strip. The grid's reach is about 23 um in the strip and 27 um in the
        gap, and the spare check's limits are 26 um and 30 um.
      - the spare check's largest distance on release 1.3's top
-       (``boucle_mme_spares_layout``: [measured: top spare distance])
+       (``boucle_mme_spares_layout_13``: 23.25 um in the strip and
+       26.83 um in the gap, and 23.94 um in the tile, whose limit is 26 um)
    * - 37
      - The plan had ``make signoff`` drop release 1.1, although the sign-off
        rebuilds every level, ECOs included, and release 1.3's top is built
@@ -494,8 +503,8 @@ the figures of the runs named.
        about 61.5%), and the flop count restated: 18 in each tile, 288 in
        the sixteen and two in each strip cluster.
      - the floorplan check on release 1.3's tile
-       (``mme_tile_spares_layout``:
-       [measured: tile utilization, release 1.3]) and the spare check's
+       (61.9% in ``mme_tile_spares_layout_4`` and in the own check
+       ``final_floorplan`` of ``spares_own_checks_1``) and the spare check's
        counts, with its failing inputs in ``spare_checks_1``
    * - 39
      - Release 1.3's tile ended at 62.05% utilization as the floorplan check
@@ -511,7 +520,9 @@ the figures of the runs named.
        setup at SS and +6.5 ps of hold at FF in the flow's report.
      - the floorplan check (``final_floorplan``) on
        ``mme_tile_spares_layout_4``, and the tile's sign-off
-       ([measured: mme_tile_spares sign-off])
+       (``mme_tile_spares_signoff_3`` and ``mme_tile_spares_signoff_4``:
+       SIGNOFF PASS with 27 checks, setup +39.1 ps at SS, hold +7.3 ps at
+       FF, 12.28 mW at TT and 0.242% static IR drop)
    * - 40
      - Cells in the strip's band above the SRAMs (y 85.1 to 92.07 um) were
        up to 29.75 um from a cluster, against the limit of 26 um, because
@@ -556,8 +567,12 @@ the figures of the runs named.
        integration note gives release 1.3's own latency and offsets in its
        section Release 1.3.
      - ``spare_checks_1``, section Shift of the mean clock arrival, and the
-       check on release 1.3's views in ``make signoff`` (``release_1_3``:
-       [measured: offsets by stream])
+       check on release 1.3's views in ``make signoff`` (``release_1_3``).
+       In ``spares_own_checks_1``, on ``build/views_1.3`` from
+       ``boucle_mme_spares_layout_13``, the offsets from release 1.1's mean,
+       inputs early and outputs late, are 41.3 and 111.9 ps at the operand
+       stream, 81.4 and 116.9 ps at command, 71.0 and 40.2 ps at result and
+       73.0 and 69.5 ps at the others
    * - 44
      - The section said that the spare flops cost clock power and nothing
        else. On the layouts reviewed, 6 of the tile's 18 spare-flop SI pins
@@ -591,4 +606,5 @@ the figures of the runs named.
      - ``boucle_mme_spares_layout_12``, where every stream's offset is at
        least 5.5 ps over its floor (operand inputs 26.25 ps at
        ``op_data[1222]``, floor 20.7 ps), and the fabric offsets check on
-       release 1.3's views ([measured: offsets by stream])
+       release 1.3's views in ``spares_own_checks_1`` (operand inputs
+       26.2 ps on ``boucle_mme_spares_layout_13``)

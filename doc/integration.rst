@@ -1086,7 +1086,58 @@ Release 1.3 figures
 The sign-off figures of release 1.3 beside release 1.1's, in the form of
 section Release 1.2 figures:
 
-[measured: release 1.3 figures]
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.1 (``release_1_1``)
+     - release 1.3
+   * - setup slack at SS and hold slack at FF, tile
+     - +40.3 and +8.6 ps
+     - +39.1 and +7.3 ps
+   * - setup slack at SS and hold slack at FF, whole macro
+     - +6.1 and +5.5 ps
+     - +19.5 and +8.8 ps
+   * - setup slack in ``shift`` at SS, tile and whole macro
+     - +6,624 and +4,854 ps
+     - +6,647 and +4,972 ps
+   * - mean clock arrival at the top's registers, SS / TT / FF
+     - 413 / 315 / 263 ps
+     - 399.7 / 304.5 / 253.4 ps
+   * - skew of the top's registers and of its port registers
+     - 31.0 ps (release 1.0), port registers not recorded
+     - 26.0 and 15.4 ps
+   * - static IR drop of the tile and the top (the top's estimated with the
+       SRAMs at 8 mW)
+     - 0.28% and 1.73%
+     - 0.242% and 1.75%
+   * - power at TT, workload, tile and whole macro
+     - 12.11 and 227.7 mW
+     - 12.28 and 231.3 mW
+   * - placed cells of the tile and the top
+     - 18,012 and 39,143
+     - 18,341 and 40,539
+   * - Vt mix of the tile and the top, SLVT / RVT
+     - 3.1 / 90.3% and 5.3 / 88.3%
+     - 3.7 / 88.9% and 6.4 / 88.5%
+   * - flat timing, setup at SS and hold at FF
+     - +12.6 and +2.5 ps
+     - +22.2 and +7.2 ps
+   * - clock insertion and skew across the hierarchy at SS
+     - 463.0 and 33.9 ps
+     - 444.2 and 33.7 ps
+
+These are the figures of release 1.3's record runs in the checkout. The
+tile's come from ``mme_tile_spares_signoff_3``. The top's timing, clock and
+cells come from ``boucle_mme_spares_signoff_1``, whose one failed check
+(``levels``, because the tile's GDS had been written again after its
+sign-off) passed in ``boucle_mme_spares_signoff_2``, which also gives the
+top's power and IR drop. Flat timing and the Vt mix come from the own checks
+of ``spares_own_checks_1``. Release 1.1's run does not record the skew of
+the top's registers, so that figure is release 1.0's (``release_1``). The
+release run from a clean clone, which signs off every check of both levels
+in one sequence, is ``runs/release_1_3.rst``.
 
 Estimates from the SRAM model
 -----------------------------

@@ -1741,7 +1741,10 @@ over the floorplan check's 62%. Release 1.3's tile therefore repairs hold to
 block reads worse in flat timing at the top. That gives 61.9% with 896 hold
 cells (``mme_tile_spares_layout_4``, own check ``final_floorplan``), and
 the flow's report reads +32.5 ps of setup at SS and +6.5 ps of hold at FF.
-The sign-off figures are [measured: mme_tile_spares sign-off].
+The tile's sign-off on this layout (``mme_tile_spares_signoff_3``, and
+``mme_tile_spares_signoff_4`` again) reads SIGNOFF PASS on 27 checks. It
+gives +39.1 ps of setup at SS, +7.3 ps of hold at FF, 12.28 mW at TT and
+0.242% of static IR drop.
 
 The spare check measures the Manhattan distance from each standard cell's
 centre to the mean of the cell centres of the nearest whole cluster. At the
@@ -1820,7 +1823,10 @@ that is about 0.94 uW a flop. A tile spends about 17 uW on its 18 spare flops
 (0.14% of its 12.11 mW at TT in ``release_1_1``), the sixteen tiles 0.27 mW
 and the strip about 0.11 mW, about 0.38 mW in all, or 0.17% of the macro's
 227.7 mW. The tree's extra wire and buffers come on top, and the workload's
-power run gives the total, [measured: workload power].
+power run gives the total. The tile draws 12.28 mW at TT, 1.55 mW of it in
+the clock (``mme_tile_spares_signoff_3``), against release 1.1's 12.11 mW,
+and the top with its sixteen tiles 231.3 mW
+(``boucle_mme_spares_signoff_2``) against release 1.1's 227.7 mW.
 
 Outside ``func`` the spare flops cost a few cells as well. The scan links
 into them are shift paths, and the hold repair puts cells on some of them:

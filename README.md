@@ -120,13 +120,13 @@ product, `make signoff`.
 | shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
 | flat timing across the hierarchy, SS / FF | 0 | setup +22.2 / +184.6 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `spares_own_checks_1` |
 | clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 444.2 ps, 33.7 ps | own check `flat_timing`, `spares_own_checks_1` |
-| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_2` |
 | Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `spares_own_checks_1` |
 | DRC | none | 0 at both levels | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
 | scan chains with the spare flops | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `spares_own_checks_1` |
 | spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass | own check `spare_check`, `spares_own_checks_1` |
 | fabric clock offsets by stream | release 1.1's | all at least 5.5 ps over the floor | own check `fabric_offsets`, `spares_own_checks_1` |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_2` |
 
 Closed in release 1.3: the specification's section with its review, the
 spare insertion at both levels with its configurations, both levels to
