@@ -559,8 +559,9 @@ the figures of the runs named.
    * - 43
      - The offsets were checked against release 1.3's own mean clock
        arrival, which moved. The strip's mean at FF was about 4.8 ps earlier
-       than release 1.1's, so a fabric placed on release 1.1's latency
-       would see the outputs' late offsets shrink by as much.
+       than release 1.1's on the layout reviewed (15.1 ps on
+       ``boucle_mme_spares_layout_13``), so a fabric placed on release 1.1's
+       latency would see the outputs' late offsets shrink by as much.
      - medium
      - The fabric offsets check also judges every stream against release
        1.1's mean arrival at FF (258.52 ps, from release 1.1's views). The

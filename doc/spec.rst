@@ -1910,9 +1910,10 @@ The fabric offsets check takes the worst hold slack at FF by stream from the
 port timing of release 1.3's views, as the layout gives it and as the views
 give it, and fails below the floor. The views' port delays count from
 release 1.3's own mean clock arrival at the top's registers, and that mean
-moves with the layout (about 4.8 ps earlier than release 1.1's at FF on the
-layouts reviewed). A fabric placed on release 1.1's latency would then see
-the outputs' late offsets shrink by as much. The check therefore judges every
+moves with the layout (15.1 ps earlier than release 1.1's at FF on
+``boucle_mme_spares_layout_13``, 243.5 ps against 258.5 ps). A fabric placed
+on release 1.1's latency would then see the outputs' late offsets shrink by
+as much. The check therefore judges every
 stream against release 1.1's mean arrival at FF as well (258.52 ps, from
 release 1.1's views). Release 1.3's own latency and offsets are published in
 the Boucle-MME integration note, section Release 1.3.
@@ -1985,8 +1986,10 @@ The overflow was of the reserve, not of the tracks. The reserve is kept for
 the detailed router's access to pins, and M6 and M7 have pins only at the
 west and east die edges (the inner columns' operand ports). Detailed routing
 of every later layout ended with no violation, the ports' edges included.
-The 2,535 tracks of overflow in
-release 1.2's record (``boucle_mme_1250_layout``) were of the same kind.
+Release 1.2's record (``boucle_mme_1250_layout``) reports 2,535 tracks of
+overflow in the same form, with no edge short of tracks, at the same 25%
+reserve; its top was not routed again to confirm that it is of the same
+kind.
 
 The channels and the ring hold repeaters, the clock tree and their taps and
 no other logic. Release 1.3's rule, and the top's floorplan check, also admit

@@ -82,8 +82,9 @@ How the release closed (`runs/mme_tile_spares_layout.rst`,
   over the tiles and in the strip, each with 7 wires on 6 tracks of reduced
   capacity but within its 8 or 9 real tracks, which is why the router found
   no edge short of tracks. M6 and M7 have pins only at the die edges, so
-  release 1.3 keeps 10% of them back and routes with no overflow (the same
-  holds for release 1.2's 2,535 tracks).
+  release 1.3 keeps 10% of them back and routes with no overflow. Release
+  1.2's record reports its 2,535 tracks in the same form; that top was not
+  routed again to confirm it.
 
 Fabric clock offsets at FF with d = 0 and h = 0, inputs early and outputs
 late, by the fabric offsets check on release 1.3's views (`make views-1.3`,
