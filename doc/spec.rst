@@ -1876,7 +1876,10 @@ offsets check (``scripts/fabric_offsets.py``, section Timing and margins).
 
 Where a check of the sign-off rejects a correct spare, the item stays open in
 ``signoff/pending`` with the smallest project check that covers it standing
-in.
+in. None did: equivalence, LVS, structure, RTL and timing passed with the
+spares at both levels (``mme_tile_spares_signoff_3``,
+``boucle_mme_spares_signoff_1``), with no entry of the configurations for
+them.
 
 Timing and margins
 ~~~~~~~~~~~~~~~~~~
