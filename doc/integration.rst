@@ -1123,21 +1123,20 @@ section Release 1.2 figures:
      - 3.7 / 88.9% and 6.4 / 88.5%
    * - flat timing, setup at SS and hold at FF
      - +12.6 and +2.5 ps
-     - +22.2 and +7.2 ps
+     - +16.8 and +7.2 ps
    * - clock insertion and skew across the hierarchy at SS
      - 463.0 and 33.9 ps
-     - 444.2 and 33.7 ps
+     - 442.9 and 32.6 ps
 
-These are the figures of release 1.3's record runs in the checkout. The
-tile's come from ``mme_tile_spares_signoff_3``. The top's timing, clock and
-cells come from ``boucle_mme_spares_signoff_1``, whose one failed check
-(``levels``, because the tile's GDS had been written again after its
-sign-off) passed in ``boucle_mme_spares_signoff_2``, which also gives the
-top's power and IR drop. Flat timing and the Vt mix come from the own checks
-of ``spares_own_checks_1``. Release 1.1's run does not record the skew of
-the top's registers, so that figure is release 1.0's (``release_1``). The
-release run from a clean clone, which signs off every check of both levels
-in one sequence, is ``runs/release_1_3.rst``.
+These are the figures of the release run from a clean clone of 2859443
+(``release_1_3``, ``runs/release_1_3.rst``), which signed off both levels
+with the release bars in one sequence and equal those of the record runs in
+the checkout (``mme_tile_spares_signoff_3``, ``boucle_mme_spares_signoff_1``
+and ``_2``). Flat timing, insertion and skew are the own check's on the
+sign-off's export of each layout; on the flow's extraction
+(``spares_own_checks_1``) they read +22.2 ps, 444.2 ps and 33.7 ps. Release
+1.1's run does not record the skew of the top's registers, so that figure is
+release 1.0's (``release_1``).
 
 Estimates from the SRAM model
 -----------------------------

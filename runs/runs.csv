@@ -83,3 +83,10 @@ spares_own_checks_1,boucle_mme_spares,own checks (all PASS),22.2,,7.2,,,,,b5d106
 mme_tile_spares_signoff_4,mme_tile_spares,sign-off (record),39.1,0.0,7.3,,0,3216.5,18341,9a2693a
 boucle_mme_spares_signoff_1,boucle_mme_spares,sign-off (record; levels failed on a rewritten tile GDS),19.5,0.0,8.8,0,0,6442.6,40539,9a2693a
 boucle_mme_spares_signoff_2,boucle_mme_spares,"sign-off --only levels,power,ir (record)",,,,,,,,9a2693a
+release_1_3_mme_tile_spares,mme_tile_spares,release sign-off,39.1,0.0,7.3,,0,3216.5,18341,2859443
+release_1_3_boucle_mme_spares,boucle_mme_spares,release sign-off,19.5,0.0,8.8,0,0,6442.6,40539,2859443
+release_1_3_mme_tile,mme_tile,release sign-off (release 1.1 again),40.3,0.0,8.6,,0,3172.0,18012,2859443
+release_1_3_boucle_mme_eco,boucle_mme,release sign-off (release 1.1 ECO again),6.1,0.0,5.5,,0,6259.3,39143,2859443
+release_1_3_mme_tile_1250,mme_tile_1250,release sign-off (release 1.2 again),27.0,0.0,9.5,,0,3202.8,18183,2859443
+release_1_3_boucle_mme_1250,boucle_mme_1250,release sign-off (release 1.2 again),9.8,0.0,1.4,,0,6002.3,35028,2859443
+release_1_3_own_checks,boucle_mme_spares,own checks (all PASS),16.8,,7.2,,,,,2859443

@@ -99,35 +99,46 @@ from release 1.1's mean clock arrival, since release 1.3's strip clocks
 | result | 20.8 / 28.3 ps | 56.0 / 55.3 ps | 71.0 / 40.2 ps |
 | other | 33.9 / 45.5 ps | 58.0 / 84.6 ps | 73.0 / 69.5 ps |
 
-The figures below are those of the record runs in the checkout: the tile's
-`mme_tile_spares_signoff_3` and `_4` (SIGNOFF PASS, 27 checks) and the
-top's `boucle_mme_spares_signoff_1`, whose 29 other checks passed but whose
-`levels` check failed because the tile's GDS had been written again after
-the tile's sign-off; `boucle_mme_spares_signoff_2` then passed `levels`,
-`power` and `ir` on the same layouts and gives the top's power and IR
-(`runs/mme_tile_spares_signoff.rst`, `runs/boucle_mme_spares_signoff.rst`).
-The own checks are those of `spares_own_checks_1` on the same layouts, all
-PASS. To build and sign off release 1.3 alone, run `make signoff-1.3`; every
-product, `make signoff`.
+Release 1.3's sign-off is commit 2859443. One `make signoff` in a clean
+clone of it, with `build/` linked to an empty folder and the layout tools at
+8 threads, built and signed off every product: release 1.1 and the grade as
+released (their five final DEFs byte for byte those of `release_1_2`) and
+release 1.3, whose final DEFs are those of the checkout's record layouts.
+Run `release_1_3`, 146 minutes 29 seconds, `runs/release_1_3.rst`:
+
+| step | verdict |
+|---|---|
+| `mme_tile`, `boucle_mme_eco` (release 1.1), `signoff run --release` | SIGNOFF PASS (27 and 31 passed) |
+| `mme_tile_1250`, `boucle_mme_1250` (release 1.2), `signoff run --release` | SIGNOFF PASS (27 and 30 passed) |
+| `mme_tile_spares`, `boucle_mme_spares` (release 1.3), `signoff run --release` | SIGNOFF PASS (27 and 30 passed) |
+| own checks on each product, with the spare check and the fabric offsets check on release 1.3 | every one PASS |
+| hand-off views of every product (`make views-1.1`, `views-1.2`, `views-1.3`) | built, with manifests; the flat SDC check and the top's Liberty check PASS |
+
+The figures below are `release_1_3`'s, which equal those of the record runs
+(`release_1_3` and `_4`, `release_1_3` and
+`_2`, `runs/mme_tile_spares_signoff.rst`, `runs/boucle_mme_spares_signoff.rst`).
+Commits after 2859443 change only documents and run records.
+`signoff/pending` is empty. To build and sign off release 1.3 alone, run
+`make signoff-1.3`; every product, `make signoff`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `boucle_mme_spares_signoff_1` |
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_spares_signoff_1`, bench `test=workload` |
-| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `boucle_mme_spares_signoff_1` |
-| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.9% final; 11.88 um | own check `final_floorplan`, `spares_own_checks_1` |
-| tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `mme_tile_spares_signoff_3` |
-| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `boucle_mme_spares_signoff_1` |
-| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +22.2 / +184.6 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `spares_own_checks_1` |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 444.2 ps, 33.7 ps | own check `flat_timing`, `spares_own_checks_1` |
-| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_2` |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `spares_own_checks_1` |
-| DRC | none | 0 at both levels | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_1` |
-| scan chains with the spare flops | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `spares_own_checks_1` |
-| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass | own check `spare_check`, `spares_own_checks_1` |
-| fabric clock offsets by stream | release 1.1's | all at least 5.5 ps over the floor | own check `fabric_offsets`, `spares_own_checks_1` |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `mme_tile_spares_signoff_3`, `boucle_mme_spares_signoff_2` |
+| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `release_1_3` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1_3`, bench `test=workload` |
+| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `release_1_3` |
+| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.9% final; 11.88 um | own check `final_floorplan`, `release_1_3` |
+| tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `release_1_3` |
+| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `release_1_3` |
+| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `release_1_3` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `release_1_3` |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps | own check `flat_timing`, `release_1_3` |
+| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `release_1_3` |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `release_1_3` |
+| DRC | none | 0 at both levels | `release_1_3` |
+| scan chains with the spare flops | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `release_1_3` |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass | own check `spare_check`, `release_1_3` |
+| fabric clock offsets by stream | release 1.1's | all at least 5.5 ps over the floor | own check `fabric_offsets`, `release_1_3` |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `release_1_3` |
 
 Closed in release 1.3: the specification's section with its review, the
 spare insertion at both levels with its configurations, both levels to
@@ -140,10 +151,11 @@ integration note's section, CI for release 1.3's tile, and releases 1.0 to
 
 Open in release 1.3, with their figures:
 
-- The release run of `make signoff` from a clean clone, which signs off
-  all six configurations with the release bars in one sequence, is the
-  record of release 1.3 (`runs/release_1_3.rst`); until it has passed, the
-  top's SIGNOFF PASS rests on the two record runs above.
+- The top's record sign-off (`boucle_mme_spares_signoff_1`) failed its
+  `levels` check once, because the tile's flow had written its GDS again
+  after the tile's sign-off (the GDS carries its write time); a sign-off of
+  the tile as it stood and of the top's `levels`, `power` and `ir` followed,
+  and the release run signs off both levels in one sequence.
 - The tile's hold margin is 8 ps, against release 1.1's 10 ps; flat timing
   across the hierarchy reads +7.2 ps of hold at FF.
 - The spare flops' scan links took hold cells in places (on the layouts
