@@ -111,11 +111,10 @@ floor: the operand inputs to 13.1 ps (``op_valid[0]``), ``op_ready`` to
 ports had setup to spare at SS (35 ps or more on every operand input short
 of the floor), so the fix was to repair hold at the top against the floor.
 
-Global routing with a quarter of every layer kept back ended with overflow::
-
-  [INFO GRT-9038] Overflow: 2136 tracks on 2130 gcell edges, 0 edges short of tracks.
-  M6             2870884        314948           10.97%             2 /  0 / 1074
-  M7             2940554        309733           10.53%             0 /  2 / 1055
+Global routing with a quarter of every layer kept back ended with 2,136
+tracks of overflow on 2,130 gcell edges, with no edge short of tracks: 1,074
+edges on M6 and 1,055 on M7, the rest on M2 and M4 (the router's lines are in
+``tools/logs/boucle_mme_spares.txt``).
 
 Routing the same database again with the reserve on M6 and M7 alone changed
 (the M2 to M5 reserve left at 25%) read 2,145 tracks of overflow on 2,126
@@ -146,10 +145,10 @@ flow session lies on the FF mean (0.0 ps off). ``op_valid[0]`` still read
 driving cells, and the input buffer then switches 4.6 ps sooner. Layout 4
 raised the input floors by 6 ps to cover that, and layout 5 moved the
 strip's grid top to the channel under the tiles; both left ``op_valid`` worse
-(14.6 and 16.1 ps), with the ECO unable to repair hold there::
-
-  [WARNING RSZ-0066] Unable to repair all hold violations.
-      final |      19 |      53 |            0 |    +0.0% |  -9.697 | -29.727 | g_tile\[3\].u_tile/op_valid
+(14.6 and 16.1 ps), with the ECO's hold repair stopping short there: in
+layout 5 it ended 9.7 ps under the floor at ``g_tile[3]``'s ``op_valid``
+and said that it could not repair every hold miss (the lines are in
+``tools/logs/boucle_mme_spares.txt``).
 
 ``op_valid`` meets the tile's setup arc (its sequencer's counters, about
 280 ps inside the tile at SS) and its hold arc through one wire, where each
