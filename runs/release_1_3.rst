@@ -103,3 +103,6 @@ flow's extraction instead, so its flat timing reads a little differently
        (33.9 / 45.5) ps
 
 Commits after 2859443 change only documents and run records.
+
+CI (``.ci/run``) passed in a clean clone of 5bb406d with an empty HOME in
+842 s, and at b5d106a in 869 s beside a sign-off run.

@@ -469,8 +469,8 @@ detailed placement with the spare insertion, the floorplan check, the spare
 check on the placed tile, equivalence of the placed netlist with the RTL and
 the early sign-off on it (`make check-spares`). The grade's and release
 1.3's design and bench files are release 1.1's, so their bench runs once,
-under release 1.1's configurations. It took 14 minutes 29 seconds in a clean
-clone with an empty HOME at b5d106a, beside a sign-off run.
+under release 1.1's configurations. It took 14 minutes 2 seconds in a clean
+clone with an empty HOME at 5bb406d.
 
 `make signoff` builds and signs off every product that the repository
 holds: release 1.1 as below, then the grade (`make signoff-1.2` alone), then
