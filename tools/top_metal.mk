@@ -1,8 +1,9 @@
 # Release 1.4, the metal-only fix: release 1.1's patched copy with the patches
 # of eco/metal applied on top, gatesyn on that RTL, the patch data against
 # release 1.3's routed top, and laypnr on release 1.3's final database.
-# Included by the top-level Makefile after tools/top.mk, tools/top_eco.mk and
-# tools/spares.mk.
+# Included by the top-level Makefile after tools/top.mk and tools/top_eco.mk,
+# whose variables it reads. A sub-make of the top flow on the fix's folder
+# (synthesis) sees none of the fix's own rules.
 
 METAL_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 METAL_COPY := $(METAL_ROOT)/build/eco_metal
@@ -29,6 +30,8 @@ METAL_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(METAL_BUILD) \
 
 metal-synth: metal-copy
 	$(METAL_TOP) top-synth
+
+ifneq ($(TOP_BUILD),$(METAL_BUILD))
 
 METAL_TILE := $(METAL_ROOT)/build/mme_tile_spares
 METAL_RELEASED := $(METAL_ROOT)/build/boucle_mme_spares
@@ -122,3 +125,5 @@ $(METAL_BUILD)/final.gds: $(METAL_BUILD)/stamps/metal_gds.sum $(METAL_BUILD)/fin
 	  -rd out_file=$(METAL_BUILD)/gds/merged.gds -rd tech_file=$(METAL_BUILD)/gds/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(METAL_BUILD)/logs/gds.log 2>&1 || { tail -20 $(METAL_BUILD)/logs/gds.log; exit 1; }
 	mv $(METAL_BUILD)/gds/merged.gds $@
+
+endif
