@@ -66,3 +66,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Nets whose pins change: three gated nets, the three gate outputs, the net
+# between the NAND2 and its inverter, the flag's QN net and the cluster's tie
+# net (specification, section Release 1.4). The router moved no other net.
+[[goal]]
+figure = "nets_rerouted"
+max = 9
