@@ -25,7 +25,7 @@ OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p
 OWN_CHECKS := flat_timing vt_mix final_floorplan scan_flush reset_unknowns
 
 .PHONY: own-checks own-flat-timing own-vt-mix own-final-floorplan own-scan-flush own-reset-unknowns \
-  own-spare-check own-fabric-offsets
+  own-spare-check own-fabric-offsets own-gds-compare
 
 own-flat-timing:
 	$(OWN_RUN) scripts/flat_timing.py --timer '$(OWN_TIMER)' --threads $(OWN_THREADS)
@@ -46,13 +46,25 @@ own-reset-unknowns:
 # and its fabric clock offsets from its views' port timing
 OWN_SPARE_COUNTS ?= --tile-clusters 9 --top-clusters 60 --top-channel-groups 18
 OWN_VIEWS ?= build/views_1.3
+# Spares of the top that a metal-only fix has used (release 1.4)
+OWN_SPARE_USED ?=
 
 own-spare-check:
 	$(OWN_RUN) scripts/spare_check.py --lef $(OWN_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
-	  $(OWN_SPARE_COUNTS)
+	  $(OWN_SPARE_COUNTS) $(if $(OWN_SPARE_USED),--used $(OWN_SPARE_USED))
 
 own-fabric-offsets:
 	$(OWN_RUN) scripts/fabric_offsets.py --views $(OWN_VIEWS)
+
+# A metal-only fix against the top that it started from: KLayout's Python
+# reads both GDS files
+PYTHON_EXE ?= /opt/eda/bin/python
+OWN_GDS_BEFORE ?= build/boucle_mme_spares/final.gds
+
+own-gds-compare:
+	mkdir -p $(OWN_ROOT)/build/own_checks_$(OWN_TOP_LAYOUT)
+	cd $(OWN_ROOT) && $(PYTHON_EXE) scripts/gds_compare.py --before $(OWN_GDS_BEFORE) \
+	  --after build/$(OWN_TOP_LAYOUT)/final.gds --top boucle_mme --report build/own_checks_$(OWN_TOP_LAYOUT)/gds_compare.rpt
 
 # Every check runs, also after one fails; the target fails if any did.
 own-checks:

@@ -87,6 +87,12 @@ $(METAL_BUILD)/eco.odb: $(METAL_BUILD)/stamps/metal_layout.sum $(METAL_BUILD)/me
 	  > logs/metal_eco.log 2>&1 || { tail -20 logs/metal_eco.log; exit 1; }
 	@cat $(METAL_BUILD)/reports/metal_wiring.txt $(METAL_BUILD)/reports/metal_summary.txt
 
+# The committed list of used spares, which the spare check reads
+.PHONY: metal-used-list
+metal-used-list: $(METAL_BUILD)/eco.odb
+	{ echo "# Spares that release 1.4 uses, written by make metal-used-list from the list of"; \
+	  echo "# flow/boucle_mme_metal/metal_eco.tcl"; cat $(METAL_BUILD)/used_spares.txt; } > $(METAL_ROOT)/eco/metal/used_spares.txt
+
 # Final DEF, netlist, SPEF and IR estimate, with the top's final script
 define metal_layout_report
 	cd $(METAL_BUILD) && $(METAL_ENV) TOP_STAGE=$(1) TOP_CORNER=$(2) TOP_DATABASE=$(METAL_BUILD)/final.odb \
@@ -97,6 +103,8 @@ endef
 metal-final: $(METAL_BUILD)/final.def
 
 $(METAL_BUILD)/final.def: $(METAL_BUILD)/stamps/metal_final.sum $(METAL_BUILD)/eco.odb
+	@grep -v '^#' $(METAL_ROOT)/eco/metal/used_spares.txt | cmp -s - $(METAL_BUILD)/used_spares.txt \
+	  || { echo "the layout used other spares than eco/metal/used_spares.txt lists: make metal-used-list"; exit 1; }
 	cd $(METAL_BUILD) && $(METAL_ENV) TOP_CORNERS=typical $(TOP_PNR_CMD) -exit $(TOP_FLOW)/final.tcl \
 	  > logs/final.log 2>&1 || { tail -20 logs/final.log; exit 1; }
 	$(call metal_layout_report,final,slow,func)
