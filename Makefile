@@ -16,16 +16,19 @@ PYTHON ?= python3
 
 help:
 	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2) and the spare-cell"
-	@echo "                 respin (release 1.3), each level to GDS, the whole sign-off, the own checks and the views"
+	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2), the spare-cell respin"
+	@echo "                 (release 1.3) and its metal-only fix (release 1.4), each level to GDS, the whole"
+	@echo "                 sign-off, the own checks and the views, in two chains side by side"
 	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
 	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
 	@echo "make signoff-1.3 release 1.3, spare cells: both levels to GDS, the whole sign-off, the views and checks"
+	@echo "make signoff-1.4 release 1.4: release 1.3's layouts and tile sign-off, the fix, its sign-off, views and checks"
 	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
 	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
 	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
 	@echo "make views-1.2   hand-off views of release 1.2 in build/views_1.2"
 	@echo "make views-1.3   hand-off views of release 1.3 in build/views_1.3"
+	@echo "make views-1.4   hand-off views of release 1.4 in build/views_1.4"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -35,11 +38,14 @@ model-test:
 SIGNOFF_CORES ?= 12
 
 # Lock, design, bench, mutant and coverage checks of both levels, then the lock,
-# design and bench checks of release 1.1 on the patched copy
-check-function: eco-copy
+# design and bench checks of release 1.1 on the patched copy, and those of
+# release 1.4 on its own patched copy with its mutants
+check-function: eco-copy metal-copy
 	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
 	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
+	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_boucle_mme_metal
 
 # Constraints and taps of both placed levels
 check-early: tile-place tile-abstract top-place
@@ -79,7 +85,7 @@ ci: model-test tile-ci tile-abstract top-ci check-early check-function check-gra
 # top. A failed sign-off run or check does not stop the others, and the target
 # fails unless both levels read SIGNOFF PASS, every own check passes and both
 # levels' views are built.
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS := build/own_checks
 
 # With nothing open in signoff/pending the command runs with its release bars.
@@ -106,6 +112,7 @@ define signoff_verdicts
 	for folder in $(2); do \
 	  checks="$(OWN_CHECKS)"; \
 	  [ "$$folder" = "$(SPARES_OWN_FOLDER)" ] && checks="$(SPARES_OWN_CHECKS)"; \
+	  [ "$$folder" = "$(METAL_OWN_FOLDER)" ] && checks="$(METAL_OWN_CHECKS)"; \
 	  for check in $$checks; do \
 	    verdict=$$(tail -n 1 $$folder/$$check.rpt 2>/dev/null); \
 	    echo "$$folder $$check: $${verdict:-no report}"; \
@@ -129,6 +136,7 @@ signoff-record:
 	$(SIGNOFF) run signoff/boucle_mme_1250.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/mme_tile_spares.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_spares.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_metal.toml --record -j $(SIGNOFF_JOBS)
 
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
@@ -163,6 +171,24 @@ views-1.3:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.3) \
 	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_spares)
 
+# Release 1.4, the metal-only fix on release 1.3's routed top, with release
+# 1.3's tile as it was signed off; its own checks add the used spares and the
+# GDS comparison with release 1.3's top.
+METAL_OWN_FOLDER := build/own_checks_boucle_mme_metal
+METAL_OWN_CHECKS = $(OWN_CHECKS) spare_check fabric_offsets gds_compare
+define release_1_4
+	$(MAKE) --no-print-directory metal-gds metal-compare
+	$(call signoff_level,boucle_mme_metal)
+	-$(MAKE) --no-print-directory views-1.4
+	-OWN_TOP_LAYOUT=boucle_mme_metal OWN_TILE_LAYOUT=mme_tile_spares OWN_DESIGN=eco/metal/design.json \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(METAL_OWN_CHECKS)" OWN_VIEWS=build/views_1.4 \
+	  OWN_SPARE_USED=eco/metal/used_spares.txt
+endef
+
+views-1.4:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.4) \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_metal)
+
 # Release 1.2, the 1.25 GHz grade: both levels again from release 1.1's RTL
 define release_1_2
 	$(MAKE) --no-print-directory grade-tile-final grade-tile-abstract
@@ -174,15 +200,29 @@ define release_1_2
 	-$(MAKE) --no-print-directory views-1.2
 endef
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 views-1.3
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 views-1.3 views-1.4 signoff-chain-1.1 signoff-chain-1.3
 
+# Two chains side by side, releases 1.1 and 1.2 in one and 1.3 and 1.4 in the
+# other, each with the layout tools at their pinned thread counts and the
+# sign-off at SIGNOFF_JOBS. The patched copies come first, since both chains
+# read them. Each chain's output goes to its own log.
 signoff:
+	$(MAKE) --no-print-directory eco-copy metal-copy
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory -j1 signoff-chain-1.1 > $(SIGNOFF_LOGS)/chain_1.1.log 2>&1 & \
+	$(MAKE) --no-print-directory -j1 signoff-chain-1.3 > $(SIGNOFF_LOGS)/chain_1.3.log 2>&1 & \
+	wait
+	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares \
+	  boucle_mme_metal,build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 $(SPARES_OWN_FOLDER) \
+	  $(METAL_OWN_FOLDER),build/views build/views_1.2 build/views_1.3 build/views_1.4)
+
+signoff-chain-1.1:
 	$(release_1_1)
 	$(release_1_2)
+
+signoff-chain-1.3:
 	$(release_1_3)
-	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares,\
-	  build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 $(SPARES_OWN_FOLDER),\
-	  build/views build/views_1.2 build/views_1.3)
+	$(release_1_4)
 
 signoff-1.1:
 	$(release_1_1)
@@ -195,6 +235,15 @@ signoff-1.2:
 signoff-1.3:
 	$(release_1_3)
 	$(call signoff_verdicts,mme_tile_spares boucle_mme_spares,$(SPARES_OWN_FOLDER),build/views_1.3)
+
+# Release 1.4 alone: release 1.3's tile to GDS with its sign-off, which the
+# fix's levels check reads, and release 1.3's top to its final database
+signoff-1.4: eco-copy metal-copy
+	$(MAKE) --no-print-directory spares-tile-final spares-tile-abstract
+	$(call signoff_level,mme_tile_spares)
+	$(MAKE) --no-print-directory spares-top-final
+	$(release_1_4)
+	$(call signoff_verdicts,mme_tile_spares boucle_mme_metal,$(METAL_OWN_FOLDER),build/views_1.4)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory tile-final tile-abstract
