@@ -43,7 +43,7 @@ METAL_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(METAL_BUILD),$(TOP_ENV)) 
   TOP_TILE_LEVEL=mme_tile_spares TOP_SETTINGS=$(METAL_ROOT)/flow/boucle_mme_spares/settings.tcl \
   METAL_RELEASED=$(METAL_RELEASED)
 
-.PHONY: metal-patch metal-grt metal-layout metal-final metal-gds metal-compare metal-picture
+.PHONY: metal-patch metal-grt metal-layout metal-final metal-gds metal-compare metal-paths
 
 # Stage stamps, by content as in tools/top.mk
 define metal_stamp
@@ -113,6 +113,19 @@ $(METAL_BUILD)/final.def: $(METAL_BUILD)/stamps/metal_final.sum $(METAL_BUILD)/e
 	$(call metal_layout_report,final_shift,fast,shift)
 	@cat $(METAL_BUILD)/reports/final_slow_summary.txt $(METAL_BUILD)/reports/final_fast_summary.txt
 	@grep -h "drop\|Worst\|Average" $(METAL_BUILD)/reports/final_ir.txt || true
+
+# The changed paths before and after the fix, a corner a session
+metal-paths: $(METAL_BUILD)/final.def
+	for corner in slow fast; do \
+	  for release in 1.3:$(METAL_RELEASED) 1.4:$(METAL_BUILD); do \
+	    cd $(METAL_BUILD) && $(METAL_ENV) TOP_CORNERS=$$corner METAL_PATHS_DATABASE=$${release#*:} \
+	      METAL_PATHS_REPORT=$(METAL_BUILD)/reports/changed_paths_$${release%%:*}_$$corner.txt \
+	      $(TOP_PNR_CMD) -exit $(METAL_FLOW)/changed_paths.tcl > logs/changed_paths_$${release%%:*}_$$corner.log 2>&1 \
+	      || { tail -20 logs/changed_paths_$${release%%:*}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	@cd $(METAL_BUILD)/reports && for corner in slow fast; do echo "$$corner: release 1.3, release 1.4"; \
+	  paste changed_paths_1.3_$$corner.txt changed_paths_1.4_$$corner.txt | awk -F'\t' '{print $$1 "  " substr($$2, 36)}'; done
 
 # Every register of the fixed netlist against the patched RTL's synthesis
 metal-compare: $(METAL_BUILD)/final.def
