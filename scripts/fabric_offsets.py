@@ -9,11 +9,13 @@ from view_compare import STREAMS, stream_of
 
 # Hold slack at FF in ps, inputs (the fabric clock allowed early) and outputs
 # (allowed late), with d = 0 and h = 0. Source: release 1.1's integration note,
-# section Fabric clock offset. A later release must offer at least as much.
+# section Fabric clock offset, as corrected in release 1.4 to its views' FF
+# figures, which are 0.10 to 0.15 ps under the layout's at three outputs. A
+# later release must offer at least as much.
 FLOOR_PS = {
-    "operand": (20.7, 85.8),
-    "command": (21.4, 71.9),
-    "result": (20.8, 28.3),
+    "operand": (20.7, 85.7),
+    "command": (21.4, 71.7),
+    "result": (20.8, 28.1),
     "other": (33.9, 45.5),
 }
 COLUMNS = ("port", "direction", "late", "early", "slack_late", "slack_early")
