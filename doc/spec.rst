@@ -1887,7 +1887,8 @@ Timing and margins
 Setup and hold are signed off as in release 1.1, and no margin that
 integration relies on may narrow. The fabric clock offsets by stream that
 release 1.1's integration note gives (Boucle-MME integration, section Fabric
-clock offset) are release 1.3's floor, at FF with d = 0 and h = 0:
+clock offset) are release 1.3's floor, at FF with d = 0 and h = 0, as
+corrected in release 1.4 to release 1.1's views:
 
 .. list-table::
    :header-rows: 1
@@ -1898,16 +1899,21 @@ clock offset) are release 1.3's floor, at FF with d = 0 and h = 0:
      - outputs late
    * - operand
      - 20.7 ps
-     - 85.8 ps
+     - 85.7 ps
    * - command
      - 21.4 ps
-     - 71.9 ps
+     - 71.7 ps
    * - result
      - 20.8 ps
-     - 28.3 ps
+     - 28.1 ps
    * - other
      - 33.9 ps
      - 45.5 ps
+
+The note first gave the layout's figures at three outputs, 85.8, 71.9 and
+28.3 ps, where release 1.1's FF Liberty view reads 0.10 to 0.15 ps less.
+Release 1.3's hold repair below was set from those first figures, so it
+aims 0.1 to 0.2 ps over the corrected floor there.
 
 The fabric offsets check takes the worst hold slack at FF by stream from the
 port timing of release 1.3's views, as the layout gives it and as the views
@@ -2050,3 +2056,205 @@ The spares appear in its final DEF and netlists under the names above, which
 is what a later fix works from. ``make signoff`` rebuilds and signs off
 release 1.1 with its ECO, the grade and release 1.3, and each product has a
 target of its own as well.
+
+Release 1.4: commands after an error
+------------------------------------
+
+Release 1.4 drops the JOB and CONFIG packets that follow an illegal packet,
+until the driver sends a CLEAR, because such a packet is likely misread
+after the command stream has lost step with its driver. The interface gives
+the rule at the port and its cases (section Packets after an error).
+
+Release 1.4 is a metal-only fix on release 1.3's routed top. It wires spare
+cells of release 1.3 into the decoder, so the base layers of both levels
+stay as released and only metal and via masks change. The tile is release
+1.3's, untouched.
+
+Why no packet is half applied
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder change is three terms. With e for ``cmd_error``,
+``job_start`` and ``config_apply`` each gain ``& !e``, and ``packet_leave``
+gains ``| (packet_valid & e)``. The flag's next state does not change.
+
+The flag rises only at the edge where an illegal packet leaves the register,
+and ``cmd_ready`` is low in the cycle before that edge. The register is
+therefore empty when the flag rises, and every packet that the rule judges
+was taken after the rise, in a cycle when the port already showed the flag
+high. No packet waits in the register across a rise, so no CONFIG is applied
+to some registers and not to others, and no JOB is started twice. In the
+other direction, a CLEAR clears the flag at the edge where it leaves, and
+the next packet can only be taken after that edge, so the packets that a
+CLEAR lets through see the flag low. A reset clears the flag and empties the
+register together.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the top's script and settings, and
+``scripts/metal_patch.py`` compares it with release 1.3's routed netlist
+register by register, over 32,768 random values of every register output
+and port. Some decoder and splitter registers lean to the values of a
+waiting packet, so that the rule's cases come up often. Eighty registers get
+a new next state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit
+     - registers
+     - which
+   * - command decoder
+     - 25
+     - ``packet_valid``, ``next_parity``, ``job_active``, the 16 tag bits and
+       the 5 bits of A
+   * - splitter
+     - 23
+     - ``state[0]``, ``parity``, ``split_done``, the 14 bits of G and the 5
+       bits of A
+   * - converter arbiter
+     - 32
+     - both parities' 16-bit block counters (``remaining``), which load B
+       at ``job_start``
+
+Every one of them reads the rule through three nets of release 1.3's
+netlist, which the same comparison finds by value. ``job_start`` is one net
+at the output of an AND3 (its buffer tree and inverted copy hang below it),
+``config_apply`` one net at an AND4, and the decoder's hold term of the
+packet register (the register keeps its packet while it is not leaving) one
+net at an AND4 ahead of the AO32 that takes ``cmd_valid``. Each of the three
+is gated by an AND with the flag's QN, and every load of the net moves to
+the gate. The same script checks the rewired netlist against the patched
+synthesis over a second draw of values before any layout, and the fixed
+layout's netlist again afterwards (report ``metal_compare``). The sign-off's
+equivalence check compares the fixed layout's netlist with the patched
+synthesis register by register.
+
+The gate on the hold term sits after the ``cmd_valid`` branch has split off,
+so the path from ``cmd_valid`` into the packet register, which has the
+least setup margin of the command port, keeps its release 1.3 timing.
+
+Spares and wires
+~~~~~~~~~~~~~~~~
+
+The layout script (``flow/boucle_mme_metal/metal_eco.tcl``) finds the spare
+clusters by name and takes the one nearest the drivers of the three nets,
+cluster 4 in the strip. Each gate takes the first free form in the order
+AND2, AO22 with its B inputs left on the tie net, NAND2 with an inverter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - spare
+     - wiring change
+   * - ``spare_4_and2``
+     - A off the tie net onto ``job_start``, B onto the flag's QN. Y drives
+       ``job_start``'s three loads (two AND2 cells and the buffer of its tree)
+   * - ``spare_4_ao22``
+     - A1 off the tie net onto ``config_apply``, A2 onto the flag's QN; B1
+       and B2 stay on the tie net. Y drives the inverter that
+       ``config_apply`` fed
+   * - ``spare_4_nand2_0``
+     - A off the tie net onto the hold term, B onto the flag's QN
+   * - ``spare_4_inv_0``
+     - A off the tie net onto the NAND2's output. Y drives the AO32's A2
+       input, which the hold term fed
+
+No cell is added, removed, resized or moved, no repair step runs, and the
+filler cells stay. The used spares are listed in ``eco/metal/used_spares.txt``
+for the spare check. The other 15 cells of cluster 4 stay tied.
+
+Nets rerouted
+~~~~~~~~~~~~~
+
+Only nets whose pins change lose their wires and are routed again by an
+incremental global route and a detailed route. They are the three gated
+nets, which lose their loads and gain a gate input, the three gate outputs,
+the net between the NAND2 and its inverter, the flag's QN net, which gains
+three inputs, and cluster 4's tie net, which loses seven. That is 9 nets.
+The detailed router may move a neighbour's wires to make room, and each one
+it moves adds to the count, so the bound is 9 and a layout that needs more
+has to be looked at. The first layout of the fix moved no neighbour: its
+final DEF differs from release 1.3's in those 9 nets alone.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gates lengthen the paths through ``job_start`` and the hold term, and
+the flag's QN net carries three more inputs and a wire to cluster 4. The
+table gives the slack of each changed path on release 1.3's database and on
+the fix's, each timed on its own extraction one corner a session
+(``make metal-paths``, flow script ``flow/boucle_mme_metal/changed_paths.tcl``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 13 13
+
+   * - path
+     - SS, 1.3
+     - SS, 1.4
+     - FF, 1.3
+     - FF, 1.4
+   * - splitter state through ``job_start`` and the hold term into
+       ``packet_valid``, setup
+     - 129.6
+     - 17.0
+     - 470.6
+     - 417.7
+   * - ``cmd_valid`` into ``packet_valid``, setup
+     - 87.1
+     - 86.9
+     - 296.0
+     - 295.9
+   * - ``cmd_valid`` to any register, setup
+     - 21.3
+     - 21.2
+     - 264.2
+     - 264.1
+   * - every register of the decoder, splitter and arbiter, setup
+     - 21.3
+     - 17.0
+     - 217.0
+     - 217.0
+   * - the same registers, hold
+     - 76.7
+     - 76.7
+     - 33.6
+     - 33.6
+   * - ``cmd_error`` output, setup
+     - 136.7
+     - 91.2
+     - 276.4
+     - 257.1
+   * - ``cmd_error`` output, hold
+     - 183.5
+     - 214.6
+     - 86.1
+     - 100.2
+   * - whole top, setup and hold
+     - 16.6, 28.0
+     - 16.6, 28.0
+     - 174.2, 8.7
+     - 174.2, 8.7
+
+The path through ``job_start`` loses 112.6 ps at SS: 87.6 ps in the three new
+gate stages and the rest in the wire to cluster 4 and its load on the AND4
+and the buffer of ``job_start``'s tree. It keeps 17.0 ps, beside the top's
+worst path of 16.6 ps elsewhere. The ``cmd_valid`` paths keep their release
+1.3 timing, and so does hold, because the new paths from the flag's register
+are long. The ``cmd_error`` output stays inside its budget. These figures
+come from the layout flow's timing, and the sign-off's own are in the
+release's record.
+
+Masks
+~~~~~
+
+Nothing below the first metal changes, and neither do M8, M9 or their vias,
+which carry power. A project script (``scripts/gds_compare.py``) compares the
+two tops' GDS cell by cell and layer by layer, fails on any change below M1,
+on the power layers or in the placed cells, and lists the metal and via
+layers whose shapes changed. On the fix these are M1 to M5 and V1 to V4,
+nine masks (own check ``gds_compare``). M6, M7, V5 and V6 keep release
+1.3's shapes: the router found room for the nine nets on M5 and below.

@@ -191,7 +191,9 @@ set channel [open $build/used_spares.txt w]
 puts $channel [join [lsort $used_spares] \n]
 close $channel
 
-global_route -end_incremental -congestion_report_file $build/reports/metal_congestion.rpt
+# No congestion report: a route without overflow stores no markers, and a
+# report would then repeat release 1.3's markers from the database.
+global_route -end_incremental
 write_db $build/metal_grt.odb
 if {[info exists ::env(METAL_STOP_AT_GRT)]} {
   exit
