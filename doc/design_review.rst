@@ -348,7 +348,8 @@ runs named check it on the patched design.
      - A miss stays at 800 ps in ``signoff/pending`` with its best figure,
        and the README says that the grade is not signed off and at what
        frequency it closes.
-     - ``signoff/pending`` and the README's release 1.2 section
+     - ``signoff/pending`` and the release 1.2 section, now in
+       ``doc/releases.rst``
    * - 28
      - The section said nothing of the grade's hand-off views or of the
        integration figures, though release 1.1's fabric clock offsets rest
@@ -609,3 +610,199 @@ the figures of the runs named.
        ``op_data[1222]``, floor 20.7 ps), and the fabric offsets check on
        release 1.3's views in ``spares_own_checks_1`` (operand inputs
        26.2 ps on ``boucle_mme_spares_layout_13``)
+
+Release 1.4: command handling after an error
+--------------------------------------------
+
+Release 1.4 drops every JOB and CONFIG packet taken while ``cmd_error`` is
+high, until a CLEAR (interface, section Packets after an error), and is made
+as a metal-only fix on release 1.3's routed top. The review of its plan found
+the five faults of rows 47 to 51. The runs named under "covered by" are
+release 1.4's, and their results are filled in as the runs are recorded.
+
+The specification's section Release 1.4 and the interface's section Packets
+after an error were then read against the requirements and the rest of the
+specification in one pass that had no part in writing them, before the fixed
+layout was signed off. It worked the packet cases through the patched
+decoder cycle by cycle, the wiring table through the fixed netlist and the
+timing figures through the flow's timing of both databases, and found the
+ten faults of rows 52 to 61. The decoder rule, the wiring and the nine
+rerouted nets held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 47
+     - Release 1.1's bench patch expects a legal JOB to run behind an
+       illegal packet when no CLEAR comes between them. In ``test=commands``
+       an illegal packet taken at edge n is followed by a NOP and a JOB of
+       B = 2 and G = 5, which is taken at edge n + 4 and dropped at n + 5.
+       The bench has already made the job's record and queued its operand
+       beats by then, so its wait for idle never returns. ``test=reset``,
+       ``test=random`` and the CLEAR timing comparison in ``test=commands``
+       also send legal packets behind illegal ones with no CLEAR between.
+       The CLEAR
+       cases also count CLEARs taken with the flag high behind a waiting
+       CONFIG or JOB, and release 1.4 never holds such a packet.
+     - high
+     - Release 1.4's bench patch, applied after release 1.1's, drops every
+       JOB and CONFIG that follows an illegal packet with no CLEAR between,
+       when it offers the packet. It makes no job record and no operand
+       stream for it, and leaves the A of its model as it was. The cases
+       above are rewritten for the new rule, and drop cases take the place
+       of the counts of CLEARs behind a waiting packet. Release 1.1's patch
+       stays as it is.
+     - ``metal_bench_1`` (``runs/metal_bench_1.rst``), the bench on the
+       patched RTL and the same bench failing on release 1.3's RTL
+   * - 48
+     - A fabric that follows release 1.3's interface feeds every legal JOB.
+       After an illegal packet the driver sends JOB P (B = 4, G = 3), a
+       CLEAR and JOB Q. The engine drops P, but such a fabric offers P's
+       beats to tile 0, which takes them as Q's. Q returns wrong results
+       under a valid tag, and tile 0 stays out of step until reset. A
+       dropped CONFIG 5 leaves the engine at A = 16 (from reset) while such a fabric
+       splits the next job over 5 tiles.
+     - high
+     - The interface and the integration note state the rule at the port.
+       The fabric sends no beats for a JOB whose handshake saw ``cmd_error``
+       high, and keeps the previous A for a CONFIG taken so. The flag cannot
+       change between the handshake and the decoder's judgement, because
+       the register is empty in the handshake cycle.
+     - the interface's section Packets after an error, and the bench of
+       ``metal_bench_1``, which sends no operand stream for a dropped JOB
+   * - 49
+     - The make include applies every patch in ``eco/`` to the copy in
+       ``build/eco``, from which releases 1.2 and 1.3 also synthesize their
+       tops. A release 1.4 patch placed there would change all three
+       products. Release 1.1's patch data (``scripts/eco_patch.py``) would
+       then find about 80 registers with a new next state where it expects
+       ``cmd_error`` alone, and no earlier top would rebuild byte for byte.
+     - medium
+     - Release 1.4's patches have a folder of their own (``eco/metal``).
+       They are applied after release 1.1's to a copy of their own
+       (``build/eco_metal``), which a design file of their own names.
+     - ``release_1_4_rebuild`` (``runs/release_1_4_rebuild.rst``), the
+       earlier releases' final DEFs against their records after release
+       1.4's changes, and the release run ``release_1_4``
+   * - 50
+     - A list of ``job_start``'s loads made by hand (the splitter's start,
+       the parity, the flags of the jobs in flight and the tags) misses the
+       converter arbiter's two block counters, which load ``job_blocks`` at
+       ``job_start``. Eighty registers in the decoder, the splitter and the
+       converter arbiter get a new next state (``metal_patch`` report). A wiring table drawn
+       from the hand list would leave the counters' 32 bits on the ungated
+       net, and equivalence would fail on them.
+     - medium
+     - The changed registers come from a comparison of release 1.3's
+       netlist with the synthesis of the patched RTL, and every load of
+       each changed net moves to the new driver. The new terms stay off the
+       ``cmd_valid`` paths, which have 21.3 ps of setup at SS to their
+       worst register (87.1 ps into the packet register), where one AO22x1
+       would add 35 to 50 ps. They read 21.2 and 86.9 ps after the fix
+       (``make metal-paths``).
+     - release 1.4's sign-off of the fixed top
+       (``runs/boucle_mme_metal_signoff.rst``),
+       with equivalence of the fixed layout and the patched RTL and the
+       timing of the changed paths at SS
+   * - 51
+     - A GDS stream records the time it was written, so a tile rebuilt
+       from the same DEF gets a new GDS, and release 1.3's top failed its
+       levels check on that once (``boucle_mme_spares_signoff_1``). A
+       byte-for-byte check of release 1.3's tile GDS would fail in every
+       run from a clean clone.
+     - low
+     - Earlier releases are held byte for byte by their final DEFs, and
+       their GDS by its layer geometry. The fixed top reads the tile GDS
+       that the tile's sign-off judged in the same run.
+     - ``release_1_4_rebuild``, and the release run from a clean clone
+       (``release_1_4``, ``runs/release_1_4.rst``)
+   * - 52
+     - The specification gave the setup slack of the path from the
+       splitter's state through ``job_start`` into ``packet_valid`` as 87.2
+       ps in release 1.3. That is the ``cmd_valid`` path's figure. The path
+       through ``job_start`` has 129.6 ps there, so it loses 112.6 ps, not
+       70 ps, and the gate delays given (45 and 44 ps) did not add up to the
+       stated loss.
+     - medium
+     - The timing table now comes from ``make metal-paths``, which times
+       each changed path on both databases, one corner a session.
+     - ``make metal-paths`` (reports ``changed_paths_1.3_slow`` and
+       ``changed_paths_1.4_slow``)
+   * - 53
+     - This table's row 50 gave the ``cmd_valid`` path into the packet
+       register about 12 ps of setup at SS. Release 1.3 has 87.1 ps there
+       and 21.3 ps from ``cmd_valid`` to its worst register.
+     - low
+     - Row 50 gives the measured figures.
+     - ``make metal-paths``
+   * - 54
+     - The flag's QN net gains three inputs and a wire to cluster 4, and the
+       ``cmd_error`` output's setup slack at SS falls from 136.7 to 91.2 ps.
+       The specification's timing section did not mention it while the
+       interface said that nothing changes at the pins.
+     - low
+     - The timing table lists the output, and the integration note says
+       that the pins and budgets stay and the output's timing moves inside
+       its budget.
+     - ``make metal-paths``, and the fabric offsets check on release 1.4's
+       views
+   * - 55
+     - The specification said that the sign-off's equivalence check proves
+       the fixed netlist and that the sign-off's figures are in the
+       release's record, before any sign-off of the fix had run, and named
+       no run for its timing figures.
+     - medium
+     - The section says what each check does and names the run of each
+       figure. The sign-off's results are in the fix's sign-off record.
+     - ``boucle_mme_metal_signoff`` (``runs/boucle_mme_metal_signoff.rst``)
+   * - 56
+     - Hold through the new gates was said to hold because every new path
+       is longer than an old one. The new paths start at the flag's
+       register, which had no path to those registers before.
+     - low
+     - The figure stands on the timing report alone.
+     - ``make metal-paths``
+   * - 57
+     - The section Masks named no layer and no run.
+     - low
+     - It gives the layers that the GDS comparison lists on the fixed top.
+     - the own check ``gds_compare`` on release 1.4
+   * - 58
+     - Row 48 says that the integration note states the rule at the port,
+       but the note's section Errors and CLEAR did not. A fabric built from
+       the note would still send beats for a dropped JOB.
+     - medium
+     - The integration note gains a release 1.4 section with the rule and
+       what the fabric must do, and Errors and CLEAR points to it.
+     - the integration note, section Release 1.4
+   * - 59
+     - The interface's port timing table gave every ``cmd_*`` port the 360
+       ps input budget, which by its name covers the ``cmd_error`` output.
+       The constraints give ``cmd_error`` and ``busy`` the output budget of
+       their own line.
+     - low
+     - The table gives the two outputs their own budget.
+     - the interface's port timing table against
+       ``constraints/boucle_mme.sdc``
+   * - 60
+     - In Clearing an error, the row of a CLEAR while a job is in flight
+       said that its comparison with a NOP holds only while the flag is low.
+       With the flag high and only NOPs behind the CLEAR, the results still
+       come in the same cycles. The comparison fails only when a JOB or
+       CONFIG follows.
+     - low
+     - The row names that case.
+     - ``metal_bench_1``
+   * - 61
+     - The drop rule was stated in about six places, and the specification
+       repeated the interface's reasons for it.
+     - low
+     - The rule is given once, in the interface's section Packets after an
+       error, and the other places point to it.
+     - the interface and the specification's section Release 1.4

@@ -17,7 +17,9 @@ with the same pins, outline and function. Sections up to Release 1.1 figures
 describe releases 1.0 and 1.1, and section Release 1.2 gives what differs in
 the grade. Release 1.3 is release 1.1 laid out again at both levels with
 spare cells for a later metal-only fix, and section Release 1.3 gives its
-spare map, scan chains and clock offsets.
+spare map, scan chains and clock offsets. Release 1.4 is that fix on
+release 1.3's routed top, which drops commands after an error (section
+Release 1.4).
 
 Each measured figure in this note names the run that made it, and each
 subject keeps its figures in one table. Most come from the release run
@@ -36,8 +38,9 @@ routed databases (the top's from the ECO's layout) and writes them to
 ``build/views/mme_tile`` and ``build/views/boucle_mme``, and ``make signoff``
 builds them after the sign-off runs. ``make views`` and ``make signoff-1.0``
 write release 1.0's to ``build/views_1.0``, ``make views-1.2`` the grade's
-to ``build/views_1.2`` (section Release 1.2), and ``make views-1.3`` release
-1.3's to ``build/views_1.3`` (section Release 1.3). Each folder holds
+to ``build/views_1.2`` (section Release 1.2), ``make views-1.3`` release
+1.3's to ``build/views_1.3`` (section Release 1.3), and ``make views-1.4``
+release 1.4's to ``build/views_1.4`` (section Release 1.4). Each folder holds
 a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
 that built it. The tile's views in ``build/mme_tile/views``, which the top's
 flow reads, come from the same script and are identical in content.
@@ -375,21 +378,21 @@ fabric must add itself.
      - for 50 ps either side
    * - operand
      - ``op_data``, ``op_valid`` in, ``op_ready`` out
-     - 20.7 and 85.8 ps
-     - 20.7 ps early, 85.8 ps late
+     - 20.7 and 85.7 ps
+     - 20.7 ps early, 85.7 ps late
      - d at least 29.3 ps at the inputs
    * - command
      - ``cmd_data``, ``cmd_valid`` in, ``cmd_ready`` out
-     - 21.4 and 71.9 ps
-     - 21.4 ps early, 71.9 ps late
+     - 21.4 and 71.7 ps
+     - 21.4 ps early, 71.7 ps late
      - d at least 28.6 ps at the inputs
    * - result
      - ``res_ready`` in, the other ``res_*`` out
-     - 20.8 and 28.3 ps
-     - 20.8 ps early, 28.3 ps late
-     - d at least 29.2 ps at ``res_ready``, and 21.7 ps plus h of extra
+     - 20.8 and 28.1 ps
+     - 20.8 ps early, 28.1 ps late
+     - d at least 29.2 ps at ``res_ready``, and 21.9 ps plus h of extra
        delay on the result wires, or a capturing register clocked at most
-       28.3 ps less h after the mean
+       28.1 ps less h after the mean
    * - other
      - ``rst_n``, ``scan_en``, ``scan_in`` in, ``busy``, ``cmd_error``,
        ``scan_out`` out
@@ -397,12 +400,19 @@ fabric must add itself.
      - 33.9 ps early, 45.5 ps late
      - d at least 16.1 ps at the inputs
 
-The slacks are those of the release 1.1 top's views against its routed
-layout (``release_1_1``), timed on the layout's own parasitics without
-derates. Release 1.0's differ by at most 5.1 ps, at ``cmd_ready``, whose
-register the ECO's new cells also load (``release_1``: 66.8 ps, and 42.0 ps
-for the other outputs). Timing the chip with the Liberty views shows all of
-this directly, since their arcs count from the clock pin.
+The slacks are those of the release 1.1 top's FF Liberty view, rounded
+down to 0.1 ps. The views' comparison in ``release_1_1`` times the routed
+layout on its own parasitics without derates, and the fabric offsets check
+moves each port's slack there by the view's difference from the layout (run
+``spare_checks_1``). Release 1.4 corrected the late figures of the operand,
+command and result streams from the layout's 85.8, 71.9 and 28.3 ps to the
+view's 85.7, 71.7 and 28.1 ps, because a chip times the block by its views,
+and the view's early clock-to-output at ``op_ready[11]``, ``cmd_ready`` and
+``res_data[19]`` is 0.10 to 0.15 ps earlier than the layout's. Release 1.0's
+slacks differ by at most 5.1 ps, at ``cmd_ready``, whose register the ECO's
+new cells also load (``release_1``: 66.8 ps, and 42.0 ps for the other
+outputs, on the layout). Timing the chip with the Liberty views shows all
+of this directly, since their arcs count from the clock pin.
 
 Power
 -----
@@ -531,6 +541,14 @@ second cycle after the CLEAR is taken until an illegal packet sent later
 leaves the register. The Boucle-MME interface, section Clearing an error,
 gives every case.
 
+From release 1.4 a JOB or CONFIG taken while ``cmd_error`` is high is
+dropped, and the next CLEAR ends the dropping (the Boucle-MME interface,
+section Packets after an error). After an error the driver must therefore
+send a CLEAR before it sends more jobs, and the operand fabric must follow
+the rule too (section Release 1.4). Releases 1.1 to 1.3 run those packets,
+so a driver that goes on sending jobs after an error without a CLEAR gets
+their results there and none from release 1.4.
+
 Release 1.0 takes opcode 3 as illegal. Software that must run on both can
 tell them apart: a CLEAR sent with the flag low leaves it low on release 1.1
 and raises it on release 1.0. The two releases have the same ports, pins,
@@ -606,7 +624,8 @@ command's runs of the two releases and the own checks on them.
      - 39,127
      - 39,143
      -
-   * - hold slack at FF of ``cmd_ready`` and the other outputs, views
+   * - hold slack at FF of ``cmd_ready`` and the other outputs, on the
+       layout by the views' comparison
      - 66.8 and 42.0 ps
      - 71.9 and 45.5 ps
      - 0
@@ -1036,7 +1055,8 @@ budgets count from release 1.3's own mean.
 
 The table gives each stream's hold slack at FF with d = 0 and h = 0 (section
 Fabric clock offset), inputs early and outputs late. The floor is release
-1.1's published offsets, below which the fabric offsets check fails. A
+1.1's published offsets, as corrected in release 1.4 to its views' figures,
+and the fabric offsets check fails below it. A
 fabric clocked at release 1.1's mean stands 15.1 ps after release 1.3's, so
 counted from there each input gains 15.1 ps of early room and each output
 loses as much of its late room. The figures are the layout's, timed by the
@@ -1052,17 +1072,17 @@ views' comparison, and the views give the same within 0.2 ps.
      - from release 1.1's mean
      - for 50 ps either side of release 1.3's mean
    * - operand
-     - 20.7 and 85.8 ps
+     - 20.7 and 85.7 ps
      - 26.2 and 127.0 ps
      - 41.3 and 111.9 ps
      - d at least 23.8 ps at the inputs
    * - command
-     - 21.4 and 71.9 ps
+     - 21.4 and 71.7 ps
      - 66.3 and 131.9 ps
      - 81.4 and 116.9 ps
      - nothing
    * - result
-     - 20.8 and 28.3 ps
+     - 20.8 and 28.1 ps
      - 56.0 and 55.3 ps
      - 71.0 and 40.2 ps
      - h at most 5.3 ps at the result outputs
@@ -1137,6 +1157,174 @@ sign-off's export of each layout; on the flow's extraction
 (``spares_own_checks_1``) they read +22.2 ps, 444.2 ps and 33.7 ps. Release
 1.1's run does not record the skew of the top's registers, so that figure is
 release 1.0's (``release_1``).
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only fix on release 1.3's routed top. It drops the
+JOB and CONFIG packets that follow an illegal packet until a CLEAR, and is
+otherwise release 1.3 in function, ports, pins, outline, constraints and
+budgets, at 893 ps. The fix wires four spare cells of the strip into the
+command decoder, and the base layers and the tile are release 1.3's. The
+levels are release 1.3's tile, ``mme_tile_spares``, and the fixed top,
+``boucle_mme_metal``, with the module names ``mme_tile`` and
+``boucle_mme``. ``make views-1.4`` builds their views into
+``build/views_1.4/mme_tile`` and ``build/views_1.4/boucle_mme``, the tile's
+from the same layout as release 1.3's. The top's sign-off configuration is
+``signoff/boucle_mme_metal.toml``. The Boucle-MME specification, section
+Release 1.4: commands after an error, gives the change to the decoder and
+the spares that it uses.
+
+Commands after an error
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A JOB or CONFIG whose handshake sees ``cmd_error`` high is dropped. It
+leaves the command register at the next edge, as an illegal packet does,
+gets no operand beats and no results, and leaves A as it was. NOP and CLEAR
+behave as in release 1.1, and the CLEAR ends the dropping. The Boucle-MME
+interface, section Packets after an error, gives the rule and its cases.
+
+The operand fabric must apply the same rule at the port, sampling
+``cmd_error`` at the edge that takes the packet. It sends no beats for a
+JOB taken with the flag high, and for a CONFIG so taken it keeps splitting
+over the previous A. A fabric written for release 1.3 does neither and
+falls out of step. For example, after an illegal packet the driver sends
+JOB P (B = 4, G = 3), then a CLEAR and JOB Q. P is dropped, so Q is the
+next job that the engine admits. A fabric that offers P's beats to tile 0
+has them taken as Q's, Q's results come out wrong under a valid tag, and
+tile 0 stays out of step until reset. In the same way a dropped CONFIG 5
+leaves A at its previous value (16 after reset), while such a fabric would
+split the next job over 5 tiles.
+
+Pins, budgets and timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Nothing changes at the pins. The ports, pin places and order, outline and
+port budgets are release 1.3's. The top's LEF in the views of release 1.4
+(``make views-1.4``) is byte for byte that of release 1.3's
+(``make views-1.3``), and their flat SDC views differ only in the comment
+that names the layout. The clock trees are release 1.3's too, and so is the
+mean clock arrival at the top's registers (392.54 ps at SS and 243.46 ps at
+FF in the views' comparison of both releases). The fix touches no clock,
+port buffer or port path, but the flag's QN net, through whose inverter
+the ``cmd_error`` output is driven, now feeds three more gate inputs and a
+wire to the spare cluster. The ``cmd_error`` output therefore moves inside its budget of
+446.5 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``cmd_error`` output
+     - release 1.3
+     - release 1.4
+     - limit
+   * - setup slack at SS
+     - 136.7 ps
+     - 91.2 ps
+     - 0
+   * - hold slack at FF
+     - 86.1 ps
+     - 100.2 ps
+     - 0
+
+The figures are the layout flow's timing of each top on its own extraction
+(``make metal-paths``, reports
+``build/boucle_mme_metal/reports/changed_paths_1.3_slow.txt``, ``_fast.txt``
+and the same for 1.4). In the same reports the worst setup slack of the
+whole top at SS stays at 16.6 ps and its worst hold slack at FF at 8.7 ps.
+The views' comparison of each release reads the same ``cmd_error`` slacks
+within 0.1 ps. A chip that takes release 1.4 is timed with its own views.
+
+Masks
+~~~~~
+
+The fix changes nine masks: the metals M1 to M5 and the vias V1 to V4 (the
+own check ``gds_compare`` on release 1.4 against release 1.3's top). Every
+layer below M1, the cell boundaries and die area, M6, M7, V5, V6 and the
+power layers M8, M9, V7 and V8 are unchanged, as are every placed cell and
+the tile's GDS. A chip that carries release 1.3 takes release 1.4 with new
+masks for those nine layers alone.
+
+Fabric clock offsets against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives each stream's hold slack at FF with d = 0 and h = 0 (section
+Fabric clock offset), inputs early and outputs late, as the layout and as the
+views give it, each counted from the release's own mean clock arrival. The
+figures come from the fabric offsets check (``make own-fabric-offsets``) on
+the views of release 1.3 (``make views-1.3``) and of release 1.4
+(``make views-1.4``), reports
+``build/own_checks_boucle_mme_spares/fabric_offsets.rpt`` and
+``build/own_checks_boucle_mme_metal/fabric_offsets.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 24 24 16
+
+   * - stream
+     - side
+     - floor
+     - release 1.3, layout / view
+     - release 1.4, layout / view
+     - worst port
+   * - operand
+     - early
+     - 20.7 ps
+     - 26.25 / 26.25 ps
+     - 26.25 / 26.25 ps
+     - ``op_data[1222]``
+   * - operand
+     - late
+     - 85.7 ps
+     - 127.00 / 126.86 ps
+     - 127.00 / 126.86 ps
+     - ``op_ready[15]``
+   * - command
+     - early
+     - 21.4 ps
+     - 66.35 / 66.35 ps
+     - 66.36 / 66.36 ps
+     - ``cmd_data[17]``
+   * - command
+     - late
+     - 71.7 ps
+     - 131.91 / 131.76 ps
+     - 132.03 / 131.88 ps
+     - ``cmd_ready``
+   * - result
+     - early
+     - 20.8 ps
+     - 55.95 / 55.95 ps
+     - 55.95 / 55.95 ps
+     - ``res_ready``
+   * - result
+     - late
+     - 28.1 ps
+     - 55.26 / 55.13 ps
+     - 55.26 / 55.13 ps
+     - ``res_data[78]``
+   * - other
+     - early
+     - 33.9 ps
+     - 57.95 / 57.95 ps
+     - 57.95 / 57.95 ps
+     - ``scan_in[1]``
+   * - other
+     - late
+     - 45.5 ps
+     - 84.60 / 84.44 ps
+     - 84.60 / 84.44 ps
+     - ``scan_out[8]``
+
+No figure moves by more than 0.12 ps (``cmd_ready``), and every stream keeps
+its worst port. The one port that moves further is ``cmd_error`` in the
+other stream, whose hold slack at FF rises from 86.14 to 100.24 ps on the
+layout. It was not the stream's worst in release 1.3 either, so the other
+stream's late offset stays at ``scan_out[8]``. Counted from release 1.1's
+mean, and for 50 ps either side of either mean, the offsets and what the
+fabric must add are therefore those of section Release 1.3, subsection
+Clock and fabric clock offset, within the same 0.12 ps.
 
 Estimates from the SRAM model
 -----------------------------

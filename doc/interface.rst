@@ -248,8 +248,9 @@ and is seen at the ports as follows.
    * - active tile count A
      - 5
      - NUM_TILES
-     - Written by a legal CONFIG when it leaves the command register. Every
-       later job is split over tiles 0 to A-1.
+     - Written by a legal CONFIG when it leaves the command register, unless
+       it is dropped (section Packets after an error). Every later job is
+       split over tiles 0 to A-1.
    * - command register
      - 64
      - empty
@@ -259,7 +260,9 @@ and is seen at the ports as follows.
      - 1
      - 0
      - Set by an illegal packet. Held until a CLEAR leaves the command
-       register (release 1.1) or until reset.
+       register (release 1.1) or until reset. From release 1.4 it also
+       decides whether a JOB or CONFIG runs (section Packets after an
+       error).
    * - next parity
      - 1
      - 0
@@ -450,6 +453,8 @@ happens next depends on the packet.
    * - illegal
      - Leaves the register at the next edge and sets ``cmd_error`` at that
        edge. Nothing else changes.
+   * - JOB or CONFIG taken with ``cmd_error`` high (new in release 1.4)
+     - Dropped (section Packets after an error).
    * - CONFIG
      - Waits in the register until no job is in flight, then leaves and sets A.
        It leaves at the next edge if no job is in flight, else at the edge
@@ -475,11 +480,14 @@ Clearing an error
 ~~~~~~~~~~~~~~~~~
 
 Release 1.1 adds CLEAR so that software can clear ``cmd_error`` without a
-reset, which would abandon every job in flight. CLEAR touches only the flag.
+reset, which would abandon every job in flight. In release 1.1, and in
+releases 1.2 and 1.3, which have its decoder, CLEAR touches only the flag.
 Jobs in flight, a job's results, A, the next parity and the admission rule
-are the same as if a NOP had been sent in its place. Because the register
-holds one packet, commands take effect in the order they were sent, and
-``cmd_ready`` is low in the cycle after every packet is taken.
+are the same there as if a NOP had been sent in its place. From release 1.4
+the flag also decides whether a JOB or CONFIG runs, and section Packets after
+an error gives the cases with a CLEAR. Because the register holds one packet,
+commands take effect in the order they were sent, and ``cmd_ready`` is low in
+the cycle after every packet is taken.
 
 .. list-table::
    :header-rows: 1
@@ -490,8 +498,10 @@ holds one packet, commands take effect in the order they were sent, and
    * - CLEAR behind a waiting CONFIG or JOB
      - The CLEAR is not taken while the CONFIG or JOB waits, because
        ``cmd_ready`` is low. It is taken at the edge after the waiting
-       packet leaves and clears the flag one edge later. An error set before
-       the CONFIG or JOB stays visible until then.
+       packet leaves and clears the flag one edge later. In releases 1.1 to
+       1.3 an error set before the CONFIG or JOB stays visible until then.
+       From release 1.4 only a packet taken with the flag low waits (section
+       Packets after an error).
    * - CLEAR with ``cmd_error`` low
      - No effect beyond holding the register for one cycle (``busy`` high
        and ``cmd_ready`` low in the cycle after it is taken), as for a NOP.
@@ -511,14 +521,118 @@ holds one packet, commands take effect in the order they were sent, and
        leaves at edge e + 2, so the flag is high for at least two cycles.
    * - CLEAR while a job is in flight
      - The job continues and returns the same results, in the same cycles,
-       as with a NOP in place of the CLEAR. A CLEAR with no packet behind it
-       changes no result and no result cycle.
+       as with a NOP in place of the CLEAR. From release 1.4 the cycles can
+       differ only when the flag was high and a JOB or CONFIG follows the
+       CLEAR, because that packet then runs where behind a NOP it would be
+       dropped (section Packets after an error). With the flag high and only
+       NOPs, or nothing, behind the CLEAR, the results come in the same
+       cycles.
 
 Example: with ``cmd_error`` high and the register empty, a CLEAR offered in
 cycle 0 is taken at the end of cycle 0 and leaves at the end of cycle 1.
 ``cmd_error`` is low from cycle 2 until an illegal packet sent later leaves
 the register. ``busy`` is high in cycle 1, and in cycle 2 only if a job is in
 flight.
+
+Packets after an error
+~~~~~~~~~~~~~~~~~~~~~~
+
+This rule is new in release 1.4. An illegal packet usually means that the
+command stream has fallen out of step with the driver, through a lost or
+corrupted beat, so the JOB and CONFIG packets behind it may be misread. A
+misread JOB would write wrong results under a valid tag. The engine therefore
+drops every JOB or CONFIG whose handshake sees ``cmd_error`` high. Such a
+packet leaves the register at the next edge, as an illegal packet does, even
+where it would otherwise wait. It gets no ``job_valid`` pulse, no operand
+beats and no results, and A, the next parity and the jobs in flight stay as
+they are. NOP and CLEAR behave as in release 1.1, so the driver's CLEAR ends
+the dropping, and the packets taken after the CLEAR has left run as usual.
+Jobs already in flight when the flag rises run to the end and return their
+results, and reset behaves as before. Releases 1.1 to 1.3 run a legal JOB or
+CONFIG whatever the flag.
+
+The decoder judges a packet in the cycle after its handshake, while the
+packet is in the register, and the flag has the same value in both cycles.
+The flag changes only at an edge where an illegal packet or a CLEAR leaves
+the register, and the register is empty in the handshake cycle, so no packet
+leaves at the handshake's edge. For the same reason no packet waits in the
+register across a change of the flag, apart from a reset, which abandons the
+packet. A CONFIG is never half applied, and a JOB is never dropped once it
+waits for admission.
+
+The cases below count edges as section Clearing an error does. The illegal
+packet leaves at edge e and sets the flag there. A packet taken at edge n is
+in the register in the cycle after it and, unless it waits, leaves at edge
+n + 1, with ``busy`` high and ``cmd_ready`` low in that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - JOB right after an illegal packet
+     - The JOB can be taken at edge e + 1 at the earliest, with the flag
+       high in its handshake cycle. It leaves at edge e + 2 without
+       admission. No tile gets a ``job_valid`` pulse, no result beat is sent
+       for it, and the next parity does not toggle. ``cmd_ready`` is high
+       again from the cycle after edge e + 2.
+   * - CONFIG right after an illegal packet
+     - Taken at edge e + 1 at the earliest and leaves at edge e + 2, whether
+       jobs are in flight or not. A keeps its value, so later jobs are split
+       as they were before the CONFIG.
+   * - NOP right after an illegal packet
+     - As in release 1.1. It leaves at the next edge and the flag stays
+       high, so a JOB or CONFIG behind the NOP is still dropped.
+   * - CLEAR right after an illegal packet, then JOB
+     - The CLEAR can be taken at edge e + 1 at the earliest and clears the
+       flag when it leaves at edge e + 2. The JOB can be taken at edge e + 3
+       at the earliest, sees the flag low and runs as any JOB. It waits for
+       admission, takes the next parity and returns all its results.
+   * - illegal packets and JOBs in turn, then a CLEAR and a JOB
+     - The flag rises when the first illegal packet leaves and stays high,
+       because each later one sets it again. Every JOB and CONFIG before the
+       CLEAR is dropped and leaves at the edge after its handshake, so at the
+       shortest spacing a packet is taken at every second edge. The JOB
+       after the CLEAR runs, with the A and the next parity that the engine
+       had before the first illegal packet, as if the dropped packets had
+       never been sent.
+   * - two jobs in flight when the flag rises
+     - Both jobs run to the end and return all their result beats under
+       their tags. A JOB behind the illegal packet is dropped at the edge
+       after its handshake instead of waiting for the job two admissions
+       back, and a CONFIG does not wait for the two jobs. A dropped packet
+       holds the register for one cycle as a NOP does and changes nothing
+       else, so the two jobs' results come in the same cycles as with a NOP
+       in place of the illegal packet and of each dropped packet.
+   * - reset with the flag high
+     - The flag is low from the third cycle with ``rst_n`` low (section
+       Reset) and stays low after the reset. No CLEAR is needed.
+   * - packet in the first cycle after that reset
+     - Taken at the end of the second cycle with ``rst_n`` high, as any
+       packet (section Reset), with the flag low in its handshake cycle. A
+       JOB or CONFIG runs.
+
+Example: with ``cmd_error`` low, an illegal packet taken at the end of cycle
+0 leaves at the end of cycle 1 and sets the flag. A JOB offered behind it is
+taken at the end of cycle 2 and leaves at the end of cycle 3, dropped. A
+CLEAR behind that is taken at the end of cycle 4 and leaves at the end of
+cycle 5, so the flag is low from cycle 6. The next JOB is taken at the end of
+cycle 6 at the earliest and runs.
+
+The operand fabric must apply the rule at the port. It sends no beats for a
+JOB whose handshake saw ``cmd_error`` high, and for a CONFIG so taken it
+keeps splitting over the previous A. As an example, the driver sends JOB P
+(B = 4, G = 3) right after an illegal packet, then a CLEAR and JOB Q. P is
+dropped and Q is the next job admitted. A fabric that offered P's beats to
+tile 0 would have them taken as Q's, so Q's results would be wrong under a
+valid tag, and tile 0 would stay out of step until reset. In the same way a
+dropped CONFIG 5 leaves the engine at its previous A, 16 after reset, where
+a fabric that applied it would split the next job over 5 tiles.
+
+Nothing changes at the pins. Release 1.4 keeps release 1.3's ports, widths,
+pin positions, port budgets and reset, and only the outcome of a JOB or
+CONFIG taken with the flag high differs.
 
 Results
 -------
@@ -545,6 +659,8 @@ beats in all.
 
 A tile with C_t = 0 (t >= I), and every tile t >= A, gets no job and no beats
 for it. Its next beats belong to the next job in which it has iterations.
+A JOB or CONFIG dropped after an error (release 1.4) counts for nothing
+here (section Packets after an error).
 
 ``op_ready`` is low while the tile's logic is in reset, while the tile holds
 no job, and while a beat of a partial's last k-group waits for its
@@ -750,7 +866,7 @@ reports it.
      - 400 ps
      - 400 ps
      - the tile, with up to 100 ps of top wiring
-   * - ``cmd_*``
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
      - 360 ps
      - 360 ps
      - the top
@@ -758,9 +874,9 @@ reports it.
      - 445 ps
      - 445 ps
      - the top
-   * - all other top ports
-     - 446.5 ps
-     - 446.5 ps
+   * - all other top ports, ``busy`` and ``cmd_error`` among them
+     - 446.5 ps, half the period
+     - 446.5 ps, half the period
      - the top
    * - ``op_*`` (tile)
      - 500 ps
