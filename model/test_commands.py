@@ -196,3 +196,88 @@ def test_reset_keeps_the_release():
     queue.offer(clear_packet())
     queue.step()
     assert queue.error
+
+
+def test_release_1_4_decodes_as_release_1_1():
+    assert decode_packet(0x3000000000000000, release="1.4").kind == "clear"
+    for opcode in range(4, 16):
+        assert decode_packet(opcode << 60, release="1.4").kind == "illegal"
+    job = decode_packet(0x2000000700030002, release="1.4")
+    assert (job.kind, job.blocks, job.groups, job.tag) == ("job", 2, 3, 7)
+
+
+def test_release_1_4_drops_config_and_job_behind_an_illegal_packet():
+    queue = CommandQueue(release="1.4")
+    queue.offer(config_packet(7))
+    queue.step()
+    queue.offer(0x9000000000000000)
+    queue.step()
+    assert queue.error
+
+    # both leave at once and change nothing
+    queue.offer(job_packet(3, 4, tag=1))
+    assert queue.step() is None
+    assert queue.ready and not queue.busy
+    queue.offer(config_packet(2))
+    assert queue.step() is None
+    assert queue.ready
+    queue.offer(0)
+    queue.step()
+    assert (queue.active, queue.next_parity, queue.admitted, queue.dropped) == (7, 0, 0, 2)
+    assert queue.error
+
+    queue.offer(clear_packet())
+    queue.step()
+    queue.offer(job_packet(4, 5, tag=2))
+    job = queue.step()
+    assert (job.number, job.parity, job.tag, job.active) == (0, 0, 2, 7)
+    assert queue.dropped == 2
+
+
+def test_release_1_4_keeps_jobs_in_flight_and_parity():
+    queue = CommandQueue(release="1.4")
+    first = queue.offer(job_packet(8, 64, tag=1)) and queue.step()
+    second = queue.offer(job_packet(1, 2, tag=2)) and queue.step()
+    queue.offer(0x4000000000000000)
+    queue.step()
+
+    # parity 0 is busy and a job is in flight, yet neither packet waits
+    queue.offer(job_packet(3, 4, tag=3))
+    assert queue.step() is None and queue.ready
+    queue.offer(config_packet(5))
+    assert queue.step() is None and queue.ready
+    assert queue.in_flight == {0: first, 1: second}
+
+    queue.offer(clear_packet())
+    queue.step()
+    queue.finish(second.parity)
+    queue.offer(job_packet(2, 5, tag=4))
+    assert queue.step() is None
+    queue.finish(first.parity)
+    waiting = queue.step()
+    assert (waiting.number, waiting.parity, waiting.tag, waiting.active) == (2, 0, 4, 16)
+
+
+def test_release_1_1_runs_packets_behind_an_illegal_packet():
+    queue = CommandQueue()
+    queue.offer(0x4000000000000000)
+    queue.step()
+    queue.offer(config_packet(3))
+    queue.step()
+    queue.offer(job_packet(2, 5, tag=9))
+    job = queue.step()
+    assert queue.error and queue.dropped == 0
+    assert (job.parity, job.active) == (0, 3)
+
+
+def test_release_1_4_reset_ends_the_drop():
+    queue = CommandQueue(release="1.4")
+    queue.offer(0xF000000000000000)
+    queue.step()
+    queue.offer(job_packet(2, 2))
+    assert queue.step() is None
+    queue.reset()
+    assert queue.release == "1.4" and not queue.error and queue.dropped == 0
+    queue.offer(job_packet(3, 5, tag=6))
+    job = queue.step()
+    assert (job.number, job.parity, job.tag) == (0, 0, 6)

@@ -7,8 +7,9 @@ OP_CONFIG = 1
 OP_JOB = 2
 OP_CLEAR = 3
 
-# Release 1.0 has no CLEAR and takes opcode 3 as illegal.
-RELEASES = ("1.0", "1.1")
+# Release 1.0 has no CLEAR and takes opcode 3 as illegal. Release 1.4 decodes as
+# release 1.1 but drops every CONFIG and JOB that leaves while cmd_error is set.
+RELEASES = ("1.0", "1.1", "1.4")
 
 MAX_BLOCKS = 65535
 MAX_GROUPS = 8192
@@ -83,6 +84,7 @@ class CommandQueue:
         self.held = None
         self.next_parity = 0
         self.admitted = 0
+        self.dropped = 0
         self.in_flight = {}
 
     @property
@@ -106,6 +108,11 @@ class CommandQueue:
             return None
         if command.kind in ("nop", "illegal", "clear"):
             self.error = (self.error or command.kind == "illegal") and command.kind != "clear"
+            self.held = None
+            return None
+        # release 1.4 drops a CONFIG or JOB while the flag is set
+        if self.error and self.release == "1.4":
+            self.dropped += 1
             self.held = None
             return None
         if command.kind == "config":
