@@ -37,14 +37,17 @@ model-test:
 
 SIGNOFF_CORES ?= 12
 
-# Lock, design, bench, mutant and coverage checks of both levels, then the lock,
-# design and bench checks of release 1.1 on the patched copy, and those of
-# release 1.4 on its own patched copy with its mutants
+# Lock, design, bench, mutant and coverage checks of the tile, the lock,
+# design, bench and coverage checks of release 1.0's top, the lock, design and
+# bench checks of release 1.1 on its patched copy, and all five of release 1.4
+# on its own patched copy. The top's mutants run on release 1.4, the current
+# release, whose RTL differs from release 1.0's only in the decoder's two
+# patches; make signoff runs every configuration's mutants.
 check-function: eco-copy metal-copy
 	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
-	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
+	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
-	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) \
+	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_boucle_mme_metal
 
 # Constraints and taps of both placed levels
