@@ -68,6 +68,29 @@ boucle_mme_eco,setup_slack_ns,0.006076
 boucle_mme_eco,synth_cells,26804
 boucle_mme_eco,timed_endpoints,52889
 boucle_mme_eco,wire_length_um,656068
+boucle_mme_metal,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_metal,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_metal,bench_contention_stall_cycles,51
+boucle_mme_metal,bench_cycles,8414
+boucle_mme_metal,bench_fixup_g2_cycles,17
+boucle_mme_metal,bench_fixup_g5_cycles,17
+boucle_mme_metal,bench_fixup_g64_cycles,17
+boucle_mme_metal,bench_k128_macs_per_cycle,504.002
+boucle_mme_metal,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_metal,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_metal,bench_macs_per_cycle,512
+boucle_mme_metal,cell_area_um2,6442.6
+boucle_mme_metal,core_area_um2,159063
+boucle_mme_metal,die_area_um2,160802
+boucle_mme_metal,excepted_endpoints,0
+boucle_mme_metal,exceptions,1
+boucle_mme_metal,hold_slack_ns,0.008796
+boucle_mme_metal,period_ns,0.893
+boucle_mme_metal,power_mw,231.256
+boucle_mme_metal,setup_slack_ns,0.019483
+boucle_mme_metal,synth_cells,26752
+boucle_mme_metal,timed_endpoints,53249
+boucle_mme_metal,wire_length_um,710004
 boucle_mme_spares,bench_back_to_back_macs_per_cycle,508.031
 boucle_mme_spares,bench_back_to_back_predicted_macs_per_cycle,508.031
 boucle_mme_spares,bench_contention_stall_cycles,51
