@@ -90,3 +90,6 @@ release_1_3_boucle_mme_eco,boucle_mme,release sign-off (release 1.1 ECO again),6
 release_1_3_mme_tile_1250,mme_tile_1250,release sign-off (release 1.2 again),27.0,0.0,9.5,,0,3202.8,18183,2859443
 release_1_3_boucle_mme_1250,boucle_mme_1250,release sign-off (release 1.2 again),9.8,0.0,1.4,,0,6002.3,35028,2859443
 release_1_3_own_checks,boucle_mme_spares,own checks (all PASS),16.8,,7.2,,,,,2859443
+boucle_mme_metal_layout_1,boucle_mme_metal,metal-only fix on release 1.3's top (flow timing),16.6,0.0,8.7,0,0,6442.6,40539,455acb4
+boucle_mme_metal_signoff_1,boucle_mme_metal,sign-off without the function checks (goals: no bench figure),19.5,0.0,8.8,,0,6442.6,40539,455acb4
+boucle_mme_metal_signoff_2,boucle_mme_metal,record sign-off (PASS),19.5,0.0,8.8,,0,6442.6,40539,5d89ba9
