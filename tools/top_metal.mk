@@ -43,7 +43,7 @@ METAL_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(METAL_BUILD),$(TOP_ENV)) 
   TOP_TILE_LEVEL=mme_tile_spares TOP_SETTINGS=$(METAL_ROOT)/flow/boucle_mme_spares/settings.tcl \
   METAL_RELEASED=$(METAL_RELEASED)
 
-.PHONY: metal-patch metal-grt metal-layout metal-final metal-gds metal-compare metal-paths
+.PHONY: metal-patch metal-grt metal-layout metal-final metal-gds metal-compare metal-paths metal-picture
 
 # Stage stamps, by content as in tools/top.mk
 define metal_stamp
@@ -132,6 +132,15 @@ metal-compare: $(METAL_BUILD)/final.def
 	$(PYTHON) $(METAL_ROOT)/scripts/metal_patch.py --check --released $(METAL_BUILD)/final.v \
 	  --patched $(METAL_BUILD)/synth.v $(addprefix --lef ,$(METAL_LEFS)) $(addprefix --lib ,$(TOP_SYNTH_LIBS)) \
 	  --report $(METAL_BUILD)/reports/metal_compare.txt
+
+# Picture of the fix's corner of the strip
+metal-picture: $(METAL_BUILD)/fix_detail.png
+
+$(METAL_BUILD)/fix_detail.png: $(METAL_BUILD)/final.def $(METAL_FLOW)/picture_fix.tcl
+	cd $(METAL_BUILD) && TOP_PLATFORM=$(TOP_PLATFORM) TOP_TILE_LEF=$(METAL_TILE)/views/mme_tile.lef \
+	  TOP_PICTURE_DEF=$(METAL_BUILD)/final.def TOP_PICTURE=$@ METAL_CHANGED_NETS=$(METAL_BUILD)/reports/metal_changed_nets.txt \
+	  METAL_USED_SPARES=$(METAL_ROOT)/eco/metal/used_spares.txt QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) \
+	  -exit $(METAL_FLOW)/picture_fix.tcl > logs/picture_fix.log 2>&1 || { tail -20 logs/picture_fix.log; exit 1; }
 
 # GDS of the fixed top with the tile GDS that release 1.3's tile sign-off judged
 metal-gds: $(METAL_BUILD)/final.gds
