@@ -266,6 +266,12 @@ doc-picture: build/boucle_mme_eco/routed.png build/boucle_mme_eco/eco_detail.png
 	convert build/boucle_mme_eco/eco_detail.png -resize 220x doc/images/boucle_mme_eco_detail.png
 	convert build/boucle_mme_1250/routed.png -resize 360x doc/images/boucle_mme_1250_routed.png
 
+# Release 1.4's corner of the strip: the used spares of cluster 4 and the nine
+# nets whose wires changed
+.PHONY: fix-picture
+fix-picture: build/boucle_mme_metal/fix_detail.png
+	convert build/boucle_mme_metal/fix_detail.png -resize 420x doc/images/boucle_mme_metal_fix.png
+
 # Spare map of release 1.3's top for the integration note: the strip's clusters
 # and the channel groups, numbered, over the tiles and SRAMs
 .PHONY: spare-picture
