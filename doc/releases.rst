@@ -4,22 +4,78 @@ Boucle-MME releases
 Release 1.0 is the engine as first signed off. Release 1.1 adds the CLEAR
 command as an ECO on release 1.0's routed top, release 1.2 is a 1.25 GHz
 speed grade of release 1.1, and release 1.3 is release 1.1 laid out again
-with spare cells. Release 1.4, a metal-only fix on release 1.3, is in
-progress. Every release builds from the one checkout, and each change has
+with spare cells. Release 1.4 is a metal-only fix on release 1.3. Every release builds from the one checkout, and each change has
 left the earlier releases' final DEFs byte for byte as released. The
 README gives the current release's targets against its measured results.
 
 Release 1.4: command handling after an error
 --------------------------------------------
 
-Release 1.4 is in progress. It drops every JOB and CONFIG packet taken while
-``cmd_error`` is high, until a CLEAR, so that a command stream that has
-fallen out of step with the driver runs no misread job (the Boucle-MME
-interface, section Packets after an error). It is made as a metal-only fix on
-release 1.3's routed top. Its new logic is made of release 1.3's spare
-cells, wired in metal and vias, and the base layers and the tile stay as
-they are. The review of its plan is rows 47 to 51 of
-``doc/design_review.rst``. It has no figures yet.
+Release 1.4 drops every JOB and CONFIG packet taken while ``cmd_error`` is
+high, until a CLEAR, so that a command stream that has fallen out of step
+with the driver runs no misread job (the Boucle-MME interface, section
+Packets after an error). It is a metal-only fix on release 1.3's routed top.
+Its logic is four of release 1.3's spare cells, wired in metal and vias, and
+the base layers and the tile stay as they are (the Boucle-MME specification,
+section Release 1.4). The review of its plan is rows 47 to 51 of
+``doc/design_review.rst``, and the review of the specification's section
+rows 52 to 61.
+
+.. image:: images/boucle_mme_metal_fix.png
+   :width: 420
+
+The picture is the corner of the strip that the fix touches (``make
+fix-picture``): cluster 4's four used spares near the bottom and the nine
+nets whose wires changed, highlighted, running up to the decoder's gates.
+
+How it is made
+~~~~~~~~~~~~~~
+
+The decoder patch and the bench patch are in ``eco/metal``, which ``make
+metal-copy`` applies after release 1.1's patches to ``build/eco_metal``. The
+patched RTL is synthesized with the top's script. ``scripts/metal_patch.py``
+compares that synthesis with release 1.3's routed netlist and finds 80
+registers with a new next state (decoder 25, splitter 23, converter arbiter
+32) and the three nets that carry the rule's terms (``job_start``,
+``config_apply`` and the packet register's hold term). The layout script
+``flow/boucle_mme_metal/metal_eco.tcl`` gates each of them with an AND of the
+flag's QN from cluster 4 (``spare_4_and2``, ``spare_4_ao22`` with its B
+inputs tied, ``spare_4_nand2_0`` with ``spare_4_inv_0``), moves every load,
+destroys the wires of the 9 nets whose pins changed and routes them by an
+incremental global route and a detailed route. The router moved no other
+net, and the final DEF differs from release 1.3's in those 9 nets alone
+(``runs/boucle_mme_metal_layout.rst``).
+
+Figures
+~~~~~~~
+
+Release 1.4's sign-off (``boucle_mme_metal_signoff_2``,
+``runs/boucle_mme_metal_signoff.rst``) reads SIGNOFF PASS with 31 checks
+passed, among them equivalence of the fixed layout's netlist with the patched
+RTL's synthesis, the frozen check (base layers, placement, ports, pins, pin
+order, outline, clock tree, and M8, V7, M9 and V8 unchanged) and the goals
+(0 cells added, removed, resized or moved, 9 nets rerouted). Its timing,
+power and IR figures equal release 1.3's: setup +19.5 ps at SS, hold +8.8 ps
+at FF, 231.3 mW, 1.75% (estimate). The changed paths are timed on both
+databases by ``make metal-paths``: the path through ``job_start`` into
+``packet_valid`` falls from 129.6 to 17.0 ps at SS, and the ``cmd_error``
+output's setup slack from 136.7 to 91.2 ps, while the ``cmd_valid`` paths
+and the whole top's worst paths keep their figures.
+
+The own checks on release 1.4 (``build/own_checks_boucle_mme_metal``) all
+pass: flat timing (setup +17.0 ps at SS, hold +7.2 ps at FF, insertion
+444.2 ps, skew 33.7 ps), the Vt mix, the floorplan, scan shift through every
+chain, the four-state reset, the spare check with the list of used spares,
+the fabric offsets against release 1.1's floor (within 0.12 ps of release
+1.3's, integration note section Release 1.4), and the GDS comparison with
+release 1.3's top, which lists M1 to M5 and V1 to V4 as changed, nine masks
+(``runs/gds_compare_1.rst``). The bench fails on release 1.3's RTL and passes
+on the patched copy with 100% coverage, and every decoder mutant is caught
+(``runs/metal_bench_1.rst``). The views are in ``build/views_1.4``.
+
+After release 1.4's changes the earlier releases' final DEFs equal
+``release_1_3``'s (``runs/release_1_4_rebuild.rst``). The release run from a
+clean clone, ``release_1_4``, is in progress.
 
 Release 1.3: spare cells
 ------------------------

@@ -12,8 +12,9 @@ command, which clears an error without a reset. Release 1.2 is a 1.25 GHz
 (800 ps) speed grade of release 1.1, laid out again at both levels with the
 same function, pins and outline. Release 1.3 is release 1.1's 1.12 GHz
 product laid out again at both levels with spare cells in its base layers,
-so that a later fix can be made in metal alone, and release 1.4, in
-progress, is such a fix.
+so that a later fix can be made in metal alone. Release 1.4 is such a fix:
+JOB and CONFIG packets taken while `cmd_error` is set are dropped until a
+CLEAR, wired from release 1.3's spare cells in metal and vias.
 
 ![Routed top level](doc/images/boucle_mme_routed.png)
 
@@ -24,31 +25,38 @@ and result stream. The picture is the routed top of release 1.1 (run
 `release_1_1`), which `make doc-picture` scales from the layout flow's own
 picture. It differs from release 1.0's only in the ECO's 17 cells.
 
-## Targets and measured results, release 1.3
+## Targets and measured results, release 1.4
 
-Release 1.3 is the current release. Its figures are those of its release
-run `release_1_3` from a clean clone of commit 2859443
-(`runs/release_1_3.rst`), which equal those of the record runs. Earlier
-releases' figures are in [doc/releases.rst](doc/releases.rst).
+Release 1.4 is the current release: release 1.3's routed top with the
+decoder's drop rule wired from four spare cells in metal and vias, and
+release 1.3's tile. Its figures are those of its record sign-off
+(`boucle_mme_metal_signoff_2`, `runs/boucle_mme_metal_signoff.rst`) and of
+the own checks and views built from that layout in the checkout at commit
+de6e08d. The tile's figures are release 1.3's (`release_1_3`), since the
+tile is unchanged. Earlier releases' figures are in
+[doc/releases.rst](doc/releases.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `release_1_3` |
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1_3`, bench `test=workload` |
-| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `release_1_3` |
-| tile utilization, channels | 58% at the floorplan, channels at most 12 um | 58% at the floorplan, 61.9% final; 11.88 um | own check `final_floorplan`, `release_1_3` |
+| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `boucle_mme_metal_signoff_2`, `release_1_3` (tile) |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_metal_signoff_2`, bench `test=workload` |
+| metal-only change | no cell added, removed, resized or moved; base layers, placement, pins, outline, clock tree, M8, M9, V7, V8 unchanged | all held (frozen 11 of 11, goals 7 of 7) | `boucle_mme_metal_signoff_2` |
+| nets rerouted | at most 9, the nets whose pins change | 9 | `boucle_mme_metal_signoff_2` |
+| masks changed | metal and vias only | M1 to M5 and V1 to V4 (nine masks) | own check `gds_compare` |
+| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `release_1_3`, `boucle_mme_metal_signoff_2` |
 | tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `release_1_3` |
-| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `release_1_3` |
-| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `release_1_3` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `release_1_3` |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps | own check `flat_timing`, `release_1_3` |
-| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `release_1_3` |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `release_1_3` |
-| DRC | none | 0 at both levels | `release_1_3` |
-| scan chains with the spare flops | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `release_1_3` |
-| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass | own check `spare_check`, `release_1_3` |
-| fabric clock offsets by stream | release 1.1's | all at least 5.5 ps over the floor | own check `fabric_offsets`, `release_1_3` |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `release_1_3` |
+| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `boucle_mme_metal_signoff_2` |
+| the fix's changed path, setup at SS | 0 | +17.0 ps (release 1.3: +129.6 ps), flow timing | `make metal-paths` |
+| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `release_1_3`, `boucle_mme_metal_signoff_2` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +17.0 / +184.6 ps, hold +23.6 / +7.2 ps | own check `flat_timing` on release 1.4 |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 444.2 ps, 33.7 ps | own check `flat_timing` on release 1.4 |
+| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `release_1_3`, `boucle_mme_metal_signoff_2` |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix` on release 1.4 |
+| DRC | none | 0 at both levels | `release_1_3`, `boucle_mme_metal_signoff_2` |
+| scan chains | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush` on release 1.4 |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach, with the used list | all pass, 4 used | own check `spare_check` on release 1.4 |
+| fabric clock offsets by stream | release 1.1's (views' figures) | all at least 5.5 ps over the floor, within 0.12 ps of release 1.3 | own check `fabric_offsets` on release 1.4 |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `boucle_mme_metal_signoff_2` |
 
 ## Releases
 
@@ -57,7 +65,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 | release | what | commit | release run |
 |---|---|---|---|
-| 1.4 | in progress, a metal-only fix of command handling after an error (JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR), on release 1.3's routed top | | no figures yet |
+| 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d (sign-off) | release run `release_1_4` in progress; record sign-off `boucle_mme_metal_signoff_2` PASS; `make signoff-1.4` |
 | 1.3 | release 1.1 laid out again at 1.12 GHz with 3,930 spare cells in 204 clusters and 18 channel groups | 2859443 | `release_1_3`, 146 min 29 s, `make signoff-1.3` |
 | 1.2 | the 1.25 GHz grade of release 1.1, both levels laid out again | a241142 | `release_1_2`, 102 min 52 s, `make signoff-1.2` |
 | 1.1 | the CLEAR command, a functional ECO on release 1.0's routed top (17 cells added, 1 removed) | 14db3ea | `release_1_1`, 56 min, `make signoff-1.1` |
@@ -65,12 +73,38 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 Every release run is one `make signoff` in a clean clone of its commit with
 the release bars, and every sign-off in it read SIGNOFF PASS. Releases 1.0 to
-1.3 are closed and `signoff/pending` is empty. What each of them closed is
+1.3 are closed and `signoff/pending` is empty. Release 1.4's own release run
+is in progress, and until it ends release 1.4 rests on its record sign-off
+and the checkout's own checks. What each of them closed is
 listed in its section of `doc/releases.rst`.
 
 ## Open items
 
-These stay open, with their figures in `doc/releases.rst`.
+These stay open, with their figures in `doc/releases.rst`. They are
+weaknesses, not misses: no target is missed, so `signoff/pending` is empty,
+and the Makefile keeps the release bars only while it is.
+
+Release 1.4:
+
+- The path from the splitter's state through `job_start` and the packet
+  register's hold term into `packet_valid` keeps 17.0 ps of setup at SS in
+  the layout flow's timing, against 129.6 ps in release 1.3: the three spare
+  gates and the wire to cluster 4 cost 112.6 ps (`make metal-paths`). The
+  `cmd_error` output's setup slack at SS falls from 136.7 to 91.2 ps, inside
+  its budget.
+- The bench's random seeds 1 and 2 draw no illegal packet in the sign-off's
+  simulator, so there a drop never meets held tiles or result back-pressure
+  (seeds 9 and 10, run outside the sign-off, do, and pass). No reset is aimed
+  at the one cycle that a dropped packet spends in the register, and the
+  two-edge spacing of dropped packets is checked only in the drop cases
+  (`runs/metal_bench_1.rst`).
+- The fix's own netlist comparison (`metal_compare`) rests on 2 x 32,768
+  random values; the sign-off's equivalence check is the proof.
+- The GDS comparison counts the power grid's stripes on M5 to M7 as ordinary
+  metal, so a change there passes and is only listed, and it ignores GDS
+  properties and text (`runs/gds_compare_1.rst`).
+- CI runs the top's mutants on release 1.4's configuration only; release
+  1.0's top configuration runs them in `make signoff`.
 
 Release 1.3:
 
@@ -87,7 +121,10 @@ Release 1.3:
   own reach for a cluster's move to free sites, and the measured figures keep
   2.06 um, 2.75 um and 3.17 um of that.
 - Release 1.1's own views read 0.10 to 0.15 ps under its published offsets at
-  three outputs, so the fabric offsets check judges release 1.3 only.
+  three outputs. Release 1.4 corrected the integration note and the fabric
+  offsets check's floor to the views' figures (85.7, 71.7 and 28.1 ps late at
+  the operand, command and result outputs); release 1.1's own views were not
+  judged again against the corrected floor.
 
 Release 1.2:
 
@@ -129,13 +166,14 @@ Release 1.1, and every later release where the item is not specific to it:
 
 | target | what it does |
 |---|---|
-| `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench and mutant checks at both levels of release 1.0, and the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`). For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 14 minutes 2 seconds in a clean clone with an empty HOME at 5bb406d. |
-| `make signoff` | Builds and signs off every product that the repository holds: release 1.1, then the grade, then release 1.3, each as below. About three hours. |
+| `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile, the lock, design, bench and coverage checks on release 1.0's top, the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`), and the lock, design, bench, mutant and coverage checks of release 1.4 on its own patched copy (`make metal-copy`). For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 24 minutes 53 seconds in a clean clone with an empty HOME at 5d89ba9, with both tops' mutant runs and beside a sign-off run; since then the top's mutants run on release 1.4 alone. |
+| `make signoff` | Builds and signs off every product that the repository holds, in two chains side by side: release 1.1 then the grade, and release 1.3 then release 1.4, each as below, with the layout tools at 8 threads and the sign-off at 7 jobs in each chain (each chain's output in `build/own_checks/chain_*.log`). It ends with the verdict of every sign-off, own check and set of views. |
 | `make signoff-1.1` | Release 1.1 alone. It rebuilds both levels of release 1.0 from the checkout to GDS, applies the ECO to the top (`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS), runs the whole sign-off at the tile and at the ECO's top (`signoff/boucle_mme_eco.toml`, with the release bars while `signoff/pending` is empty), runs the project's own checks on the ECO's layout (flat timing across the hierarchy at SS and FF in both modes, clock insertion and skew, the Vt mix, tile utilization and channel widths, a scan shift simulation through every chain of the routed netlists, and a four-state reset simulation of the patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into `build/views/`, with a manifest for each level). |
 | `make signoff-1.2` | The grade alone. Both levels are built from the checkout to GDS (`make grade-tile-final grade-tile-abstract grade-top-gds`), signed off with the release bars (`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by every own check (into `build/own_checks_boucle_mme_1250`) and given their views (`make views-1.2`, into `build/views_1.2/`). |
 | `make signoff-1.3` | Release 1.3 alone: `make spares-tile-final spares-tile-abstract spares-top-gds`, the sign-off of `signoff/mme_tile_spares.toml` and `signoff/boucle_mme_spares.toml`, its views with `make views-1.3` into `build/views_1.3/`, and every own check with the spare check and the fabric offsets check into `build/own_checks_boucle_mme_spares`. |
+| `make signoff-1.4` | Release 1.4 alone: release 1.3's tile to GDS with its sign-off (which the fix's levels check reads) and release 1.3's top to its final database, then the fix (`make metal-gds metal-compare`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/metal_patch.py`, the spare wiring of `flow/boucle_mme_metal/metal_eco.tcl` on release 1.3's routed database, the final step and the GDS with release 1.3's tile GDS), the sign-off of `signoff/boucle_mme_metal.toml`, its views with `make views-1.4` into `build/views_1.4/`, and every own check with the used-spare list and the GDS comparison into `build/own_checks_boucle_mme_metal`. `make metal-grt` stops the fix at global route, and `make metal-paths` times its changed paths before and after. |
 | `make signoff-1.0` | The same for release 1.0 (`signoff/boucle_mme.toml`, own checks into `build/own_checks`, views into `build/views_1.0/`). |
-| `make signoff-record` | Signs off the built layouts once without the release bars and records the figures of all seven configurations in `runs/signoff.csv`, which the release bars refuse to renew. It is run after a change that moves the figures. |
+| `make signoff-record` | Signs off the built layouts once without the release bars and records the figures of all eight configurations in `runs/signoff.csv`, which the release bars refuse to renew. It is run after a change that moves the figures. |
 
 Each product's sign-off target runs outside CI and takes about an hour.
 Every set of views now has its SDC views flat, one a mode and corner, checked
@@ -156,9 +194,9 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review, integration note and the releases (`doc/releases.rst`) |
 | `constraints/` | the SDC of each level, by mode and interface, at 893 ps and for the 1.25 GHz grade (`*_1250.sdc`) |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), and release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`) |
-| `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file, release 1.4's patches and design file in `eco/metal/` (in progress); the tile's and the grade's design files |
-| `scripts/` | the project's own checks (release 1.3's spare and fabric offset checks among them), the flat SDC views' writer and check, the ECO's patch data (`eco_patch.py`) and the operand paths' report (`operand_paths.py`) |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level, the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`), and release 1.4's spare wiring, changed-path timing and picture (`flow/boucle_mme_metal/`) |
+| `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file, release 1.4's patches, design file and used-spare list in `eco/metal/`; the tile's and the grade's design files |
+| `scripts/` | the project's own checks (release 1.3's spare and fabric offset checks, release 1.4's GDS comparison `gds_compare.py` among them), the flat SDC views' writer and check, the ECOs' patch data (`eco_patch.py`, release 1.4's `metal_patch.py` with its netlist comparison) and the operand paths' report (`operand_paths.py`) |
 | `signoff/` | the sign-off configurations of every product, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
