@@ -41,7 +41,10 @@ Run 3 is on release 1.3's tile. Its other figures: hold at SS +23.6 ps, shift
 setup at SS +6,647 ps, clock arrival at the flops 135.5 ps at SS (mean, from
 the clock pin), skew 14.6 ps, clock slew 40.0 ps, static IR drop 0.242%,
 clock power 1.55 mW of the 12.28 mW, 0 DRC violations, lines and branches
-100% and mutants 100% (the tile's own bench, as for ``mme_tile``). Release
+100% and mutants 100% (the tile's own bench, as for ``mme_tile``; a run with
+``--release`` does not count that extra bench, and there the tile's mutants
+read 29 of 30, with ``row_reserved[1]`` of ``tile_drain_buffer`` stuck at 0
+surviving, which only the tile's own bench catches, ``tb/README.rst``). Release
 1.1's tile (``release_1_1``) read +40.3 / +8.6 ps, 0.28% and 12.11 mW; the
 spares and the hold margin of 8 ps (``mme_tile_spares_layout.rst``) cost it
 1.2 ps of setup and 1.3 ps of hold.
