@@ -166,7 +166,7 @@ Release 1.1, and every later release where the item is not specific to it:
 
 | target | what it does |
 |---|---|
-| `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile, the lock, design, bench and coverage checks on release 1.0's top, the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`), and the lock, design, bench, mutant and coverage checks of release 1.4 on its own patched copy (`make metal-copy`). For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 24 minutes 53 seconds in a clean clone with an empty HOME at 5d89ba9, with both tops' mutant runs and beside a sign-off run; since then the top's mutants run on release 1.4 alone. |
+| `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile, the lock, design, bench and coverage checks on release 1.0's top, the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`), and the lock, design, bench, mutant and coverage checks of release 1.4 on its own patched copy (`make metal-copy`). For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 20 minutes 0 seconds in a clean clone with an empty HOME at c17c085, beside the release run's two top sign-offs (24 minutes 53 seconds at 5d89ba9, beside one sign-off, when both tops' mutants still ran). |
 | `make signoff` | Builds and signs off every product that the repository holds, in two chains side by side: release 1.1 then the grade, and release 1.3 then release 1.4, each as below, with the layout tools at 8 threads and the sign-off at 7 jobs in each chain (each chain's output in `build/own_checks/chain_*.log`). It ends with the verdict of every sign-off, own check and set of views. |
 | `make signoff-1.1` | Release 1.1 alone. It rebuilds both levels of release 1.0 from the checkout to GDS, applies the ECO to the top (`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS), runs the whole sign-off at the tile and at the ECO's top (`signoff/boucle_mme_eco.toml`, with the release bars while `signoff/pending` is empty), runs the project's own checks on the ECO's layout (flat timing across the hierarchy at SS and FF in both modes, clock insertion and skew, the Vt mix, tile utilization and channel widths, a scan shift simulation through every chain of the routed netlists, and a four-state reset simulation of the patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into `build/views/`, with a manifest for each level). |
 | `make signoff-1.2` | The grade alone. Both levels are built from the checkout to GDS (`make grade-tile-final grade-tile-abstract grade-top-gds`), signed off with the release bars (`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by every own check (into `build/own_checks_boucle_mme_1250`) and given their views (`make views-1.2`, into `build/views_1.2/`). |
