@@ -93,3 +93,5 @@ release_1_3_own_checks,boucle_mme_spares,own checks (all PASS),16.8,,7.2,,,,,285
 boucle_mme_metal_layout_1,boucle_mme_metal,metal-only fix on release 1.3's top (flow timing),16.6,0.0,8.7,0,0,6442.6,40539,455acb4
 boucle_mme_metal_signoff_1,boucle_mme_metal,sign-off without the function checks (goals: no bench figure),19.5,0.0,8.8,,0,6442.6,40539,455acb4
 boucle_mme_metal_signoff_2,boucle_mme_metal,record sign-off (PASS),19.5,0.0,8.8,,0,6442.6,40539,5d89ba9
+release_1_4_boucle_mme_metal,boucle_mme_metal,release sign-off (release 1.4),19.5,0.0,8.8,,0,6442.6,40539,de6e08d
+release_1_4_own_checks,boucle_mme_metal,own checks (all PASS),16.8,,7.2,,,,,de6e08d
