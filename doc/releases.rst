@@ -74,8 +74,20 @@ on the patched copy with 100% coverage, and every decoder mutant is caught
 (``runs/metal_bench_1.rst``). The views are in ``build/views_1.4``.
 
 After release 1.4's changes the earlier releases' final DEFs equal
-``release_1_3``'s (``runs/release_1_4_rebuild.rst``). The release run from a
-clean clone, ``release_1_4``, is in progress.
+``release_1_3``'s (``runs/release_1_4_rebuild.rst``).
+
+Release 1.4's sign-off is commit de6e08d. One ``make signoff`` in a clean
+clone of it, with the Makefile's defaults (two chains side by side, the
+layout tools at 8 threads and the sign-off at 7 jobs in each), built and
+signed off every product in 159 minutes 41 seconds (run ``release_1_4``,
+``runs/release_1_4.rst``): SIGNOFF PASS with the release bars at all seven
+configurations, every own check passing on each product, the four sets of
+views built, and the eight final DEFs byte for byte those of ``release_1_3``
+and of release 1.4's record layout. Its figures equal those above, and its
+flat timing, run on the sign-off's own export, reads setup +16.8 ps at SS
+and +170.4 ps at FF, hold +23.6 and +7.2 ps, insertion 442.9 ps and skew
+32.6 ps. At a release the tile's mutants read 29 of 30, because the command
+does not count the tile's own bench there.
 
 Release 1.3: spare cells
 ------------------------

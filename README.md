@@ -29,34 +29,33 @@ picture. It differs from release 1.0's only in the ECO's 17 cells.
 
 Release 1.4 is the current release: release 1.3's routed top with the
 decoder's drop rule wired from four spare cells in metal and vias, and
-release 1.3's tile. Its figures are those of its record sign-off
-(`boucle_mme_metal_signoff_2`, `runs/boucle_mme_metal_signoff.rst`) and of
-the own checks and views built from that layout in the checkout at commit
-de6e08d. The tile's figures are release 1.3's (`release_1_3`), since the
-tile is unchanged. Earlier releases' figures are in
-[doc/releases.rst](doc/releases.rst).
+release 1.3's tile. Its figures are those of its release run `release_1_4`
+from a clean clone of commit de6e08d (`runs/release_1_4.rst`), which equal
+those of its record sign-off (`boucle_mme_metal_signoff_2`). Earlier
+releases' figures are in [doc/releases.rst](doc/releases.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `boucle_mme_metal_signoff_2`, `release_1_3` (tile) |
-| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `boucle_mme_metal_signoff_2`, bench `test=workload` |
-| metal-only change | no cell added, removed, resized or moved; base layers, placement, pins, outline, clock tree, M8, M9, V7, V8 unchanged | all held (frozen 11 of 11, goals 7 of 7) | `boucle_mme_metal_signoff_2` |
-| nets rerouted | at most 9, the nets whose pins change | 9 | `boucle_mme_metal_signoff_2` |
-| masks changed | metal and vias only | M1 to M5 and V1 to V4 (nine masks) | own check `gds_compare` |
-| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `release_1_3`, `boucle_mme_metal_signoff_2` |
-| tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `release_1_3` |
-| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `boucle_mme_metal_signoff_2` |
+| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps | `release_1_4` |
+| throughput, B = 64, K = 4,096 | 512 MACs a cycle | 512.000 | `release_1_4`, bench `test=workload` |
+| metal-only change | no cell added, removed, resized or moved; base layers, placement, pins, outline, clock tree, M8, M9, V7, V8 unchanged | all held (frozen 11 of 11, goals 7 of 7) | `release_1_4` |
+| nets rerouted | at most 9, the nets whose pins change | 9 | `release_1_4` |
+| masks changed | metal and vias only | M1 to M5 and V1 to V4 (nine masks) | own check `gds_compare`, `release_1_4` |
+| tile die area, top die area | 5,600 um2, 161,700 um2 | 5,553.2 um2, 160,802 um2 (release 1.1's outline) | `release_1_4` |
+| tile setup / hold slack (sign-off) | 0 / 0 | +39.1 ps at SS / +7.3 ps at FF | `release_1_4` |
+| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF | `release_1_4` |
 | the fix's changed path, setup at SS | 0 | +17.0 ps (release 1.3: +129.6 ps), flow timing | `make metal-paths` |
-| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `release_1_3`, `boucle_mme_metal_signoff_2` |
-| flat timing across the hierarchy, SS / FF | 0 | setup +17.0 / +184.6 ps, hold +23.6 / +7.2 ps | own check `flat_timing` on release 1.4 |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 444.2 ps, 33.7 ps | own check `flat_timing` on release 1.4 |
-| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `release_1_3`, `boucle_mme_metal_signoff_2` |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix` on release 1.4 |
-| DRC | none | 0 at both levels | `release_1_3`, `boucle_mme_metal_signoff_2` |
-| scan chains | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush` on release 1.4 |
-| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach, with the used list | all pass, 4 used | own check `spare_check` on release 1.4 |
-| fabric clock offsets by stream | release 1.1's (views' figures) | all at least 5.5 ps over the floor, within 0.12 ps of release 1.3 | own check `fabric_offsets` on release 1.4 |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `boucle_mme_metal_signoff_2` |
+| shift-mode setup, SS | 0 | tile +6,647 ps, top +4,972 ps | `release_1_4` |
+| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps | own check `flat_timing`, `release_1_4` |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps | own check `flat_timing`, `release_1_4` |
+| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate) | `release_1_4` |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% | own check `vt_mix`, `release_1_4` |
+| DRC | none | 0 at both levels | `release_1_4` |
+| scan chains | every chain shifts | 256 bits through each chain of both levels | own check `scan_flush`, `release_1_4` |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach, with the used list | all pass, 4 used | own check `spare_check`, `release_1_4` |
+| fabric clock offsets by stream | release 1.1's (views' figures) | all at least 5.5 ps over the floor, within 0.12 ps of release 1.3 | own check `fabric_offsets`, `release_1_4` |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles | `release_1_4` |
+| bench coverage, mutants | | 100% lines and branches; top 100% and control 85%, tile 29 of 30 at a release (its own bench catches the 30th) and 20 of 20 | `release_1_4` |
 
 ## Releases
 
@@ -65,17 +64,17 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 | release | what | commit | release run |
 |---|---|---|---|
-| 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d (sign-off) | release run `release_1_4` in progress; record sign-off `boucle_mme_metal_signoff_2` PASS; `make signoff-1.4` |
+| 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d | `release_1_4`, 159 min 41 s for every product, `make signoff-1.4` |
 | 1.3 | release 1.1 laid out again at 1.12 GHz with 3,930 spare cells in 204 clusters and 18 channel groups | 2859443 | `release_1_3`, 146 min 29 s, `make signoff-1.3` |
 | 1.2 | the 1.25 GHz grade of release 1.1, both levels laid out again | a241142 | `release_1_2`, 102 min 52 s, `make signoff-1.2` |
 | 1.1 | the CLEAR command, a functional ECO on release 1.0's routed top (17 cells added, 1 removed) | 14db3ea | `release_1_1`, 56 min, `make signoff-1.1` |
 | 1.0 | the engine as first signed off | 008ef98 | `release_1`, `make signoff-1.0` |
 
 Every release run is one `make signoff` in a clean clone of its commit with
-the release bars, and every sign-off in it read SIGNOFF PASS. Releases 1.0 to
-1.3 are closed and `signoff/pending` is empty. Release 1.4's own release run
-is in progress, and until it ends release 1.4 rests on its record sign-off
-and the checkout's own checks. What each of them closed is
+the release bars, and every sign-off in it read SIGNOFF PASS, with every own
+check passing and every set of views built. Releases 1.0 to 1.4 are closed
+and `signoff/pending` is empty. Commits after de6e08d change only documents,
+run records, a picture and its make target, and `tools/README.rst`. What each of them closed is
 listed in its section of `doc/releases.rst`.
 
 ## Open items
