@@ -618,7 +618,8 @@ Release 1.4 drops every JOB and CONFIG packet taken while ``cmd_error`` is
 high, until a CLEAR (interface, section Packets after an error), and is made
 as a metal-only fix on release 1.3's routed top. The review of its plan found
 the five faults of rows 47 to 51. The runs named under "covered by" are
-release 1.4's, and their results are filled in as the runs are recorded.
+release 1.4's, and each of them passed in the release run ``release_1_4``
+(``runs/release_1_4.rst``).
 
 The specification's section Release 1.4 and the interface's section Packets
 after an error were then read against the requirements and the rest of the
