@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--limits", required=True)
     parser.add_argument("--flow", required=True)
     parser.add_argument("--bumps", required=True)
+    parser.add_argument("--tiles", type=int, required=True, help="tile instances in the netlist")
     args = parser.parse_args()
 
     macros = read_lef_macros(args.lef)
@@ -138,15 +139,18 @@ def main():
         if component["master"] == "mme_tile":
             index = re.search(r"g_tile\[(\d+)\]", component["name"])
             tiles[int(index.group(1))] = dict(component, box=placed_box(component, tile_size))
-    check("tiles", sorted(tiles) == list(range(16)), f"{len(tiles)} tiles")
-    if sorted(tiles) != list(range(16)):
+    count = args.tiles
+    check("tiles", count in (12, 16) and sorted(tiles) == list(range(count)),
+          f"{len(tiles)} tiles placed, {count} in the netlist")
+    if count not in (12, 16) or sorted(tiles) != list(range(count)):
         return
+    tile_rows = count // 4
     columns = sorted({round(tile["box"][0], 3) for tile in tiles.values()})
     rows = sorted({round(tile["box"][1], 3) for tile in tiles.values()})
     misplaced = [t for t, tile in tiles.items()
-                 if len(columns) != 4 or len(rows) != 4
+                 if len(columns) != 4 or len(rows) != tile_rows
                  or round(tile["box"][0], 3) != columns[t % 4] or round(tile["box"][1], 3) != rows[t // 4]]
-    check("tile order", not misplaced, "row-major from the south-west" if not misplaced
+    check("tile order", not misplaced, f"4 columns x {len(rows)} rows, row-major from the south-west" if not misplaced
           else f"tiles out of place: {misplaced}")
     wrong = [t for t, tile in tiles.items() if tile["orient"] != ("N" if t % 4 < 2 else "FN")]
     check("tile orientation", not wrong, "columns 0 and 1 R0, 2 and 3 MY" if not wrong
@@ -157,7 +161,7 @@ def main():
     for t, tile in tiles.items():
         if t % 4 < 3:
             gaps.append((f"{t}-{t + 1}", tiles[t + 1]["box"][0] - tile["box"][2]))
-        if t < 12:
+        if t < count - 4:
             gaps.append((f"{t}-{t + 4}", tiles[t + 4]["box"][1] - tile["box"][3]))
     widest = max(gaps, key=lambda gap: gap[1])
     check("channels", widest[1] <= CHANNEL_MAX + 1e-6 and min(g for _, g in gaps) > 0,
@@ -241,9 +245,9 @@ def main():
     for t, tile in tiles.items():
         if t % 4 < 3:
             channel_boxes.append((tile["box"][2], tile["box"][1], tiles[t + 1]["box"][0], tile["box"][3]))
-        if t < 12:
+        if t < count - 4:
             channel_boxes.append((tile["box"][0], tile["box"][3], tile["box"][2], tiles[t + 4]["box"][1]))
-        if t < 12 and t % 4 < 3:
+        if t < count - 4 and t % 4 < 3:
             channel_boxes.append((tile["box"][2], tile["box"][3], tiles[t + 1]["box"][0], tiles[t + 4]["box"][1]))
     logic = [c for c in components if c["master"] not in macros and not CHANNEL_CELLS.match(c["master"])
              and not (CHANNEL_SPARE_TIE.match(c["master"]) and c["name"].startswith("spare_"))

@@ -54,10 +54,11 @@ foreach iterm [$clock_net getITerms] {
     }
   }
 }
-if {[dict size $tile_pins] != 16 || [llength $sram_pins] != 2} {
+set tile_rows [expr {[dict size $tile_pins] / 4}]
+if {[dict size $tile_pins] % 4 != 0 || $tile_rows < 3 || $tile_rows > 4 || [llength $sram_pins] != 2} {
   error "clock reaches [dict size $tile_pins] tiles and [llength $sram_pins] SRAMs"
 }
-puts "Clock sinks: 16 tiles, 2 SRAMs, [llength $strip_pins] strip registers and clock gates"
+puts "Clock sinks: [dict size $tile_pins] tiles, 2 SRAMs, [llength $strip_pins] strip registers and clock gates"
 
 # Tree geometry
 # Tile clock pins stand at the middle of each tile's south edge, mirrored copies
@@ -65,6 +66,11 @@ puts "Clock sinks: 16 tiles, 2 SRAMs, [llength $strip_pins] strip registers and 
 # form a square grid of the tile pitch, so the H-tree's inner nodes fall into
 # the vertical channels. Its third-level junctions lie over tiles and carry no
 # buffer: each second-level buffer drives four leaves over an H of wire.
+#
+# With three tile rows the root stands on the middle row's leaf line. The
+# second-level buffers of rows 0 and 1 stand half a pitch below it and drive
+# four leaves, those of row 2 half a pitch above it and drive two, so every
+# leaf keeps the same length of wire from the root.
 set tile_boxes {}
 dict for {index iterm} $tile_pins {
   dict set tile_boxes $index [[$iterm getInst] getBBox]
@@ -74,15 +80,17 @@ set columns {}
 set leaf_rows {}
 for {set i 0} {$i < 4} {incr i} {
   lappend columns [lindex [pin_centre [dict get $tile_pins $i]] 0]
+}
+for {set i 0} {$i < $tile_rows} {incr i} {
   lappend leaf_rows [expr {[microns [[dict get $tile_boxes [expr {4 * $i}]] yMin]] - $channel_height / 2.0}]
 }
 proc middle {a b} {
   expr {($a + $b) / 2.0}
 }
 set centre_x [middle [lindex $columns 0] [lindex $columns 3]]
-set centre_y [middle [lindex $leaf_rows 0] [lindex $leaf_rows 3]]
+set centre_y [middle [lindex $leaf_rows 0] [lindex $leaf_rows end]]
 set branch_x [list [middle {*}[lrange $columns 0 1]] [middle {*}[lrange $columns 2 3]]]
-set branch_y [list [middle {*}[lrange $leaf_rows 0 1]] [middle {*}[lrange $leaf_rows 2 3]]]
+set branch_y [list [middle {*}[lrange $leaf_rows 0 1]] [middle {*}[lrange $leaf_rows end-1 end]]]
 
 # Cells
 # SLVT buffers keep the 650 um from the corner short in time. Node buffers are
@@ -156,6 +164,7 @@ foreach side {0 1} side_x $branch_x {
       set column [expr {2 * $side + $column_offset}]
       foreach row_offset {0 1} {
         set row [expr {2 * $half + $row_offset}]
+        if {$row >= $tile_rows} continue
         set index [expr {4 * $row + $column}]
         set leaf_net [clock_buffer clock_leaf_$index $leaf_cell \
           [list [lindex $columns $column] [lindex $leaf_rows $row]] $quarter_net]

@@ -10,7 +10,7 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $::env(TOP_TILE_LEF)
 read_verilog $::env(TOP_NETLIST)
-link_design boucle_mme
+link_design $top_name
 read_sdc $::env(TOP_SDC)
 source $platform/setRC.tcl
 
@@ -45,9 +45,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {[dict size $tiles] != 16 || [llength $srams] != 2} {
-  error "expected 16 tiles and 2 SRAMs, found [dict size $tiles] and [llength $srams]"
+# The array has four columns, and as many rows as the netlist has tiles for.
+set tile_count [dict size $tiles]
+set tile_rows [expr {$tile_count / 4}]
+if {$tile_count % 4 != 0 || $tile_rows < 3 || $tile_rows > 4 || [llength $srams] != 2} {
+  error "expected 12 or 16 tiles and 2 SRAMs, found $tile_count and [llength $srams]"
 }
+puts "Tile array: 4 columns x $tile_rows rows"
+
 # SRAM 0, which takes accumulator columns 0 and 1, is the first by name and stands west.
 set srams [lmap name [lsort -dictionary [lmap inst $srams {$inst getName}]] {$block findInst $name}]
 
@@ -71,7 +76,7 @@ set strip_height [expr {ceil(($sram_height + 2 * $sram_margin) / $row_height) * 
 set array_bottom [expr {$strip_height + $channel_y}]
 set die_width [expr {2 * $ring_x + 4 * $tile_width + 3 * $channel_x}]
 set die_width [expr {ceil($die_width / $site_width - 1e-6) * $site_width}]
-set die_height [expr {$array_bottom + 4 * $tile_height + 3 * $channel_y + $ring_y}]
+set die_height [expr {$array_bottom + $tile_rows * $tile_height + ($tile_rows - 1) * $channel_y + $ring_y}]
 set die_height [expr {ceil($die_height / $row_height - 1e-6) * $row_height}]
 
 # The core stands 4 rows inside the die, so that pins at the edge clear the M5 straps.
@@ -127,12 +132,13 @@ proc tile_box {index} {
   list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
 }
 set channel_boxes {}
+set top_row [expr {4 * ($tile_rows - 1)}]
 for {set column 0} {$column < 3} {incr column} {
   lassign [tile_box $column] - y1 x1 -
-  lassign [tile_box [expr {12 + $column + 1}]] x2 - - y2
+  lassign [tile_box [expr {$top_row + $column + 1}]] x2 - - y2
   lappend channel_boxes [list $x1 $y1 $x2 $y2]
 }
-for {set row 0} {$row < 3} {incr row} {
+for {set row 0} {$row < $tile_rows - 1} {incr row} {
   lassign [tile_box [expr {4 * $row}]] x1 - - y1
   lassign [tile_box [expr {4 * ($row + 1) + 3}]] - y2 x2 -
   lappend channel_boxes [list $x1 $y1 $x2 $y2]
@@ -146,7 +152,7 @@ lappend channel_boxes [list $x1 $strip_top $x2 $y2]
 # returns in the same way.
 set die_box [$block getDieArea]
 lassign [tile_box 0] array_west
-lassign [tile_box 15] - - array_east array_north
+lassign [tile_box [expr {$tile_count - 1}]] - - array_east array_north
 lappend channel_boxes [list [$die_box xMin] $strip_top $array_west [$die_box yMax]]
 lappend channel_boxes [list $array_east $strip_top [$die_box xMax] [$die_box yMax]]
 lappend channel_boxes [list $array_west $array_north $array_east [$die_box yMax]]

@@ -7,7 +7,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Upper meshes
 # Bumps of each rail stand on a 50 um grid, VSS 25 um north of VDD in the same columns,
-# and a column runs over each SRAM. The sixteen tiles draw their supply through M9 and
+# and a column runs over each SRAM. The tiles draw their supply through M9 and
 # M8, so both are dense: M9 straps of 2 um, the kit's widest, alternate VDD and VSS
 # every 4 um, so that each 16 um pad covers two straps of its rail, and M8 straps of
 # 1.5 um alternate every 2.5 um. With 1.6 um M9 straps every 25 um and 1 um M8 straps

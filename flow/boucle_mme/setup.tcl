@@ -2,6 +2,7 @@
 
 set platform $::env(TOP_PLATFORM)
 set build $::env(TOP_BUILD)
+set top_name [expr {[info exists ::env(TOP_NAME)] ? $::env(TOP_NAME) : "boucle_mme"}]
 set_thread_count $::env(TOP_THREADS)
 
 # Corners
