@@ -27,8 +27,8 @@ FIGURES = (
 def bench(args):
     """A module around the view whose ports meet the view's pins directly."""
     modules = netlist.read(args.netlist)
-    top = modules["boucle_mme"]
-    lines = ["module boucle_mme_bench (" + ", ".join(top.ports) + ");"]
+    top = modules[args.top]
+    lines = [f"module {args.top}_bench (" + ", ".join(top.ports) + ");"]
     for port in top.ports:
         width = ""
         if port in top.ranges:
@@ -36,7 +36,7 @@ def bench(args):
             width = f" [{msb}:{lsb}]"
         lines.append(f"  {top.directions[port]}{width} {port};")
     connections = ", ".join(f".{port}({port})" for port in top.ports)
-    lines.append(f"  boucle_mme u_view ({connections});")
+    lines.append(f"  {args.top} u_view ({connections});")
     lines.append("endmodule")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
 
@@ -129,7 +129,7 @@ def compare(args):
     for miss in misses:
         lines.append(f"MISS {miss}")
     lines.append(f"tolerance {TOLERANCE_PS:.0f} ps")
-    lines.append(f"boucle_mme_liberty_check {'FAIL' if misses else 'PASS'}")
+    lines.append(f"{args.top}_liberty_check {'FAIL' if misses else 'PASS'}")
     text = "\n".join(lines) + "\n"
     pathlib.Path(args.report).write_text(text)
     print(text, end="")
@@ -140,12 +140,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
     bench_parser = commands.add_parser("bench", help=bench.__doc__)
+    bench_parser.add_argument("--top", default="boucle_mme", help="the top module")
     bench_parser.add_argument("--netlist", required=True)
     bench_parser.add_argument("--out", required=True)
     compare_parser = commands.add_parser("compare", help="the table and its verdict")
     for corner in ("ss", "ff"):
         for timed in ("layout", "view"):
             compare_parser.add_argument(f"--{timed}-{corner}", required=True)
+    compare_parser.add_argument("--top", default="boucle_mme", help="the top module, which names the verdict")
     compare_parser.add_argument("--report", required=True)
     args = parser.parse_args()
     {"bench": bench, "compare": compare}[args.command](args)

@@ -9,7 +9,8 @@ source $flow_dir/clock_data.tcl
 # The layout is read as the view script reads it; the view stands alone in a bench
 # whose ports meet its pins directly.
 set timed $::env(VIEWS_TIMED)
-set view $::env(VIEWS_OUT)/boucle_mme_$view_corner.lib
+set view_name [expr {[info exists ::env(VIEWS_TOP_NAME)] ? $::env(VIEWS_TOP_NAME) : "boucle_mme"}]
+set view $::env(VIEWS_OUT)/${view_name}_$view_corner.lib
 if {$timed eq "layout"} {
   open_layout $::env(VIEWS_INPUT)/final.odb
   set_propagated_clock [all_clocks]
@@ -17,7 +18,7 @@ if {$timed eq "layout"} {
 } else {
   read_liberty $view
   read_verilog $::env(VIEWS_BENCH)
-  link_design boucle_mme_bench
+  link_design ${view_name}_bench
 }
 read_constraints_on_tree
 

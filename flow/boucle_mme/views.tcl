@@ -13,4 +13,5 @@ set_propagated_clock [all_clocks]
 read_spef $::env(VIEWS_INPUT)/final.spef
 read_constraints_on_tree
 
-write_timing_model -library_name boucle_mme_$view_corner $::env(VIEWS_OUT)/boucle_mme_$view_corner.lib
+set view_name [expr {[info exists ::env(VIEWS_TOP_NAME)] ? $::env(VIEWS_TOP_NAME) : "boucle_mme"}]
+write_timing_model -library_name ${view_name}_$view_corner $::env(VIEWS_OUT)/${view_name}_$view_corner.lib

@@ -56,5 +56,6 @@ foreach net_name {VDD VSS} {
   puts "$net_name: [llength [dict get $bumps $net_name]] bumps, $shapes pin shapes on [llength $straps] straps"
 }
 
-write_abstract_lef -bloat_occupied_layers $out/boucle_mme.lef
-write_verilog -include_pwr_gnd $out/boucle_mme_pg.v
+set view_name [$block getName]
+write_abstract_lef -bloat_occupied_layers $out/$view_name.lef
+write_verilog -include_pwr_gnd $out/${view_name}_pg.v
