@@ -1,4 +1,4 @@
-# gatesyn script for boucle_mme: reads the environment that tools/top.mk exports.
+# gatesyn script for the engine's top: reads the environment that tools/top.mk exports.
 set build $::env(TOP_BUILD)
 
 # Libraries
@@ -24,7 +24,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Design
-read_rtl -top boucle_mme -blackbox mme_tile {*}$::env(TOP_RTL)
+read_rtl -top $::env(TOP_NAME) -blackbox mme_tile {*}$::env(TOP_RTL)
 set top_mode func
 read_sdc -read_dir /opt/signoff $::env(TOP_SDC)
 

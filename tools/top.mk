@@ -16,6 +16,9 @@ TOP_SYNTH_EFFORT ?= medium
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 TOP_BUILD ?= $(TOP_ROOT)/build/boucle_mme
+# The top module, which names the layout's cell, and its limits
+TOP_NAME ?= boucle_mme
+TOP_LIMITS ?= $(TOP_ROOT)/signoff/boucle_mme.limits.toml
 TOP_FLOW := $(TOP_ROOT)/flow/boucle_mme
 TOP_SDC ?= $(TOP_ROOT)/constraints/boucle_mme.sdc
 # The tile level whose recorded power the IR estimate takes, and each SRAM's power
@@ -47,7 +50,7 @@ export TOP_SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* D
 
 # Environment of the layout scripts
 # laypnr's own settings reach them through TOP_TOOL_SETTINGS.
-TOP_ENV = TOP_PLATFORM=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TOP_THREADS=$(TOP_THREADS) \
+TOP_ENV = TOP_PLATFORM=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) TOP_NAME=$(TOP_NAME) TOP_THREADS=$(TOP_THREADS) \
   TOP_TILE_LEF=$(TOP_TILE_VIEWS)/mme_tile.lef TOP_TILE_LIB=$(TOP_TILE_VIEWS)/mme_tile_ss.lib \
   TOP_TILE_LIB_FAST=$(TOP_TILE_VIEWS)/mme_tile_ff.lib TOP_TILE_LIB_TYPICAL=$(TOP_TILE_VIEWS)/mme_tile_tt.lib \
   TOP_SIGNOFF_RECORD=$(TOP_ROOT)/runs/signoff.csv TOP_TILE_LEVEL=$(TOP_TILE_LEVEL) TOP_SRAM_MW=$(TOP_SRAM_MW) \
@@ -94,7 +97,7 @@ TOP_CLOCK := $(addprefix $(TOP_FLOW)/,clock_tree.tcl clock_data.tcl strip_gates.
   supplies.tcl)
 
 $(eval $(call top_stamp,synth,$(TOP_RTL) $(TOP_SDC) $(TOP_ROOT)/tools/boucle_mme_synth.tcl,\
-  $(TOP_TILE_VIEWS)/mme_tile_ss.lib,$(TOP_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_EFFORT) $(notdir $(TOP_RTL))))
+  $(TOP_TILE_VIEWS)/mme_tile_ss.lib,$(TOP_NAME) $(TOP_VTS) $(TOP_SYNTH_DONT_USE) $(TOP_SYNTH_EFFORT) $(notdir $(TOP_RTL))))
 $(eval $(call top_stamp,floorplan,$(TOP_BUILD)/stamps/synth.sum $(TOP_BUILD)/synth.v \
   $(TOP_SETUP) $(addprefix $(TOP_FLOW)/,floorplan.tcl scan_swap.tcl taps.tcl pins.tcl pdn.tcl),\
   $(TOP_TILE_VIEWS)/mme_tile.lef,$(TOP_THREADS)))
@@ -146,7 +149,8 @@ $(TOP_BUILD)/reports/placed_route_summary.txt: $(TOP_BUILD)/placed.def $(TOP_FLO
 top-check: $(TOP_BUILD)/placed.def
 	$(PYTHON) $(TOP_FLOW)/check_floorplan.py --def $(TOP_BUILD)/placed.def \
 	  --lef $(TOP_TILE_VIEWS)/mme_tile.lef --lef $(TOP_PLATFORM)/lef/fakeram_256x128.lef \
-	  --limits $(TOP_ROOT)/signoff/boucle_mme.limits.toml --flow $(TOP_FLOW) --bumps $(TOP_BUILD)/bumps.csv
+	  --limits $(TOP_LIMITS) --flow $(TOP_FLOW) --bumps $(TOP_BUILD)/bumps.csv \
+	  --tiles $$(grep -c '^ *mme_tile ' $(TOP_BUILD)/synth.v)
 
 # Picture of the placed top
 top-picture: $(TOP_BUILD)/placed.png
@@ -212,7 +216,7 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/stamps/gds.sum $(TOP_BUILD)/final.def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
 	  --output $(TOP_BUILD)/gds/klayout.lyt --lef-files $(TOP_GDS_LEFS) --reference-dir $(TOP_BUILD) \
 	  > $(TOP_BUILD)/logs/gds.log 2>&1
-	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram_256x128' $(TOP_KLAYOUT_CMD) -zz -rd design_name=boucle_mme \
+	cd $(TOP_BUILD) && GDS_ALLOW_EMPTY='fakeram_256x128' $(TOP_KLAYOUT_CMD) -zz -rd design_name=$(TOP_NAME) \
 	  -rd in_def=$(TOP_BUILD)/final.def -rd in_files="$(TOP_CELL_GDS) $(TOP_TILE_GDS)" -rd seal_file="" \
 	  -rd out_file=$(TOP_BUILD)/gds/merged.gds -rd tech_file=$(TOP_BUILD)/gds/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py >> $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }

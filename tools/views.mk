@@ -150,55 +150,57 @@ views-tile-sdc:
 # Engine top
 # Its sessions run the top's layout setup, one corner a session, with the functional
 # mode's constraints less the driving cells.
-VIEWS_TOP := $(VIEWS_OUT)/boucle_mme
-VIEWS_TOP_WORK := $(VIEWS_WORK)/boucle_mme
+VIEWS_TOP_NAME ?= boucle_mme
+VIEWS_TOP := $(VIEWS_OUT)/$(VIEWS_TOP_NAME)
+VIEWS_TOP_WORK := $(VIEWS_WORK)/$(VIEWS_TOP_NAME)
 VIEWS_TOP_ENV = TOP_PLATFORM=$(VIEWS_PLATFORM) TOP_BUILD=$(VIEWS_TOP_WORK) TOP_THREADS=$(VIEWS_THREADS) \
   TOP_TILE_LIB=$(VIEWS_TILE_LIBS_IN)/mme_tile_ss.lib TOP_TILE_LIB_TYPICAL=$(VIEWS_TILE_LIBS_IN)/mme_tile_tt.lib \
-  TOP_TILE_LIB_FAST=$(VIEWS_TILE_LIBS_IN)/mme_tile_ff.lib TOP_SDC=$(VIEWS_TOP_WORK)/boucle_mme_views.sdc \
-  TOP_TOOL_SETTINGS=$(VIEWS_ROOT)/tools/boucle_mme_layout.tcl VIEWS_INPUT=$(VIEWS_TOP_IN) VIEWS_OUT=$(VIEWS_TOP)
+  TOP_TILE_LIB_FAST=$(VIEWS_TILE_LIBS_IN)/mme_tile_ff.lib TOP_SDC=$(VIEWS_TOP_WORK)/$(VIEWS_TOP_NAME)_views.sdc \
+  TOP_TOOL_SETTINGS=$(VIEWS_ROOT)/tools/boucle_mme_layout.tcl VIEWS_INPUT=$(VIEWS_TOP_IN) VIEWS_OUT=$(VIEWS_TOP) \
+  VIEWS_TOP_NAME=$(VIEWS_TOP_NAME)
 
 views-top:
 	$(call views_inputs,$(addprefix $(VIEWS_TOP_IN)/,final.odb final.spef final.v final.gds bumps.csv) \
 	  $(abspath $(VIEWS_TOP_SYNTH)) $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib))
 	rm -rf $(VIEWS_TOP) $(VIEWS_TOP_WORK)
 	mkdir -p $(VIEWS_TOP) $(VIEWS_TOP_WORK)
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level boucle_mme --sdc $(abspath $(VIEWS_TOP_SDC)) --out $(VIEWS_TOP_WORK)
-	grep -v set_driving_cell $(VIEWS_TOP_WORK)/boucle_mme_func.sdc > $(VIEWS_TOP_WORK)/boucle_mme_views.sdc
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/mode_sdc.py --level $(VIEWS_TOP_NAME) --sdc $(abspath $(VIEWS_TOP_SDC)) --out $(VIEWS_TOP_WORK)
+	grep -v set_driving_cell $(VIEWS_TOP_WORK)/$(VIEWS_TOP_NAME)_func.sdc > $(VIEWS_TOP_WORK)/$(VIEWS_TOP_NAME)_views.sdc
 	$(foreach corner,$(VIEWS_CORNERS),$(call views_session,liberty_$(corner),$(VIEWS_TOP_WORK),\
 	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$(corner),$(VIEWS_ROOT)/flow/boucle_mme/views.tcl,\
-	  $(VIEWS_TOP)/boucle_mme_$(corner).lib)$(newline))
+	  $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_$(corner).lib)$(newline))
 	$(call views_session,layout,$(VIEWS_TOP_WORK),$(VIEWS_TOP_ENV),$(VIEWS_ROOT)/flow/boucle_mme/views_layout.tcl,\
-	  $(VIEWS_TOP)/boucle_mme_pg.v)
-	cp $(VIEWS_TOP_IN)/final.gds $(VIEWS_TOP)/boucle_mme.gds
-	cp $(abspath $(VIEWS_TOP_SYNTH)) $(VIEWS_TOP)/boucle_mme_synth.v
-	cp $(VIEWS_TOP_IN)/final.v $(VIEWS_TOP)/boucle_mme.v
-	cp $(VIEWS_TOP_IN)/final.spef $(VIEWS_TOP)/boucle_mme.spef
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_vt_mix.py --level boucle_mme --netlist $(VIEWS_TOP_IN)/final.v \
-	  --report $(VIEWS_TOP)/boucle_mme_vt_mix.rpt > /dev/null || { cat $(VIEWS_TOP)/boucle_mme_vt_mix.rpt; exit 1; }
+	  $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_pg.v)
+	cp $(VIEWS_TOP_IN)/final.gds $(VIEWS_TOP)/$(VIEWS_TOP_NAME).gds
+	cp $(abspath $(VIEWS_TOP_SYNTH)) $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_synth.v
+	cp $(VIEWS_TOP_IN)/final.v $(VIEWS_TOP)/$(VIEWS_TOP_NAME).v
+	cp $(VIEWS_TOP_IN)/final.spef $(VIEWS_TOP)/$(VIEWS_TOP_NAME).spef
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_vt_mix.py --level $(VIEWS_TOP_NAME) --netlist $(VIEWS_TOP_IN)/final.v \
+	  --report $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_vt_mix.rpt > /dev/null || { cat $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_vt_mix.rpt; exit 1; }
 	-$(MAKE) --no-print-directory views-top-compare
 	$(MAKE) --no-print-directory views-top-sdc
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/views_manifest.py --folder $(VIEWS_TOP) --level boucle_mme \
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/views_manifest.py --folder $(VIEWS_TOP) --level $(VIEWS_TOP_NAME) \
 	  --note "$(VIEWS_RC_NOTE)" \
-	  --note "fakeram_256x128 has no layout in the kit and stays an empty cell, a black box, in boucle_mme.gds" \
+	  --note "fakeram_256x128 has no layout in the kit and stays an empty cell, a black box, in $(VIEWS_TOP_NAME).gds" \
 	  --note "Liberty written with the func mode fixed in $(VIEWS_TOP_SDC_NAME), without its driving cells, with the tile's Liberty of each corner from $(VIEWS_TILE_LIBS_IN)" \
 	  --note "$(VIEWS_SDC_NOTE)" \
-	  --note "Liberty against the routed top: $$(tail -n 1 $(VIEWS_TOP)/boucle_mme_liberty_check.rpt 2>/dev/null)" \
-	  $(foreach corner,$(VIEWS_CORNERS),--source boucle_mme_$(corner).lib=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/final.spef,$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib) \
-	  --source boucle_mme.lef=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/bumps.csv \
-	  --source boucle_mme_pg.v=$(VIEWS_TOP_IN)/final.odb \
-	  --source boucle_mme.gds=$(VIEWS_TOP_IN)/final.gds --source boucle_mme_synth.v=$(abspath $(VIEWS_TOP_SYNTH)) \
-	  --source boucle_mme.v=$(VIEWS_TOP_IN)/final.v --source boucle_mme.spef=$(VIEWS_TOP_IN)/final.spef \
-	  $(call views_flat_sdc_sources,boucle_mme,$(VIEWS_TOP_SDC_NAME),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),views_top_corner_sources) \
-	  --source boucle_mme_vt_mix.rpt=$(VIEWS_TOP_IN)/final.v \
-	  --source boucle_mme_liberty_check.rpt=$(VIEWS_TOP)/boucle_mme_ss.lib,$(VIEWS_TOP)/boucle_mme_ff.lib,$(VIEWS_TOP_IN)/final.odb
+	  --note "Liberty against the routed top: $$(tail -n 1 $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_liberty_check.rpt 2>/dev/null)" \
+	  $(foreach corner,$(VIEWS_CORNERS),--source $(VIEWS_TOP_NAME)_$(corner).lib=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/final.spef,$(VIEWS_TILE_LIBS_IN)/mme_tile_$(corner).lib) \
+	  --source $(VIEWS_TOP_NAME).lef=$(VIEWS_TOP_IN)/final.odb,$(VIEWS_TOP_IN)/bumps.csv \
+	  --source $(VIEWS_TOP_NAME)_pg.v=$(VIEWS_TOP_IN)/final.odb \
+	  --source $(VIEWS_TOP_NAME).gds=$(VIEWS_TOP_IN)/final.gds --source $(VIEWS_TOP_NAME)_synth.v=$(abspath $(VIEWS_TOP_SYNTH)) \
+	  --source $(VIEWS_TOP_NAME).v=$(VIEWS_TOP_IN)/final.v --source $(VIEWS_TOP_NAME).spef=$(VIEWS_TOP_IN)/final.spef \
+	  $(call views_flat_sdc_sources,$(VIEWS_TOP_NAME),$(VIEWS_TOP_SDC_NAME),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),views_top_corner_sources) \
+	  --source $(VIEWS_TOP_NAME)_vt_mix.rpt=$(VIEWS_TOP_IN)/final.v \
+	  --source $(VIEWS_TOP_NAME)_liberty_check.rpt=$(VIEWS_TOP)/$(VIEWS_TOP_NAME)_ss.lib,$(VIEWS_TOP)/$(VIEWS_TOP_NAME)_ff.lib,$(VIEWS_TOP_IN)/final.odb
 	@cat $(VIEWS_TOP_WORK)/times.txt $(VIEWS_TOP_WORK)/compare/times.txt $(VIEWS_TOP_WORK)/sdc/times.txt \
 	  $(VIEWS_TOP_WORK)/sdc_check/times.txt
-	@tail -n 1 $(VIEWS_TOP)/boucle_mme_liberty_check.rpt
+	@tail -n 1 $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_liberty_check.rpt
 
 views_top_corner_sources = $(VIEWS_TILE_LIBS_IN)/mme_tile_$(1).lib
 
 views-top-sdc:
-	$(call views_flat_sdc,boucle_mme,$(VIEWS_TOP_SDC),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),\
+	$(call views_flat_sdc,$(VIEWS_TOP_NAME),$(VIEWS_TOP_SDC),$(VIEWS_TOP_DEF),$(VIEWS_TOP_NETLIST),$(VIEWS_TOP_SPEF),\
 	  $(VIEWS_TOP_LEFS),VIEWS_TOP_LIBERTY,$(VIEWS_TOP),$(VIEWS_TOP_WORK))
 
 # The top's Liberty at SS and FF beside the routed top's port timing, each corner
@@ -208,15 +210,15 @@ VIEWS_COMPARE := $(VIEWS_TOP_WORK)/compare
 
 views-top-compare:
 	rm -rf $(VIEWS_COMPARE) && mkdir -p $(VIEWS_COMPARE)
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_compare.py bench --netlist $(VIEWS_TOP_IN)/final.v \
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_compare.py bench --top $(VIEWS_TOP_NAME) --netlist $(VIEWS_TOP_IN)/final.v \
 	  --out $(VIEWS_COMPARE)/bench.v
 	$(foreach corner,ss ff,$(foreach timed,layout view,$(call views_session,timing_$(timed)_$(corner),$(VIEWS_COMPARE),\
 	  $(VIEWS_TOP_ENV) VIEWS_CORNER=$(corner) VIEWS_TIMED=$(timed) VIEWS_BENCH=$(VIEWS_COMPARE)/bench.v \
 	  VIEWS_TABLE=$(VIEWS_COMPARE)/$(timed)_$(corner).tsv,$(VIEWS_ROOT)/flow/boucle_mme/view_timing.tcl,\
 	  $(VIEWS_COMPARE)/$(timed)_$(corner).tsv)$(newline)))
-	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_compare.py compare \
+	cd $(VIEWS_ROOT) && $(PYTHON) scripts/view_compare.py compare --top $(VIEWS_TOP_NAME) \
 	  $(foreach corner,ss ff,$(foreach timed,layout view,--$(timed)-$(corner) $(VIEWS_COMPARE)/$(timed)_$(corner).tsv)) \
-	  --report $(VIEWS_TOP)/boucle_mme_liberty_check.rpt
+	  --report $(VIEWS_TOP)/$(VIEWS_TOP_NAME)_liberty_check.rpt
 
 # Release 1.2, the 1.25 GHz grade: both levels from the grade's own layouts and
 # constraints
