@@ -12,23 +12,27 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function check-early check-grade check-spares ci
+.PHONY: help model-test check-function check-early check-grade check-spares check-derivative ci
 
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2), the spare-cell respin"
-	@echo "                 (release 1.3) and its metal-only fix (release 1.4), each level to GDS, the whole"
-	@echo "                 sign-off, the own checks and the views, in two chains side by side"
+	@echo "                 (release 1.3), its metal-only fix (release 1.4) and the twelve-tile derivative"
+	@echo "                 (release 1.5), each level to GDS, the whole sign-off, the own checks and the views,"
+	@echo "                 in three chains side by side"
 	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
 	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
 	@echo "make signoff-1.3 release 1.3, spare cells: both levels to GDS, the whole sign-off, the views and checks"
 	@echo "make signoff-1.4 release 1.4: release 1.3's layouts and tile sign-off, the fix, its sign-off, views and checks"
+	@echo "make signoff-1.5 release 1.5: release 1.3's tile and its sign-off, the twelve-tile top, its sign-off, views"
+	@echo "                 and checks"
 	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
 	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
 	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
 	@echo "make views-1.2   hand-off views of release 1.2 in build/views_1.2"
 	@echo "make views-1.3   hand-off views of release 1.3 in build/views_1.3"
 	@echo "make views-1.4   hand-off views of release 1.4 in build/views_1.4"
+	@echo "make views-1.5   hand-off views of release 1.5 in build/views_1.5"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -40,15 +44,17 @@ SIGNOFF_CORES ?= 12
 # Lock, design, bench, mutant and coverage checks of the tile, the lock,
 # design, bench and coverage checks of release 1.0's top, the lock, design and
 # bench checks of release 1.1 on its patched copy, and all five of release 1.4
-# on its own patched copy. The top's mutants run on release 1.4, the current
-# release, whose RTL differs from release 1.0's only in the decoder's two
-# patches; make signoff runs every configuration's mutants.
-check-function: eco-copy metal-copy
+# on its own patched copy, and the lock, design and bench checks of release
+# 1.5, the twelve-tile derivative, on its copy. The top's mutants run on release
+# 1.4, whose RTL differs from release 1.0's only in the decoder's two patches;
+# make signoff runs every configuration's mutants.
+check-function: eco-copy metal-copy derivative-copy
 	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
 	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
 	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_boucle_mme_metal
+	$(SIGNOFF) run signoff/boucle_mme_12.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_12
 
 # Constraints and taps of both placed levels
 check-early: tile-place tile-abstract top-place
@@ -78,8 +84,14 @@ check-spares: spares-tile-ci
 	  --tile-def build/mme_tile_spares/placed.def --lef $(OWN_CELL_LEFS) --tile-clusters 9
 	$(SIGNOFF) run signoff/mme_tile_spares.toml --early build/mme_tile_spares/placed.def -j $(SIGNOFF_CORES)
 
+# Release 1.5 at a landing: release 1.3's tile to its views, the twelve-tile
+# top through global and detailed placement with its floorplan and constraint
+# checks, and the early sign-off on the placed top.
+check-derivative: derivative-copy spares-tile-abstract top12-ci
+	$(SIGNOFF) run signoff/boucle_mme_12.toml --early build/boucle_mme_12/placed.def -j $(SIGNOFF_CORES)
+
 # Landing checks
-ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares
+ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares check-derivative
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks and the hand-off views.
@@ -88,7 +100,7 @@ ci: model-test tile-ci tile-abstract top-ci check-early check-function check-gra
 # top. A failed sign-off run or check does not stop the others, and the target
 # fails unless both levels read SIGNOFF PASS, every own check passes and both
 # levels' views are built.
-SIGNOFF_JOBS ?= 7
+SIGNOFF_JOBS ?= 5
 SIGNOFF_LOGS := build/own_checks
 
 # With nothing open in signoff/pending the command runs with its release bars.
@@ -104,7 +116,9 @@ signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).l
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
 # Verdicts: the sign-off configurations, the own checks' folders and the views'
-# folders. Release 1.3's folder also holds the spare and fabric offset checks.
+# folders, each with the name of its top's level after a colon where that is
+# not boucle_mme. Release 1.3's folder also holds the spare and fabric offset
+# checks, and releases 1.4 and 1.5 theirs.
 define signoff_verdicts
 	@failed=0; \
 	for level in $(1); do \
@@ -116,14 +130,16 @@ define signoff_verdicts
 	  checks="$(OWN_CHECKS)"; \
 	  [ "$$folder" = "$(SPARES_OWN_FOLDER)" ] && checks="$(SPARES_OWN_CHECKS)"; \
 	  [ "$$folder" = "$(METAL_OWN_FOLDER)" ] && checks="$(METAL_OWN_CHECKS)"; \
+	  [ "$$folder" = "$(DERIVATIVE_OWN_FOLDER)" ] && checks="$(DERIVATIVE_OWN_CHECKS)"; \
 	  for check in $$checks; do \
 	    verdict=$$(tail -n 1 $$folder/$$check.rpt 2>/dev/null); \
 	    echo "$$folder $$check: $${verdict:-no report}"; \
 	    [ "$$verdict" = "$$check PASS" ] || failed=1; \
 	  done; \
 	done; \
-	for folder in $(3); do \
-	  for level in mme_tile boucle_mme; do \
+	for entry in $(3); do \
+	  folder=$${entry%%:*}; top=$${entry#*:}; [ "$$top" = "$$entry" ] && top=boucle_mme; \
+	  for level in mme_tile $$top; do \
 	    [ -s $$folder/$$level/MANIFEST.tsv ] && echo "$$folder $$level views: built" \
 	      || { echo "$$folder $$level views: not built"; failed=1; }; \
 	  done; \
@@ -140,6 +156,7 @@ signoff-record:
 	$(SIGNOFF) run signoff/mme_tile_spares.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_spares.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_metal.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_12.toml --record -j $(SIGNOFF_JOBS)
 
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
@@ -160,9 +177,12 @@ endef
 # reads the views' port timing.
 SPARES_OWN_FOLDER := build/own_checks_boucle_mme_spares
 SPARES_OWN_CHECKS = $(OWN_CHECKS) spare_check fabric_offsets
-define release_1_3
+define release_1_3_tile
 	$(MAKE) --no-print-directory spares-tile-final spares-tile-abstract
 	$(call signoff_level,mme_tile_spares)
+endef
+
+define release_1_3
 	$(MAKE) --no-print-directory spares-top-gds spares-top-routed-picture
 	$(call signoff_level,boucle_mme_spares)
 	-$(MAKE) --no-print-directory views-1.3
@@ -192,6 +212,24 @@ views-1.4:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.4) \
 	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_metal)
 
+# Release 1.5, the twelve-tile derivative on release 1.3's tile as that was
+# signed off; its spare check counts the 13 channel groups of three tile rows,
+# and its fabric offsets are published from its own views with no floor.
+DERIVATIVE_OWN_FOLDER := build/own_checks_boucle_mme_12
+DERIVATIVE_OWN_CHECKS = $(OWN_CHECKS) spare_check fabric_offsets
+define release_1_5
+	$(MAKE) --no-print-directory top12-gds top12-routed-picture
+	$(call signoff_level,boucle_mme_12)
+	-$(MAKE) --no-print-directory views-1.5
+	-OWN_TOP_LAYOUT=boucle_mme_12 OWN_TILE_LAYOUT=mme_tile_spares OWN_DESIGN=derivative/design.json \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DERIVATIVE_OWN_CHECKS)" OWN_VIEWS=build/views_1.5 \
+	  OWN_SPARE_COUNTS="--tile-clusters 9 --top-clusters 60 --top-channel-groups 13"
+endef
+
+views-1.5:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.5) VIEWS_TOP_NAME=boucle_mme_12 \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_12)
+
 # Release 1.2, the 1.25 GHz grade: both levels again from release 1.1's RTL
 define release_1_2
 	$(MAKE) --no-print-directory grade-tile-final grade-tile-abstract
@@ -203,29 +241,43 @@ define release_1_2
 	-$(MAKE) --no-print-directory views-1.2
 endef
 
-.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 views-1.3 views-1.4 signoff-chain-1.1 signoff-chain-1.3
+.PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 views-1.3 views-1.4 views-1.5 \
+  signoff-chain-1.1 signoff-chain-1.3 signoff-chain-1.3-tile signoff-chain-1.5
 
-# Two chains side by side, releases 1.1 and 1.2 in one and 1.3 and 1.4 in the
-# other, each with the layout tools at their pinned thread counts and the
-# sign-off at SIGNOFF_JOBS. The patched copies come first, since both chains
-# read them. Each chain's output goes to its own log.
+# Three chains side by side: releases 1.1 and 1.2 in one, 1.3 and 1.4 in
+# another and 1.5 in the third, each with the layout tools at their pinned
+# thread counts and the sign-off at SIGNOFF_JOBS. The patched copies come
+# first, since the chains read them. Releases 1.3, 1.4 and 1.5 share release
+# 1.3's tile, whose sign-off the tops' levels check reads, so its chain builds
+# and signs off that tile before the other two part. Each chain's output goes
+# to its own log.
 signoff:
-	$(MAKE) --no-print-directory eco-copy metal-copy
+	$(MAKE) --no-print-directory eco-copy metal-copy derivative-copy
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory -j1 signoff-chain-1.1 > $(SIGNOFF_LOGS)/chain_1.1.log 2>&1 & \
-	$(MAKE) --no-print-directory -j1 signoff-chain-1.3 > $(SIGNOFF_LOGS)/chain_1.3.log 2>&1 & \
+	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.3-tile > $(SIGNOFF_LOGS)/chain_1.3_tile.log 2>&1; \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.3 > $(SIGNOFF_LOGS)/chain_1.3.log 2>&1 & \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.5 > $(SIGNOFF_LOGS)/chain_1.5.log 2>&1 & \
+	  wait; } & \
 	wait
 	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares \
-	  boucle_mme_metal,build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 $(SPARES_OWN_FOLDER) \
-	  $(METAL_OWN_FOLDER),build/views build/views_1.2 build/views_1.3 build/views_1.4)
+	  boucle_mme_metal boucle_mme_12,build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 \
+	  $(SPARES_OWN_FOLDER) $(METAL_OWN_FOLDER) $(DERIVATIVE_OWN_FOLDER),build/views build/views_1.2 build/views_1.3 \
+	  build/views_1.4 build/views_1.5:boucle_mme_12)
 
 signoff-chain-1.1:
 	$(release_1_1)
 	$(release_1_2)
 
+signoff-chain-1.3-tile:
+	$(release_1_3_tile)
+
 signoff-chain-1.3:
 	$(release_1_3)
 	$(release_1_4)
+
+signoff-chain-1.5:
+	$(release_1_5)
 
 signoff-1.1:
 	$(release_1_1)
@@ -236,6 +288,7 @@ signoff-1.2:
 	$(call signoff_verdicts,mme_tile_1250 boucle_mme_1250,build/own_checks_boucle_mme_1250,build/views_1.2)
 
 signoff-1.3:
+	$(release_1_3_tile)
 	$(release_1_3)
 	$(call signoff_verdicts,mme_tile_spares boucle_mme_spares,$(SPARES_OWN_FOLDER),build/views_1.3)
 
@@ -247,6 +300,13 @@ signoff-1.4: eco-copy metal-copy
 	$(MAKE) --no-print-directory spares-top-final
 	$(release_1_4)
 	$(call signoff_verdicts,mme_tile_spares boucle_mme_metal,$(METAL_OWN_FOLDER),build/views_1.4)
+
+# Release 1.5 alone: release 1.3's tile to GDS with its sign-off, which the
+# derivative's levels check reads, then the derivative
+signoff-1.5: eco-copy metal-copy derivative-copy
+	$(release_1_3_tile)
+	$(release_1_5)
+	$(call signoff_verdicts,mme_tile_spares boucle_mme_12,$(DERIVATIVE_OWN_FOLDER),build/views_1.5:boucle_mme_12)
 
 signoff-1.0:
 	$(MAKE) --no-print-directory tile-final tile-abstract
@@ -284,3 +344,9 @@ build/boucle_mme_spares/spares.png: build/boucle_mme_spares/final.def build/mme_
 	  TOP_PICTURE_DEF=$(abspath build/boucle_mme_spares/final.def) TOP_PICTURE=$(abspath $@) \
 	  QT_QPA_PLATFORM=offscreen $(TOP_PICTURE_CMD) -exit $(abspath flow/boucle_mme/picture_spares.tcl) \
 	  > logs/spare_picture.log 2>&1 || { tail -20 logs/spare_picture.log; exit 1; }
+
+# Release 1.5's top, placed and routed, scaled from the layout flow's pictures
+.PHONY: derivative-picture
+derivative-picture: top12-picture top12-routed-picture
+	convert build/boucle_mme_12/placed.png -resize 560x doc/images/boucle_mme_12_placed.png
+	convert build/boucle_mme_12/routed.png -resize 560x doc/images/boucle_mme_12_routed.png

@@ -95,3 +95,8 @@ boucle_mme_metal_signoff_1,boucle_mme_metal,sign-off without the function checks
 boucle_mme_metal_signoff_2,boucle_mme_metal,record sign-off (PASS),19.5,0.0,8.8,,0,6442.6,40539,5d89ba9
 release_1_4_boucle_mme_metal,boucle_mme_metal,release sign-off (release 1.4),19.5,0.0,8.8,,0,6442.6,40539,de6e08d
 release_1_4_own_checks,boucle_mme_metal,own checks (all PASS),16.8,,7.2,,,,,de6e08d
+boucle_mme_12_synth_1,boucle_mme_12,synthesis,,,,,,45544.8,23787,d9d2793
+boucle_mme_12_place_1,boucle_mme_12,placement,43.1,0.0,39.0,,,5391.1,29915,d9d2793
+boucle_mme_12_cts_1,boucle_mme_12,clock tree,6.1,0.0,8.0,,,5947.0,35219,d9d2793
+boucle_mme_12_grt_1,boucle_mme_12,global route,0.6,0.0,12.9,17,,6193.2,37861,d9d2793
+boucle_mme_12_layout_1,boucle_mme_12,final (flow timing),23.1,0.0,13.8,0,0,6015.8,35644,d9d2793
