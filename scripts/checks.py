@@ -4,6 +4,7 @@ import hashlib
 import json
 import os
 import pathlib
+import re
 import sys
 import tomllib
 
@@ -18,6 +19,8 @@ TILE_LAYOUT = os.environ.get("OWN_TILE_LAYOUT", "mme_tile")
 DESIGN = os.environ.get("OWN_DESIGN")
 REPORTS = ROOT / "build" / ("own_checks" if TOP_LAYOUT == "boucle_mme" else f"own_checks_{TOP_LAYOUT}")
 CORNERS = ("ss", "ff")
+ENGINE = "boucle_mme"
+TILE = "mme_tile"
 
 
 def final_layout(level):
@@ -129,7 +132,7 @@ def check_tile_layout(report, top):
         report.line(f"top layout {TOP_LAYOUT} on tile layout {TILE_LAYOUT}, as {relative(top.path)} names")
 
 
-def design_file(report, top):
+def design_file(report, top, listed=True):
     """The design file of the top: OWN_DESIGN, which must be the one its configuration names."""
     named = top.data.get("design")
     if named is None:
@@ -138,7 +141,74 @@ def design_file(report, top):
     given = DESIGN or named
     if pathlib.Path(given) != pathlib.Path(named):
         report.miss(f"design {given}, but {relative(top.path)} names {named}")
-    return report.need(ROOT / given)
+    return report.need(ROOT / given, listed)
+
+
+class Engine:
+    """The design's top module, its tile count and the engine's instance path below it."""
+
+    def __init__(self, top, tiles, instance):
+        self.top = top
+        self.tiles = tiles
+        self.instance = instance
+        self.prefix = f"{instance}." if instance else ""
+
+    def described(self, source):
+        return (f"design {source}: top {self.top} holds {ENGINE} with {self.tiles} tiles "
+                f"as instance {self.instance}")
+
+
+ENGINE_DEFAULT = re.compile(r"#\s*\(\s*parameter\s+(?:int\s+)?NUM_TILES\s*=\s*(\d+)\s*[,)]")
+ENGINE_INSTANCE = re.compile(rf"\b{ENGINE}\s*#\s*\(\s*\.NUM_TILES\s*\(\s*(\d+)\s*\)\s*\)\s*(\w+)\s*\(")
+
+
+def design_engine(report, design, files, tiles=None):
+    """Tile count of a design from its RTL, or the count given in place of it.
+
+    The design's top is either the engine, whose NUM_TILES default sets the
+    count, or a module of its own that instantiates the engine once with
+    NUM_TILES set. Any other form cannot be read and fails the check.
+    """
+    top = design.get("top")
+    bodies = {}
+    for path in files:
+        text = re.sub(r"/\*.*?\*/", " ", pathlib.Path(path).read_text(), flags=re.S)
+        text = re.sub(r"//[^\n]*", " ", text)
+        for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+            bodies[name] = body
+    if top not in bodies or ENGINE not in bodies:
+        report.miss(f"no module {top if top not in bodies else ENGINE} in the design's RTL")
+        report.finish()
+    if top == ENGINE:
+        found = ENGINE_DEFAULT.match(bodies[top].lstrip())
+        instance = ""
+    else:
+        found = ENGINE_INSTANCE.search(bodies[top])
+        instance = found.group(2) if found else None
+        if len(re.findall(rf"\b{ENGINE}\b", bodies[top])) != 1:
+            found = None
+    if not found:
+        report.miss(f"the tile count of {top} cannot be read from its RTL: expected {ENGINE} with a "
+                    f"NUM_TILES default, or one instance of {ENGINE} with NUM_TILES set")
+        report.finish()
+    count = int(found.group(1))
+    if tiles is not None and tiles != count:
+        report.line(f"tile count {tiles} given in place of the design's {count}")
+        count = tiles
+    return Engine(top, count, instance)
+
+
+MODULE = re.compile(r"^\s*module\s+\\?([^\s(;]+)", re.M)
+
+
+def netlist_top(report, path):
+    """Top module of a level's netlist, the one module besides any tile, and its tile instances."""
+    text = pathlib.Path(path).read_text()
+    names = [name for name in MODULE.findall(text) if name != TILE]
+    if len(names) != 1:
+        report.miss(f"{relative(path)} defines {len(names)} modules besides {TILE}, not one top: {names[:4]}")
+        report.finish()
+    return names[0], len(re.findall(rf"^\s*{TILE}\s+\S", text, re.M))
 
 
 def relative(path):
@@ -169,13 +239,14 @@ class Report:
         self.lines.append(text)
         print(text, flush=True)
 
-    def need(self, path):
+    def need(self, path, listed=True):
         """A missing input ends the check as a failure."""
         path = pathlib.Path(path)
         if not path.is_file() or path.stat().st_size == 0:
             self.miss(f"missing input {relative(path)}")
             self.finish()
-        self.line(f"input {relative(path)}")
+        if listed:
+            self.line(f"input {relative(path)}")
         return path
 
     def judge(self, key, passed, text):

@@ -103,20 +103,63 @@ def offsets(report, layout_path, view_path):
     return worst
 
 
+def top_views(report, folder):
+    """The top's folder of a views folder: the one beside the tile's and the work folder."""
+    if not folder.is_dir():
+        report.miss(f"no views folder {checks.relative(folder)}")
+        report.finish()
+    found = sorted(path.name for path in folder.iterdir() if path.is_dir() and path.name not in (checks.TILE, "work"))
+    if len(found) != 1:
+        report.miss(f"{checks.relative(folder)} holds {len(found)} folders besides {checks.TILE} and work, "
+                    f"not the top's alone: {found[:4]}")
+        report.finish()
+    return found[0]
+
+
+def published(report, worst):
+    """Offsets by stream from this release's mean, for a product that no floor covers.
+
+    A negative figure is a hold miss at the pin with the fabric on the nominal
+    clock, so each must be at least 0 ps.
+    """
+    report.line("hold slack at FF in ps with d = 0 and h = 0, inputs early and outputs late, from this "
+                "release's mean; no earlier release's floor applies, and each figure must be at least 0 ps")
+    report.line(f"{'stream':9} {'side':6} {'layout':>8} {'view':>8} {'layout port':18} view port")
+    for stream, _pattern in STREAMS:
+        for side in ("early", "late"):
+            found = [worst.get((source, stream, side)) for source in ("layout", "view")]
+            if None in found:
+                report.miss(f"fabric_offsets_{stream}_{side}  no {'inputs' if side == 'early' else 'outputs'} "
+                            f"of the {stream} stream in the layout's or the view's table")
+                continue
+            (routed, routed_port), (viewed, viewed_port) = found
+            report.line(f"{stream:9} {side:6} {routed:8.2f} {viewed:8.2f} {routed_port:18} {viewed_port}")
+            short = [source for source, value in (("layout", routed), ("view", viewed)) if value < 0]
+            report.judge(f"fabric_offsets_{stream}_{side}", not short,
+                         f"layout {routed:.1f} ps, view {viewed:.1f} ps, at least 0 ps"
+                         + (f"; {', '.join(short)} below 0 ps" if short else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="views folder, such as build/views")
+    parser.add_argument("--no-floor", action="store_true",
+                        help="publish the offsets without release 1.1's floor, for a product that it does not cover")
     args = parser.parse_args()
 
     report = checks.Report("fabric_offsets")
     folder = checks.ROOT / args.views
-    compare = folder / "work" / "boucle_mme" / "compare"
+    level = top_views(report, folder)
+    compare = folder / "work" / level / "compare"
 
     # Layout behind the views
-    manifest = report.need(folder / "boucle_mme" / "MANIFEST.tsv")
-    sources = [line.split("\t")[3] for line in manifest.read_text().splitlines()
-               if line.startswith("boucle_mme_ff.lib\t") and line.count("\t") == 3]
-    layout_folder = str(pathlib.Path(sources[0].split(",")[0].strip()).parent) if sources else None
+    manifest = report.need(folder / level / "MANIFEST.tsv")
+    entries = [line.split("\t") for line in manifest.read_text().splitlines()
+               if line.count("\t") == 3 and line.split("\t")[0].endswith("_ff.lib")]
+    if len(entries) != 1:
+        report.miss(f"{checks.relative(manifest)} lists {len(entries)} FF Liberty views, not one")
+        report.finish()
+    layout_folder = str(pathlib.Path(entries[0][3].split(",")[0].strip()).parent)
     report.judge("fabric_offsets_layout", layout_folder == f"build/{checks.TOP_LAYOUT}",
                  f"the FF Liberty view of {checks.relative(folder)} comes from {layout_folder}, "
                  f"top layout under check build/{checks.TOP_LAYOUT}")
@@ -124,6 +167,10 @@ def main():
     # Mean clock arrival
     mean_ss = read_mean(report, compare / "layout_ss.tsv")
     mean_ff = read_mean(report, compare / "layout_ff.tsv")
+    if args.no_floor:
+        report.line(f"mean clock arrival at the top's registers: {mean_ss:.2f} ps at SS, {mean_ff:.2f} ps at FF")
+        published(report, offsets(report, compare / "layout_ff.tsv", compare / "view_ff.tsv"))
+        report.finish()
     shift = mean_ff - RELEASE_1_1_MEAN_FF_PS
     report.line(f"mean clock arrival at the top's registers: {mean_ss:.2f} ps at SS, {mean_ff:.2f} ps at FF; "
                 f"release 1.1's at FF {RELEASE_1_1_MEAN_FF_PS:.2f} ps, shift {shift:+.2f} ps")

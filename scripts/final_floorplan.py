@@ -2,6 +2,7 @@
 """Tile utilization and the channels between tiles, from the final DEFs."""
 
 import argparse
+import json
 import re
 
 import checks
@@ -12,7 +13,7 @@ UTILIZATION_PCT = 58.0
 # placed tile's floorplan check allows.
 UTILIZATION_TOLERANCE = 4.0
 CHANNEL_MAX_UM = 12.0
-ARRAY = 4
+COLUMNS = 4
 
 
 def lef_sizes(paths):
@@ -85,7 +86,12 @@ def utilization(report, layout, sizes):
                  f"{share:.1f}%, target {UTILIZATION_PCT:.0f}% within {UTILIZATION_TOLERANCE:.0f} points")
 
 
-def channels(report, top, tile):
+def channels(report, top, tile, tiles):
+    """Tiles in 4 columns and as many rows as the design's count fills, with the channels between them."""
+    if tiles <= 0 or tiles % COLUMNS:
+        report.miss(f"{tiles} tiles do not fill {COLUMNS} columns")
+        return
+    tile_rows = tiles // COLUMNS
     dbu = top["dbu"]
     side_x = (tile["die"][2] - tile["die"][0]) / tile["dbu"]
     side_y = (tile["die"][3] - tile["die"][1]) / tile["dbu"]
@@ -98,17 +104,18 @@ def channels(report, top, tile):
             continue
         x, y = location[0] / dbu, location[1] / dbu
         boxes.append((x, y, x + side_x, y + side_y))
-    if len(boxes) != ARRAY * ARRAY:
-        report.miss(f"{len(boxes)} placed tiles, not {ARRAY * ARRAY}")
+    if len(boxes) != tiles:
+        report.miss(f"{len(boxes)} placed tiles, not {tiles}")
         return
     rows = sorted({round(box[1], 3) for box in boxes})
     columns = sorted({round(box[0], 3) for box in boxes})
-    if len(rows) != ARRAY or len(columns) != ARRAY:
-        report.miss(f"tiles stand in {len(rows)} rows and {len(columns)} columns, not a {ARRAY} x {ARRAY} array")
+    if len(rows) != tile_rows or len(columns) != COLUMNS:
+        report.miss(f"tiles stand in {len(rows)} rows and {len(columns)} columns, "
+                    f"not a {COLUMNS} x {tile_rows} array")
         return
     report.line(f"tile {side_x:.3f} x {side_y:.3f} um, columns at {columns} um, rows at {rows} um")
-    gaps = [columns[i + 1] - (columns[i] + side_x) for i in range(ARRAY - 1)]
-    gaps += [rows[i + 1] - (rows[i] + side_y) for i in range(ARRAY - 1)]
+    gaps = [columns[i + 1] - (columns[i] + side_x) for i in range(COLUMNS - 1)]
+    gaps += [rows[i + 1] - (rows[i] + side_y) for i in range(tile_rows - 1)]
     report.line("channels " + " ".join(f"{gap:.3f}" for gap in gaps) + " um (between columns, then rows)")
     report.judge("floorplan_channel_width", max(gaps) <= CHANNEL_MAX_UM + 1e-6,
                  f"widest {max(gaps):.3f} um, limit {CHANNEL_MAX_UM:.0f} um")
@@ -120,15 +127,28 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs with the site")
     parser.add_argument("--tile", help="tile DEF in place of the final layout's")
     parser.add_argument("--top", help="top DEF in place of the final layout's")
+    parser.add_argument("--tiles", type=int, help="tile count in place of the design's")
     args = parser.parse_args()
 
     report = checks.Report("final_floorplan")
     sizes = lef_sizes(report.need(path) for path in args.lef)
-    checks.check_tile_layout(report, checks.Configuration(report, checks.TOP_LAYOUT))
+    configuration = checks.Configuration(report, checks.TOP_LAYOUT)
+    checks.check_tile_layout(report, configuration)
+
+    # Tile count from the design's RTL. The engine's own design is read without
+    # an input line, so that the sixteen-tile products keep their reports.
+    path = checks.design_file(report, configuration, listed=False)
+    design = json.loads(path.read_text())
+    files = [report.need(checks.ROOT / name, listed=False) for name in design["files"]]
+    engine = checks.design_engine(report, design, files, args.tiles)
+    if engine.instance:
+        report.line(f"{engine.described(checks.relative(path))}, so {COLUMNS} columns x "
+                    f"{engine.tiles // COLUMNS} rows")
+
     tile = read_def(report.need(args.tile or checks.final_layout(checks.TILE_LAYOUT)["def"]))
     utilization(report, tile, sizes)
     top = read_def(report.need(args.top or checks.final_layout(checks.TOP_LAYOUT)["def"]))
-    channels(report, top, tile)
+    channels(report, top, tile, engine.tiles)
     report.finish()
 
 

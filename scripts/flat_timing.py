@@ -19,7 +19,7 @@ SESSION_SECONDS = 1800
 FIGURE = re.compile(r"^(\w+) (\S+)(?: (.*))?$")
 
 
-def session(report, timer, corner, mode, inputs, constraints, threads):
+def session(report, timer, corner, mode, inputs, constraints, threads, top):
     """One corner and one mode in a session of their own; figures by name."""
     folder = checks.REPORTS / "flat_timing"
     folder.mkdir(parents=True, exist_ok=True)
@@ -28,6 +28,7 @@ def session(report, timer, corner, mode, inputs, constraints, threads):
         stale.unlink()
     environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_PREFIX=str(prefix),
                        FLAT_THREADS=str(threads), FLAT_SDC=" ".join(str(path) for path in constraints),
+                       FLAT_TOP=top[0], FLAT_TILES=str(top[1]),
                        FLAT_TOP_NETLIST=str(inputs["top"]["netlist"]),
                        FLAT_TOP_SPEF=str(inputs["top"]["spef"][corner]),
                        FLAT_TILE_NETLIST=str(inputs["tile"]["netlist"]),
@@ -111,13 +112,17 @@ def main():
         report.need(inputs[level]["netlist"])
         for corner in args.corners:
             report.need(inputs[level]["spef"][corner])
+    top_module = checks.netlist_top(report, inputs["top"]["netlist"])
+    if top_module[1] == 0:
+        report.miss(f"no {checks.TILE} instances in {checks.relative(inputs['top']['netlist'])}")
+        report.finish()
 
     for corner in args.corners:
         for mode in args.modes:
             where = f"{mode} {corner}"
             if not constraints[mode] or periods[mode] is None:
                 continue
-            figures = session(report, args.timer, corner, mode, inputs, constraints[mode], args.threads)
+            figures = session(report, args.timer, corner, mode, inputs, constraints[mode], args.threads, top_module)
             if figures is None:
                 continue
             period = number(report, figures, "clock_period_ps", where)

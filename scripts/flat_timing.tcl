@@ -24,10 +24,10 @@ read_liberty $library_dir/fakeram_256x128.lib
 # each tile instance takes the tile's parasitics by its path.
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design boucle_mme
+link_design $::env(FLAT_TOP)
 set tiles [get_cells -filter "ref_name == mme_tile" *]
-if {[llength $tiles] != 16} {
-  error "found [llength $tiles] mme_tile instances, not 16"
+if {[llength $tiles] != $::env(FLAT_TILES)} {
+  error "found [llength $tiles] mme_tile instances, not $::env(FLAT_TILES)"
 }
 foreach tile $tiles {
   set path [string map {[ \\[ ] \\]} [get_full_name $tile]]
@@ -97,8 +97,8 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   if {$arrival < [lindex $earliest 0]} {
     set earliest [list $arrival $name]
   }
-  regexp {^(g_tile\[\d+\]\.u_tile)/} $name -> group
-  if {![string match g_tile* $name]} {
+  # A wrapper's instance path comes before the tile's name.
+  if {![regexp {^((?:[^/]*\.)?g_tile\[\d+\]\.u_tile)/} $name -> group]} {
     set group strip
   }
   dict lappend by_group $group $arrival

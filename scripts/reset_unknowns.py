@@ -12,23 +12,34 @@ import time
 
 import checks
 
-BENCHES = {
-    "boucle_mme": ("reset_unknowns_top_tb",
-                   ["cmd_ready", "res_valid", "busy", "cmd_error"]
-                   + [f"op_ready[{t}]" for t in range(16)]
-                   + [f"g_tile[{t}].u_tile.{pin}" for pin in ("op_ready", "acc_valid") for t in range(16)]),
-    "mme_tile": ("reset_unknowns_tile_tb", ["op_ready", "acc_valid"]),
-}
+LEVELS = ("top", "tile")
 RUN_SECONDS = 900
 CONTROL = re.compile(r"^control (\S+) unknown (\d+) first (-?\d+)$", re.M)
 
 
-def run(report, level, seed, files, simulator):
-    bench, controls = BENCHES[level]
+def top_controls(engine):
+    """Control outputs of the top and of every tile, by the names that the bench gives them."""
+    return (["cmd_ready", "res_valid", "busy", "cmd_error"]
+            + [f"op_ready[{t}]" for t in range(engine.tiles)]
+            + [f"{engine.prefix}g_tile[{t}].u_tile.{pin}" for pin in ("op_ready", "acc_valid")
+               for t in range(engine.tiles)])
+
+
+def bench_header(folder, engine):
+    """The design under test for the top's bench: its module, tile count and engine path."""
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "design.svh").write_text(
+        f"`define RESET_DESIGN {engine.top}\n"
+        f"`define RESET_ENGINE dut{'.' + engine.instance if engine.instance else ''}\n"
+        f"localparam int NUM_TILES = {engine.tiles};\n"
+        f"localparam string ENGINE_PREFIX = \"{engine.prefix}\";\n")
+
+
+def run(report, level, bench, controls, seed, files, simulator):
     folder = checks.REPORTS / "reset_unknowns"
     folder.mkdir(parents=True, exist_ok=True)
     file_list = folder / "files.f"
-    file_list.write_text("\n".join(str(path) for path in files) + "\n")
+    file_list.write_text("\n".join([f"+incdir+{folder}"] + [str(path) for path in files]) + "\n")
     command = shlex.split(simulator.format(files=file_list, top=bench, seed=seed))
     log_path = folder / f"{level}_{seed}.log"
     start = time.time()
@@ -66,17 +77,26 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top} and {seed}, that compiles and runs a testbench in four states")
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
-    parser.add_argument("--levels", nargs="+", default=list(BENCHES))
+    parser.add_argument("--levels", nargs="+", choices=LEVELS, default=list(LEVELS))
     parser.add_argument("--replace", nargs="+", default=[],
                         help="files that stand in for the RTL files of the same name")
+    parser.add_argument("--tiles", type=int, help="tile count in place of the design's")
     args = parser.parse_args()
 
     report = checks.Report("reset_unknowns")
-    design = json.loads(checks.design_file(report, checks.Configuration(report, checks.TOP_LAYOUT)).read_text())
+    design_path = checks.design_file(report, checks.Configuration(report, checks.TOP_LAYOUT))
+    design = json.loads(design_path.read_text())
     replacements = {pathlib.Path(path).name: pathlib.Path(path).absolute() for path in args.replace}
     files = [report.need(replacements.pop(pathlib.Path(name).name, checks.ROOT / name)) for name in design["files"]]
     if replacements:
         report.miss(f"no RTL file to replace by {', '.join(replacements)}")
+    engine = checks.design_engine(report, design, files, args.tiles)
+    controls = top_controls(engine)
+    if engine.instance:
+        report.line(f"{engine.described(checks.relative(design_path))}, so {len(controls)} controls")
+    bench_header(checks.REPORTS / "reset_unknowns", engine)
+    benches = {"top": (engine.top, "reset_unknowns_top_tb", controls),
+               "tile": (checks.TILE, "reset_unknowns_tile_tb", ["op_ready", "acc_valid"])}
     # The clock gate wrapper holds the kit's ICG cell, whose model needs the
     # primitives of the kit's buffer file.
     kit = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/verilog"
@@ -86,9 +106,10 @@ def main():
     files.append(report.need(pathlib.Path(__file__).with_name("reset_unknowns_tb.sv")))
     report.line("start state: every register unknown; each seed draws the unknown cycles before reset, "
                 "the reset length (8 to 16 cycles) and the traffic")
-    for level in args.levels:
+    for kind in args.levels:
+        level, bench, expected = benches[kind]
         for seed in args.seeds:
-            run(report, level, seed, files, args.simulator)
+            run(report, level, bench, expected, seed, files, args.simulator)
     report.finish()
 
 

@@ -5,7 +5,8 @@
 // begins. Data inputs stay unknown whenever their valid is low, so that any
 // control output that depends on unqualified data shows it.
 module reset_unknowns_top_tb;
-  localparam int NUM_TILES = 16;
+  // Design under test, its tile count and the engine's path, from the check
+  `include "design.svh"
   localparam int RUN_CYCLES = 3000;
 
   logic                     clk = 1'b0;
@@ -29,7 +30,7 @@ module reset_unknowns_top_tb;
   logic [9:0]               scan_in = 'x;
   wire  [9:0]               scan_out;
 
-  boucle_mme #(.NUM_TILES(NUM_TILES)) dut (.*);
+  `RESET_DESIGN dut (.*);
 
   always #5 clk = ~clk;
 
@@ -37,8 +38,8 @@ module reset_unknowns_top_tb;
   wire [NUM_TILES-1:0] tile_op_ready;
   wire [NUM_TILES-1:0] tile_acc_valid;
   for (genvar t = 0; t < NUM_TILES; t++) begin : g_probe
-    assign tile_op_ready[t] = dut.g_tile[t].u_tile.op_ready;
-    assign tile_acc_valid[t] = dut.g_tile[t].u_tile.acc_valid;
+    assign tile_op_ready[t] = `RESET_ENGINE.g_tile[t].u_tile.op_ready;
+    assign tile_acc_valid[t] = `RESET_ENGINE.g_tile[t].u_tile.acc_valid;
   end
 
   localparam int CONTROLS = 4 + 3 * NUM_TILES;
@@ -96,8 +97,8 @@ module reset_unknowns_top_tb;
     name[3] = "cmd_error";
     for (int t = 0; t < NUM_TILES; t++) begin
       name[4 + t] = $sformatf("op_ready[%0d]", t);
-      name[4 + NUM_TILES + t] = $sformatf("g_tile[%0d].u_tile.op_ready", t);
-      name[4 + 2 * NUM_TILES + t] = $sformatf("g_tile[%0d].u_tile.acc_valid", t);
+      name[4 + NUM_TILES + t] = $sformatf("%sg_tile[%0d].u_tile.op_ready", ENGINE_PREFIX, t);
+      name[4 + 2 * NUM_TILES + t] = $sformatf("%sg_tile[%0d].u_tile.acc_valid", ENGINE_PREFIX, t);
     end
     pre_cycles = $urandom_range(2, 6);
     reset_cycles = $urandom_range(8, 16);

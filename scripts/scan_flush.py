@@ -12,7 +12,7 @@ import time
 import checks
 import netlist
 
-LEVELS = {"mme_tile": 2, "boucle_mme": 10}
+CHAINS = {"tile": 2, "top": 10}
 PATTERN_BITS = 256
 RUN_SECONDS = 3600
 CELL_MODELS = ("asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
@@ -174,7 +174,7 @@ def main():
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top} and {seed}, that compiles and runs a testbench")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--levels", nargs="+", default=list(LEVELS))
+    parser.add_argument("--levels", nargs="+", choices=list(CHAINS), default=list(CHAINS))
     parser.add_argument("--tile-netlist")
     parser.add_argument("--top-netlist")
     args = parser.parse_args()
@@ -183,20 +183,23 @@ def main():
     checks.check_tile_layout(report, checks.Configuration(report, checks.TOP_LAYOUT))
     tile_path = report.need(args.tile_netlist or checks.final_layout(checks.TILE_LAYOUT)["netlist"])
     top_path = None
-    if "boucle_mme" in args.levels:
+    names = {"tile": checks.TILE}
+    if "top" in args.levels:
         top_path = report.need(args.top_netlist or checks.final_layout(checks.TOP_LAYOUT)["netlist"])
+        names["top"] = checks.netlist_top(report, top_path)[0]
     models, outputs = cell_models(checks.REPORTS / "scan_flush" / "cells")
     models.append(pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
                   / "platforms/asap7/verilog/fakeram_256x128.v")
     modules = netlist.read(tile_path)
     if top_path:
         top_modules = netlist.read(top_path)
-        top_modules.pop("mme_tile", None)
+        top_modules.pop(checks.TILE, None)
         modules.update(top_modules)
     design = Design(modules, outputs)
 
-    for level in args.levels:
-        count = LEVELS[level]
+    for kind in args.levels:
+        count = CHAINS[kind]
+        level = names[kind]
         if level not in modules:
             report.miss(f"no module {level}")
             continue
@@ -218,7 +221,7 @@ def main():
         stitched = sum(chain["length"] for chain in chains)
         report.judge(f"scan_flush_{level}_stitched", stitched == total,
                      f"{stitched} of {total} scan flops on the {count} chains")
-        files = [tile_path] + ([top_path] if level == "boucle_mme" else []) + models
+        files = [tile_path] + ([top_path] if kind == "top" else []) + models
         simulate(report, level, chains, files, args.simulator, args.seed)
     report.finish()
 

@@ -53,10 +53,10 @@ def main():
     args = parser.parse_args()
 
     report = checks.Report("vt_mix")
-    for level, given in (("mme_tile", args.tile), ("boucle_mme", args.top)):
-        layout = checks.final_layout(checks.TOP_LAYOUT if level == "boucle_mme" else checks.TILE_LAYOUT)
-        path = report.need(given or layout["netlist"])
-        mix(report, level, path)
+    tile = report.need(args.tile or checks.final_layout(checks.TILE_LAYOUT)["netlist"])
+    mix(report, checks.TILE, tile)
+    top = report.need(args.top or checks.final_layout(checks.TOP_LAYOUT)["netlist"])
+    mix(report, checks.netlist_top(report, top)[0], top)
     report.finish()
 
 
