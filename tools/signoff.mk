@@ -19,8 +19,11 @@ OWN_NETLIST_SIMULATOR ?= poppy sim -nospecify --threads $(OWN_THREADS) --seed {s
 # OWN_TILE_LAYOUT name their build folders (boucle_mme and mme_tile unless set),
 # and each layout's constraints, clock periods and design file come from its
 # sign-off configuration, signoff/<layout>.toml. OWN_DESIGN, if set, must be the
-# design file that the top's configuration names. Reports go to build/own_checks
-# for release 1.0's top and to build/own_checks_<top layout> for any other.
+# design file that the top's configuration names. The top's module name and its
+# tile count come from its netlist or from the design's RTL, so the same checks
+# serve the sixteen-tile engine and the twelve-tile derivative. Reports go to
+# build/own_checks for release 1.0's top and to build/own_checks_<top layout>
+# for any other.
 OWN_CELL_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 OWN_CHECKS := flat_timing vt_mix final_floorplan scan_flush reset_unknowns
 
@@ -43,18 +46,22 @@ own-reset-unknowns:
 	$(OWN_RUN) scripts/reset_unknowns.py --simulator '$(OWN_SIMULATOR)'
 
 # Release 1.3's spare cells at both levels, with the cluster counts of its grids,
-# and its fabric clock offsets from its views' port timing
+# and its fabric clock offsets from its views' port timing. A top with another
+# tile array passes its own counts.
 OWN_SPARE_COUNTS ?= --tile-clusters 9 --top-clusters 60 --top-channel-groups 18
 OWN_VIEWS ?= build/views_1.3
 # Spares of the top that a metal-only fix has used (release 1.4)
 OWN_SPARE_USED ?=
+# The sixteen-tile products hold release 1.1's fabric offsets as a floor; a
+# product that the floor does not cover publishes its own (OWN_FABRIC_FLOOR=no).
+OWN_FABRIC_FLOOR ?= yes
 
 own-spare-check:
 	$(OWN_RUN) scripts/spare_check.py --lef $(OWN_CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
 	  $(OWN_SPARE_COUNTS) $(if $(OWN_SPARE_USED),--used $(OWN_SPARE_USED))
 
 own-fabric-offsets:
-	$(OWN_RUN) scripts/fabric_offsets.py --views $(OWN_VIEWS)
+	$(OWN_RUN) scripts/fabric_offsets.py --views $(OWN_VIEWS) $(if $(filter no,$(OWN_FABRIC_FLOOR)),--no-floor)
 
 # A metal-only fix against the top that it started from: KLayout's Python
 # reads both GDS files
