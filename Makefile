@@ -223,7 +223,7 @@ define release_1_5
 	-$(MAKE) --no-print-directory views-1.5
 	-OWN_TOP_LAYOUT=boucle_mme_12 OWN_TILE_LAYOUT=mme_tile_spares OWN_DESIGN=derivative/design.json \
 	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DERIVATIVE_OWN_CHECKS)" OWN_VIEWS=build/views_1.5 \
-	  OWN_SPARE_COUNTS="--tile-clusters 9 --top-clusters 60 --top-channel-groups 13"
+	  OWN_SPARE_COUNTS="--tile-clusters 9 --top-clusters 60 --top-channel-groups 13" OWN_FABRIC_FLOOR=no
 endef
 
 views-1.5:
