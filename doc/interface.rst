@@ -889,3 +889,174 @@ reports it.
 
 In shift mode every port of both levels has 3 ns of input and output delay on
 the 10 ns clock.
+
+Release 1.5: the twelve-tile engine
+-----------------------------------
+
+``boucle_mme_12`` is the engine with ``NUM_TILES`` = 12, in a 4 x 3 array of
+tiles. It has release 1.4's rules at every port, and everything in this
+document holds for it with ``NUM_TILES`` = 12, except the items in this
+section. Tile t sits at row t/4 (0 to 2) and column t%4.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 8 18 46
+
+   * - port
+     - dir
+     - width
+     - edge
+     - function
+   * - ``clk``
+     - in
+     - 1
+     - south-west corner
+     - clock, rising edge only
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - synchronous reset, active low
+   * - ``op_data``
+     - in
+     - 1,536
+     - west, east
+     - operand beats, bits [128t+127:128t] for tile t
+   * - ``op_valid``
+     - in
+     - 12
+     - west, east
+     - bit t: tile t's beat is valid
+   * - ``op_ready``
+     - out
+     - 12
+     - west, east
+     - bit t: tile t takes its beat
+   * - ``cmd_data``, ``cmd_valid``, ``cmd_ready``
+     - in, in, out
+     - 64, 1, 1
+     - south
+     - command stream
+   * - ``res_data``, ``res_block``, ``res_row``, ``res_job``, ``res_last``,
+       ``res_valid``
+     - out
+     - 128, 16, 2, 8, 1, 1
+     - south
+     - result stream
+   * - ``res_ready``
+     - in
+     - 1
+     - south
+     - the fabric takes the result beat
+   * - ``busy``, ``cmd_error``
+     - out
+     - 1, 1
+     - south
+     - status
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - scan shift enable, low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - south
+     - chain inputs and outputs
+
+The operand ports of tiles 0, 1, 4, 5, 8 and 9 (columns 0 and 1) are on the
+west edge and those of tiles 2, 3, 6, 7, 10 and 11 (columns 2 and 3) on the
+east edge, each at its tile's row. Every other port keeps its edge, its
+function and its budget.
+
+Active tile count
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - reset
+     - A = 12
+   * - CONFIG with A from 1 to 12
+     - legal. It waits for the jobs in flight as any CONFIG and sets A,
+       unless it is dropped after an error.
+   * - CONFIG with A = 0 or A from 13 to 31
+     - illegal. It leaves the register at the next edge and sets
+       ``cmd_error``, and every JOB and CONFIG taken after it is dropped
+       until a CLEAR has left the register (section Packets after an
+       error). A stays as it was.
+
+For example, a CONFIG 16, legal for the sixteen-tile engine, leaves the
+twelve-tile engine at A = 12 with ``cmd_error`` set, and the jobs behind it
+get no beats and no results. A dropped CONFIG 5 leaves A at 12 after reset.
+
+Operand streams and shared resources
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split rule of section Operand streams is unchanged with A up to 12. At
+A = 12 every idle tile is ready within 87 cycles of the admission, because
+tile 11's ``job_valid`` comes 74 + 11 cycles after it. In the example of
+that section tiles 5 to 11 get nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - resource
+     - requesters
+     - outcome
+   * - column collector
+     - the 3 tiles of a column (c, c+4, c+8)
+     - Round-robin in row order, starting at row 0 after reset, a whole
+       partial at a time. A waiting tile is served within two other
+       partials.
+   * - partial-buffer slot
+     - segments of a parity
+     - Slot 4t + 2p + s for t < 12, so slots 0 to 47. No conflict, as in
+       section Shared resources.
+
+The converter, the partial-buffer port and the result stream are shared as
+in section Shared resources, with the collectors of columns 0 to 3.
+
+Scan
+~~~~
+
+The tile's two chains are 2,487 and 2,486 flops long (release 1.3's tile).
+The top joins the tiles of column c into chains 2c and 2c+1, from row 0
+(south) to row 2 (north), and keeps two chains of the strip's own flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - chain
+     - passes
+     - flops
+   * - 2c (c = 0 to 3)
+     - chain 0 of tiles c, c+4 and c+8
+     - 7,461
+   * - 2c+1 (c = 0 to 3)
+     - chain 1 of tiles c, c+4 and c+8
+     - 7,458
+   * - 8 and 9
+     - the strip's flops and spare flops
+     - to be measured after stitching
+
+Each flop inverts, as in section Scan, and in RTL every ``scan_out`` bit is 0.
+
+Throughput
+~~~~~~~~~~
+
+The engine retires 32 x 12 = 384 MACs a cycle when every tile is busy. The
+workload job that shows it is B = 48 and G = 512 (K = 4,096), which gives
+every tile four whole blocks. In a job of B = 64 the shares of 2,730 or
+2,731 k-groups end inside blocks, and three tiles wait for their drain
+buffers at the end, so that job runs a little below 384. The Boucle-MME
+specification, section Rates of the bench's runs, predicts every rate run
+at twelve tiles.

@@ -2258,3 +2258,598 @@ on the power layers or in the placed cells, and lists the metal and via
 layers whose shapes changed. On the fix these are M1 to M5 and V1 to V4,
 nine masks (own check ``gds_compare``). M6, M7, V5 and V6 keep release
 1.3's shapes: the router found room for the nine nets on M5 and below.
+
+Release 1.5: the twelve-tile derivative
+---------------------------------------
+
+Release 1.5 is the engine with twelve tiles in a 4 x 3 array, for the
+accelerator's lower-cost parts. It has release 1.4's function (CLEAR, and
+JOB and CONFIG dropped while ``cmd_error`` is set) and release 1.3's tile
+macro as released, spares included. Every target of the specification holds
+at 893 ps except the two that follow from the tile count, the throughput of
+32 x 12 = 384 MACs a cycle and the outline. It is a third top in the
+repository, and the released products keep rebuilding byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - name or value
+   * - level and cell
+     - ``boucle_mme_12``. Its cell, LEF macro and Liberty cell carry that
+       name, so that a chip can hold both engines. The tile level stays
+       ``mme_tile_spares``, with release 1.3's final DEF and views.
+   * - configuration
+     - ``signoff/boucle_mme_12.toml``, which includes the locked
+       ``signoff/boucle_mme_12.limits.toml``
+   * - build folder
+     - ``build/boucle_mme_12``
+   * - RTL
+     - release 1.4's patched copy, unchanged, and
+       ``derivative/rtl/boucle_mme_12.sv``, which instantiates
+       ``boucle_mme`` with ``NUM_TILES`` = 12 and has the engine's ports at
+       the narrower widths
+   * - ports
+     - as the sixteen-tile engine's, with ``op_data[1535:0]``,
+       ``op_valid[11:0]`` and ``op_ready[11:0]`` (Boucle-MME interface,
+       section Release 1.5: the twelve-tile engine)
+   * - CONFIG
+     - A from 1 to 12, 12 after reset. A CONFIG with A from 13 to 31 is
+       illegal and sets ``cmd_error``, as A = 0 does.
+   * - throughput
+     - ``FIGURE macs_per_cycle`` from a workload job of B = 48 and G = 512
+   * - outline
+     - 4 columns and 3 rows of the 74.52 um tile, with release 1.1's
+       channels, ring and strip (section Outline and pins of release 1.5)
+   * - partial buffer
+     - the same two ``fakeram_256x128``, with rows 192 to 255 never
+       addressed
+   * - unchanged
+     - clock and uncertainty, corners and OCV, port budgets, Vt mix per
+       level, insertion and skew limits, IR drop split, layers, pins by
+       side, full scan, clock gating, fixup limit, the top's cell ceiling,
+       spare cells at the top as in release 1.3
+
+The RTL at twelve tiles
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative needs no RTL change. Every width of the engine follows from
+``NUM_TILES``, and we checked each one at 12:
+
+- The command decoder's ``MAX_TILES`` is 12, so a CONFIG is legal for A
+  from 1 to 12 and reset sets A to 12.
+- The splitter dispatches one tile a cycle, so tile t's ``job_valid`` still
+  comes 74 + t cycles after admission. Tile 11's comes 85 cycles after it,
+  and the splitter is idle again 74 + 12 = 86 cycles after it.
+- Each collector serves three tiles (c, c + 4 and c + 8) and keeps six
+  per-tile entries.
+- The semaphore table has 24 entries, one for each tile and parity. The
+  last active tile never begins a split block, so at most 22 wait in the
+  32-entry completion FIFO.
+- Column c's scan chains leave the array from tile c + 8.
+
+Tile indices keep their four bits, so slots, owners and fixup addresses are
+formed as before.
+
+Rates of the bench's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every run is at A = 12 with operands valid whenever beats are owed and
+results always ready. The activation figure counts 32 MACs for each
+activation beat over each tile's first to last activation beat (section
+Throughput). The stream figure counts from each tile's first beat, preambles
+included, as the back-to-back and K = 128 runs do. A stall is a stretch of
+cycles in which a tile owes beats and holds ``op_ready`` low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 30 28
+
+   * - run
+     - job
+     - prediction
+     - stalls, cycles of ``op_ready`` low in all
+   * - ``test=workload``
+     - B = 48, G = 512
+     - 384.000 MACs a cycle, activation figure
+     - none
+   * - the requirements' job
+     - B = 64, G = 512
+     - 383.909 MACs a cycle, activation figure
+     - 13 at tile 2, 9 at tiles 5 and 8
+   * - ``test=back_to_back``
+     - four jobs of B = 64, G = 32
+     - 378.943 MACs a cycle, stream figure, against 381.763 from the
+       preambles alone
+     - 87 at tile 2, 72 at tile 5, 74 at tile 8, 17 at tile 11
+   * - ``test=k128``
+     - one job of B = 64, G = 16
+     - 374.386 MACs a cycle, stream figure, against 379.552 from the
+       preambles alone
+     - 11 at tile 2, 20 at tile 5, 29 at tile 8
+   * - contention (with ``test=k128``)
+     - B = 96, G = 1, the rows of each column started together
+     - longest stall 35 cycles after a tile's first, 39 for a first one
+     - every tile
+   * - ``test=fixup``
+     - one block in two segments (A = 2) at G = 64, 5 and 2
+     - 17 cycles each, as at sixteen tiles
+     -
+   * - first beat of an idle tile
+     - any job
+     - at most 87 cycles after admission (tile 11), against the bench's
+       limit of 103
+     -
+
+We take every rate from the reference model's cycle model of the flow
+control (section Reference model of release 1.5), which follows the RTL's
+registers from the operand ports through the tiles, collectors, partial-buffer
+port, fixup unit and converter arbiter to the result port. It gives release
+1.0's sixteen-tile figures exactly, tile 15's single stall at K = 128 among
+them. The drain stalls of the B = 64, G = 512 job and the contention bounds
+are also derived by hand in the sections below. The waits at the
+partial-buffer port and the converter, which cost the back-to-back and
+K = 128 runs the rest of their loss, come from the cycle model alone,
+because they depend on the order in which up to five requesters meet. The
+bench checks each rate against its prediction with its tolerance of 1 MAC a
+cycle. A prediction from the preambles and drain stalls alone would put the
+back-to-back run 1.10 MACs a cycle too high and fail it.
+
+Split at twelve tiles
+~~~~~~~~~~~~~~~~~~~~~
+
+At sixteen tiles the B = 64 jobs give every tile whole blocks. At twelve, 64
+blocks do not divide among the tiles, and a share of a B = 64 job starts and
+ends inside blocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 28 14 16
+
+   * - B, G
+     - I
+     - q, m
+     - k-groups a tile
+     - split blocks
+     - partials a tile
+   * - 48, 512
+     - 24,576
+     - 2,048, 0
+     - 2,048 (four whole blocks)
+     - 0
+     - 4
+   * - 64, 512
+     - 32,768
+     - 2,730, 8
+     - 2,731 for tiles 0 to 7, 2,730 for tiles 8 to 11
+     - 11
+     - 6 or 7
+   * - 64, 32
+     - 2,048
+     - 170, 8
+     - 171 for tiles 0 to 7, 170 for 8 to 11
+     - 11
+     - 6 or 7
+   * - 64, 16
+     - 1,024
+     - 85, 4
+     - 86 for tiles 0 to 3, 85 for 4 to 11
+     - 11
+     - 6 or 7
+   * - 64, 12
+     - 768
+     - 64, 0
+     - 64
+     - 8
+     - 6
+   * - 96, 1
+     - 96
+     - 8, 0
+     - 8 (eight whole blocks)
+     - 0
+     - 8
+   * - 2,300, 3
+     - 6,900
+     - 575, 0
+     - 575
+     - 8
+     - 192 or 193
+
+Every split block of these jobs has two segments, because every share is
+longer than a block.
+
+Drain stalls of short last partials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the B = 64, G = 512 job, tiles 2, 5 and 8 end 1, 2 and 2 k-groups into
+blocks 16, 32 and 48, right after a whole block. Section Tile gives the drain
+rule with ``acc_ready`` high from the first word. A tile's next partial
+meets an idle collector, though, because the collector leaves out the row
+that has just sent when it picks at a last word, and picks that row only in
+the cycle in which its word 0 appears. If the first beat of a partial's last
+k-group is admitted in cycle t, its word 0 is offered in cycle t + 7 and
+taken in cycle t + 8, and row r of the drain buffer frees at the end of cycle
+t + 10 + 4r. The next partial's row-r beat can be admitted from cycle
+t + 11 + 4r.
+
+A beat that has to wait sits in the skid register, and ``op_ready`` is low
+from the cycle after the beat is taken to the cycle after its admission.
+Beat 2 of the next last k-group is therefore admitted in cycle t + 19 at the
+earliest, and beat 3 is taken at the port in cycle t + 20. Without the wait
+the last beat of a last partial of n k-groups would come in cycle
+t + 4n + 3, so the port sees 17 - 4n cycles of stall for n up to 4 and none
+from 5 k-groups on. Inside the tile, beat 3 then waits for row 3 and is
+admitted in cycle t + 23, 20 - 4n cycles late, and a job queued behind it
+starts its preamble that much later. So the drain gap of section Tile is
+20 beats in practice, and partials of 5 k-groups, or of 4 after a preamble,
+still run without a stall.
+
+For the B = 64 job the stalls fall on the last beats of tiles 2, 5 and 8,
+and every other tile runs without a gap. The activation figure is then
+
+  32 x (9 + 10,924 / 10,937 + 10,924 / 10,933 + 10,920 / 10,929),
+
+with tiles 8 to 11 taking 4 x 2,730 = 10,920 activation beats, which gives
+the prediction in the table. The B = 48 job ends every share on a block
+end and has no stall.
+
+Converter, port and collectors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A whole block holds the converter for 4 cycles. A split block holds it from
+the fixup unit's grant until row 3 of its sums arrives, that is 4S reads and
+three cycles of read pipeline, so 4S + 3 cycles for S segments when no
+collector write takes the port. A job's converter time is 4 cycles for each
+whole block and 4S + 3 for each split one, and a tile's time is 4(C + 1)
+cycles for C k-groups. At G = 12 a B = 64 job needs 56 x 4 + 8 x 11 = 312
+converter cycles against 4 x 65 = 260 cycles of each tile's time. Each
+collector then receives 3 x 6 x 16 = 288 words in those 260 cycles.
+
+The converter alone would hold a stream of such jobs to 98,304 MACs in 312
+cycles, about 315 MACs a cycle. Streams fare worse than that, because the
+split blocks' work arrives in bursts. At a job boundary nearly every tile's
+last and first partials are segments, and they queue for the single
+partial-buffer port, 4 cycles each. The fixup unit is one of five
+requesters of the converter and gets one block in each round, so a job's
+split blocks finish well after its tiles, and the job two admissions later
+waits for that job's last beat (section Command decoder). The table gives
+the model's rates for B = 64 at A = 12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 6 11 13 13 16 16 16
+
+   * - K
+     - G
+     - split blocks
+     - converter cycles a job
+     - longest tile's cycles a job
+     - preambles alone
+     - one job
+     - four jobs back to back
+   * - 64
+     - 8
+     - 10
+     - 326
+     - 176
+     - 375.205
+     - 265.126
+     - 183.110
+   * - 96
+     - 12
+     - 8
+     - 312
+     - 260
+     - 378.092
+     - 372.562
+     - 283.634
+   * - 128
+     - 16
+     - 11
+     - 333
+     - 348
+     - section Rates of the bench's runs
+     - section Rates of the bench's runs
+     - 334.747
+   * - 192
+     - 24
+     - 8
+     - 312
+     - 516
+     - 381.023
+     - 381.023
+     - 380.702
+   * - 256
+     - 32
+     - 11
+     - 333
+     - 688
+     - section Rates of the bench's runs
+     - 380.349
+     - section Rates of the bench's runs
+   * - 4,096
+     - 512
+     - 11
+     - 333
+     - 10,928
+     - 383.859
+     - 383.769
+     - 383.713
+
+The rates are stream figures in MACs a cycle.
+
+At G = 24 and above a stream of B = 64 jobs runs within 1 MAC a cycle of its
+preambles, except at G = 32, where short last partials and the port's queue
+at each job boundary stall tiles 2, 5, 8 and 11. At G = 12 and 16 a single
+job loses far less than a stream, because its split blocks can finish after
+its last operand beat, while the next jobs of a stream wait for them. Below
+G = 12 the result stream's four outputs a cycle bound the engine to 4K MACs
+a cycle as at sixteen tiles.
+
+Partial buffer
+~~~~~~~~~~~~~~
+
+Slots 4t + 2p + s for t < 12 are 0 to 47, so the segments use rows 0 to 191
+of each SRAM (address 4 slot + r), and rows 192 to 255 are never addressed.
+Tile 0 never continues a block and tile 11 never begins one, so slots 0, 2,
+45 and 47 stay unused as well. The SRAMs are never read where they were not
+written in the same job, so the unused rows need no care.
+
+The kit's fakeram and fakeregfile LEFs (``platforms/asap7/lef`` under
+``$FLOW_HOME``) hold no macro of 192 to 255 rows. The shallower ones have
+128, 64 or 32 rows. Only ``fakeram7_64x256`` (64 rows of 256 bits) holds a
+whole row of four accumulators (228 bits), so three of them could stand in
+for the pair. Every other shallower macro is at most 64 bits wide, below the
+114 bits of two accumulators with their NaN flags, and each SRAM would
+become at least four of them (two side by side and two deep). Any of these
+buffers needs a new ``partial_ram`` with bank selection and a new strip
+floorplan, while the derivative keeps release 1.4's RTL and the sixteen-tile
+strip. The buffer therefore keeps its two ``fakeram_256x128``.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The array is the sixteen-tile grid with rows 0 to 2, so the strip, the
+SRAMs, the column collectors and the result register stand where they are,
+and the die loses one tile pitch of height (74.52 + 11.88 = 86.4 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - size
+   * - die width
+     - 2 x 11.988 + 4 x 74.52 + 3 x 11.88 = 357.696 um, as at sixteen tiles
+   * - die height
+     - 92.07 + 11.88 + 3 x 74.52 + 2 x 11.88 + 11.88 = 363.15 um (strip,
+       the channel above it, the array, the north ring)
+   * - die area
+     - 129,897 um2
+   * - with tiles of 74.79 um (one more row a side)
+     - 358.776 x 363.96 um = 130,580 um2
+   * - die-area goal
+     - at most 130,700 um2
+
+With a tile side of t the die is (4t + 59.616) x (3t + 139.59) um.
+
+Pins stand by edge as at sixteen tiles. Each operand stream is 130 pins
+(``op_data`` of its tile, ``op_valid`` and ``op_ready``) at the height of
+its tile's pins, on M4 for the outer columns and on M6 for the inner ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - edge
+     - ports
+     - pins
+   * - west
+     - operand streams of tiles 0, 1, 4, 5, 8 and 9, each at its tile's row
+     - 6 x 130 = 780
+   * - east
+     - operand streams of tiles 2, 3, 6, 7, 10 and 11
+     - 780
+   * - south
+     - command (66), result (157), ``busy`` and ``cmd_error`` (2),
+       ``rst_n`` (1), scan (21), and ``clk`` at the south-west corner (1)
+     - 248
+   * - north
+     - none
+     - 0
+
+The streams of the inner columns (tiles 1, 5 and 9 on the west, 2, 6 and 10
+on the east) cross the outer tiles on M6, 390 wires a side. That is 780 in
+all, against 1,040 at sixteen tiles, where each side carried four inner
+streams.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pin stays at the south-west corner. The trunk runs east along the
+strip to the array's centre line and up the central channel to the root.
+The leaf lines lie in the channel under each tile row, where the tree meets
+each tile's clock pin at the centre of its south edge. For three rows the
+root stands on the middle row's leaf line. The H-tree keeps its geometry.
+From the root one node stands on each side at the middle of its column
+pair, one tile pitch across. Under each node, the quarter node of rows 0 and
+1 stands half a tile pitch below the root and drives four leaves, and the
+quarter node of row 2 stands half a pitch above the root and drives two
+leaves. Every leaf has the same wire from the root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - route
+     - sixteen tiles
+     - twelve tiles
+   * - pin to root (trunk)
+     - 398.4 um
+     - 355.2 um
+   * - root to node
+     - 86.4 um
+     - 86.4 um
+   * - node to quarter node
+     - 86.4 um
+     - 43.2 um
+   * - quarter node to leaf
+     - 86.4 um
+     - 86.4 um
+   * - pin to every leaf
+     - 657.6 um
+     - 571.2 um
+
+The trunk ends half a pitch lower, on row 1's leaf line instead of the centre between
+rows 1 and 2, and the step from node to quarter node loses the other half.
+The two quarter nodes of each side carry four and two leaves, so their loads
+differ, and the skew will show how far the tree builder evens them out. The
+strip's branch is matched to the tile flops' arrival at the mean of SS and
+FF, as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - at SS
+     - limit
+     - release 1.4 (flat timing, ``release_1_4``)
+     - release 1.5
+   * - insertion to any flop
+     - 595 ps
+     - 442.9 ps
+     - to be measured
+   * - skew across the hierarchy
+     - 100 ps
+     - 32.6 ps
+     - to be measured
+
+We expect insertion a little below release 1.4's, because every leaf's
+route is shorter by one tile pitch of the double-width trunk and H wires.
+
+Power grid, IR drop and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M8 and M9 meshes, their stacks to the tile straps and the strip's M5,
+and the bump grid with a VDD and a VSS bump over each SRAM are laid out as
+for the sixteen-tile top (section Routing and power), over the smaller die.
+The strip keeps its place, so the bumps over the SRAMs stand where they
+stood.
+
+Twelve tiles at release 1.3's 12.28 mW draw 147.4 mW at TT in the workload.
+The sixteen-tile top drew 231.3 mW with its tiles (``release_1_4``), which
+leaves 34.8 mW for the strip and its SRAMs, so the derivative should draw
+about 182 mW, a little less as the strip's logic shrinks. The top's static
+drop of 1.75% (an estimate, SRAMs at 8 mW) comes mostly from the region of
+the SRAMs and the fixup unit between them, which keeps its bumps, while four
+fewer tiles draw on the meshes. We therefore expect a lower drop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - at TT, workload
+     - release 1.4
+     - release 1.5
+   * - power of the top with its tiles
+     - 231.3 mW
+     - to be measured
+   * - static IR drop at the top (SRAMs at 8 mW)
+     - 1.75% (estimate)
+     - to be measured
+
+Scan
+~~~~
+
+Chains 2c and 2c + 1 pass the tiles of column c from row 0 to row 2. Each
+takes the same chain of every tile it passes, so chain 2c is 3 x 2,487 =
+7,461 flops long and chain 2c + 1 is 3 x 2,486 = 7,458. Row 2 is now the
+north row, so the returns run from tiles 8 to 11 down the ring and the
+channels as they ran from tiles 12 to 15. The strip's chains 8 and 9 hold
+its own flops and spare flops, and their lengths are to be measured after
+stitching.
+
+Verification of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL had not run at ``NUM_TILES`` = 12 before this release, so the
+derivative's bench runs there first. Its patch sets the tile count to 12 in
+the operand drivers and the random CONFIG values, adds CONFIG cases at
+A = 12 (legal) and at A = 13 and 16 (illegal, with every JOB and CONFIG
+behind them dropped until a CLEAR), and replaces these sixteen-tile figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - sixteen tiles
+     - twelve tiles
+   * - workload job
+     - B = 64, G = 512
+     - B = 48, G = 512, and the requirements' B = 64 job with its own
+       figure
+   * - back-to-back and K = 128 predictions
+     - from the preambles, and tile 15's stall
+     - section Rates of the bench's runs
+   * - contention job and start delays
+     - B = 128, 1 + 3 (t mod 4) + 4 (3 - t div 4)
+     - B = 96, 1 + 3 (t mod 4) + 4 (2 - t div 4)
+   * - contention stall bounds
+     - 51 cycles steady, 55 for a first partial
+     - section Rates of the bench's runs
+   * - small shapes
+     - opened with CONFIG 16
+     - opened with CONFIG 12
+   * - wide special job
+     - B = 2,200, G = 3 (tiles 14 and 15 share block 2,062)
+     - B = 2,300, G = 3 (tiles 10 and 11 share block 2,108)
+   * - bit 12 of a block counter after an offset
+     - B = 1, G = 4,373
+     - B = 1, G = 4,472
+   * - NaN in every lane of every tile
+     - B = 32, G = 2
+     - B = 24, G = 2
+   * - four-state reset check
+     - 52 controls
+     - 40 controls
+
+The contention job keeps eight whole blocks of one k-group a tile, and the
+start delays start the three rows of a column together and the columns 4
+cycles apart. With three tiles a column a waiting partial is behind at most
+two others, so under steady contention word 0 of a partial first offered in
+cycle v is taken by cycle v + 32, and ``op_ready`` is low from v + 1 to
+v + 35. A first partial's stall starts 3 cycles earlier and ends one cycle
+later, because the collector is idle when its word appears. The run fails
+unless the steady bound is reached.
+
+In the wide job each tile takes 575 k-groups, and tile 11 starts at
+iteration 6,325, block 2,108 at k-group 1, so the block's index (bit 11 set)
+passes through the partial buffer and the fixup. At G = 4,373 on twelve
+tiles, tile 1 starts at k-group 365, only 4,008 before the block's end, so
+its block counter never holds bit 12. At G = 4,472, tile 1 starts at k-group
+373, 4,099 before the end, as at sixteen tiles. The lane jobs need two whole
+blocks on every tile, one of each block parity, which B = 24 and G = 2 give
+at twelve tiles. The reset check watches ``cmd_ready``, ``res_valid``,
+``busy``, ``cmd_error``, the 12 ``op_ready`` ports and each tile's
+``op_ready`` and ``acc_valid``, 4 + 3 x 12 controls, and takes its tile
+count from the design. Every run counts the jobs whose results it compared
+and fails at zero.
+
+Reference model of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference model runs at twelve tiles. ``Engine(12, release="1.4")``
+decodes CONFIG with A from 1 to 12 and drops JOB and CONFIG packets after an
+error, and ``split`` and ``run_job`` take A = 12. ``FlowModel`` in
+``model/boucle_model/timing.py`` is the cycle model behind the rates above.
+It keeps the registers of the tile sequencer and drain buffer, the
+collectors, the partial-buffer port, the semaphores, the fixup unit, the
+converter arbiter and the command decoder's admission. It takes the
+splitter and the result path as fixed delays and computes no data. ``last_partial_stall``
+and ``converter_cycles`` in ``model/boucle_model/rates.py`` give the hand
+rules of the two sections above. The tests in ``model/test_twelve_tiles.py``
+check A = 12 and A = 13, the shares and rows, the short-partial stalls
+against the cycle model, every prediction above, and release 1.0's
+sixteen-tile figures.

@@ -21,14 +21,17 @@ from .tile import AccumulatorWord, pack_word, run_tile, unpack_word
 from .engine import Engine, ResultBeat, reference_product, run_job
 from .rates import (
     back_to_back_rate,
+    converter_cycles,
     drain_gap,
     drain_stall_free,
     first_round_stall,
     fixup_cycles,
+    last_partial_stall,
     result_stream_limit,
     split_cycles,
     stream_rate,
 )
+from .timing import FlowModel, Run, TileStream
 
 __all__ = [
     "ACCUMULATOR_BITS",
@@ -36,6 +39,7 @@ __all__ = [
     "Command",
     "CommandQueue",
     "Engine",
+    "FlowModel",
     "Job",
     "NAN_FP32",
     "OP_CLEAR",
@@ -44,12 +48,15 @@ __all__ = [
     "OP_NOP",
     "Partial",
     "ResultBeat",
+    "Run",
     "Semaphore",
     "Split",
     "TileJob",
+    "TileStream",
     "back_to_back_rate",
     "beat_count",
     "clear_packet",
+    "converter_cycles",
     "config_packet",
     "decode",
     "decode_packet",
@@ -60,6 +67,7 @@ __all__ = [
     "fixup_slots",
     "is_nan",
     "job_packet",
+    "last_partial_stall",
     "pack_word",
     "product",
     "reference_product",

@@ -98,8 +98,8 @@ def reference_product(activations, weights, blocks, groups):
 class Engine:
     """Command stream in, result beats out, with every job run to completion at admission."""
 
-    def __init__(self, num_tiles=16):
-        self.queue = CommandQueue(num_tiles)
+    def __init__(self, num_tiles=16, release="1.1"):
+        self.queue = CommandQueue(num_tiles, release)
 
     @property
     def cmd_error(self):

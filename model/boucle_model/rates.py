@@ -54,3 +54,22 @@ def first_round_stall(column):
     the row-3 beat of its next last k-group is due in cycle c + 143.
     """
     return max(0, (4 * column + 135) - (column + 143))
+
+
+def last_partial_stall(groups):
+    """Cycles with op_ready low for a job's last partial of this many k-groups right after a block end.
+
+    The collector has just served the tile's previous partial and leaves that
+    row out of its next pick, so word 0 of the previous partial waits a cycle
+    and its row r frees at the end of cycle t + 10 + 4r, t being the cycle of
+    that partial's first last-k-group beat. The job's final beat is then taken
+    at the port in cycle t + 20 at the earliest, instead of t + 4G + 3.
+    """
+    return max(0, 17 - 4 * groups)
+
+
+def converter_cycles(plan):
+    """Converter cycles that one job needs: 4 for a whole block, 4S + 3 for a block of S segments."""
+    whole = sum(1 for job in plan.tiles for partial in job.partials if partial.kind == "whole")
+    split_blocks = sum(4 * semaphore.expected + 3 for semaphore in plan.semaphores.values())
+    return 4 * whole + split_blocks
