@@ -807,3 +807,189 @@ rerouted nets held.
      - The rule is given once, in the interface's section Packets after an
        error, and the other places point to it.
      - the interface and the specification's section Release 1.4
+
+Release 1.5: the twelve-tile derivative
+---------------------------------------
+
+The plan of the twelve-tile derivative was read against the requirements,
+the rest of the plan and the released RTL, bench, model and scripts in one
+independent pass that had no part in writing it. It confirmed the outline,
+the operand wires across the outer tiles, the partial buffer's rows, CONFIG
+legality above 12, the power estimate and the RTL's widths at twelve tiles,
+and found the four faults of rows 62 to 65.
+
+Deriving the specification's section Release 1.5 from the RTL then showed
+that some of the plan's own figures were wrong (rows 66 to 71). The cycle
+model of the flow control that the reference model gained for it gives
+release 1.0's sixteen-tile figures exactly and, at twelve tiles, the figures
+of a simulation of the derivative's RTL.
+
+The specification's section and the interface's section Release 1.5 were
+then read against the requirements and the rest of the specification in one
+pass that had no part in writing them, before the derivative's layout was
+signed off. It simulated the derivative's RTL at the port for every rate
+run, recomputed the outline, pins, split, drain stalls, converter and
+clock-tree lengths, and found the five faults of rows 72 to 76. Every rate
+that the sections attach to a bench run held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 62
+     - At twelve tiles the requirements' job (B = 64, G = 512) gives tiles
+       0 to 7 2,731 k-groups and tiles 8 to 11 2,730, so tiles 2, 5 and 8
+       end their shares 1, 2 and 2 k-groups into blocks 16, 32 and 48.
+       Each such short last partial follows a block end sooner than the
+       drain buffer frees, ``op_ready`` falls, and the job gives less than
+       384 MACs a cycle. The back-to-back run loses more than the bench's
+       tolerance of 1 MAC a cycle against its preamble-only prediction.
+       Neither happens at sixteen tiles, where every tile gets whole blocks.
+     - high
+     - ``FIGURE macs_per_cycle`` comes from a job of B = 48 and G = 512,
+       which gives every tile four whole blocks. The B = 64 job prints its
+       own figure, and each rate run is checked against the
+       specification's prediction with its stalls (section Rates of the
+       bench's runs).
+     - the derivative's ``test=workload`` and ``test=back_to_back`` and the
+       goal ``bench_macs_per_cycle`` of at least 384 in the sign-off
+   * - 63
+     - The plan said the result stream and collectors are fully busy at
+       G = 12. A B = 64 job at twelve tiles has split blocks, each holding
+       the FP32 converter for 4S + 3 cycles (S segments) instead of 4, and
+       each tile sends 6 or 7 partials. At G = 12 the converter needs 312
+       cycles a job against 260 of tile time.
+     - medium
+     - The specification derives converter and collector time from whole
+       and split blocks and the real partial counts for each run (section
+       Converter, port and collectors), and the K = 128 prediction uses it.
+     - the derivative's ``test=k128`` against its prediction
+   * - 64
+     - The bench carries sixteen-tile figures that fail or test nothing at
+       twelve tiles: the K = 128 prediction (504.002, with tile 15's single
+       stall), the contention run's 51-cycle stall bound, the small-shapes
+       run that opens with CONFIG 16 (illegal at twelve, after which every
+       packet is dropped and the run checks no job), the wide special job
+       whose split block needs tiles 14 and 15, and the four-state reset
+       check's 52 controls.
+     - high
+     - Each figure is derived for twelve tiles in the specification and in
+       the derivative's bench patch (A = 12 in the small shapes, B = 2,300
+       and G = 3 for the wide job, 35 and 39 cycles for contention), the
+       reset check takes its tile count from the design (40 controls), and
+       every run counts the jobs whose results it compared and fails at
+       zero.
+     - the derivative's bench runs, and the own check ``reset_unknowns`` on
+       release 1.5
+   * - 65
+     - The plan gave the far tile's clock route as about 180 um shorter
+       than at sixteen tiles. Every leaf of the sixteen-tile H-tree has
+       657.6 um of route, and the twelve-tile far leaf 571.2 um, one tile
+       pitch (86.4 um) shorter.
+     - low
+     - The clock budget uses 86.4 um (section Clock tree of release 1.5).
+     - the own check ``flat_timing`` on release 1.5 (insertion and skew)
+   * - 66
+     - The plan gave the drain stalls of the B = 64 job as 15, 11 and 11
+       cycles and about 383.89 MACs a cycle. An idle collector takes word 0
+       one cycle after it is offered, so drain rows free a cycle later
+       than the plan's 19-beat rule assumes, and the port had taken the
+       last beat into its register before the tile held it. At the port
+       ``op_ready`` is low 13, 9 and 9 cycles and the job gives 383.909.
+     - medium
+     - The specification gives the port's figures, derived by hand and by
+       the cycle model (section Drain stalls of short last partials).
+     - the model test of the short-partial stalls and the derivative's
+       B = 64 workload figure against 383.909
+   * - 67
+     - The plan put the back-to-back loss near 1.68 MACs a cycle. Segments
+       of every tile's first and last partials queue for the one
+       partial-buffer port at each job boundary, and the fixup unit gets
+       one converter grant a round, so the run gives 378.943 against
+       381.763 from preambles alone, a loss of 2.82. A prediction from
+       preambles and drain stalls gives 380.047 and would fail the run.
+     - high
+     - The bench predicts the run from the cycle model's figure.
+     - the derivative's ``test=back_to_back``
+   * - 68
+     - The plan put the cap at G = 12 and B = 64 near 320 MACs a cycle and
+       full rate at G of about 16. The converter alone bounds G = 12 at
+       315, a stream of four jobs gives 283.6, and four jobs at G = 16 give
+       334.7.
+     - medium
+     - The specification's rate-against-K table gives the figures at
+       G = 8, 12, 16, 24, 32 and 512 for one job and for four.
+     - the model tests of the converter table
+   * - 69
+     - The plan said no kit macro of 192 or fewer rows has the partial
+       buffer's width. The kit has ``fakeram7_64x256``, 64 rows of 256
+       bits.
+     - low
+     - The specification gives the real reason to keep the buffer: any
+       other set of macros needs three or more of them, a new
+       ``partial_ram`` and a new strip floorplan.
+     - the specification's section Partial buffer of release 1.5
+   * - 70
+     - The plan listed only rows 192 to 255 as unused. Slots 0, 2, 45 and
+       47 are never used either, because tile 0 never continues a block
+       and tile 11 never begins one.
+     - low
+     - The specification lists them.
+     - the model test of the slots and rows used
+   * - 71
+     - Two more sixteen-tile bench cases test less at twelve tiles: the
+       special job of G = 4,373 no longer sets bit 12 of a tile's block
+       counter after a nonzero offset (tile 1 starts 4,008 k-groups before
+       the block's end), and the lane NaN job of B = 32 and G = 2 no longer
+       gives each tile two whole blocks.
+     - medium
+     - The derivative's bench uses G = 4,472 (tile 1 starts 4,099 k-groups
+       before the end) and B = 24 for the lane job.
+     - the derivative's ``test=special``
+   * - 72
+     - The section said a stream of B = 64 jobs runs within 1 MAC a cycle
+       of its preambles at G = 24 and above, except at G = 32. Four jobs
+       back to back lose 3.25 at G = 28, 2.01 at G = 40 and 1.26 at G = 64,
+       and the loss exceeds 1 at 36 values of G between 25 and 79 (4.73 at
+       G = 25), all from drain stalls at tiles 2, 5 and 8.
+     - medium
+     - The section states the rule as the cycle model gives it, with the
+       worst case.
+     - the model tests of the converter table
+   * - 73
+     - The section said the result stream's four outputs a cycle bind below
+       G = 12 as at sixteen tiles. At B = 64 and G = 8 the converter needs
+       326 cycles a job, a cap of 201 MACs a cycle under the stream's 256,
+       and four jobs give 183.1.
+     - low
+     - The section gives the converter's limit as the binding one, and why
+       sixteen tiles, with no split blocks, differ.
+     - the model tests of the converter table
+   * - 74
+     - The drain-stall section kept ``op_ready`` low one cycle too long:
+       for tile 2's last k-group in the B = 64 job the beat is taken in
+       cycle 11013 and admitted in 11020, ``op_ready`` is low from 11014 to
+       11020 and the next beat is taken in 11021.
+     - low
+     - The section gives the interval through the admission cycle. Its
+       totals were right.
+     - the model test of the short-partial stalls
+   * - 75
+     - The section said the model tests check every prediction, but none
+       held the converter table's figures, the fixup's 17 cycles or the
+       87-cycle first beat of an idle tile.
+     - low
+     - Model tests of those figures were added.
+     - ``make model-test``
+   * - 76
+     - The section left insertion, skew, IR drop and the lengths of strip
+       chains 8 and 9 as figures to be measured, although the first layout
+       had measured them.
+     - low
+     - The section gives the measured figures with their runs.
+     - ``boucle_mme_12_layout_1`` and the own checks on release 1.5

@@ -1044,11 +1044,16 @@ The top joins the tiles of column c into chains 2c and 2c+1, from row 0
    * - 2c+1 (c = 0 to 3)
      - chain 1 of tiles c, c+4 and c+8
      - 7,458
-   * - 8 and 9
+   * - 8
      - the strip's flops and spare flops
-     - to be measured after stitching
+     - 4,527
+   * - 9
+     - the strip's flops and spare flops
+     - 4,446
 
-Each flop inverts, as in section Scan, and in RTL every ``scan_out`` bit is 0.
+The lengths are those of the routed netlist (own check ``scan_flush`` on
+``boucle_mme_12_layout_1``). Each flop inverts, as in section Scan, and in
+RTL every ``scan_out`` bit is 0.
 
 Throughput
 ~~~~~~~~~~

@@ -2473,17 +2473,18 @@ taken in cycle t + 8, and row r of the drain buffer frees at the end of cycle
 t + 10 + 4r. The next partial's row-r beat can be admitted from cycle
 t + 11 + 4r.
 
-A beat that has to wait sits in the skid register, and ``op_ready`` is low
-from the cycle after the beat is taken to the cycle after its admission.
-Beat 2 of the next last k-group is therefore admitted in cycle t + 19 at the
-earliest, and beat 3 is taken at the port in cycle t + 20. Without the wait
-the last beat of a last partial of n k-groups would come in cycle
-t + 4n + 3, so the port sees 17 - 4n cycles of stall for n up to 4 and none
-from 5 k-groups on. Inside the tile, beat 3 then waits for row 3 and is
-admitted in cycle t + 23, 20 - 4n cycles late, and a job queued behind it
-starts its preamble that much later. So the drain gap of section Tile is
-20 beats in practice, and partials of 5 k-groups, or of 4 after a preamble,
-still run without a stall.
+A beat that has to wait sits in the skid register. ``op_ready`` goes low in
+the cycle after the beat is taken, stays low up to and including the cycle
+in which the beat is admitted, and is high again in the next cycle, when the
+following beat can be taken. Beat 2 of the next last k-group is therefore
+admitted in cycle t + 19 at the earliest, and beat 3 is taken at the port in
+cycle t + 20. Without the wait the last beat of a last partial of n k-groups
+would come in cycle t + 4n + 3, so the port sees 17 - 4n cycles of stall for
+n up to 4 and none from 5 k-groups on. Inside the tile, beat 3 then waits for
+row 3 and is admitted in cycle t + 23, 20 - 4n cycles late, and a job queued
+behind it starts its preamble that much later. So the drain gap of section
+Tile is 20 beats in practice, and partials of 5 k-groups, or of 4 after a
+preamble, still run without a stall.
 
 For the B = 64 job the stalls fall on the last beats of tiles 2, 5 and 8,
 and every other tile runs without a gap. The activation figure is then
@@ -2579,13 +2580,36 @@ the model's rates for B = 64 at A = 12.
 
 The rates are stream figures in MACs a cycle.
 
-At G = 24 and above a stream of B = 64 jobs runs within 1 MAC a cycle of its
-preambles, except at G = 32, where short last partials and the port's queue
-at each job boundary stall tiles 2, 5, 8 and 11. At G = 12 and 16 a single
-job loses far less than a stream, because its split blocks can finish after
-its last operand beat, while the next jobs of a stream wait for them. Below
-G = 12 the result stream's four outputs a cycle bound the engine to 4K MACs
-a cycle as at sixteen tiles.
+Wherever a share ends a few k-groups into a block, every job of a stream
+pays the drain stalls of section Drain stalls of short last partials, and
+the job behind it starts its preamble late by as much. The stalls cost about
+the same cycles at every G, so the loss against the preambles shrinks as the
+jobs grow, but it can exceed 1 MAC a cycle up to about G = 80. For B = 64
+this happens whenever G is not a multiple of 3, and tiles 2, 5 and 8 then end
+1 or 2 k-groups into blocks 16, 32 and 48. From G = 40 on, four such jobs
+back to back stall tile 2 for 71 cycles and tiles 5 and 8 for 56 to 78
+cycles. Between G = 25 and 79 the four jobs lose more than 1 MAC a cycle at
+36 values of G, which are every G in that range that is not a multiple of 3
+except G = 77 (0.96). The worst is G = 25, with 376.412 MACs a cycle against
+381.141 from the preambles, 4.73 lost. The loss is 0.93 at G = 80, 0.58 at
+G = 128 and 0.32 at G = 256. A bench prediction for such a stream must
+therefore come from the cycle model, because the preambles alone can miss it
+by more than the tolerance. When G is a multiple of 3, tiles 2, 5 and 8 end
+on a block end and the others a third or two thirds into a block, and from
+G = 24 on the loss stays within 1 MAC a cycle (0.32 at G = 24, none at 36, 48
+and 96).
+
+At G = 12 and 16 a single job loses far less than a stream, because its split
+blocks can finish after its last operand beat, while the next jobs of a
+stream wait for them. Below G = 12 the result stream's four outputs a cycle
+would allow 4K MACs a cycle, but the converter's limit is lower. A B = 64 job
+with s split blocks, each of two segments, holds the converter for
+4 (64 - s) + 11s = 256 + 7s cycles for its 1,024K MACs, so a long stream of
+such jobs runs at most 4K x 256 / (256 + 7s) MACs a cycle. At G = 8 (K = 64,
+s = 10) that is 65,536 MACs in 326 cycles, about 201 MACs a cycle against the
+result stream's 256, and four jobs back to back reach 183.110. At sixteen
+tiles every block of a B = 64 job is whole, so s = 0 and the two limits are
+the same 4K.
 
 Partial buffer
 ~~~~~~~~~~~~~~
@@ -2701,12 +2725,14 @@ leaves. Every leaf has the same wire from the root.
      - 657.6 um
      - 571.2 um
 
-The trunk ends half a pitch lower, on row 1's leaf line instead of the centre between
-rows 1 and 2, and the step from node to quarter node loses the other half.
-The two quarter nodes of each side carry four and two leaves, so their loads
-differ, and the skew will show how far the tree builder evens them out. The
-strip's branch is matched to the tile flops' arrival at the mean of SS and
-FF, as in release 1.1.
+The trunk ends half a pitch lower, on row 1's leaf line instead of the
+centre between rows 1 and 2, and the step from node to quarter node loses the
+other half. The two quarter nodes of each side carry four and two leaves, so
+their loads differ. On the first layout the twelve tile clock pins lie within
+12.2 ps of each other at SS, from 253.0 to 265.2 ps
+(``boucle_mme_12_layout_1``, flow).
+The strip's branch is matched to the tile flops' arrival at the mean of SS
+and FF, as in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -2715,18 +2741,22 @@ FF, as in release 1.1.
    * - at SS
      - limit
      - release 1.4 (flat timing, ``release_1_4``)
-     - release 1.5
+     - release 1.5 (flat timing, ``boucle_mme_12_layout_1``)
    * - insertion to any flop
      - 595 ps
      - 442.9 ps
-     - to be measured
+     - 428.8 ps
    * - skew across the hierarchy
      - 100 ps
      - 32.6 ps
-     - to be measured
+     - 46.2 ps
 
-We expect insertion a little below release 1.4's, because every leaf's
-route is shorter by one tile pitch of the double-width trunk and H wires.
+Insertion is below release 1.4's, as expected, because every leaf's route is
+shorter by one tile pitch of the double-width trunk and H wires. At FF the
+layout gives 268.8 ps of insertion and 27.2 ps of skew. The flow's own timing
+on the same extraction reads 35.9 ps of skew at SS, because, like the
+sign-off's figures at the top, it counts only the top's own registers
+(section Clocking).
 
 Power grid, IR drop and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2743,7 +2773,8 @@ leaves 34.8 mW for the strip and its SRAMs, so the derivative should draw
 about 182 mW, a little less as the strip's logic shrinks. The top's static
 drop of 1.75% (an estimate, SRAMs at 8 mW) comes mostly from the region of
 the SRAMs and the fixup unit between them, which keeps its bumps, while four
-fewer tiles draw on the meshes. We therefore expect a lower drop.
+fewer tiles draw on the meshes. We therefore expected a lower drop, and the
+first layout's analysis shows it on both rails.
 
 .. list-table::
    :header-rows: 1
@@ -2754,10 +2785,10 @@ fewer tiles draw on the meshes. We therefore expect a lower drop.
      - release 1.5
    * - power of the top with its tiles
      - 231.3 mW
-     - to be measured
+     - to be measured at sign-off
    * - static IR drop at the top (SRAMs at 8 mW)
      - 1.75% (estimate)
-     - to be measured
+     - 1.20% VDD, 1.38% VSS (estimate, ``boucle_mme_12_layout_1``, flow)
 
 Scan
 ~~~~
@@ -2767,8 +2798,10 @@ takes the same chain of every tile it passes, so chain 2c is 3 x 2,487 =
 7,461 flops long and chain 2c + 1 is 3 x 2,486 = 7,458. Row 2 is now the
 north row, so the returns run from tiles 8 to 11 down the ring and the
 channels as they ran from tiles 12 to 15. The strip's chains 8 and 9 hold
-its own flops and spare flops, and their lengths are to be measured after
-stitching.
+its own flops and spare flops, 4,527 and 4,446 of them after stitching. The
+scan flush check shifts through all ten chains of the routed netlist and
+finds them at these lengths (own check ``scan_flush`` on
+``boucle_mme_12_layout_1``).
 
 Verification of release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2847,9 +2880,15 @@ error, and ``split`` and ``run_job`` take A = 12. ``FlowModel`` in
 It keeps the registers of the tile sequencer and drain buffer, the
 collectors, the partial-buffer port, the semaphores, the fixup unit, the
 converter arbiter and the command decoder's admission. It takes the
-splitter and the result path as fixed delays and computes no data. ``last_partial_stall``
-and ``converter_cycles`` in ``model/boucle_model/rates.py`` give the hand
-rules of the two sections above. The tests in ``model/test_twelve_tiles.py``
-check A = 12 and A = 13, the shares and rows, the short-partial stalls
-against the cycle model, every prediction above, and release 1.0's
-sixteen-tile figures.
+splitter and the result path as fixed delays and computes no data. It also
+records the cycle in which each split block's last segment lands, from which
+the fixup figure is counted. ``last_partial_stall`` and ``converter_cycles``
+in ``model/boucle_model/rates.py`` give the hand rules of sections Drain
+stalls of short last partials and Converter, port and collectors.
+
+The tests in ``model/test_twelve_tiles.py`` check A = 12 and A = 13, the
+shares and rows, the short-partial stalls against the cycle model, every
+prediction above (the rates of the bench's runs, the converter table, the
+stream losses over G, the fixup and the first beat), and release 1.0's
+sixteen-tile figures. The sweep of four-job streams over G from 24 to 79
+takes about 10 s, and the rest of the file runs in a few seconds.

@@ -1,4 +1,5 @@
 import random
+from functools import lru_cache
 
 import pytest
 
@@ -31,6 +32,16 @@ def operands(blocks, groups, seed):
 
 def by_output(beats):
     return {(beat.row, 4 * beat.block + column): beat.result(column) for beat in beats for column in range(4)}
+
+
+@lru_cache(maxsize=None)
+def stream(groups, jobs):
+    return FlowModel(TILES).run([(64, groups)] * jobs)
+
+
+def loss(groups):
+    run = stream(groups, 4)
+    return run.preamble_rate() - run.stream_rate()
 
 
 # A = 12 and A = 13
@@ -158,19 +169,128 @@ def test_workload_and_requirements_job():
     assert stalls == {2: 13, 5: 9, 8: 9}
     assert stalls == {t: last_partial_stall(n) for t, n in ((2, 1), (5, 2), (8, 2))}
     assert job.activation_rate() == pytest.approx(383.909, abs=5e-4)
+    by_hand = 32 * (9 + 10924 / 10937 + 10924 / 10933 + 10920 / 10929)
+    assert by_hand == pytest.approx(job.activation_rate(), abs=1e-9)
 
 
 def test_back_to_back_and_k128_predictions():
     model = FlowModel(TILES)
-    run = model.run([(64, 32)] * 4)
+    run = stream(32, 4)
     assert run.preamble_rate() == pytest.approx(381.763, abs=5e-4)
     assert run.stream_rate() == pytest.approx(378.943, abs=5e-4)
     assert {t: run.stall_cycles(t) for t in range(TILES) if run.stall_cycles(t)} == {2: 87, 5: 72, 8: 74, 11: 17}
+
+    # preambles and drain stalls alone: 17 - 4n at the last job's end, 20 - 4n at the three before
+    plan = split(64, 32, TILES)
+    short = {job.tile: job.partials[-1].groups for job in plan.tiles if job.partials[-1].groups < 5}
+    assert short == {2: 1, 5: 2, 8: 2}
+    delays = {tile: last_partial_stall(n) + 3 * (last_partial_stall(n) + 3) for tile, n in short.items()}
+    by_hand = sum(32 * 16 * job.count / (16 * (job.count + 1) + delays.get(job.tile, 0)) for job in plan.tiles)
+    assert by_hand - run.stream_rate() == pytest.approx(1.10, abs=5e-3)
+    assert by_hand - run.stream_rate() > 1
 
     run = model.run([(64, 16)])
     assert run.preamble_rate() == pytest.approx(379.552, abs=5e-4)
     assert run.stream_rate() == pytest.approx(374.386, abs=5e-4)
     assert {t: run.stall_cycles(t) for t in range(TILES) if run.stall_cycles(t)} == {2: 11, 5: 20, 8: 29}
+
+
+# G, split blocks, converter cycles, longest tile's cycles, preambles alone, one job, four jobs
+CONVERTER_TABLE = [
+    (8, 10, 326, 176, 375.205, 265.126, 183.110),
+    (12, 8, 312, 260, 378.092, 372.562, 283.634),
+    (16, 11, 333, 348, 379.552, 374.386, 334.747),
+    (24, 8, 312, 516, 381.023, 381.023, 380.702),
+    (32, 11, 333, 688, 381.763, 380.349, 378.943),
+    (512, 11, 333, 10928, 383.859, 383.769, 383.713),
+]
+
+
+@pytest.mark.parametrize("groups, blocks, cycles, longest, preambles, single, four", CONVERTER_TABLE)
+def test_converter_table(groups, blocks, cycles, longest, preambles, single, four):
+    plan = split(64, groups, TILES)
+    assert len(plan.semaphores) == blocks
+    assert converter_cycles(plan) == cycles
+    assert max(4 * (job.count + 1) for job in plan.tiles) == longest
+    assert stream(groups, 1).preamble_rate() == pytest.approx(preambles, abs=5e-4)
+    assert stream(groups, 1).stream_rate() == pytest.approx(single, abs=5e-4)
+    assert stream(groups, 4).stream_rate() == pytest.approx(four, abs=5e-4)
+
+
+def test_converter_limit_below_g12():
+    for groups in range(1, 13):
+        plan = split(64, groups, TILES)
+        blocks = len(plan.semaphores)
+        assert all(semaphore.expected == 2 for semaphore in plan.semaphores.values())
+        assert converter_cycles(plan) == 256 + 7 * blocks
+        assert not split(64, groups, 16).semaphores
+
+    # G = 12: 98,304 MACs in 312 cycles, and 3 x 6 partials a collector in 260 cycles
+    plan = split(64, 12, TILES)
+    assert round(64 * 16 * 96 / converter_cycles(plan)) == 315
+    assert {len(job.partials) for job in plan.tiles} == {6}
+
+    # G = 8: 65,536 MACs in 326 cycles, against 4K = 256 for the result stream
+    limit = 4 * 64 * 256 / (256 + 7 * len(split(64, 8, TILES).semaphores))
+    assert limit == pytest.approx(65536 / 326)
+    assert round(limit) == 201
+    assert stream(8, 4).stream_rate() < limit < 4 * 64
+
+
+def test_stream_losses_from_short_last_partials():
+    # the longest test, 10 to 13 s: four jobs at each G from 24 to 79
+    losses = {groups: loss(groups) for groups in range(24, 80)}
+    above = {groups for groups, value in losses.items() if value > 1}
+    assert len(above) == 36
+    assert above == {groups for groups in range(25, 80) if groups % 3} - {77}
+    assert losses[77] == pytest.approx(0.96, abs=5e-3)
+    assert max(losses, key=losses.get) == 25
+    assert stream(25, 4).stream_rate() == pytest.approx(376.412, abs=5e-4)
+    assert stream(25, 4).preamble_rate() == pytest.approx(381.141, abs=5e-4)
+    assert losses[25] == pytest.approx(4.73, abs=5e-3)
+
+    # multiples of 3 end tiles 2, 5 and 8 on a block end
+    assert losses[24] == pytest.approx(0.32, abs=5e-3)
+    assert all(losses[groups] <= 1 for groups in range(24, 80, 3))
+    for groups in (36, 48, 96):
+        assert loss(groups) == pytest.approx(0, abs=1e-9)
+        plan = split(64, groups, TILES)
+        assert all(plan.tile(t).partials[-1].kind == "whole" for t in (2, 5, 8))
+        assert min(job.partials[-1].groups for job in plan.tiles) >= groups // 3
+
+    # the other G end tiles 2, 5 and 8 1 or 2 k-groups into blocks 16, 32 and 48
+    for groups in list(range(40, 80)) + [80, 128, 256]:
+        if groups % 3 == 0:
+            continue
+        plan = split(64, groups, TILES)
+        assert {(t, plan.tile(t).partials[-1].block) for t in (2, 5, 8)} == {(2, 16), (5, 32), (8, 48)}
+        assert all(plan.tile(t).partials[-1].groups in (1, 2) for t in (2, 5, 8))
+        run = stream(groups, 4)
+        stalls = {t: run.stall_cycles(t) for t in range(TILES) if run.stall_cycles(t)}
+        assert set(stalls) == {2, 5, 8}
+        assert stalls[2] == 71
+        assert all(56 <= stalls[t] <= 78 for t in (5, 8))
+
+    assert loss(80) == pytest.approx(0.93, abs=5e-3)
+    assert loss(128) == pytest.approx(0.58, abs=5e-3)
+    assert loss(256) == pytest.approx(0.32, abs=5e-3)
+
+
+@pytest.mark.parametrize("groups", [64, 5, 2])
+def test_fixup_at_twelve_tiles(groups):
+    # one block in two segments at A = 2, from the macro write of the last row to its last beat
+    run = FlowModel(TILES, active=2).run([(1, groups)])
+    assert len(split(1, groups, 2).semaphores[0].tiles) == 2
+    (landing,) = run.landings.values()
+    assert run.finished[0] - (landing + 1) == 17
+
+
+@pytest.mark.parametrize("blocks, groups", [(64, 8), (96, 1), (5, 7), (12, 1)])
+def test_first_beat_of_an_idle_tile(blocks, groups):
+    run = FlowModel(TILES).run([(blocks, groups)])
+    delays = {t: record.first_beat - run.admitted[0] for t, record in enumerate(run.streams) if record.first_beat >= 0}
+    assert delays == {t: 76 + t for t in range(TILES)}
+    assert max(delays.values()) == 87
 
 
 def contention(tiles):

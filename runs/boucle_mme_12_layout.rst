@@ -20,7 +20,7 @@ the port.
 Floorplan and placement
 -----------------------
 
-The floorplan is 357.696 x 363.150 um (129,896 um2), the 4 x 3 array with
+The floorplan is 357.696 x 363.150 um (129,897 um2), the 4 x 3 array with
 11.88 um channels, the 12 um ring and the 92.07 um strip, the SRAMs mirrored
 about the centre line, 231 VDD and 210 VSS feed points under the bumps. The
 placed top passed every floorplan check (``make top12-check``: 12 tiles in 4

@@ -35,6 +35,8 @@ class Run:
     streams: list
     admitted: list
     finished: list
+    # cycle in which each split block's last segment lands, by (job, owner)
+    landings: dict = field(default_factory=dict)
 
     def activation_rate(self):
         """The workload figure: activation beats over each tile's span of them."""
@@ -270,6 +272,7 @@ class FlowModel:
         job_bus = {}
         remaining = [0, 0]
         finished = [None] * len(jobs)
+        landings = {}
 
         # partial buffer port, semaphores and fixup unit
         writing = False
@@ -395,6 +398,7 @@ class FlowModel:
                 segments = plans[job].semaphores[first_tile].expected
                 if landed[land] == segments:
                     completed.append((job, segments))
+                    landings[land] = cycle
 
             if write_grant is not None:
                 writing = True
@@ -437,7 +441,7 @@ class FlowModel:
                 owner_row = (owner_row + 1) % 4
 
             if all(done is not None for done in finished):
-                return Run(streams, admitted, finished)
+                return Run(streams, admitted, finished, landings)
         raise RuntimeError(f"the jobs did not finish within {limit} cycles")
 
 
