@@ -44,7 +44,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "plusargs": [
    "+test=workload",
    "+test=back_to_back",

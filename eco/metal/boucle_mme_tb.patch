@@ -35,15 +35,19 @@
    } packet_kind_t;
  
    // CLEAR cases met, over every reset of the run
-@@ -145,6 +147,18 @@
+@@ -145,6 +147,22 @@
    int clears_after_illegal;
    int illegals_after_clear;
  
 +  // Drop cases met, over every reset of the run
++  int illegals_taken;
 +  int jobs_dropped;
 +  int configs_dropped;
 +  int drops_in_flight;
 +  int clears_after_drop;
++
++  // Jobs whose every result beat was compared, over every reset of the run
++  int jobs_compared;
 +
 +  // Packets whose handshakes a case checks
 +  command_item pushed_last;
@@ -54,7 +58,7 @@
    // Command offer in the first two cycles of the next reset, in place of noise, held until taken
    bit reset_offer_set;
    bit reset_offer_valid;
-@@ -219,6 +233,7 @@
+@@ -219,6 +237,7 @@
      job_index = 0;
      error_expected = 0;
      error_next = 0;
@@ -62,7 +66,7 @@
      error_cycle = -1;
      result_in_block = 0;
      result_stalled = 0;
-@@ -237,6 +252,19 @@
+@@ -237,6 +256,19 @@
      int groups;
      int tiles;
      job_record job;
@@ -82,7 +86,7 @@
      opcode = item.data[63:60];
      if (opcode == 4'd1) begin
        tiles = int'(item.data[4:0]);
-@@ -330,9 +358,9 @@
+@@ -330,9 +362,9 @@
      else
        clears_without_error++;
      behind = check_clear_behind();
@@ -94,7 +98,7 @@
        clears_behind_job++;
      if (job_in_flight(cycle))
        clears_in_flight++;
-@@ -340,6 +368,35 @@
+@@ -340,6 +372,35 @@
        clears_after_reset++;
      if (last_kind == PACKET_ILLEGAL && cycle == command_taken_cycle + 2)
        clears_after_illegal++;
@@ -130,12 +134,14 @@
    endfunction
  
    function automatic void take_command();
-@@ -351,10 +408,11 @@
+@@ -351,10 +412,13 @@
      foreach (gate_jobs[i])
        if (!gate_jobs[i].done_before(cycle))
          fail($sformatf("packet %h taken while the register had to hold the previous packet for job tag %0d", item.data, gate_jobs[i].tag));
 -    kind = packet_kind(item.data);
 +    kind = judge_packet(item, packet_kind(item.data));
++    if (kind == PACKET_ILLEGAL)
++      illegals_taken++;
      count_clear_case(kind);
      last_kind = kind;
      command_taken_cycle = cycle;
@@ -143,7 +149,7 @@
      command_offered = 0;
      command_head = null;
      gate_jobs.delete();
-@@ -372,7 +430,8 @@
+@@ -372,7 +436,8 @@
          if (item.job.same_parity_before != null && !item.job.same_parity_before.complete)
            gate_jobs.push_back(item.job.same_parity_before);
        end
@@ -153,7 +159,15 @@
        PACKET_CLEAR: begin
          quick_leave_cycle = cycle;
          error_next = 0;
-@@ -598,6 +657,8 @@
+@@ -472,6 +537,7 @@
+       fail($sformatf("tag %0d block %0d row %0d: res_last %b after %0d of %0d beats",
+                      res_job, block, row, res_last, job.beats_seen, 4 * job.blocks));
+     if (last_expected) begin
++      jobs_compared++;
+       job.complete = 1;
+       job.complete_cycle = cycle;
+       job.complete_ns = $realtime / 1ns;
+@@ -598,6 +664,8 @@
      end
      low_edges = 0;
      high_edges++;
@@ -162,7 +176,7 @@
  
      if ($isunknown({cmd_ready, op_ready, res_valid, busy, cmd_error}))
        fail("control output unknown after reset");
-@@ -616,7 +677,7 @@
+@@ -616,7 +684,7 @@
        if (command_taken_cycle == cycle - 1 && cmd_ready !== 1'b0)
          fail("cmd_ready high in the cycle after a packet was taken");
        if (quick_leave_cycle == cycle - 2 && cmd_ready !== 1'b1)
@@ -171,7 +185,7 @@
        // A JOB leaves the register when it is admitted, which cmd_ready shows an edge later
        if (held_job != null && cmd_ready === 1'b1) begin
          held_job.admit_cycle = cycle - 1;
-@@ -787,6 +848,7 @@
+@@ -787,6 +855,7 @@
      command_item item;
      item = new(data, job);
      command_queue.push_back(item);
@@ -179,33 +193,67 @@
    endfunction
  
    function automatic void send_config(int tiles);
-@@ -944,7 +1006,10 @@
+@@ -940,12 +1009,35 @@
+       fail($sformatf("K = 128 rate %0.3f MACs a cycle, below the prediction %0.3f", measured, predicted));
+   endtask
+ 
+-  // Random shapes, tile counts, overlap and back-pressure
++  // Any kind of illegal packet: an unknown opcode, a CONFIG with A out of range, or a JOB with B or G
++  // out of range
++  function automatic bit [63:0] illegal_word();
++    case ($urandom_range(5, 0))
++      0: return config_word(0);
++      1: return config_word($urandom_range(31, TILE_COUNT + 1));
++      2: return job_word(0, $urandom_range(MAX_GROUPS, 1), 8'($urandom));
++      3: return job_word($urandom_range(65535, 1), 0, 8'($urandom));
++      4: return job_word($urandom_range(65535, 1), $urandom_range(16383, MAX_GROUPS + 1), 8'($urandom));
++      default: return unknown_word();
++    endcase
++  endfunction
++
++  // Random shapes, tile counts, overlap and back-pressure, and illegal packets with the CONFIGs and
++  // JOBs dropped behind them until a CLEAR
    task automatic run_random();
      longint end_cycle;
      int tiles;
 +    bit [63:0] illegal;
 +    int behind;
++    int illegals;
++    int dropped;
++    int clears;
      tiles = TILE_COUNT;
+-    end_cycle = cycle + 4500;
++    illegals = illegals_taken;
++    dropped = jobs_dropped + configs_dropped;
++    clears = clears_with_error;
 +    behind = 0;
-     end_cycle = cycle + 4500;
++    end_cycle = cycle + 6000;
      while (cycle < end_cycle) begin
        int choice;
-@@ -959,7 +1024,9 @@
-       end else if (choice < 14) begin
-         send_clear();
+       choice = $urandom_range(99, 0);
+@@ -956,10 +1048,13 @@
+         send_config(tiles);
+       end else if (choice < 13) begin
+         send_nop();
+-      end else if (choice < 14) begin
+-        send_clear();
        end else if (choice < 15) begin
 -        push_command(unknown_word());
-+        illegal = unknown_word();
++        send_clear();
++      end else if (choice < 45) begin
++        illegal = illegal_word();
 +        push_command(illegal);
-+        behind = int'(illegal[5:4]) + 1;
++        if (behind == 0)
++          behind = $urandom_range(4, 1);
        end else begin
          int groups;
          int blocks;
-@@ -981,6 +1048,14 @@
+@@ -981,6 +1076,15 @@
            inject_nan(job);
          submit(job);
        end
-+      // A CLEAR follows each illegal packet after 0 to 3 others, so that most jobs still run
++      // A CLEAR follows each illegal packet after 0 to 3 other packets, so that most jobs still run. An
++      // illegal packet drawn before the CLEAR is due leaves it where it is.
 +      if (behind > 0) begin
 +        behind--;
 +        if (behind == 0) begin
@@ -216,7 +264,23 @@
        if ($urandom_range(7, 0) == 0) begin
          int t;
          t = $urandom_range(TILE_COUNT - 1, 0);
-@@ -1236,13 +1311,16 @@
+@@ -1001,6 +1105,15 @@
+       if ($urandom_range(3, 0) == 0)
+         wait_cycles($urandom_range(200, 1));
+     end
++    wait_idle();
++
++    illegals = illegals_taken - illegals;
++    dropped = jobs_dropped + configs_dropped - dropped;
++    clears = clears_with_error - clears;
++    $display("random: %0d illegal packets, %0d JOBs and CONFIGs dropped behind them, %0d CLEARs with cmd_error high",
++             illegals, dropped, clears);
++    if (illegals == 0 || dropped == 0 || clears == 0)
++      fail("random: no illegal packet, no dropped JOB or CONFIG, or no CLEAR with cmd_error high was drawn");
+   endtask
+ 
+   // Patterns of 4 products for one output, used by the rounding job
+@@ -1236,13 +1349,16 @@
      illegal[10] = job_word(0, 0, 8'h00);
      illegal[11] = config_word(0);
      illegal[11][63:60] = 4'd9;
@@ -234,7 +298,7 @@
        submit(random_job(2, 5));
        push_command(illegal[(i + 1) % 12]);
        wait_idle();
-@@ -1295,8 +1373,9 @@
+@@ -1295,8 +1411,9 @@
      submit(random_job(3, 11));
      wait_idle();
  
@@ -246,7 +310,7 @@
      push_command(unknown_word());
      submit(random_job(6, 20));
      send_config(5);
-@@ -1304,9 +1383,23 @@
+@@ -1304,9 +1421,23 @@
      submit(random_job(5, 9));
      wait_idle();
  
@@ -271,7 +335,7 @@
      send_config(TILE_COUNT);
      submit(random_job(6, 20));
      submit(random_job(2, 5));
-@@ -1320,68 +1413,108 @@
+@@ -1320,68 +1451,108 @@
               clears_taken, clears_with_error, clears_without_error, clears_behind_config, clears_behind_job);
      $display("clear: %0d with a job in flight, %0d right behind an illegal packet, %0d illegal packets right behind a CLEAR",
               clears_in_flight, clears_after_illegal, illegals_after_clear);
@@ -415,7 +479,7 @@
    // Reset at the minimum length from states in mid-traffic, then an access on every stream at once
    task automatic run_reset();
      for (int scenario = 0; scenario < 8; scenario++) begin
-@@ -1400,6 +1533,8 @@
+@@ -1400,6 +1571,8 @@
          2: begin
            push_command(config_word(0));
            submit(random_job(6, 10));
@@ -424,7 +488,7 @@
            wait_cycles($urandom_range(80, 10));
          end
          3: begin
-@@ -1453,11 +1588,13 @@
+@@ -1453,11 +1626,13 @@
    // A CLEAR offered in the first cycle with rst_n low, to an empty register, is taken at the first
    // low edge and may be lost. The run compares a reset that takes it with one that is offered
    // nothing in its first two cycles. The flag set before either reset must be low from the third
@@ -439,7 +503,7 @@
      job_record job;
      job_record other;
      longint base[2];
-@@ -1473,9 +1610,11 @@
+@@ -1473,9 +1648,11 @@
        if (variant == 0) begin
          first[0] = random_job(5, 7);
          second[0] = random_job(3, 4);
@@ -451,7 +515,7 @@
        end
        reset_offer_set = 1;
        reset_offer_valid = variant == 1;
-@@ -1483,14 +1622,17 @@
+@@ -1483,14 +1660,17 @@
        reset_offer_edge = 0;
        begin_reset(RESET_CYCLES);
        base[variant] = cycle;
@@ -470,7 +534,7 @@
      end
      if (reset_offer_edge == 0)
        fail("reset: the CLEAR offered in the first cycle with rst_n low was not taken");
-@@ -1535,6 +1677,154 @@
+@@ -1535,6 +1715,154 @@
        fail("reset: the CLEAR offered in the first cycle after reset was not taken at the end of the second");
    endtask
  
@@ -625,19 +689,21 @@
    // One block in two segments and nothing else in flight: last landing to last FP32 beat
    task automatic measure_fixup(int groups);
      job_record job;
-@@ -1714,6 +2004,11 @@
+@@ -1714,6 +2042,13 @@
      clears_after_reset = 0;
      clears_after_illegal = 0;
      illegals_after_clear = 0;
++    illegals_taken = 0;
 +    jobs_dropped = 0;
 +    configs_dropped = 0;
 +    drops_in_flight = 0;
 +    clears_after_drop = 0;
++    jobs_compared = 0;
 +    first_high_edge = -1;
      for (int t = 0; t < TILE_COUNT; t++)
        streams[t] = new();
  
-@@ -1740,6 +2035,7 @@
+@@ -1740,6 +2075,7 @@
        "out_of_order": run_out_of_order();
        "skip_tiles": run_skip_tiles();
        "contention": run_contention();
@@ -645,7 +711,7 @@
        default: stop_run($sformatf("unknown test %s", test));
      endcase
      // The bench may have no more than twelve runs, so +contention adds this case to another run
-@@ -1747,6 +2043,10 @@
+@@ -1747,6 +2083,10 @@
        wait_idle();
        run_contention();
      end
@@ -656,12 +722,15 @@
      finish_run();
    end
  
-@@ -1764,6 +2064,8 @@
+@@ -1764,6 +2104,11 @@
      if (clears_taken > 0)
        $display("clear: %0d CLEARs taken, %0d with cmd_error high, %0d with a job in flight, %0d right after reset",
                 clears_taken, clears_with_error, clears_in_flight, clears_after_reset);
 +    if (jobs_dropped + configs_dropped > 0)
 +      report_drops();
++    $display("jobs with every result beat compared: %0d", jobs_compared);
++    if (jobs_compared == 0)
++      fail("no job's results were compared, so the run checked nothing");
      $display("FIGURE cycles %0d", cycle);
      if (error_count == 0)
        $display("BENCH PASS");
