@@ -2833,8 +2833,10 @@ behind them dropped until a CLEAR), and replaces these sixteen-tile figures.
      - 51 cycles steady, 55 for a first partial
      - section Rates of the bench's runs
    * - small shapes
-     - opened with CONFIG 16
-     - opened with CONFIG 12
+     - at A = 16, the reset value, with CONFIG 16 after the shapes at
+       smaller A
+     - at A = 12, the reset value, with CONFIG 12 after the shapes at
+       smaller A
    * - wide special job
      - B = 2,200, G = 3 (tiles 14 and 15 share block 2,062)
      - B = 2,300, G = 3 (tiles 10 and 11 share block 2,108)

@@ -22,6 +22,32 @@ boucle_mme,setup_slack_ns,0.00605
 boucle_mme,synth_cells,26749
 boucle_mme,timed_endpoints,52889
 boucle_mme,wire_length_um,655948
+boucle_mme_12,bench_back_to_back_macs_per_cycle,378.943
+boucle_mme_12,bench_back_to_back_predicted_macs_per_cycle,381.763
+boucle_mme_12,bench_back_to_back_stall_predicted_macs_per_cycle,378.943
+boucle_mme_12,bench_contention_stall_cycles,35
+boucle_mme_12,bench_cycles,19607
+boucle_mme_12,bench_fixup_g2_cycles,17
+boucle_mme_12,bench_fixup_g5_cycles,17
+boucle_mme_12,bench_fixup_g64_cycles,17
+boucle_mme_12,bench_k128_macs_per_cycle,374.386
+boucle_mme_12,bench_k128_predicted_macs_per_cycle,379.552
+boucle_mme_12,bench_k128_stall_predicted_macs_per_cycle,374.386
+boucle_mme_12,bench_macs_per_cycle,384
+boucle_mme_12,bench_workload_64_macs_per_cycle,383.909
+boucle_mme_12,bench_workload_64_predicted_macs_per_cycle,383.909
+boucle_mme_12,cell_area_um2,6015.75
+boucle_mme_12,core_area_um2,128345
+boucle_mme_12,die_area_um2,129897
+boucle_mme_12,excepted_endpoints,0
+boucle_mme_12,exceptions,1
+boucle_mme_12,hold_slack_ns,0.013073
+boucle_mme_12,period_ns,0.893
+boucle_mme_12,power_mw,180.844
+boucle_mme_12,setup_slack_ns,0.024236
+boucle_mme_12,synth_cells,23773
+boucle_mme_12,timed_endpoints,50361
+boucle_mme_12,wire_length_um,504049
 boucle_mme_1250,bench_back_to_back_macs_per_cycle,508.031
 boucle_mme_1250,bench_back_to_back_predicted_macs_per_cycle,508.031
 boucle_mme_1250,bench_contention_stall_cycles,51
