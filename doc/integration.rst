@@ -1326,6 +1326,251 @@ mean, and for 50 ps either side of either mean, the offsets and what the
 fabric must add are therefore those of section Release 1.3, subsection
 Clock and fabric clock offset, within the same 0.12 ps.
 
+Release 1.5
+-----------
+
+Release 1.5 is the engine with twelve tiles in a 4 x 3 array,
+``boucle_mme_12``, for parts that need a smaller engine. It has release
+1.4's function and rules at every port, release 1.3's tile as that was
+released, and the constraints, budgets, layers and pin sides of the
+sixteen-tile engine at 893 ps. Its cell, LEF macro and Liberty cell are
+named ``boucle_mme_12``, so that a chip can carry it beside ``boucle_mme``.
+The levels are release 1.3's tile, ``mme_tile_spares``, and the top,
+``boucle_mme_12``. ``make views-1.5`` builds their views into
+``build/views_1.5/mme_tile`` and ``build/views_1.5/boucle_mme_12``, the
+tile's from the same layout as release 1.3's, and the top's files are named
+``boucle_mme_12.gds``, ``boucle_mme_12_ss.lib`` and so on. The top's sign-off
+configuration is ``signoff/boucle_mme_12.toml``. The Boucle-MME
+specification, section Release 1.5: the twelve-tile derivative, gives its
+rates, floorplan and clock tree, and the Boucle-MME interface, section
+Release 1.5: the twelve-tile engine, its ports.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 357.696 x 363.150 um (129,897 um2), one tile row and channel
+(86.4 um) shorter than the sixteen-tile engine's, with the same width, ring,
+strip, SRAMs and bumps. Pin places are in um from the south-west corner, in
+the layout of the release run and in the top's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 10 12 36
+
+   * - ports
+     - edge
+     - layer
+     - pins
+     - place
+   * - ``op_*`` of tiles 0, 4, 8 (column 0)
+     - west
+     - M4
+     - 390
+     - at the tile's row
+   * - ``op_*`` of tiles 1, 5, 9 (column 1)
+     - west
+     - M6
+     - 390
+     - at the tile's row, crossing the column 0 tile
+   * - ``op_*`` of tiles 2, 6, 10 (column 2)
+     - east
+     - M6
+     - 390
+     - at the tile's row, crossing the column 3 tile
+   * - ``op_*`` of tiles 3, 7, 11 (column 3)
+     - east
+     - M4
+     - 390
+     - at the tile's row
+   * - command, result, status, reset, scan
+     - south
+     - M5
+     - 247
+     - as in the sixteen-tile engine (section Pins)
+   * - ``clk``
+     - south
+     - M5
+     - 1
+     - at the south-west corner, as in the sixteen-tile engine
+
+The tiles' rows stand at y = 103.968, 190.368 and 276.768 um, as the
+sixteen-tile engine's first three, so each operand pin of tiles 0 to 11 is
+at the same place as in that engine. The south edge is the same, pin for
+pin. Only ``op_*`` of tiles 12 to 15 and the north ring are gone.
+
+Commands and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A CONFIG takes A from 1 to 12, and reset sets 12. A CONFIG with A of 13 or
+more is illegal: it sets ``cmd_error``, and every JOB and CONFIG after it is
+dropped until a CLEAR, as in release 1.4 (interface, section Packets after
+an error). A fabric that drives both engines must therefore send CONFIG 16
+to neither or to the sixteen-tile one alone. The engine sustains 384 MACs a
+cycle (32 a tile) on jobs that give every tile whole blocks, such as B = 48
+at any G. Other jobs lose a little where a tile's share ends a few k-groups
+into a block: the requirements' job of B = 64 and G = 512 gives 383.909
+(specification, section Rates of the bench's runs).
+
+Scan chains
+~~~~~~~~~~~
+
+There are ten chains, as in the sixteen-tile engine. Chains 0 to 7 run up
+the columns: chain 2c + b enters tile c at ``scan_in[2c + b]`` and leaves
+tile c + 8 at ``scan_out[2c + b]``, through tiles c, c + 4 and c + 8, with
+7,461 flops for b = 0 and 7,458 for b = 1. Chains 8 and 9 are the strip's,
+with 4,527 and 4,446 flops. Each chain shifts 256 bits through (own check
+``scan_flush`` on release 1.5).
+
+Clock and fabric clock offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree keeps the sixteen-tile tree's trunk and H-tree geometry with
+its root on the middle row. Every leaf is 571.2 um of route from the pin,
+one tile pitch less than in the sixteen-tile engine, so the clock arrives
+earlier: the mean arrival at the top's registers is 372.11 ps at SS and
+232.84 ps at FF in the views' comparison, against 392.54 and 243.46 ps in
+release 1.4. A chip that carries both engines must balance its clock spine
+to each engine's own arrival.
+
+The fabric clock offsets of release 1.5 are computed from its own views
+(own check ``fabric_offsets`` with no floor, report
+``build/own_checks_boucle_mme_12/fabric_offsets.rpt``). Each is the
+stream's worst hold slack at FF with d = 0 and h = 0 (section Fabric clock
+offset), inputs early and outputs late, counted from release 1.5's own mean
+arrival. No earlier release's floor applies, and each must be at least 0 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 28 22 22
+
+   * - stream
+     - side
+     - release 1.5, layout / view
+     - worst port
+     - release 1.4, layout
+   * - operand
+     - early
+     - 33.28 / 33.28 ps
+     - ``op_data[1364]``
+     - 26.25 ps
+   * - operand
+     - late
+     - 119.23 / 119.09 ps
+     - ``op_ready[8]``
+     - 127.00 ps
+   * - command
+     - early
+     - 62.43 / 62.43 ps
+     - ``cmd_data[27]``
+     - 66.36 ps
+   * - command
+     - late
+     - 134.12 / 133.98 ps
+     - ``cmd_ready``
+     - 132.03 ps
+   * - result
+     - early
+     - 49.22 / 49.22 ps
+     - ``res_ready``
+     - 55.95 ps
+   * - result
+     - late
+     - 53.66 / 53.63 ps
+     - ``res_data[126]``
+     - 55.26 ps
+   * - other
+     - early
+     - 64.35 / 64.35 ps
+     - ``rst_n``
+     - 57.95 ps
+   * - other
+     - late
+     - 85.19 / 85.01 ps
+     - ``cmd_error``
+     - 84.60 ps
+
+The derivative's layout repairs hold against release 1.1's published floors
+as releases 1.3 and 1.4 do, so every stream clears those floors when counted
+from its own mean. Counted from release 1.1's mean (258.52 ps at FF), which
+is 25.7 ps later, the result stream's late offset would read 27.98 ps
+against release 1.1's 28.1 ps. The offsets of the table hold only from
+release 1.5's own mean.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The bumps stand on the sixteen-tile engine's grid, which the SRAMs anchor,
+over the smaller die: 42 VDD bumps in 6 columns (x = 53.848 to 303.848 um)
+and 7 rows (y = 18.104 to 318.104 um), and 42 VSS bumps in the same columns
+and 7 rows from y = 43.104 to 343.104 um, 16 um pads at a 50 um pitch. The
+IR check feeds VDD at 231 points and VSS at 210, three along each strap
+under a pad (``build/boucle_mme_12/bumps.csv``,
+``signoff/boucle_mme_12.sources.toml``). The top's LEF has one supply port a
+bump, as in the sixteen-tile engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 30 24
+
+   * - figure
+     - limit
+     - measured
+     - run
+   * - power at TT in the workload, tiles and SRAMs included
+     - 
+     - 180.8 mW (SRAMs 8 mW each, estimate)
+     - ``boucle_mme_12_signoff_2``
+   * - static IR drop in the top
+     - 2.5%
+     - 1.75% (12.3 mV, estimate)
+     - ``boucle_mme_12_signoff_2``
+   * - static IR drop in a tile (release 1.3's)
+     - 0.5%
+     - 0.242%
+     - ``release_1_4``
+   * - static IR drop of both levels
+     - 3%
+     - about 2.0%, the sum of the two rows above
+     - from the rows above
+
+The worst VSS drop, 12.3 mV, is at tile 4 at (48.48, 227.628) um, the same
+point and figure as in the sixteen-tile engine (``release_1_4``), because
+each tile draws from the bumps over and beside it and tile 4 stands where it
+did. The worst VDD drop is 11.9 mV at tile 3, against 12.1 mV at tile 15 in
+the sixteen-tile engine.
+
+What differs from the sixteen-tile engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - ``boucle_mme`` (release 1.4)
+     - ``boucle_mme_12`` (release 1.5)
+   * - tiles, throughput
+     - 16, 512 MACs a cycle
+     - 12, 384 MACs a cycle
+   * - die
+     - 357.696 x 449.550 um
+     - 357.696 x 363.150 um
+   * - ``op_data``, ``op_valid``, ``op_ready``
+     - 2,048, 16, 16 bits
+     - 1,536, 12, 12 bits
+   * - CONFIG range, reset value
+     - 1 to 16, 16
+     - 1 to 12, 12
+   * - column chains
+     - four tiles each
+     - three tiles each
+   * - mean clock arrival at SS / FF
+     - 392.54 / 243.46 ps
+     - 372.11 / 232.84 ps
+   * - cell name
+     - ``boucle_mme``
+     - ``boucle_mme_12``
+
 Estimates from the SRAM model
 -----------------------------
 
