@@ -39,8 +39,11 @@ routed databases (the top's from the ECO's layout) and writes them to
 builds them after the sign-off runs. ``make views`` and ``make signoff-1.0``
 write release 1.0's to ``build/views_1.0``, ``make views-1.2`` the grade's
 to ``build/views_1.2`` (section Release 1.2), ``make views-1.3`` release
-1.3's to ``build/views_1.3`` (section Release 1.3), and ``make views-1.4``
-release 1.4's to ``build/views_1.4`` (section Release 1.4). Each folder holds
+1.3's to ``build/views_1.3`` (section Release 1.3), ``make views-1.4``
+release 1.4's to ``build/views_1.4`` (section Release 1.4), and ``make
+views-1.5`` the twelve-tile engine's to ``build/views_1.5``, with the top's
+files named ``boucle_mme_12`` in place of ``LEVEL`` (section Release 1.5).
+Each folder holds
 a ``MANIFEST.tsv`` with the checksum and source of every file and the commit
 that built it. The tile's views in ``build/mme_tile/views``, which the top's
 flow reads, come from the same script and are identical in content.
