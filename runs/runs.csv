@@ -100,3 +100,5 @@ boucle_mme_12_place_1,boucle_mme_12,placement,43.1,0.0,39.0,,,5391.1,29915,d9d27
 boucle_mme_12_cts_1,boucle_mme_12,clock tree,6.1,0.0,8.0,,,5947.0,35219,d9d2793
 boucle_mme_12_grt_1,boucle_mme_12,global route,0.6,0.0,12.9,17,,6193.2,37861,d9d2793
 boucle_mme_12_layout_1,boucle_mme_12,final (flow timing),23.1,0.0,13.8,0,0,6015.8,35644,d9d2793
+boucle_mme_12_signoff_1,boucle_mme_12,sign-off without the function checks (PARTIAL),24.2,0.0,13.1,,0,6015.8,35644,d9d2793
+boucle_mme_12_signoff_2,boucle_mme_12,record sign-off (PASS),24.2,0.0,13.1,,0,6015.8,35644,5237f21
