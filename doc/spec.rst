@@ -2754,9 +2754,9 @@ and FF, as in release 1.1.
 Insertion is below release 1.4's, as expected, because every leaf's route is
 shorter by one tile pitch of the double-width trunk and H wires. At FF the
 layout gives 268.8 ps of insertion and 27.2 ps of skew. The flow's own timing
-on the same extraction reads 35.9 ps of skew at SS, because, like the
-sign-off's figures at the top, it counts only the top's own registers
-(section Clocking).
+on the same extraction reads 35.9 ps of skew at SS, because it takes one
+arrival for all the flops of a tile, the tile pin's plus the tile view's
+clock tree path, where flat timing times every flop inside the tiles.
 
 Power grid, IR drop and power
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2769,26 +2769,32 @@ stood.
 
 Twelve tiles at release 1.3's 12.28 mW draw 147.4 mW at TT in the workload.
 The sixteen-tile top drew 231.3 mW with its tiles (``release_1_4``), which
-leaves 34.8 mW for the strip and its SRAMs, so the derivative should draw
-about 182 mW, a little less as the strip's logic shrinks. The top's static
-drop of 1.75% (an estimate, SRAMs at 8 mW) comes mostly from the region of
-the SRAMs and the fixup unit between them, which keeps its bumps, while four
-fewer tiles draw on the meshes. We therefore expected a lower drop, and the
-first layout's analysis shows it on both rails.
+leaves 34.8 mW for the strip and its SRAMs, so we expected the derivative to
+draw about 182 mW, a little less as the strip's logic shrinks. The sign-off
+measured 180.8 mW.
+
+We expected a lower static drop than the sixteen-tile top's 1.75%, because
+four fewer tiles draw on the meshes. The sign-off shows none: the worst VSS
+drop is 12.3 mV (1.75%) at tile 4, the same point and figure as in release
+1.4, and the worst VDD drop 11.9 mV (1.70%) at tile 3, against 12.1 mV at
+tile 15 there. Each tile draws from the bumps over and beside it, and tile 4
+stands where it did with its bumps, so the loss of the north row changes
+little at the others. The layout flow's own analysis reads lower in both
+engines (1.38% on VSS here, 1.41% in release 1.4).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - at TT, workload
-     - release 1.4
-     - release 1.5
+     - release 1.4 (``release_1_4``)
+     - release 1.5 (``boucle_mme_12_signoff_2``)
    * - power of the top with its tiles
      - 231.3 mW
-     - to be measured at sign-off
-   * - static IR drop at the top (SRAMs at 8 mW)
-     - 1.75% (estimate)
-     - 1.20% VDD, 1.38% VSS (estimate, ``boucle_mme_12_layout_1``, flow)
+     - 180.8 mW
+   * - static IR drop at the top (SRAMs at 8 mW, estimate)
+     - 1.75%
+     - 1.70% VDD, 1.75% VSS
 
 Scan
 ~~~~
