@@ -4,9 +4,66 @@ Boucle-MME releases
 Release 1.0 is the engine as first signed off. Release 1.1 adds the CLEAR
 command as an ECO on release 1.0's routed top, release 1.2 is a 1.25 GHz
 speed grade of release 1.1, and release 1.3 is release 1.1 laid out again
-with spare cells. Release 1.4 is a metal-only fix on release 1.3. Every release builds from the one checkout, and each change has
-left the earlier releases' final DEFs byte for byte as released. The
-README gives the current release's targets against its measured results.
+with spare cells. Release 1.4 is a metal-only fix on release 1.3, and release
+1.5 a twelve-tile derivative with release 1.4's function on release 1.3's
+tile. Every release builds from the one checkout, and each change has left
+the earlier releases' final DEFs byte for byte as released. The README gives
+the current releases' targets against their measured results.
+
+Release 1.5: the twelve-tile derivative
+---------------------------------------
+
+Release 1.5 is the engine with twelve tiles in a 4 x 3 array,
+``boucle_mme_12``, for the accelerator's lower-cost parts (the Boucle-MME
+specification, section Release 1.5). A hand-written top module instantiates
+release 1.4's engine with ``NUM_TILES`` = 12, and the tile is release 1.3's
+as released. Every target holds at 893 ps except the two that follow from
+the tile count, 384 MACs a cycle and the outline of 357.696 x 363.150 um. The
+review of its plan is rows 62 to 65 of ``doc/design_review.rst``, the faults
+in the plan's figures that the specification found rows 66 to 71, and the
+review of the specification's section rows 72 to 76.
+
+.. image:: images/boucle_mme_12_routed.png
+   :width: 420
+
+The picture is the routed top of layout 1 (``make derivative-picture``).
+
+How it is made
+~~~~~~~~~~~~~~
+
+``make derivative-copy`` copies release 1.4's patched copy to
+``build/derivative`` and adds ``derivative/rtl/boucle_mme_12.sv`` and the
+bench patch of ``derivative/tb``, applied after release 1.4's. The top's own
+scripts lay it out in ``build/boucle_mme_12`` (``make top12-STAGE``): the
+floorplan, pins, grid, clock tree, spare insertion and floorplan check count
+the tile instances of the netlist and take three rows from them, so one set
+of scripts lays out both engines. After that change every earlier top was
+rebuilt from synthesis and gave release 1.4's final DEFs byte for byte
+(``runs/release_1_5_rebuild.rst``). The clock tree keeps the H-tree's
+geometry with its root on the middle row's leaf line, so every leaf has
+571.2 um of route, one tile pitch less than at sixteen tiles. The derivative
+needed no RTL change; its bench at twelve tiles first failed on a simulator
+fault in the bench's own code and then on the sixteen-tile figures, which
+the specification derives again (``runs/bench_12.rst``).
+
+Figures
+~~~~~~~
+
+The first layout (``runs/boucle_mme_12_layout.rst``) went to sign-off as it
+stood. Its record sign-off ``boucle_mme_12_signoff_2``
+(``runs/boucle_mme_12_signoff.rst``) reads SIGNOFF PASS with 30 checks
+passed: setup +24.2 ps at SS, hold +13.1 ps at FF, 180.8 mW, static IR drop
+1.75% (estimate), 384 MACs a cycle at B = 48 and 383.909 at B = 64 against
+the specification's prediction of 383.909, die 129,897 um2, DRC 0,
+equivalence of the layout's netlist with the derivative's RTL, mutants 100%
+and 90% in control, coverage 100%. Every own check passed on the layout
+(flat timing setup +24.2 ps at SS and hold +7.2 ps at FF, insertion 428.8 ps
+and skew 46.2 ps across the hierarchy, the Vt mix, the floorplan, scan
+flush through all ten chains, the reset check with 40 controls, the spare
+check and the fabric offsets from its own views), and its views were built
+(``make views-1.5``).
+
+Its release run, one ``make signoff`` from a clean clone, is open.
 
 Release 1.4: command handling after an error
 --------------------------------------------
