@@ -112,4 +112,12 @@ hold path at FF is inside column 3's collector (``partial_slot[5]`` to
 .. image:: ../doc/images/boucle_mme_12_routed.png
    :width: 420
 
+The flow's floorplan check (``flow/boucle_mme/check_floorplan.py`` with
+``--tiles 12``, as ``make top12-check`` runs it on the placed DEF) passes on
+the final DEF too, with every line as at placement: pin sides, layers,
+keep-outs (channel and ring contents), SRAM orientation and bumps. Given a
+tile count that the DEF does not hold, it fails: ``--tiles 16`` on this DEF
+gives "FAIL tiles: 12 tiles placed, 16 in the netlist", and ``--tiles 12`` on
+release 1.4's final DEF "FAIL tiles: 16 tiles placed, 12 in the netlist".
+
 This layout went to sign-off as it stands (``runs/boucle_mme_12_signoff.rst``).
