@@ -100,7 +100,7 @@ ci: model-test tile-ci tile-abstract top-ci check-early check-function check-gra
 # top. A failed sign-off run or check does not stop the others, and the target
 # fails unless both levels read SIGNOFF PASS, every own check passes and both
 # levels' views are built.
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS := build/own_checks
 
 # With nothing open in signoff/pending the command runs with its release bars.
@@ -111,8 +111,18 @@ SIGNOFF_RELEASE := $(if $(filter 0,$(SIGNOFF_OPEN)),--release)
 
 .PHONY: signoff signoff-1.0 signoff-record views-1.1
 
+# At most SIGNOFF_SLOTS top sign-offs run at once across the chains: each
+# takes the first free lock file, or waits for one. A top's sign-off peaks
+# near 14 GB, and with three side by side the machine's 47 GB ran out and a
+# sign-off was killed. The tiles' sign-offs are small and take no slot.
+SIGNOFF_SLOTS ?= 2
+signoff_slot = until for slot in $$(seq $(SIGNOFF_SLOTS)); do \
+  flock -n -E 200 $(SIGNOFF_LOGS)/signoff_slot_$$slot.lock $(1); status=$$?; [ $$status -ne 200 ] && break; done; \
+  [ $$status -ne 200 ]; do sleep 20; done
+
+signoff_command = $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS)
 signoff_level = mkdir -p $(SIGNOFF_LOGS) && rm -f $(SIGNOFF_LOGS)/signoff_$(1).log && \
-  { $(SIGNOFF) run signoff/$(1).toml $(SIGNOFF_RELEASE) -j $(SIGNOFF_JOBS) 2>&1 \
+  { $(if $(filter boucle_mme%,$(1)),$(call signoff_slot,$(call signoff_command,$(1))),$(call signoff_command,$(1))) 2>&1 \
   | tee $(SIGNOFF_LOGS)/signoff_$(1).log; true; }
 
 # Verdicts: the sign-off configurations, the own checks' folders and the views'
@@ -246,7 +256,8 @@ endef
 
 # Three chains side by side: releases 1.1 and 1.2 in one, 1.3 and 1.4 in
 # another and 1.5 in the third, each with the layout tools at their pinned
-# thread counts and the sign-off at SIGNOFF_JOBS. The patched copies come
+# thread counts and the sign-off at SIGNOFF_JOBS, two top sign-offs at a time
+# (SIGNOFF_SLOTS). The patched copies come
 # first, since the chains read them. Releases 1.3, 1.4 and 1.5 share release
 # 1.3's tile, whose sign-off the tops' levels check reads, so its chain builds
 # and signs off that tile before the other two part. Each chain's output goes

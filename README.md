@@ -202,7 +202,7 @@ Release 1.1, and every later release where the item is not specific to it:
 | target | what it does |
 |---|---|
 | `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile, the lock, design, bench and coverage checks on release 1.0's top, the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`), the lock, design, bench, mutant and coverage checks of release 1.4 on its own patched copy (`make metal-copy`), and the lock, design and bench checks of release 1.5 on its copy (`make derivative-copy`). For release 1.5 (`make check-derivative`) it routes release 1.3's tile to its views, places the twelve-tile top with its floorplan and constraint checks and runs the early sign-off on it. For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 16 minutes 50 seconds in a clean clone with an empty HOME at 2af4e11, beside the end of a top sign-off and the start of a release run (20 minutes 0 seconds at c17c085 before release 1.5's checks, beside two top sign-offs). |
-| `make signoff` | Builds and signs off every product that the repository holds, in three chains side by side: release 1.1 then the grade; release 1.3's tile with its sign-off, then release 1.3 and release 1.4 in one chain beside release 1.5 in another, each as below, with the layout tools at 8 threads and the sign-off at 5 jobs in each chain (each chain's output in `build/own_checks/chain_*.log`). It ends with the verdict of every sign-off, own check and set of views. |
+| `make signoff` | Builds and signs off every product that the repository holds, in three chains side by side: release 1.1 then the grade; release 1.3's tile with its sign-off, then release 1.3 and release 1.4 in one chain beside release 1.5 in another, each as below, with the layout tools at 8 threads and the sign-off at 7 jobs, at most two top sign-offs at a time (`SIGNOFF_SLOTS`; each chain's output in `build/own_checks/chain_*.log`). It ends with the verdict of every sign-off, own check and set of views. |
 | `make signoff-1.5` | Release 1.5 alone: release 1.3's tile to GDS with its sign-off (which the derivative's levels check reads), then `make top12-gds` (the copy `build/derivative` with the twelve-tile top and its bench patch, synthesis, the top's own layout scripts on `build/boucle_mme_12`, the GDS with release 1.3's tile GDS), the sign-off of `signoff/boucle_mme_12.toml`, its views with `make views-1.5` into `build/views_1.5/`, and every own check with the spare check (13 channel groups) and the fabric offsets without a floor into `build/own_checks_boucle_mme_12`. `make top12-STAGE` runs one stage of the derivative's layout. |
 | `make signoff-1.1` | Release 1.1 alone. It rebuilds both levels of release 1.0 from the checkout to GDS, applies the ECO to the top (`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS), runs the whole sign-off at the tile and at the ECO's top (`signoff/boucle_mme_eco.toml`, with the release bars while `signoff/pending` is empty), runs the project's own checks on the ECO's layout (flat timing across the hierarchy at SS and FF in both modes, clock insertion and skew, the Vt mix, tile utilization and channel widths, a scan shift simulation through every chain of the routed netlists, and a four-state reset simulation of the patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into `build/views/`, with a manifest for each level). |
 | `make signoff-1.2` | The grade alone. Both levels are built from the checkout to GDS (`make grade-tile-final grade-tile-abstract grade-top-gds`), signed off with the release bars (`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by every own check (into `build/own_checks_boucle_mme_1250`) and given their views (`make views-1.2`, into `build/views_1.2/`). |
