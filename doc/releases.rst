@@ -63,7 +63,18 @@ flush through all ten chains, the reset check with 40 controls, the spare
 check and the fabric offsets from its own views), and its views were built
 (``make views-1.5``).
 
-Its release run, one ``make signoff`` from a clean clone, is open.
+Release 1.5's sign-off is commit 6428b2b. One ``make signoff`` in a clean
+clone of it, with the Makefile's defaults (three chains side by side, the
+layout tools at 8 threads, the sign-off at 7 jobs and at most two top
+sign-offs at a time), built and signed off every product in 197 minutes 46
+seconds (run ``release_1_5``, ``runs/release_1_5.rst``): SIGNOFF PASS with
+the release bars at all eight configurations, every own check passing on
+each product, the five sets of views built, the eight earlier final DEFs
+byte for byte those of ``release_1_4`` and release 1.5's that of layout 1.
+Its figures equal those above; its flat timing, on the sign-off's own
+export, reads setup +30.8 ps at SS and +213.5 ps at FF, hold +23.6 and
++7.2 ps, insertion 426.5 ps and skew 43.8 ps. A first run of the same kind
+ran three top sign-offs at once and ran out of memory, so it was stopped.
 
 Release 1.4: command handling after an error
 --------------------------------------------

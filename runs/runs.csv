@@ -102,3 +102,5 @@ boucle_mme_12_grt_1,boucle_mme_12,global route,0.6,0.0,12.9,17,,6193.2,37861,d9d
 boucle_mme_12_layout_1,boucle_mme_12,final (flow timing),23.1,0.0,13.8,0,0,6015.8,35644,d9d2793
 boucle_mme_12_signoff_1,boucle_mme_12,sign-off without the function checks (PARTIAL),24.2,0.0,13.1,,0,6015.8,35644,d9d2793
 boucle_mme_12_signoff_2,boucle_mme_12,record sign-off (PASS),24.2,0.0,13.1,,0,6015.8,35644,5237f21
+release_1_5_boucle_mme_12,boucle_mme_12,release sign-off (release 1.5),24.2,0.0,13.1,,0,6015.8,35644,6428b2b
+release_1_5_own_checks,boucle_mme_12,own checks (all PASS),30.8,,7.2,,,,,6428b2b

@@ -32,33 +32,33 @@ picture. It differs from release 1.0's only in the ECO's 17 cells.
 
 Release 1.4 is the current sixteen-tile release: release 1.3's routed top
 with the decoder's drop rule wired from four spare cells, on release 1.3's
-tile. Its figures are those of its release run `release_1_4` from a clean
-clone of commit de6e08d (`runs/release_1_4.rst`). Release 1.5 is the
-twelve-tile derivative on the same tile. Its figures are those of its record
-sign-off `boucle_mme_12_signoff_2` (`runs/boucle_mme_12_signoff.rst`) and of
-the own checks on the same layout (`runs/boucle_mme_12_layout.rst`), at
-commit 9dd2f16; its release run from a clean clone is the open item below.
-Earlier releases' figures are in [doc/releases.rst](doc/releases.rst).
+tile. Release 1.5 is the twelve-tile derivative on the same tile. Release
+1.4's figures are those of its release run `release_1_4` from a clean clone
+of commit de6e08d (`runs/release_1_4.rst`), and release 1.5's those of its
+release run `release_1_5` from a clean clone of commit 6428b2b
+(`runs/release_1_5.rst`), which equal its record sign-off
+`boucle_mme_12_signoff_2`. Earlier releases' figures are in
+[doc/releases.rst](doc/releases.rst).
 
 | target | limit | release 1.4, 16 tiles | release 1.5, 12 tiles |
 |---|---|---|---|
-| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps (`release_1_4`) | signed off at 893 ps on release 1.3's signed-off tile (`boucle_mme_12_signoff_2`) |
-| throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 (`release_1_4`) | 384.000 at B = 48, K = 4,096; 383.909 at B = 64 against a prediction of 383.909 (`boucle_mme_12_signoff_2`) |
-| top die area | 161,700 / 130,700 um2 | 160,802 um2 (`release_1_4`) | 129,897 um2, 357.696 x 363.150 um (`boucle_mme_12_signoff_2`) |
+| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps (`release_1_4`) | signed off at 893 ps on release 1.3's signed-off tile (`release_1_5`) |
+| throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 (`release_1_4`) | 384.000 at B = 48, K = 4,096; 383.909 at B = 64 against a prediction of 383.909 (`release_1_5`) |
+| top die area | 161,700 / 130,700 um2 | 160,802 um2 (`release_1_4`) | 129,897 um2, 357.696 x 363.150 um (`release_1_5`) |
 | tile die area, tile setup / hold (sign-off) | 5,600 um2, 0 / 0 | 5,553.2 um2, +39.1 ps at SS / +7.3 ps at FF (`release_1_4`) | the same tile |
-| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF (`release_1_4`) | +24.2 ps at SS / +13.1 ps at FF (`boucle_mme_12_signoff_2`) |
-| shift-mode setup, SS, top | 0 | +4,972 ps (`release_1_4`) | +5,347 ps (`boucle_mme_12_signoff_2`) |
-| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, `release_1_4`) | setup +24.2 / +217.4 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, layout 1) |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps (own check `flat_timing`, `release_1_4`) | 428.8 ps, 46.2 ps (own check `flat_timing`, layout 1) |
+| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF (`release_1_4`) | +24.2 ps at SS / +13.1 ps at FF (`release_1_5`) |
+| shift-mode setup, SS, top | 0 | +4,972 ps (`release_1_4`) | +5,347 ps (`release_1_5`) |
+| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, `release_1_4`) | setup +30.8 / +213.5 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, `release_1_5`) |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps (own check `flat_timing`, `release_1_4`) | 426.5 ps, 43.8 ps (own check `flat_timing`, `release_1_5`) |
 | static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate, `release_1_4`) | 0.242% / 1.75% (estimate, `boucle_mme_12_signoff_2`) |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% (own check `vt_mix`, `release_1_4`) | top SLVT 5.3%, RVT 90.6% (own check `vt_mix`, layout 1) |
-| DRC | none | 0 at both levels (`release_1_4`) | 0 (`boucle_mme_12_signoff_2`) |
-| scan chains | every chain shifts | 256 bits through each chain of both levels (own check `scan_flush`, `release_1_4`) | 256 bits through each of the ten chains (own check `scan_flush`, layout 1) |
-| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass, 4 used (own check `spare_check`, `release_1_4`) | all pass, 60 clusters and 13 channel groups (own check `spare_check`, layout 1) |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% (own check `vt_mix`, `release_1_4`) | top SLVT 5.3%, RVT 90.6% (own check `vt_mix`, `release_1_5`) |
+| DRC | none | 0 at both levels (`release_1_4`) | 0 (`release_1_5`) |
+| scan chains | every chain shifts | 256 bits through each chain of both levels (own check `scan_flush`, `release_1_4`) | 256 bits through each of the ten chains (own check `scan_flush`, `release_1_5`) |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass, 4 used (own check `spare_check`, `release_1_4`) | all pass, 60 clusters and 13 channel groups (own check `spare_check`, `release_1_5`) |
 | metal-only change (release 1.4) | no cell added, removed, resized or moved; base layers, placement, pins, outline, clock tree, M8, M9, V7, V8 unchanged; at most 9 nets rerouted | all held, 9 nets, masks M1 to M5 and V1 to V4 (`release_1_4`, own check `gds_compare`) | not applicable |
-| fabric clock offsets by stream | release 1.1's floor for 16 tiles; published for 12 | all at least 5.5 ps over the floor (own check `fabric_offsets`, `release_1_4`) | published from its own views, operand 33.3 / 119.2 ps early / late, result 49.2 / 53.7 ps (own check `fabric_offsets`, layout 1) |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles (`release_1_4`) | top 180.8 mW with the tiles (`boucle_mme_12_signoff_2`) |
-| bench coverage, mutants | | 100% lines and branches; top 100% and control 85% (`release_1_4`) | 100% lines and branches; 100% and control 90% (`boucle_mme_12_signoff_2`) |
+| fabric clock offsets by stream | release 1.1's floor for 16 tiles; published for 12 | all at least 5.5 ps over the floor (own check `fabric_offsets`, `release_1_4`) | published from its own views, operand 33.3 / 119.2 ps early / late, result 49.2 / 53.7 ps (own check `fabric_offsets`, `release_1_5`) |
+| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles (`release_1_4`) | top 180.8 mW with the tiles (`release_1_5`) |
+| bench coverage, mutants | | 100% lines and branches; top 100% and control 85% (`release_1_4`) | 100% lines and branches; 100% and control 90% (`release_1_5`) |
 
 ## Releases
 
@@ -67,7 +67,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 | release | what | commit | release run |
 |---|---|---|---|
-| 1.5 | the twelve-tile derivative `boucle_mme_12`: release 1.4's function, release 1.3's tile, a 4 x 3 array, 384 MACs a cycle | 9dd2f16 (record sign-off) | open: `make signoff` from a clean clone, `make signoff-1.5` |
+| 1.5 | the twelve-tile derivative `boucle_mme_12`: release 1.4's function, release 1.3's tile, a 4 x 3 array, 384 MACs a cycle | 6428b2b | `release_1_5`, 197 min 46 s for every product, `make signoff-1.5` |
 | 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d | `release_1_4`, 159 min 41 s for every product, `make signoff-1.4` |
 | 1.3 | release 1.1 laid out again at 1.12 GHz with 3,930 spare cells in 204 clusters and 18 channel groups | 2859443 | `release_1_3`, 146 min 29 s, `make signoff-1.3` |
 | 1.2 | the 1.25 GHz grade of release 1.1, both levels laid out again | a241142 | `release_1_2`, 102 min 52 s, `make signoff-1.2` |
@@ -76,10 +76,9 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 Every release run is one `make signoff` in a clean clone of its commit with
 the release bars, and every sign-off in it read SIGNOFF PASS, with every own
-check passing and every set of views built. Releases 1.0 to 1.4 are closed
-and `signoff/pending` is empty. Release 1.5 is signed off in the checkout
-(record sign-off PASS, every own check PASS, views built) and waits for its
-release run. What each release closed is listed in its section of
+check passing and every set of views built. Releases 1.0 to 1.5 are closed
+and `signoff/pending` is empty. Commits after 6428b2b change only documents
+and run records. What each release closed is listed in its section of
 `doc/releases.rst`.
 
 ## Open items
@@ -90,9 +89,9 @@ and the Makefile keeps the release bars only while it is.
 
 Release 1.5:
 
-- Its release run, one `make signoff` from a clean clone with the three
-  chains, has not yet finished; the figures above are the checkout's record
-  sign-off and own checks on the same layout.
+- The first release run ran three top sign-offs side by side and ran out of
+  the machine's 47 GB; `make signoff` now runs at most two at a time, which
+  made the whole run 197 min 46 s (`runs/release_1_5.rst`).
 - Global routing left 17 tracks over on 17 gcell edges, one track each, in
   the strip beside the east SRAM's pins, and the layout went on to detailed
   routing with them, which ended with 0 violations
