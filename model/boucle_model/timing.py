@@ -102,9 +102,10 @@ class _Tile:
 
     def drain(self, acc_ready):
         valid = self.output is not None
-        # word 0 waits for row 3's reservation
+        # word 0 waits for row 3's beat, admitted or held in the skid register
         start = self.read_row == 0 and self.read_column == 0
-        allowed = self.written[self.read_row] and (not start or self.reserved[3])
+        held = self.skid_full and self.needs_row and self.beat == 3
+        allowed = self.written[self.read_row] and (not start or self.reserved[3] or held)
         self.load = allowed and (not valid or acc_ready)
         self.freed = self.read_row if self.load and self.read_column == 3 else None
         self.taken = valid and acc_ready
