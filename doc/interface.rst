@@ -670,11 +670,20 @@ A tile holds its current job and at most one queued job. The queued job's
 preamble may follow the current job's last beat in the next cycle, so a tile
 streams across jobs without a gap once the top has sent it the next job. The
 fabric may offer beats at any time and may pause by lowering ``op_valid``.
+A beat of a job that its tile does not hold yet may wait for other tiles'
+beats of earlier jobs, so the fabric must not hold back another tile's beats
+until such a beat is taken. From release 1.6 a pause in one tile's stream
+holds no other tile's drain, so a tile keeps ``op_ready`` low for its drain
+rows only within the stall bounds of the Boucle-MME specification, section
+Collectors, whatever the other tiles' streams do, given the grants stated
+there. Such a pause can still delay later jobs, because admission waits for
+the job two admissions back.
 
 After admission a tile's ``op_ready`` can first rise 2 cycles after its
 ``job_valid`` (section Job bus), and tile t's ``job_valid`` comes 74 + t
-cycles after the admission. At A = 16 every idle tile is ready within 91
-cycles of the admission.
+cycles after the admission cycle, the last cycle in which the JOB is in the
+command register. At A = 16 every idle tile is ready within 91 cycles of the
+admission.
 
 Example: B = 4, G = 3 and A = 5 give I = 12, q = 2 and m = 2.
 
@@ -794,6 +803,11 @@ partial in the cycle after the last word of the previous one, and the rest
 once the previous one is granted, while its rows leave. Its tiles see this
 only as ``acc_ready``.
 
+Round robin gives the next turn to the first requester after the one served
+last. These orders are part of the interface. The block order at the result
+port depends on them and on when the tiles finish, so testbenches still
+match beats by tag, block and row.
+
 Reset
 -----
 
@@ -846,13 +860,56 @@ Clock latency at the ports
 --------------------------
 
 Port delays of both levels are referenced to the mean clock arrival at the
-registers of the level, not to the clock pin. Integration must clock the
-fabric's registers on every stream within 50 ps of that latency, at each
-corner. The latency planned at the top is 500 ps at the SS corner, and
-200 ps from a tile's own clock pin, where the tile's built tree measured 156
-to 174 ps (run ``mme_tile_cts_3``). The top's figure is not measured yet. It
-replaces the plan once the top's clock tree is built, and flat timing
-reports it.
+registers of the level, not to the clock pin. The mean at the top's
+registers, as the sign-off measures it at each corner, is the published
+latency of each product. A tile's port delays count from the mean arrival
+at its own flops, taken from the tile's clock pin.
+
+.. list-table:: Published clock latency
+   :header-rows: 1
+   :widths: 22 20 16 14 28
+
+   * - product
+     - top's registers, SS / TT / FF
+     - tile's flops, SS
+     - run
+     - fabric clock offsets, Boucle-MME integration
+   * - releases 1.0 and 1.1
+     - 413 / 315 / 263 ps
+     - 145 ps
+     - ``release_1``, ``release_1_1``
+     - section Fabric clock offset
+   * - release 1.2, at 800 ps
+     - 415.6 / 318.3 / 266.2 ps
+     - 146.3 ps
+     - ``release_1_2``
+     - section Release 1.2
+   * - release 1.3
+     - 399.7 / 304.5 / 253.4 ps
+     - 135.5 ps
+     - ``release_1_3``
+     - section Release 1.3, subsection Clock and fabric clock offset
+   * - release 1.4
+     - 399.7 / 304.5 / 253.4 ps
+     - 135.5 ps (``release_1_3``)
+     - ``release_1_4``
+     - section Release 1.4, subsection Fabric clock offsets against
+       release 1.3
+   * - release 1.5, ``boucle_mme_12``
+     - 379.9 / 290.6 / 242.9 ps
+     - 135.5 ps (``release_1_3``)
+     - ``release_1_5``
+     - section Release 1.5, subsection Clock and fabric clock offsets
+
+Integration clocks the fabric's registers at the product's latency. A
+stream's registers may be clocked off it only by the offsets that the
+integration note gives for that stream and product, with the fabric's own
+clock-to-output and hold time counted. The offsets count from the product's
+mean arrival on the layout's own parasitics without derates, which the note
+also gives and which at FF is 4.5 to 10.1 ps earlier than the figure in the
+table. A fabric register clocked at the table's FF figure therefore stands
+that much late against the offsets, so an input gains as much early room
+and an output loses as much late room.
 
 .. list-table::
    :header-rows: 1

@@ -95,10 +95,19 @@ On the first k-group of a block, or of the tile's job, S5 loads the row with
 the sum instead of adding. On the last k-group of a block, or of the job, the
 result goes to a 16-entry drain buffer instead, one row of four words for
 each beat, and the buffer sends the words through an output register on
-``acc_*``, one a cycle in the order 4r + c. If the first beat of a partial's
-last k-group is taken in cycle t, word 0 of the partial is on ``acc_valid``
-in cycle t + 7 at the earliest, and with ``acc_ready`` high word 15 follows
-in cycle t + 22.
+``acc_*``, one a cycle in the order 4r + c. The buffer offers word 0 of a
+partial only once the partial's row-3 beat has been taken at the port. That
+beat is then admitted, or waits in the skid register and is admitted by the
+cycle in which word 0 moves into the output register, so every row is
+written by the time its words are due and the sixteen words follow each
+other without a gap while ``acc_ready`` is high. If the first beat of a
+partial's last k-group is admitted in cycle t and its row-3 beat is taken in
+cycle u, S5 writes drain row 0 at the end of cycle t + 5. Word 0 of the
+partial is then on ``acc_valid`` in cycle v, the later of t + 7 and u + 2,
+or later while the output register still holds a word of the partial
+before, and with ``acc_ready`` high word 15 follows in cycle v + 15. A last
+k-group admitted in four consecutive cycles has u = t + 3, so its word 0 comes
+in cycle t + 7 and word 15 in cycle t + 22.
 
 The drain buffer is admitted row by row, and conservatively. Each beat of a
 last k-group is admitted only when its drain row is free, and the row stays
@@ -106,14 +115,23 @@ reserved from that admission until its fourth word moves into the output
 register. The S5 write cannot stall, while ``acc_ready`` can hold the drain
 for any time, so the row must be known free before the beat enters the
 pipeline. A beat that is held waits in the skid register and ``op_ready``
-falls. With ``acc_ready`` high, row r of a partial whose last k-group starts
-in cycle t frees at the end of cycle t + 9 + 4r, so row 3 of the next partial
-may enter from cycle t + 22 and that partial's last k-group may start from
-t + 19. A tile therefore runs without a stall only while consecutive partial
-ends are at least 19 beats apart with ``acc_ready`` high, that is for
-partials of 5 or more k-groups, or of 4 with a preamble between them. Below
-4 k-groups the 16-entry buffer alone, emptied at one word a cycle, forces
-stalls.
+falls. With ``acc_ready`` high from word 0 on, row r frees at the end of
+cycle v + 2 + 4r, the cycle before its fourth word appears. For a last
+k-group admitted in four consecutive cycles with the output register free, that
+is t + 9 + 4r, so row 3 of the next partial may enter from cycle t + 22 and
+that partial's last k-group may start from t + 19. A tile therefore runs
+without a stall only while consecutive partial ends are at least 19 beats
+apart with ``acc_ready`` high, that is for partials of 5 or more k-groups, or
+of 4 with a preamble between them. Below 4 k-groups the 16-entry buffer
+alone, emptied at one word a cycle, forces stalls.
+
+At the top the collector takes word 0 in the cycle after it appears, or
+later while it serves another tile of its column, and then takes a word in
+every cycle while its grants come in the cycle of its ask (section
+Collectors). With the collector free, row r therefore frees at the end of
+cycle v + 3 + 4r, at either tile count. With the output register free that
+is the later of t + 10 + 4r and u + 5 + 4r, and t + 10 + 4r for a last
+k-group admitted in four consecutive cycles.
 
 The sequencer holds the current job (offset, count, G and parity) and one
 queued job. Every job passes through the queue register, which is the only
@@ -177,10 +195,13 @@ cycles), divides I by A and then q by G (quotient q_b, remainder q_r) by
 radix-2 steps (29 cycles each), then handles one tile a cycle, adding q_b and
 q_r (and one more iteration for t < m) to the running block and offset.
 With the cycle that starts the product and the output register, tile t's
-``job_valid`` comes 74 + t cycles after the admission cycle
-(1 + 14 + 2 x 29 + t + 1), and the last one 89 cycles after it at A = 16.
-The limit is 100 cycles. The splitter works on the next job while the previous
-one runs, and marks the job's split as finished once its last tile is sent.
+``job_valid`` comes 74 + t cycles (1 + 14 + 2 x 29 + t + 1) after the
+admission cycle, the last cycle in which the JOB is in the command register,
+and the last one 89 cycles after it at A = 16. The limit is 100 cycles. The
+splitter works on the next job while the previous one runs. It marks the
+job's split as finished once it has handled tile A - 1, with or without a
+share, so a JOB that waits only for the splitter is admitted at the edge
+that ends cycle a + 74 + A, where a is the previous job's admission cycle.
 
 A tile's j-th partial belongs to block s_t div G + j. Its first partial
 continues a block begun on an earlier tile when the offset is not 0. Its last
@@ -275,14 +296,20 @@ that it asks therefore takes one word in every cycle across partials.
 
 When all four tiles of a column have a partial waiting, the collector takes
 one partial from each row in turn, so a tile's partial waits behind at most
-three others. A partial then takes 16 cycles, one word a cycle, as long as the
-collector is granted in the cycle that it asks, because the pick in the cycle
-of a last word costs no cycle at the hand-over. Word 0 of a partial first
-offered on ``acc_valid`` in cycle v is therefore taken by cycle v + 48. A
-collector that is idle when the word appears picks in that cycle and takes
-the first word in the next, which adds one cycle for a tile that loses that
-pick. Each cycle that a collector waits for a grant holds the next partial's
-words and adds a cycle to every wait behind it.
+three others. A tile offers word 0 only once the partial's row-3 beat has
+been taken at the port, and from then on has each word in its output
+register in the cycle after the one before is taken (section Tile). A
+collector that has taken word 0 is therefore never held by that tile's
+operand stream. A partial then takes 16 cycles, one word a cycle, as long as
+the collector is granted in the cycle that it asks, because the pick in the
+cycle of a last word costs no cycle at the hand-over. Word 0 of a partial
+first offered on ``acc_valid`` in cycle v is therefore taken by cycle
+v + 48. A collector that is idle when the word appears picks in that cycle
+and takes the first word in the next, which adds one cycle for a tile that
+loses that pick. These bounds, and the stalls below, hold whatever the
+streams of the column's other tiles do, as long as every grant comes in the
+cycle of its ask. Each cycle that a collector waits for a grant holds the
+next partial's words and adds a cycle to every wait behind it.
 
 The tile sees the wait at ``op_ready``. Drain row 0 of the waiting partial
 frees at the end of the cycle in which word 3 moves to the output register,
@@ -382,8 +409,9 @@ write, and a read that loses is repeated in a later cycle. Read data is used
 in the second cycle after the read is taken.
 
 A segment lands in the cycle in which its last row enters the request
-register, and the macros write that row at the next edge. The SRAMs are not
-reset, because no word is read before it is written in the same job.
+register, the fourth cycle after its collector's grant, and the macros write
+that row at the next edge. The SRAMs are not reset, because no word is read
+before it is written in the same job.
 
 Semaphores and fixup
 ~~~~~~~~~~~~~~~~~~~~
@@ -871,18 +899,18 @@ to the mean clock arrival at the registers of each level, at each corner. The
 constraints take as reference the register whose arrival is nearest that mean
 at every corner, and use the ideal clock before the tree is built.
 
-The latency is published for integration: about 500 ps at SS at the top
-(planned insertion, to be measured after the clock tree), and about 200 ps
-from a tile's clock pin. The fabric's registers may be clocked off the
-published figure only as far as each stream's hold slack at FF allows, with
-their own clock-to-output and hold time counted, and the integration note
-(section Fabric clock offset) gives those offsets by stream. Release 1.0's
-note asked for 50 ps either side, which the hold slacks at FF (about 21 ps at
-the operand and command inputs and 28 ps at the result outputs) do not give
-without delay on the fabric's side. Flat timing reports the range of clock
-arrival at the strip's flops and at each tile's flops, at SS and FF, from
-which the latency is published (Boucle-MME integration, section
-Clock).
+The latency is published for integration as the mean arrival at the top's
+registers that the sign-off measures at each corner. For releases 1.0 and
+1.1 it is 413 ps at SS, 315 ps at TT and 263 ps at FF, and a tile's flops
+are clocked 145 ps after its clock pin at SS (runs ``release_1`` and
+``release_1_1``). The Boucle-MME interface, section Clock latency at the
+ports, gives the figures of every product. The fabric's registers may be
+clocked off the published figure only as far as each stream's hold slack at
+FF allows, with their own clock-to-output and hold time counted, and the
+Boucle-MME integration note gives those offsets by stream for each product
+(section Fabric clock offset for releases 1.0 and 1.1). Flat timing also
+reports the range of clock arrival at the strip's flops and at each tile's
+flops, at SS and FF.
 
 Budgets
 -------
@@ -2467,11 +2495,11 @@ blocks 16, 32 and 48, right after a whole block. Section Tile gives the drain
 rule with ``acc_ready`` high from the first word. A tile's next partial
 meets an idle collector, though, because the collector leaves out the row
 that has just sent when it picks at a last word, and picks that row only in
-the cycle in which its word 0 appears. If the first beat of a partial's last
-k-group is admitted in cycle t, its word 0 is offered in cycle t + 7 and
-taken in cycle t + 8, and row r of the drain buffer frees at the end of cycle
-t + 10 + 4r. The next partial's row-r beat can be admitted from cycle
-t + 11 + 4r.
+the cycle in which its word 0 appears. The whole block's last k-group is
+admitted in four consecutive cycles, from cycle t, so its word 0 is offered
+in cycle t + 7 and taken in cycle t + 8, and row r of the drain buffer frees
+at the end of cycle t + 10 + 4r. The next partial's row-r beat can be
+admitted from cycle t + 11 + 4r.
 
 A beat that has to wait sits in the skid register. ``op_ready`` goes low in
 the cycle after the beat is taken, stays low up to and including the cycle

@@ -103,8 +103,7 @@ Release 1.5:
   survives, because the bench checks no turn order at that port; bits 21 to
   29 of a tile's job counters are exercised only by the tile's own bench,
   which the top's sign-off does not run; the rate and contention runs use
-  one traffic pattern each, and their exact stall tables would also fail a
-  legal change of arbitration (`tb/README.rst`, section Release 1.5).
+  one traffic pattern each (`tb/README.rst`, section Release 1.5).
 - The reference model's cycle model runs with results always ready, so no
   model test sees a result queue deeper than its 11 entries.
 - The own floorplan check judges utilization, the 4 x 3 array and the
