@@ -12,20 +12,22 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function check-early check-grade check-spares check-derivative ci
+.PHONY: help model-test check-function check-early check-grade check-spares check-derivative check-drain ci
 
 help:
 	@echo "make ci          the checks that run at every landing"
 	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2), the spare-cell respin"
-	@echo "                 (release 1.3), its metal-only fix (release 1.4) and the twelve-tile derivative"
-	@echo "                 (release 1.5), each level to GDS, the whole sign-off, the own checks and the views,"
-	@echo "                 in three chains side by side"
+	@echo "                 (release 1.3), its metal-only fix (release 1.4), the twelve-tile derivative"
+	@echo "                 (release 1.5) and the drain buffer mend of the three (release 1.6), each level to"
+	@echo "                 GDS, the whole sign-off, the own checks and the views, in chains side by side"
 	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
 	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
 	@echo "make signoff-1.3 release 1.3, spare cells: both levels to GDS, the whole sign-off, the views and checks"
 	@echo "make signoff-1.4 release 1.4: release 1.3's layouts and tile sign-off, the fix, its sign-off, views and checks"
 	@echo "make signoff-1.5 release 1.5: release 1.3's tile and its sign-off, the twelve-tile top, its sign-off, views"
 	@echo "                 and checks"
+	@echo "make signoff-1.6 release 1.6, the drain buffer mend: both tiles and the three tops to GDS, their"
+	@echo "                 sign-offs, views and checks"
 	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
 	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
 	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
@@ -33,6 +35,7 @@ help:
 	@echo "make views-1.3   hand-off views of release 1.3 in build/views_1.3"
 	@echo "make views-1.4   hand-off views of release 1.4 in build/views_1.4"
 	@echo "make views-1.5   hand-off views of release 1.5 in build/views_1.5"
+	@echo "make views-1.6   hand-off views of release 1.6 in build/views_1.6, build/views_1.6_12 and build/views_1.6_1250"
 	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
 
@@ -90,8 +93,20 @@ check-spares: spares-tile-ci
 check-derivative: derivative-copy spares-tile-abstract top12-ci
 	$(SIGNOFF) run signoff/boucle_mme_12.toml --early build/boucle_mme_12/placed.def -j $(SIGNOFF_CORES)
 
+# Release 1.6 at a landing: both mended tiles through global and detailed
+# placement, with the floorplan, constraint and equivalence checks and the
+# early sign-off on each placed tile, and the spare check on the 1.12 GHz one.
+# Their tops' RTL is that of releases 1.4, 1.5 and 1.1, whose tops the checks
+# above place.
+check-drain: drain-tile-ci drain1250-tile-ci
+	OWN_TOP_LAYOUT=boucle_mme_drain OWN_TILE_LAYOUT=mme_tile_drain $(PYTHON) scripts/spare_check.py --tile-only \
+	  --tile-def build/mme_tile_drain/placed.def --lef $(OWN_CELL_LEFS) --tile-clusters 9
+	$(SIGNOFF) run signoff/mme_tile_drain.toml --early build/mme_tile_drain/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/mme_tile_1250_drain.toml --early build/mme_tile_1250_drain/placed.def -j $(SIGNOFF_CORES)
+
 # Landing checks
-ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares check-derivative
+ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares check-derivative \
+  check-drain
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tile first, then the project's own checks and the hand-off views.
@@ -141,6 +156,8 @@ define signoff_verdicts
 	  [ "$$folder" = "$(SPARES_OWN_FOLDER)" ] && checks="$(SPARES_OWN_CHECKS)"; \
 	  [ "$$folder" = "$(METAL_OWN_FOLDER)" ] && checks="$(METAL_OWN_CHECKS)"; \
 	  [ "$$folder" = "$(DERIVATIVE_OWN_FOLDER)" ] && checks="$(DERIVATIVE_OWN_CHECKS)"; \
+	  [ "$$folder" = "$(DRAIN_OWN_FOLDER)" ] && checks="$(DRAIN_OWN_CHECKS)"; \
+	  [ "$$folder" = "$(DRAIN12_OWN_FOLDER)" ] && checks="$(DRAIN_OWN_CHECKS)"; \
 	  for check in $$checks; do \
 	    verdict=$$(tail -n 1 $$folder/$$check.rpt 2>/dev/null); \
 	    echo "$$folder $$check: $${verdict:-no report}"; \
@@ -167,6 +184,11 @@ signoff-record:
 	$(SIGNOFF) run signoff/boucle_mme_spares.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_metal.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_12.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mme_tile_drain.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_drain.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_12_drain.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/mme_tile_1250_drain.toml --record -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/boucle_mme_1250_drain.toml --record -j $(SIGNOFF_JOBS)
 
 views-1.1:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views) VIEWS_TOP_INPUT=$(ECO_BUILD) \
@@ -240,6 +262,92 @@ views-1.5:
 	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.5) VIEWS_TOP_NAME=boucle_mme_12 \
 	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_spares) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_12)
 
+# Release 1.6, the drain buffer mend: the 1.12 GHz tile with release 1.3's
+# spare clusters under the sixteen-tile top (release 1.4's function) and the
+# twelve-tile top (release 1.5's), and the 1.25 GHz grade's tile and top
+# (release 1.2's function), each level laid out again from the patched RTL.
+# The own checks of each top are those of the release that it mends.
+DRAIN_OWN_FOLDER := build/own_checks_boucle_mme_drain
+DRAIN12_OWN_FOLDER := build/own_checks_boucle_mme_12_drain
+DRAIN_OWN_CHECKS = $(OWN_CHECKS) spare_check fabric_offsets
+define release_1_6_tile
+	$(MAKE) --no-print-directory drain-tile-final drain-tile-abstract
+	$(call signoff_level,mme_tile_drain)
+endef
+
+define release_1_6
+	$(MAKE) --no-print-directory drain-top-gds drain-top-routed-picture
+	$(call signoff_level,boucle_mme_drain)
+	-$(MAKE) --no-print-directory views-1.6-16
+	-OWN_TOP_LAYOUT=boucle_mme_drain OWN_TILE_LAYOUT=mme_tile_drain OWN_DESIGN=eco/drain/design.json \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DRAIN_OWN_CHECKS)" OWN_VIEWS=build/views_1.6
+endef
+
+define release_1_6_12
+	$(MAKE) --no-print-directory drain12-top-gds drain12-top-routed-picture
+	$(call signoff_level,boucle_mme_12_drain)
+	-$(MAKE) --no-print-directory views-1.6-12
+	-OWN_TOP_LAYOUT=boucle_mme_12_drain OWN_TILE_LAYOUT=mme_tile_drain OWN_DESIGN=eco/drain/design_12.json \
+	  $(MAKE) --no-print-directory own-checks OWN_CHECKS="$(DRAIN_OWN_CHECKS)" OWN_VIEWS=build/views_1.6_12 \
+	  OWN_SPARE_COUNTS="--tile-clusters 9 --top-clusters 60 --top-channel-groups 13" OWN_FABRIC_FLOOR=no
+endef
+
+define release_1_6_1250
+	$(MAKE) --no-print-directory drain1250-tile-final drain1250-tile-abstract
+	$(call signoff_level,mme_tile_1250_drain)
+	$(MAKE) --no-print-directory drain1250-top-gds drain1250-top-routed-picture
+	$(call signoff_level,boucle_mme_1250_drain)
+	-OWN_TOP_LAYOUT=boucle_mme_1250_drain OWN_TILE_LAYOUT=mme_tile_1250_drain OWN_DESIGN=eco/drain/design_1250.json \
+	  $(MAKE) --no-print-directory own-checks
+	-$(MAKE) --no-print-directory views-1.6-1250
+endef
+
+.PHONY: views-1.6 views-1.6-16 views-1.6-12 views-1.6-1250 signoff-1.6 signoff-chain-1.6-tile signoff-chain-1.6 \
+  signoff-chain-1.6-12 signoff-chain-1.6-1250
+
+views-1.6: views-1.6-16 views-1.6-12 views-1.6-1250
+
+views-1.6-16:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.6) \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_drain) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_drain)
+
+views-1.6-12:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.6_12) VIEWS_TOP_NAME=boucle_mme_12 \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_drain) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_12_drain)
+
+views-1.6-1250:
+	$(MAKE) --no-print-directory views VIEWS_OUT=$(abspath build/views_1.6_1250) \
+	  VIEWS_TILE_INPUT=$(abspath build/mme_tile_1250_drain) VIEWS_TOP_INPUT=$(abspath build/boucle_mme_1250_drain) \
+	  VIEWS_TILE_SDC=$(abspath constraints/mme_tile_1250.sdc) VIEWS_TOP_SDC=$(abspath constraints/boucle_mme_1250.sdc)
+
+signoff-chain-1.6-tile:
+	$(release_1_6_tile)
+
+signoff-chain-1.6:
+	$(release_1_6)
+
+signoff-chain-1.6-12:
+	$(release_1_6_12)
+
+signoff-chain-1.6-1250:
+	$(release_1_6_1250)
+
+RELEASE_1_6_LEVELS := mme_tile_drain boucle_mme_drain boucle_mme_12_drain mme_tile_1250_drain boucle_mme_1250_drain
+RELEASE_1_6_OWN := $(DRAIN_OWN_FOLDER) $(DRAIN12_OWN_FOLDER) build/own_checks_boucle_mme_1250_drain
+RELEASE_1_6_VIEWS := build/views_1.6 build/views_1.6_12:boucle_mme_12 build/views_1.6_1250
+
+# Release 1.6 alone, in two chains: the 1.12 GHz tile and then its two tops
+# side by side, beside the 1.25 GHz grade's tile and top
+signoff-1.6: drain-copy drain12-copy drain1250-copy
+	mkdir -p $(SIGNOFF_LOGS)
+	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.6-tile > $(SIGNOFF_LOGS)/chain_1.6_tile.log 2>&1; \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6 > $(SIGNOFF_LOGS)/chain_1.6.log 2>&1 & \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6-12 > $(SIGNOFF_LOGS)/chain_1.6_12.log 2>&1 & \
+	  wait; } & \
+	$(MAKE) --no-print-directory -j1 signoff-chain-1.6-1250 > $(SIGNOFF_LOGS)/chain_1.6_1250.log 2>&1 & \
+	wait
+	$(call signoff_verdicts,$(RELEASE_1_6_LEVELS),$(RELEASE_1_6_OWN),$(RELEASE_1_6_VIEWS))
+
 # Release 1.2, the 1.25 GHz grade: both levels again from release 1.1's RTL
 define release_1_2
 	$(MAKE) --no-print-directory grade-tile-final grade-tile-abstract
@@ -254,27 +362,33 @@ endef
 .PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 views-1.3 views-1.4 views-1.5 \
   signoff-chain-1.1 signoff-chain-1.3 signoff-chain-1.3-tile signoff-chain-1.5
 
-# Three chains side by side: releases 1.1 and 1.2 in one, 1.3 and 1.4 in
-# another and 1.5 in the third, each with the layout tools at their pinned
-# thread counts and the sign-off at SIGNOFF_JOBS, two top sign-offs at a time
-# (SIGNOFF_SLOTS). The patched copies come
-# first, since the chains read them. Releases 1.3, 1.4 and 1.5 share release
-# 1.3's tile, whose sign-off the tops' levels check reads, so its chain builds
-# and signs off that tile before the other two part. Each chain's output goes
-# to its own log.
+# Chains side by side: releases 1.1 and 1.2, then release 1.6's grade, in
+# one; 1.3 and 1.4 in another and 1.5 in a third; release 1.6's 1.12 GHz tile
+# and then its two tops in the last. Each runs the layout tools at their
+# pinned thread counts and the sign-off at SIGNOFF_JOBS, two top sign-offs at
+# a time (SIGNOFF_SLOTS). The patched copies come first, since the chains read
+# them. Releases 1.3, 1.4 and 1.5 share release 1.3's tile, and release 1.6's
+# two 1.12 GHz tops share its tile, whose sign-off the tops' levels check
+# reads, so each tile is built and signed off before its tops part. Each
+# chain's output goes to its own log.
 signoff:
-	$(MAKE) --no-print-directory eco-copy metal-copy derivative-copy
+	$(MAKE) --no-print-directory eco-copy metal-copy derivative-copy drain-copy drain12-copy drain1250-copy
 	mkdir -p $(SIGNOFF_LOGS)
-	$(MAKE) --no-print-directory -j1 signoff-chain-1.1 > $(SIGNOFF_LOGS)/chain_1.1.log 2>&1 & \
+	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.1 > $(SIGNOFF_LOGS)/chain_1.1.log 2>&1; \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6-1250 > $(SIGNOFF_LOGS)/chain_1.6_1250.log 2>&1; } & \
 	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.3-tile > $(SIGNOFF_LOGS)/chain_1.3_tile.log 2>&1; \
 	  $(MAKE) --no-print-directory -j1 signoff-chain-1.3 > $(SIGNOFF_LOGS)/chain_1.3.log 2>&1 & \
 	  $(MAKE) --no-print-directory -j1 signoff-chain-1.5 > $(SIGNOFF_LOGS)/chain_1.5.log 2>&1 & \
 	  wait; } & \
+	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.6-tile > $(SIGNOFF_LOGS)/chain_1.6_tile.log 2>&1; \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6 > $(SIGNOFF_LOGS)/chain_1.6.log 2>&1 & \
+	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6-12 > $(SIGNOFF_LOGS)/chain_1.6_12.log 2>&1 & \
+	  wait; } & \
 	wait
 	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares \
-	  boucle_mme_metal boucle_mme_12,build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 \
-	  $(SPARES_OWN_FOLDER) $(METAL_OWN_FOLDER) $(DERIVATIVE_OWN_FOLDER),build/views build/views_1.2 build/views_1.3 \
-	  build/views_1.4 build/views_1.5:boucle_mme_12)
+	  boucle_mme_metal boucle_mme_12 $(RELEASE_1_6_LEVELS),build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 \
+	  $(SPARES_OWN_FOLDER) $(METAL_OWN_FOLDER) $(DERIVATIVE_OWN_FOLDER) $(RELEASE_1_6_OWN),build/views build/views_1.2 build/views_1.3 \
+	  build/views_1.4 build/views_1.5:boucle_mme_12 $(RELEASE_1_6_VIEWS))
 
 signoff-chain-1.1:
 	$(release_1_1)

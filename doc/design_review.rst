@@ -993,3 +993,50 @@ that the sections attach to a bench run held.
      - low
      - The section gives the measured figures with their runs.
      - ``boucle_mme_12_layout_1`` and the own checks on release 1.5
+
+Release 1.6: the drain buffer mend
+----------------------------------
+
+The mend of the drain buffer (a partial's word 0 waits for its row-3 beat)
+was read against the requirements, the specification, the interface and the
+tile's RTL in one independent pass that had no part in it, before any layout
+of it was signed off. It worked reset, preambles, one-k-group partials, a
+job's last beat held in the skid register and back-to-back jobs through the
+patched RTL, simulated the tile's RTL with the original, the first and the
+final form of the patch, and ran the cycle model with a fabric that offers
+one beat at a time (600 runs at 12 and 16 tiles, no hang, against 36 hangs
+in 300 runs without the mend). It found the two faults of rows 77 and 78.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 77
+     - In the first form of the mend, word 0 waited for row 3's registered
+       reservation. Where the drain buffer sets the pace, the row-3 beat
+       waits in the skid register until row 3 frees, so word 0 went one
+       cycle after the previous partial's word 15 instead of in the next
+       cycle. At A = 1, B = 8, G = 1 one tile stalled 97 cycles instead of
+       91, and four jobs at K = 128 on twelve tiles fell from 334.747 to
+       334.534 MACs a cycle.
+     - medium
+     - Word 0 also goes when a last k-group's row-3 beat is held in the
+       skid register, which is then admitted in the same cycle. The
+       sequencer gives that from registers only, so the operand handshake
+       stays off the output load. Every figure of the cycle model is that
+       of the design without the mend.
+     - the model tests of the short-partial case and the converter table
+   * - 78
+     - Neither the specification nor the interface said that word 0 waits
+       for the row-3 beat, or what a fabric must not do for the engine to
+       finish its jobs.
+     - low
+     - The specification's sections Tile and Collectors give the rule, and
+       the interface's section Operand streams the fabric's.
+     - the top-level testbench's ``test=operand_pause`` and
+       ``test=one_beat_fabric``
