@@ -37,13 +37,14 @@ drain12-copy: derivative-copy
 drain1250-copy: eco-copy
 	$(MAKE) --no-print-directory $(DRAIN_ROOT)/build/drain_1250/copy.sum
 
-# The 1.12 GHz tile, with release 1.3's settings and spare clusters
+# The 1.12 GHz tile, with release 1.3's settings and spare clusters and a
+# repair of the scan outputs behind the clock tree
 DRAIN_TILE_BUILD := $(DRAIN_ROOT)/build/mme_tile_drain
 DRAIN_TILE = $(MAKE) --no-print-directory TILE_BUILD=$(DRAIN_TILE_BUILD) \
   TILE_RTL='$(foreach unit,$(DRAIN_UNITS),$(DRAIN_ROOT)/build/drain/rtl/$(unit).sv)' \
-  TILE_SETTINGS=$(DRAIN_ROOT)/flow/mme_tile_spares \
+  TILE_SETTINGS=$(DRAIN_ROOT)/flow/mme_tile_drain \
   TILE_PLACE_HOOKS='$(DRAIN_ROOT)/flow/mme_tile_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl \
-    $(DRAIN_ROOT)/flow/mme_tile_spares/cts_post.tcl'
+    $(DRAIN_ROOT)/flow/mme_tile_spares/cts_post.tcl $(DRAIN_ROOT)/flow/mme_tile_drain/cts_post.tcl'
 
 DRAIN_TILE_STAGES := synth floorplan place cts grt route eco final eqcheck abstract check ci
 .PHONY: $(addprefix drain-tile-,$(DRAIN_TILE_STAGES))
