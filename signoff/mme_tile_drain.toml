@@ -56,4 +56,4 @@ reason = "bits 63 to 60 of the accumulator word are zero by the word's format"
 [[extra_bench]]
 top = "mme_tile_tb"
 files = ["build/drain/tb/boucle_mme_tb_pkg.sv", "build/drain/tb/mme_tile_tb.sv"]
-plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=drain", "+test=stream", "+test=reset", "+test=port_hold"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=drain", "+test=stream", "+test=reset", "+test=port_hold", "+test=pause"]
