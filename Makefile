@@ -46,18 +46,26 @@ SIGNOFF_CORES ?= 12
 
 # Lock, design, bench, mutant and coverage checks of the tile, the lock,
 # design, bench and coverage checks of release 1.0's top, the lock, design and
-# bench checks of release 1.1 on its patched copy, and all five of release 1.4
-# on its own patched copy, and the lock, design and bench checks of release
-# 1.5, the twelve-tile derivative, on its copy. The top's mutants run on release
-# 1.4, whose RTL differs from release 1.0's only in the decoder's two patches;
+# bench checks of release 1.1 on its patched copy, of release 1.4 and of
+# release 1.5 on theirs, and all five of release 1.6's sixteen-tile top on its
+# own copy, with the lock, design and bench checks of its twelve-tile and
+# 1.25 GHz tops. The mended tile's configuration adds the tile bench, which
+# runs under its coverage check. The top's mutants run on release 1.6, whose
+# RTL differs from release 1.0's in the decoder's and the tile's patches;
 # make signoff runs every configuration's mutants.
-check-function: eco-copy metal-copy derivative-copy
+check-function: eco-copy metal-copy derivative-copy drain-copy drain12-copy drain1250-copy
 	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
 	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
 	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
-	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
-	  --out build/signoff/ci_boucle_mme_metal
+	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_metal
 	$(SIGNOFF) run signoff/boucle_mme_12.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_12
+	$(SIGNOFF) run signoff/boucle_mme_drain.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_boucle_mme_drain
+	$(SIGNOFF) run signoff/mme_tile_drain.toml --only lock,design,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile_drain
+	$(SIGNOFF) run signoff/boucle_mme_12_drain.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_boucle_mme_12_drain
+	$(SIGNOFF) run signoff/boucle_mme_1250_drain.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_boucle_mme_1250_drain
 
 # Constraints and taps of both placed levels
 check-early: tile-place tile-abstract top-place

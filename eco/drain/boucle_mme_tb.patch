@@ -129,7 +129,7 @@
  
      if (!command_offered && command_queue.size() > 0 && (first_after_reset || !chance(command_gap_percent))) begin
        command_head = command_queue.pop_front();
-@@ -2011,6 +2109,162 @@
+@@ -2011,6 +2109,163 @@
      wait_idle();
    endtask
  
@@ -191,10 +191,11 @@
 +    end
 +    $display("operand pause: A = %0d, B = %0d, G = %0d, tile %0d paused %0d cycles after beat %0d (row %0d of partial %0d's last k-group)",
 +             tiles, blocks, groups, tile, cycles, pause_beat, row, partial);
-+    $display("operand pause: longest op_ready low %0d cycles at tile %0d of the same column (limits %0d first, %0d later), %0d in other columns, job done %0d cycles after its JOB was taken",
-+             column_longest, column_tile, FIRST_STALL_LIMIT, STEADY_STALL_LIMIT, other_longest,
-+             job.complete_cycle - job.accept_cycle);
-+    if (!job.complete) begin
++    $display("operand pause: longest op_ready low %0d cycles at tile %0d of the same column (limits %0d first, %0d later), %0d in other columns",
++             column_longest, column_tile, FIRST_STALL_LIMIT, STEADY_STALL_LIMIT, other_longest);
++    if (job.complete) begin
++      $display("operand pause: job done %0d cycles after its JOB was taken", job.complete_cycle - job.accept_cycle);
++    end else begin
 +      fail($sformatf("operand pause: job tag %0d not complete by the time-out, %0d of %0d result beats seen", job.tag,
 +                     job.beats_seen, 4 * job.blocks));
 +      apply_reset();
@@ -292,7 +293,7 @@
    initial begin
      string test;
      int seed;
-@@ -2052,6 +2306,9 @@
+@@ -2052,6 +2307,9 @@
      for (int t = 0; t < TILE_COUNT; t++)
        streams[t] = new();
  
@@ -302,7 +303,7 @@
      if (!$value$plusargs("test=%s", test))
        test = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -2072,6 +2329,8 @@
+@@ -2072,6 +2330,8 @@
        "commands": run_commands();
        "reset": run_reset();
        "fixup": run_fixup();
@@ -311,7 +312,7 @@
        "out_of_order": run_out_of_order();
        "skip_tiles": run_skip_tiles();
        "contention": run_contention();
-@@ -2091,6 +2350,16 @@
+@@ -2091,6 +2351,16 @@
    end
  
    task automatic finish_run();
