@@ -483,3 +483,10 @@ build/boucle_mme_spares/spares.png: build/boucle_mme_spares/final.def build/mme_
 derivative-picture: top12-picture top12-routed-picture
 	convert build/boucle_mme_12/placed.png -resize 560x doc/images/boucle_mme_12_placed.png
 	convert build/boucle_mme_12/routed.png -resize 560x doc/images/boucle_mme_12_routed.png
+
+# Release 1.6's three routed tops, scaled from the layout flow's pictures
+.PHONY: drain-picture
+drain-picture: drain-top-routed-picture drain12-top-routed-picture drain1250-top-routed-picture
+	convert build/boucle_mme_drain/routed.png -resize 560x doc/images/boucle_mme_drain_routed.png
+	convert build/boucle_mme_12_drain/routed.png -resize 360x doc/images/boucle_mme_12_drain_routed.png
+	convert build/boucle_mme_1250_drain/routed.png -resize 360x doc/images/boucle_mme_1250_drain_routed.png

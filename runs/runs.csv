@@ -104,3 +104,16 @@ boucle_mme_12_signoff_1,boucle_mme_12,sign-off without the function checks (PART
 boucle_mme_12_signoff_2,boucle_mme_12,record sign-off (PASS),24.2,0.0,13.1,,0,6015.8,35644,5237f21
 release_1_5_boucle_mme_12,boucle_mme_12,release sign-off (release 1.5),24.2,0.0,13.1,,0,6015.8,35644,6428b2b
 release_1_5_own_checks,boucle_mme_12,own checks (all PASS),30.8,,7.2,,,,,6428b2b
+mme_tile_drain_layout_1,mme_tile_drain,final (first form of the mend; dropped),42.9,0.0,7.9,,0,3189.1,18238,3b4a986
+mme_tile_1250_drain_layout_1,mme_tile_1250_drain,final (first form of the mend; dropped),19.5,0.0,7.6,,0,3228.4,18545,3b4a986
+boucle_mme_drain_layout_1,boucle_mme_drain,eco (first form of the mend; dropped),8.2,0.0,10.7,,0,,,3b4a986
+boucle_mme_12_drain_layout_1,boucle_mme_12_drain,eco (first form of the mend; dropped),12.5,0.0,11.2,,0,,,3b4a986
+boucle_mme_1250_drain_layout_1,boucle_mme_1250_drain,eco (first form of the mend; dropped),5.2,0.0,13.4,,0,,,3b4a986
+mme_tile_drain_layout_2,mme_tile_drain,final,23.5,0.0,8.2,,0,,,ad06e0b
+mme_tile_1250_drain_layout_2,mme_tile_1250_drain,final,15.1,0.0,8.1,,0,3226.5,18740,ad06e0b
+boucle_mme_drain_layout_2,boucle_mme_drain,eco (north row's scan outputs short),-6.8,-17.4,11.6,,0,,,ad06e0b
+boucle_mme_12_drain_layout_2,boucle_mme_12_drain,eco,11.5,0.0,11.4,,0,,,ad06e0b
+boucle_mme_1250_drain_layout_2,boucle_mme_1250_drain,final,5.3,0.0,12.7,2158,0,6066.5,36633,ad06e0b
+mme_tile_drain_layout_3,mme_tile_drain,final (scan outputs sized),33.8,0.0,7.4,,0,3200.0,18210,996cc3d
+boucle_mme_drain_layout_3,boucle_mme_drain,final,7.7,0.0,10.5,2,0,6466.0,40823,996cc3d
+boucle_mme_12_drain_layout_3,boucle_mme_12_drain,final,10.8,0.0,10.9,8,0,5981.8,35495,996cc3d

@@ -1,0 +1,119 @@
+Release 1.6 layouts: the mended tiles and their three tops
+==========================================================
+
+Every level of release 1.6 was laid out again from synthesis of the patched
+RTL in the checkout (``make drain-tile-final``, ``drain1250-tile-final``,
+then ``drain-top-gds``, ``drain12-top-gds`` and ``drain1250-top-gds``, 8
+threads), with the scripts and settings of the release that each one mends.
+The figures are the layout flow's own reports, one corner a session on its
+own extraction. The sign-offs are in ``runs/release_1_6_signoff.rst``.
+
+Three rounds were needed. The first ran on the mend's first form, whose
+hand-over bubble the review found (design review row 77), and was dropped
+with that form. The second, on the final RTL patch, left the sixteen-tile
+top short at its scan outputs. The third sized the 1.12 GHz tile's scan
+outputs and closed all three tops.
+
+Round 1: the mend's first form
+------------------------------
+
+Both tiles and all three tops closed in the flow (tile setup +42.9 and
++19.5 ps at SS, tops +8.2, +12.5 and +5.2 ps at SS, hold at FF +7.6 ps or
+more). The layouts were not signed off, because the RTL changed.
+
+Round 2: the final RTL
+----------------------
+
+The 1.12 GHz tile read +23.5 ps at SS and +8.2 ps of hold at FF, the 1.25 GHz
+tile +15.1 and +8.1 ps. The twelve-tile top closed at +11.5 ps, the grade's
+top at +5.4 ps. The sixteen-tile top's ECO repaired to -6.8 ps at SS (TNS
+-17.1 ps) and stopped, because further steps gained less than they cost::
+
+  eco after slow setup_wns_ps -6.8 setup_tns_ps -17.4 hold_wns_ps 32.7 hold_tns_ps 0.0
+
+The four failing endpoints were the north row's scan outputs in functional
+mode (``scan_out[0]`` -6.7 ps, ``[2]`` -5.5, ``[6]`` -3.4, ``[4]`` -1.5)::
+
+  g_tile[12].u_tile/clk           281.0
+  g_tile[12].u_tile/scan_out[0]   647.6   (366.6 ps inside the tile)
+  five repeaters and the port buffer to scan_out[0]   823.3
+  required                        816.6   (445 ps budget outside)
+
+Inside the tile, chain 0 ended on ``stage1_shift[2]`` of a lane, an
+SDFHx1 driving 7.0 fF at 118.8 ps of slew (141.6 ps from clock to QN) behind
+the BUFx2 on the pin. The tile's own budget for the pin is half a period, so
+at +38.4 ps the tile's repair left it as it was, while at the top the pin
+meets about 180 ps of ring wiring back to the south edge. This is the cause
+that release 1.2 met at its grade (``runs/mme_tile_1250_layout.rst``).
+
+Fix for round 3: the mended 1.12 GHz tile's repair behind the clock tree
+(``flow/mme_tile_drain/cts_post.tcl``) runs with the 1.25 GHz grade's 650 ps
+outside on the scan outputs, and the constraints are read again after it.
+The sign-off keeps the specification's budget.
+
+Round 3
+-------
+
+The tile's chain 0 now ends through a BUFx3 near the flop, 99.0 ps from clock
+to QN and 294 ps from the tile's clock to the pin against 381 ps before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - level
+     - synthesis cells
+     - placed cells
+     - global route overflow (tracks)
+     - detailed route violations
+     - setup SS (ps)
+     - hold FF (ps)
+   * - ``mme_tile_drain``
+     - 15,897
+     - 18,210
+     -
+     - 0
+     - +33.8
+     - +7.4
+   * - ``mme_tile_1250_drain`` (round 2)
+     - 16,027
+     - 18,740
+     -
+     - 0
+     - +15.1
+     - +8.1
+   * - ``boucle_mme_drain``
+     - 26,811
+     - 40,823
+     - 2
+     - 0
+     - +7.7
+     - +10.5
+   * - ``boucle_mme_12_drain``
+     - 23,835
+     - 35,495
+     - 8
+     - 0
+     - +10.8
+     - +10.9
+   * - ``boucle_mme_1250_drain``
+     - 26,723
+     - 36,633
+     - 2,158 over the adjusted capacity, all with free tracks
+     - 0
+     - +5.3
+     - +12.7
+
+The 1.12 GHz tile has 61.1% utilization and 87.3% RVT, 4.0% SLVT; the
+1.25 GHz tile 61.2%, 77.5% RVT and 6.9% SLVT. The sixteen-tile top's own
+synthesis has 9,121 registers and its spare insertion 60 clusters (1,140
+cells), as in release 1.3. The tops' clock insertion at SS is 469.1, 439.9
+and 447.4 ps with 51.4, 41.5 and 43.7 ps of skew at the strip, and the flow's
+own static IR analysis reads 1.40%, 0.89% and 1.37%. The grade's global
+route overflow has the form of release 1.2's (2,535 tracks there,
+``runs/boucle_mme_1250_layout.rst``), and detailed routing ended clean.
+
+.. image:: ../doc/images/boucle_mme_drain_routed.png
+   :width: 420
+
+The routed sixteen-tile top of round 3 (``make drain-picture``).
