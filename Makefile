@@ -12,53 +12,32 @@ PYTHON ?= python3
 
 -include tools/*.mk
 
-.PHONY: help model-test check-function check-early check-grade check-spares check-derivative check-drain ci
+.PHONY: help model-test check-function check-drain ci
 
 help:
-	@echo "make ci          the checks that run at every landing"
-	@echo "make signoff     every product: release 1.1, the 1.25 GHz grade (release 1.2), the spare-cell respin"
-	@echo "                 (release 1.3), its metal-only fix (release 1.4), the twelve-tile derivative"
-	@echo "                 (release 1.5) and the drain buffer mend of the three (release 1.6), each level to"
-	@echo "                 GDS, the whole sign-off, the own checks and the views, in chains side by side"
-	@echo "make signoff-1.1 release 1.1: both levels to GDS, the ECO on the top, the whole sign-off and the views"
-	@echo "make signoff-1.2 release 1.2, the 1.25 GHz grade: both levels to GDS, the whole sign-off and the views"
-	@echo "make signoff-1.3 release 1.3, spare cells: both levels to GDS, the whole sign-off, the views and checks"
-	@echo "make signoff-1.4 release 1.4: release 1.3's layouts and tile sign-off, the fix, its sign-off, views and checks"
-	@echo "make signoff-1.5 release 1.5: release 1.3's tile and its sign-off, the twelve-tile top, its sign-off, views"
-	@echo "                 and checks"
-	@echo "make signoff-1.6 release 1.6, the drain buffer mend: both tiles and the three tops to GDS, their"
-	@echo "                 sign-offs, views and checks"
-	@echo "make signoff-1.0 release 1.0: both levels to GDS, the whole sign-off and the views"
-	@echo "make views       hand-off views of release 1.0's routed levels in build/views_1.0"
-	@echo "make views-1.1   hand-off views of release 1.1 (the ECO's top) in build/views"
-	@echo "make views-1.2   hand-off views of release 1.2 in build/views_1.2"
-	@echo "make views-1.3   hand-off views of release 1.3 in build/views_1.3"
-	@echo "make views-1.4   hand-off views of release 1.4 in build/views_1.4"
-	@echo "make views-1.5   hand-off views of release 1.5 in build/views_1.5"
+	@echo "make ci          the checks that run at every landing, on release 1.6"
+	@echo "make signoff     release 1.6, every product that the project delivers: the mended 1.12 GHz tile"
+	@echo "                 under the sixteen-tile and twelve-tile tops, and the mended 1.25 GHz tile and top,"
+	@echo "                 each level to GDS, the whole sign-off, the own checks and the views"
 	@echo "make views-1.6   hand-off views of release 1.6 in build/views_1.6, build/views_1.6_12 and build/views_1.6_1250"
-	@echo "make signoff-record  sign-off of the built layouts, renewing runs/signoff.csv"
+	@echo "make signoff-record  sign-off of release 1.6's built layouts, renewing runs/signoff.csv"
 	@echo "make model-test  the reference model's tests"
+	@echo "Releases 1.0 to 1.5 (make signoff-1.0 to signoff-1.5, views-1.1 to views-1.5) stay outside make signoff"
+	@echo "and make ci; their release runs are listed in doc/releases.rst."
 
 model-test:
 	$(PYTHON) -m pytest -q model
 
 SIGNOFF_CORES ?= 12
 
-# Lock, design, bench, mutant and coverage checks of the tile, the lock,
-# design, bench and coverage checks of release 1.0's top, the lock, design and
-# bench checks of release 1.1 on its patched copy, of release 1.4 and of
-# release 1.5 on theirs, and all five of release 1.6's sixteen-tile top on its
-# own copy, with the lock, design and bench checks of its twelve-tile and
-# 1.25 GHz tops. The mended tile's configuration adds the tile bench, which
-# runs under its coverage check. The top's mutants run on release 1.6, whose
-# RTL differs from release 1.0's in the decoder's and the tile's patches;
+# Release 1.6's function at a landing: all five checks of the sixteen-tile
+# top on its patched copy, the lock, design and coverage checks of the mended
+# tile's configuration, whose coverage check also runs the tile bench, and the
+# lock, design and bench checks of the twelve-tile and 1.25 GHz tops. The
+# 1.25 GHz tile's configuration judges the same tile RTL and benches as the
+# grade's top and the 1.12 GHz tile, so only its lock and design checks run.
 # make signoff runs every configuration's mutants.
-check-function: eco-copy metal-copy derivative-copy drain-copy drain12-copy drain1250-copy
-	$(SIGNOFF) run signoff/mme_tile.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile
-	$(SIGNOFF) run signoff/boucle_mme.toml --only lock,design,bench,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme
-	$(SIGNOFF) run signoff/boucle_mme_eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_eco
-	$(SIGNOFF) run signoff/boucle_mme_metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_metal
-	$(SIGNOFF) run signoff/boucle_mme_12.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_12
+check-function: drain-copy drain12-copy drain1250-copy
 	$(SIGNOFF) run signoff/boucle_mme_drain.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_boucle_mme_drain
 	$(SIGNOFF) run signoff/mme_tile_drain.toml --only lock,design,coverage -j $(SIGNOFF_CORES) --out build/signoff/ci_mme_tile_drain
@@ -66,63 +45,36 @@ check-function: eco-copy metal-copy derivative-copy drain-copy drain12-copy drai
 	  --out build/signoff/ci_boucle_mme_12_drain
 	$(SIGNOFF) run signoff/boucle_mme_1250_drain.toml --only lock,design,bench -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_boucle_mme_1250_drain
+	$(SIGNOFF) run signoff/mme_tile_1250_drain.toml --only lock,design -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_mme_tile_1250_drain
 
-# Constraints and taps of both placed levels
-check-early: tile-place tile-abstract top-place
-	$(SIGNOFF) run signoff/mme_tile.toml --early build/mme_tile/placed.def -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/boucle_mme.toml --early build/boucle_mme/placed.def -j $(SIGNOFF_CORES)
-
-# The 1.25 GHz grade at a landing: its tile through global and detailed
-# placement with the floorplan, scan and equivalence checks, the early sign-off
-# on the placed DEF (with the tile configuration's lock check), and the lock and
-# design checks of the top's configuration. The lock check is not applicable in
-# a clone outside the project folder, and a run of it alone would then judge
-# nothing, so it runs beside checks that judge. No bench runs for the grade: its
-# tile RTL and the tile's own bench are byte for byte the files that
-# check-function's mme_tile run judges, and its top bench with the patched
-# decoder is the one that the boucle_mme_eco run judges.
-check-grade: eco-copy grade-tile-ci
-	$(SIGNOFF) run signoff/mme_tile_1250.toml --early build/mme_tile_1250/placed.def -j $(SIGNOFF_CORES)
-	$(SIGNOFF) run signoff/boucle_mme_1250.toml --only lock,design -j $(SIGNOFF_CORES) --out build/signoff/ci_boucle_mme_1250
-
-# Release 1.3 at a landing: its tile through global and detailed placement
-# with the spare insertion, the floorplan check, equivalence of the placed
-# netlist, the spare check on the placed tile and the early sign-off on it. No
-# bench runs for it: its configuration names release 1.1's tile design and
-# bench, which check-function's mme_tile run judges.
-check-spares: spares-tile-ci
-	OWN_TOP_LAYOUT=boucle_mme_spares OWN_TILE_LAYOUT=mme_tile_spares $(PYTHON) scripts/spare_check.py --tile-only \
-	  --tile-def build/mme_tile_spares/placed.def --lef $(OWN_CELL_LEFS) --tile-clusters 9
-	$(SIGNOFF) run signoff/mme_tile_spares.toml --early build/mme_tile_spares/placed.def -j $(SIGNOFF_CORES)
-
-# Release 1.5 at a landing: release 1.3's tile to its views, the twelve-tile
-# top through global and detailed placement with its floorplan and constraint
-# checks, and the early sign-off on the placed top.
-check-derivative: derivative-copy spares-tile-abstract top12-ci
-	$(SIGNOFF) run signoff/boucle_mme_12.toml --early build/boucle_mme_12/placed.def -j $(SIGNOFF_CORES)
-
-# Release 1.6 at a landing: both mended tiles through global and detailed
-# placement, with the floorplan, constraint and equivalence checks and the
-# early sign-off on each placed tile, and the spare check on the 1.12 GHz one.
-# Their tops' RTL is that of releases 1.4, 1.5 and 1.1, whose tops the checks
-# above place.
-check-drain: drain-tile-ci drain1250-tile-ci
+# Release 1.6's layouts at a landing: both mended tiles through global and
+# detailed placement with the floorplan, constraint and equivalence checks,
+# and on to their views; the three tops through placement on those views with
+# their floorplan and constraint checks; the spare check on the 1.12 GHz
+# tile; and the early sign-off on every placed level.
+check-drain: drain-tile-ci drain1250-tile-ci drain-tile-abstract drain1250-tile-abstract \
+  drain-top-ci drain12-top-ci drain1250-top-ci
 	OWN_TOP_LAYOUT=boucle_mme_drain OWN_TILE_LAYOUT=mme_tile_drain $(PYTHON) scripts/spare_check.py --tile-only \
 	  --tile-def build/mme_tile_drain/placed.def --lef $(OWN_CELL_LEFS) --tile-clusters 9
 	$(SIGNOFF) run signoff/mme_tile_drain.toml --early build/mme_tile_drain/placed.def -j $(SIGNOFF_CORES)
 	$(SIGNOFF) run signoff/mme_tile_1250_drain.toml --early build/mme_tile_1250_drain/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/boucle_mme_drain.toml --early build/boucle_mme_drain/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/boucle_mme_12_drain.toml --early build/boucle_mme_12_drain/placed.def -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/boucle_mme_1250_drain.toml --early build/boucle_mme_1250_drain/placed.def -j $(SIGNOFF_CORES)
 
 # Landing checks
-ci: model-test tile-ci tile-abstract top-ci check-early check-function check-grade check-spares check-derivative \
-  check-drain
+ci: model-test check-function check-drain
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
-# command, the tile first, then the project's own checks and the hand-off views.
-# Release 1.1 (make signoff) rebuilds release 1.0, applies the ECO to its top and
-# signs off the tile and the ECO's top; make signoff-1.0 signs off release 1.0's
-# top. A failed sign-off run or check does not stop the others, and the target
-# fails unless both levels read SIGNOFF PASS, every own check passes and both
-# levels' views are built.
+# command, the tiles first, then the project's own checks and the hand-off
+# views. make signoff builds release 1.6, the products that the project
+# delivers. A failed sign-off run or check does not stop the others, and the
+# target fails unless every level reads SIGNOFF PASS, every own check passes
+# and every product's views are built. The targets of releases 1.0 to 1.5
+# below rebuild those releases with their ECO and metal-fix stages, which
+# release 1.6's layouts do not need; they are outside make signoff and make
+# ci.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_LOGS := build/own_checks
 
@@ -183,15 +135,6 @@ define signoff_verdicts
 endef
 
 signoff-record:
-	$(SIGNOFF) run signoff/mme_tile.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme_eco.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/mme_tile_1250.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme_1250.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/mme_tile_spares.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme_spares.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme_metal.toml --record -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/boucle_mme_12.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/mme_tile_drain.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_drain.toml --record -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/boucle_mme_12_drain.toml --record -j $(SIGNOFF_JOBS)
@@ -344,8 +287,6 @@ RELEASE_1_6_LEVELS := mme_tile_drain boucle_mme_drain boucle_mme_12_drain mme_ti
 RELEASE_1_6_OWN := $(DRAIN_OWN_FOLDER) $(DRAIN12_OWN_FOLDER) build/own_checks_boucle_mme_1250_drain
 RELEASE_1_6_VIEWS := build/views_1.6 build/views_1.6_12:boucle_mme_12 build/views_1.6_1250
 
-# Release 1.6 alone, in two chains: the 1.12 GHz tile and then its two tops
-# side by side, beside the 1.25 GHz grade's tile and top
 signoff-1.6: drain-copy drain12-copy drain1250-copy
 	mkdir -p $(SIGNOFF_LOGS)
 	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.6-tile > $(SIGNOFF_LOGS)/chain_1.6_tile.log 2>&1; \
@@ -370,33 +311,14 @@ endef
 .PHONY: signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5 views-1.3 views-1.4 views-1.5 \
   signoff-chain-1.1 signoff-chain-1.3 signoff-chain-1.3-tile signoff-chain-1.5
 
-# Chains side by side: releases 1.1 and 1.2, then release 1.6's grade, in
-# one; 1.3 and 1.4 in another and 1.5 in a third; release 1.6's 1.12 GHz tile
-# and then its two tops in the last. Each runs the layout tools at their
-# pinned thread counts and the sign-off at SIGNOFF_JOBS, two top sign-offs at
-# a time (SIGNOFF_SLOTS). The patched copies come first, since the chains read
-# them. Releases 1.3, 1.4 and 1.5 share release 1.3's tile, and release 1.6's
-# two 1.12 GHz tops share its tile, whose sign-off the tops' levels check
-# reads, so each tile is built and signed off before its tops part. Each
-# chain's output goes to its own log.
-signoff:
-	$(MAKE) --no-print-directory eco-copy metal-copy derivative-copy drain-copy drain12-copy drain1250-copy
-	mkdir -p $(SIGNOFF_LOGS)
-	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.1 > $(SIGNOFF_LOGS)/chain_1.1.log 2>&1; \
-	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6-1250 > $(SIGNOFF_LOGS)/chain_1.6_1250.log 2>&1; } & \
-	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.3-tile > $(SIGNOFF_LOGS)/chain_1.3_tile.log 2>&1; \
-	  $(MAKE) --no-print-directory -j1 signoff-chain-1.3 > $(SIGNOFF_LOGS)/chain_1.3.log 2>&1 & \
-	  $(MAKE) --no-print-directory -j1 signoff-chain-1.5 > $(SIGNOFF_LOGS)/chain_1.5.log 2>&1 & \
-	  wait; } & \
-	{ $(MAKE) --no-print-directory -j1 signoff-chain-1.6-tile > $(SIGNOFF_LOGS)/chain_1.6_tile.log 2>&1; \
-	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6 > $(SIGNOFF_LOGS)/chain_1.6.log 2>&1 & \
-	  $(MAKE) --no-print-directory -j1 signoff-chain-1.6-12 > $(SIGNOFF_LOGS)/chain_1.6_12.log 2>&1 & \
-	  wait; } & \
-	wait
-	$(call signoff_verdicts,mme_tile boucle_mme_eco mme_tile_1250 boucle_mme_1250 mme_tile_spares boucle_mme_spares \
-	  boucle_mme_metal boucle_mme_12 $(RELEASE_1_6_LEVELS),build/own_checks_boucle_mme_eco build/own_checks_boucle_mme_1250 \
-	  $(SPARES_OWN_FOLDER) $(METAL_OWN_FOLDER) $(DERIVATIVE_OWN_FOLDER) $(RELEASE_1_6_OWN),build/views build/views_1.2 build/views_1.3 \
-	  build/views_1.4 build/views_1.5:boucle_mme_12 $(RELEASE_1_6_VIEWS))
+# Release 1.6 in two chains side by side: the 1.12 GHz tile, then its
+# sixteen-tile and twelve-tile tops side by side, and the 1.25 GHz grade's
+# tile and top. Each runs the layout tools at their pinned thread counts and
+# the sign-off at SIGNOFF_JOBS, two top sign-offs at a time (SIGNOFF_SLOTS).
+# The patched copies come first, since the chains read them. Both 1.12 GHz
+# tops read the tile's sign-off in their levels check, so the tile is built
+# and signed off before they part. Each chain's output goes to its own log.
+signoff: signoff-1.6
 
 signoff-chain-1.1:
 	$(release_1_1)
