@@ -1122,3 +1122,28 @@ every tile four whole blocks. In a job of B = 64 the shares of 2,730 or
 buffers at the end, so that job runs a little below 384. The Boucle-MME
 specification, section Rates of the bench's runs, predicts every rate run
 at twelve tiles.
+
+Release 1.6: the drain buffer mend
+----------------------------------
+
+Release 1.6 mends the tile's drain buffer in every product: the sixteen-tile
+engine at 1.12 GHz with release 1.4's rules, the twelve-tile engine
+``boucle_mme_12`` with release 1.5's, and the 1.25 GHz grade with release
+1.1's. Each keeps the ports, pin places, outline, budgets and rules of the
+release that it mends, and everything in this document holds for it. The
+difference is at the operand ports while a stream pauses.
+
+* A pause in one tile's stream holds no other tile's drain. Every other
+  tile keeps ``op_ready`` low for its drain rows only within the stall
+  bounds of the Boucle-MME specification, section Collectors, whatever the
+  paused stream does, as long as the result stream is taken.
+* A fabric that offers one beat at a time, and holds it until taken, to
+  tiles that hold the beat's job, finishes every job (section Operand
+  streams gives the one thing that such a fabric must not do).
+* Where no stream pauses, every handshake comes in the same cycle as in the
+  release that it mends, so the rates and stall figures of the earlier
+  sections hold.
+
+Releases 1.0 to 1.5 lack the mend. In them a paused stream keeps the other
+tiles of its column stalled for as long as the pause lasts, and a fabric
+that offers one beat at a time can hang the engine.

@@ -2928,3 +2928,124 @@ prediction above (the rates of the bench's runs, the converter table, the
 stream losses over G, the fixup and the first beat), and release 1.0's
 sixteen-tile figures. The sweep of four-job streams over G from 24 to 79
 takes about 10 s, and the rest of the file runs in a few seconds.
+
+Release 1.6: the drain buffer mend
+----------------------------------
+
+Release 1.6 is every product of the project with the tile's drain buffer
+mended: the sixteen-tile engine at 1.12 GHz with release 1.4's function, the
+twelve-tile engine of release 1.5, and the 1.25 GHz grade of release 1.2
+(release 1.1's function). The mended tile offers word 0 of a partial only
+once the partial's row-3 beat has been taken at the port (section Tile), so
+a collector that has taken word 0 never waits on that tile's operand stream
+(section Collectors). Releases 1.0 to 1.5 offer word 0 as soon as drain row
+0 is written. In them a pause in one tile's stream holds every other tile of
+its column for as long as the pause lasts, and a fabric that offers one beat
+at a time can hang the engine, so they are not for new designs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - item
+     - sixteen tiles, 1.12 GHz
+     - twelve tiles, 1.12 GHz
+     - sixteen tiles, 1.25 GHz
+   * - function
+     - release 1.4's
+     - release 1.5's
+     - release 1.1's
+   * - top configuration and build folder
+     - ``boucle_mme_drain``
+     - ``boucle_mme_12_drain``
+     - ``boucle_mme_1250_drain``
+   * - tile configuration and build folder
+     - ``mme_tile_drain``
+     - ``mme_tile_drain``
+     - ``mme_tile_1250_drain``
+   * - locked limits
+     - ``boucle_mme``, ``mme_tile``
+     - ``boucle_mme_12``, ``mme_tile``
+     - ``boucle_mme_1250``, ``mme_tile_1250``
+   * - patched copy
+     - ``build/drain``, from release 1.4's
+     - ``build/drain_12``, from release 1.5's
+     - ``build/drain_1250``, from release 1.1's
+   * - layout settings
+     - release 1.3's, spare clusters at both levels
+     - release 1.5's top and release 1.3's tile
+     - release 1.2's
+
+Module, cell and pin names, ports, outlines, pin places, budgets and limits
+are those of the release that each product mends. The interface gives what
+changes at the ports (Boucle-MME interface, section Release 1.6).
+
+The change
+~~~~~~~~~~
+
+Three tile files change, by the patches in ``eco/drain``, and the top's RTL
+does not. The drain buffer's output register loads word 0, at read position
+row 0 and column 0, only while ``row_reserved[3]`` is set or the sequencer's
+``last_row_held`` is high. ``last_row_held`` is ``skid_full`` with a beat
+that needs a drain row at beat 3, that is the partial's row-3 beat held in
+the skid register. At read position (0, 0) row 3 is free, so that beat is
+admitted in the same cycle. Both terms come from registers, so the operand
+handshake stays off the 60-bit load enable. With the held beat counted, word
+0 goes in the cycle after the previous partial's word 15 wherever it did
+before, and a run without operand pauses keeps every cycle. A first form
+that waited for ``row_reserved[3]`` alone lost one cycle at every hand-over
+where the drain buffer sets the pace (Boucle-MME design review, row 77).
+
+Once word 0 has moved, rows 1 to 3 are written four, five and six cycles
+after the row-3 beat's admission at the latest, while the read pointer needs
+them no earlier than four, eight and twelve cycles after that admission, so
+the other fifteen words follow at one a cycle while ``acc_ready`` is high.
+
+Rates and stalls
+~~~~~~~~~~~~~~~~
+
+Every rate and stall of the earlier sections holds unchanged, because the
+mend changes no cycle while the operand streams have no pauses. The cycle
+model gives every figure of releases 1.0 to 1.5 with and without the mend,
+and the benches of release 1.6 measure the same rates (512.000, 508.031 and
+504.002 MACs a cycle at sixteen tiles, 384.000 and 383.909 at twelve) and
+the same contention stalls (51 and 55 cycles, 35 and 39 at twelve tiles).
+
+With pauses, a tile whose stream pauses no longer holds the others of its
+column. The other tiles' stalls stay within the bounds of section Collectors
+whatever the paused stream does, and a fabric that serves the tiles one beat
+at a time, only to tiles that hold the job, finishes every job. A pause
+still delays the jobs that wait for the paused tile's job, because admission
+waits for the job two back (section Command decoder).
+
+Layout
+~~~~~~
+
+Each level is laid out again from synthesis of its patched copy, with the
+scripts and settings of the release that it mends, in a build folder of its
+own. The sixteen-tile top therefore synthesizes release 1.4's decoder, so
+its drop rule is ordinary logic and every spare cell of its 60 strip
+clusters and 18 channel groups is unused. Release 1.4's metal fix and
+release 1.1's ECO are not needed for release 1.6, and their scripts stay
+outside its build.
+
+The 1.12 GHz tile's repair after the clock tree runs with 650 ps outside on
+the scan outputs, the 1.25 GHz grade's budget, and reads the constraints
+again after it. At the top a north-row tile's ``scan_out`` meets about
+180 ps of ring wiring ahead of the top's 445 ps budget, and the tile's own
+half period had left the last chain flop of chain 0 unsized, 366.6 ps from
+the tile's clock pin to the pin, which cost the sixteen-tile top 6.7 ps of
+setup at ``scan_out[0]``. The sign-off keeps the specification's budget of
+half a period. The layouts and their figures are in the run records
+``runs/release_1_6_layout.rst`` and ``runs/release_1_6_signoff.rst``.
+
+Verification of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top bench gains ``test=operand_pause`` and ``test=one_beat_fabric``, and
+the tile bench's drain model follows the mend, times word 0 at the port and
+gains ``test=pause`` (testbench notes, section Release 1.6). The reference
+model's ``drain`` holds word 0 in the same way, and ``model/test_drain.py``
+checks that a paused tile 0 at A = 5 leaves tile 4 within 55 cycles at
+twelve and sixteen tiles, and that one tile with partials of one k-group
+stalls 91 cycles at A = 1, B = 8, G = 1, as before the mend.
