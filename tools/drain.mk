@@ -53,20 +53,22 @@ $(addprefix drain-tile-,$(DRAIN_TILE_STAGES)): drain-tile-%: drain-copy
 	$(DRAIN_TILE) tile-$*
 
 # The sixteen-tile top: release 1.4's RTL, synthesized and laid out with
-# release 1.3's settings and spare clusters
+# release 1.3's settings and spare clusters, the spares held in place
 DRAIN_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(DRAIN_ROOT)/build/boucle_mme_drain \
   TOP_RTL='$(sort $(wildcard $(DRAIN_ROOT)/build/drain/rtl/*.sv))' \
   TOP_TILE_VIEWS=$(DRAIN_TILE_BUILD)/views TOP_TILE_GDS=$(DRAIN_TILE_BUILD)/final.gds TOP_TILE_LEVEL=mme_tile_drain \
-  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_spares/settings.tcl \
-  TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl'
+  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_drain/settings.tcl \
+  TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl \
+    $(DRAIN_ROOT)/flow/boucle_mme_drain/place_spares.tcl'
 
-# The twelve-tile top: release 1.5's RTL with the derivative's settings
+# The twelve-tile top: release 1.5's RTL with the same settings
 DRAIN12_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(DRAIN_ROOT)/build/boucle_mme_12_drain TOP_NAME=boucle_mme_12 \
   TOP_RTL='$(sort $(wildcard $(DRAIN_ROOT)/build/drain_12/rtl/*.sv))' \
   TOP_LIMITS=$(DRAIN_ROOT)/signoff/boucle_mme_12.limits.toml \
   TOP_TILE_VIEWS=$(DRAIN_TILE_BUILD)/views TOP_TILE_GDS=$(DRAIN_TILE_BUILD)/final.gds TOP_TILE_LEVEL=mme_tile_drain \
-  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_spares/settings.tcl \
-  TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl'
+  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_drain/settings.tcl \
+  TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl \
+    $(DRAIN_ROOT)/flow/boucle_mme_drain/place_spares.tcl'
 
 DRAIN_TOP_STAGES := synth floorplan place congestion check picture ci cts grt route eco final gds routed-picture
 .PHONY: $(addprefix drain-top-,$(DRAIN_TOP_STAGES)) $(addprefix drain12-top-,$(DRAIN_TOP_STAGES))
