@@ -8,18 +8,21 @@ top logic and two ``fakeram_256x128`` SRAMs. The die is derived in the
 Boucle-MME specification, section Floorplan, and the ports and their rules are
 in the Boucle-MME interface.
 
-Two releases are delivered at 1.12 GHz, and a speed grade of the newer one.
-Release 1.1 is the current one and differs from release 1.0 only in the
-CLEAR command (section Errors and CLEAR), made as an ECO of 17 cells on
-release 1.0's routed top. The tile is the same in both. Release 1.2 is
-release 1.1's engine at 1.25 GHz (800 ps), laid out again at both levels
-with the same pins, outline and function. Sections up to Release 1.1 figures
-describe releases 1.0 and 1.1, and section Release 1.2 gives what differs in
-the grade. Release 1.3 is release 1.1 laid out again at both levels with
-spare cells for a later metal-only fix, and section Release 1.3 gives its
-spare map, scan chains and clock offsets. Release 1.4 is that fix on
-release 1.3's routed top, which drops commands after an error (section
-Release 1.4).
+Release 1.6 is the current release and the one to integrate. It holds three
+products, each with the tile's drain buffer mended (section Release 1.6):
+the sixteen-tile engine at 1.12 GHz with release 1.4's function, the
+twelve-tile engine ``boucle_mme_12`` of release 1.5, and the 1.25 GHz grade
+of release 1.2. The earlier releases lack the mend, and their sections
+describe them as released. Release 1.0 is the engine as first signed off,
+and release 1.1 adds the CLEAR command (section Errors and CLEAR), made as
+an ECO of 17 cells on release 1.0's routed top. Sections up to Release 1.1
+figures describe releases 1.0 and 1.1, and section Release 1.2 gives what
+differs in the 1.25 GHz grade. Release 1.3 is release 1.1 laid out again at
+both levels with spare cells for a later metal-only fix, and section
+Release 1.3 gives its spare map, scan chains and clock offsets. Release 1.4
+is that fix on release 1.3's routed top, which drops commands after an error
+(section Release 1.4), and release 1.5 the twelve-tile engine (section
+Release 1.5).
 
 Each measured figure in this note names the run that made it, and each
 subject keeps its figures in one table. Most come from the release run

@@ -6,9 +6,74 @@ command as an ECO on release 1.0's routed top, release 1.2 is a 1.25 GHz
 speed grade of release 1.1, and release 1.3 is release 1.1 laid out again
 with spare cells. Release 1.4 is a metal-only fix on release 1.3, and release
 1.5 a twelve-tile derivative with release 1.4's function on release 1.3's
-tile. Every release builds from the one checkout, and each change has left
-the earlier releases' final DEFs byte for byte as released. The README gives
-the current releases' targets against their measured results.
+tile. Release 1.6 mends the tile's drain buffer in the three products that
+the project delivers, the sixteen-tile engine with release 1.4's function,
+the twelve-tile engine and the 1.25 GHz grade, each laid out again at both
+levels. Every release up to 1.5 builds from the one checkout, and each change
+has left the earlier releases' final DEFs byte for byte as released. The
+README gives release 1.6's targets against their measured results.
+
+Release 1.6: the drain buffer mend
+----------------------------------
+
+Release 1.6 mends the tile's drain buffer, which offered a partial's word 0
+before its row-3 beat had arrived, so that a collector could wait inside a
+partial for that tile's operand stream. A pause on one tile then stalled the
+other tiles of its column for the length of the pause, and a fabric that
+offers one beat at a time could hang the engine. The mended tile offers word
+0 only once the row-3 beat has been taken (the Boucle-MME specification,
+section Release 1.6). Every product that the project delivers carries it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - product
+     - function of
+     - top
+     - tile
+   * - sixteen tiles, 1.12 GHz
+     - release 1.4
+     - ``boucle_mme_drain``
+     - ``mme_tile_drain``
+   * - twelve tiles, 1.12 GHz
+     - release 1.5
+     - ``boucle_mme_12_drain``
+     - ``mme_tile_drain``
+   * - sixteen tiles, 1.25 GHz
+     - release 1.2
+     - ``boucle_mme_1250_drain``
+     - ``mme_tile_1250_drain``
+
+Releases 1.0 to 1.5 lack the mend and stay as released. Their targets
+(``make signoff-1.0`` to ``make signoff-1.5``) are outside ``make signoff``
+and ``make ci`` and last ran in release 1.5's release run, at commit 6428b2b
+(``runs/release_1_5.rst``), with release 1.1's ECO and release 1.4's metal
+fix, which release 1.6's layouts do not need.
+
+.. image:: images/boucle_mme_drain_routed.png
+   :width: 420
+
+The picture is the routed sixteen-tile top of release 1.6 (``make
+drain-picture``, with the twelve-tile and 1.25 GHz tops in
+``doc/images/boucle_mme_12_drain_routed.png`` and
+``doc/images/boucle_mme_1250_drain_routed.png``).
+
+How it is made
+~~~~~~~~~~~~~~
+
+``make drain-copy``, ``drain12-copy`` and ``drain1250-copy`` copy the patched
+copies of releases 1.4, 1.5 and 1.1 and apply the patches of ``eco/drain``:
+three for the tile's RTL, one for the top bench and one for the tile bench.
+Each level is synthesized from its copy and laid out with the scripts and
+settings of the release that it mends, in build folders of their own. The
+1.12 GHz tile adds a repair of its scan outputs behind the clock tree
+(``flow/mme_tile_drain``). The review of the mend found a one-cycle loss at
+every hand-over of its first form, which the RTL patch then removed
+(``doc/design_review.rst``, rows 77 and 78). The new bench cases and their
+failures on the unmended engine are in ``runs/drain_bench_1.rst``, the
+layouts in ``runs/release_1_6_layout.rst`` and the sign-offs in
+``runs/release_1_6_signoff.rst``.
 
 Release 1.5: the twelve-tile derivative
 ---------------------------------------

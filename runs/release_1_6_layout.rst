@@ -8,11 +8,13 @@ threads), with the scripts and settings of the release that each one mends.
 The figures are the layout flow's own reports, one corner a session on its
 own extraction. The sign-offs are in ``runs/release_1_6_signoff.rst``.
 
-Three rounds were needed. The first ran on the mend's first form, whose
+Four rounds were needed. The first ran on the mend's first form, whose
 hand-over bubble the review found (design review row 77), and was dropped
 with that form. The second, on the final RTL patch, left the sixteen-tile
 top short at its scan outputs. The third sized the 1.12 GHz tile's scan
-outputs and closed all three tops.
+outputs and closed all three tops, and both 1.12 GHz tops passed their
+record sign-offs, but the own spare check then failed on them. The fourth
+held the spares in place and is the one signed off.
 
 Round 1: the mend's first form
 ------------------------------
@@ -113,7 +115,58 @@ own static IR analysis reads 1.40%, 0.89% and 1.37%. The grade's global
 route overflow has the form of release 1.2's (2,535 tracks there,
 ``runs/boucle_mme_1250_layout.rst``), and detailed routing ended clean.
 
+Round 4: spares held in place
+-----------------------------
+
+Both 1.12 GHz tops of round 3 read SIGNOFF PASS in their record sign-offs,
+and the own spare check then failed on each::
+
+  MISS spare_top_channel_together  box 8 rows by 15.0 um; most rows 29 (channel group 13), ...;
+       1 outside: channel group 13 over 29 rows by 4.43 um                      (sixteen tiles)
+  MISS spare_top_channel_together  ...; 2 outside: channel group 9 over 23 rows by 6.91 um;
+       channel group 10 over 22 rows by 9.45 um                                 (twelve tiles)
+
+These are the repeater groups where the channels meet the west and east
+rings. The placed DEF still had each group in one row; between the clock
+tree and the route, the repairs at global route put buffers beside the
+operand ports there, and their legalization pushed the spares, which were
+only PLACED, aside by up to 6 um. Releases 1.3 and 1.5 had not met it.
+
+Fix: the mended tops' settings (``flow/boucle_mme_drain``) run release
+1.3's spare insertion and then make every spare firm, so that no later
+legalization moves it. Round 4 relaid both tops from the floorplan on the
+round 3 tile; both spare checks pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - level
+     - synthesis cells
+     - placed cells
+     - global route overflow (tracks)
+     - detailed route violations
+     - setup SS (ps)
+     - hold FF (ps)
+   * - ``boucle_mme_drain``
+     - 26,811
+     - 41,405
+     - 0
+     - 0
+     - +7.6
+     - +12.0
+   * - ``boucle_mme_12_drain``
+     - 23,835
+     - 36,370
+     - 17
+     - 0
+     - +13.2
+     - +9.6
+
+Clock insertion at SS is 465.7 and 448.8 ps with 40.2 and 37.2 ps of skew at
+the strip, and the flow's own IR analysis reads 1.45% and 1.46%.
+
 .. image:: ../doc/images/boucle_mme_drain_routed.png
    :width: 420
 
-The routed sixteen-tile top of round 3 (``make drain-picture``).
+The routed sixteen-tile top of round 4 (``make drain-picture``).

@@ -117,3 +117,11 @@ boucle_mme_1250_drain_layout_2,boucle_mme_1250_drain,final,5.3,0.0,12.7,2158,0,6
 mme_tile_drain_layout_3,mme_tile_drain,final (scan outputs sized),33.8,0.0,7.4,,0,3200.0,18210,996cc3d
 boucle_mme_drain_layout_3,boucle_mme_drain,final,7.7,0.0,10.5,2,0,6466.0,40823,996cc3d
 boucle_mme_12_drain_layout_3,boucle_mme_12_drain,final,10.8,0.0,10.9,8,0,5981.8,35495,996cc3d
+boucle_mme_drain_signoff_1,boucle_mme_drain,record sign-off of layout 3 (PASS; own spare check then failed),7.9,0.0,9.8,,0,6466.0,40823,5003893
+boucle_mme_12_drain_signoff_1,boucle_mme_12_drain,record sign-off of layout 3 (PASS; own spare check then failed),10.2,0.0,10.9,,0,5981.8,35495,5003893
+mme_tile_drain_signoff_1,mme_tile_drain,record sign-off of layout 2 (FAIL: tile bench unpatched),,,,,0,,,af82037
+mme_tile_drain_signoff_2,mme_tile_drain,record sign-off of layout 3 (PASS),42.2,0.0,7.4,,0,3200.0,18210,af82037
+mme_tile_1250_drain_signoff_1,mme_tile_1250_drain,record sign-off of layout 2 (FAIL: tile bench unpatched),,,,,0,,,af82037
+mme_tile_1250_drain_signoff_2,mme_tile_1250_drain,record sign-off of layout 2 (PASS),25.2,0.0,7.9,,0,3226.5,18740,af82037
+boucle_mme_drain_layout_4,boucle_mme_drain,final (spares firm),7.6,0.0,12.0,0,0,6506.9,41405,754056f
+boucle_mme_12_drain_layout_4,boucle_mme_12_drain,final (spares firm),13.2,0.0,9.6,17,0,6059.1,36370,754056f
