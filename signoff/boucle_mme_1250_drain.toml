@@ -1,6 +1,6 @@
 # Release 1.6: the 1.25 GHz grade with the drain buffer mend, on the
 # specification's own limits for the grade
-include = ["signoff/boucle_mme_1250.limits.toml", "signoff/boucle_mme.sources.toml"]
+include = ["signoff/boucle_mme_1250.limits.toml", "signoff/boucle_mme_1250_drain.sources.toml"]
 design = "eco/drain/design_1250.json"
 patience = 4
 
@@ -33,10 +33,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
 
-# The grade keeps release 1.1's die and bumps, which its power grid script
-# writes again
+# The mended grade's tile came out one row wider than release 1.2's at 58%
+# (74.79 um), so the die grows by 1.08 um each way and the power grid script
+# writes the bumps of that die
 [[rebuilt]]
-committed = "signoff/boucle_mme.sources.toml"
+committed = "signoff/boucle_mme_1250_drain.sources.toml"
 built = "build/boucle_mme_1250_drain/power_sources.toml"
 
 [[allow]]
