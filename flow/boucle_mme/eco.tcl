@@ -157,6 +157,7 @@ if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
   # Where the settings ask for it, every hold buffer between an operand input and
   # its tile pin goes as well. Those were set against the strip's delay of an
   # earlier stage, and the repair below sizes them again on extracted wires.
+  set port_drivers {}
   if {[info exists eco_operand_hold_rebuild]} {
     set operand_holds 0
     foreach bterm [$block getBTerms] {
@@ -180,6 +181,9 @@ if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
       # repair may have taken out the port buffer and sized a hold cell up in
       # its place.
       if {[info exists eco_keep_port_driver]} {
+        if {[llength $chain]} {
+          lappend port_drivers [[lindex $chain end] getName]
+        }
         set chain [lrange $chain 0 end-1]
       }
       foreach load $chain {
@@ -190,6 +194,18 @@ if {$setup_misses || $hold_misses || [info exists eco_repair_always]} {
       }
     }
     puts $summary "eco operand_hold_buffers $operand_holds"
+  }
+  # Where the settings ask, a kept port driver stays even on a failing setup
+  # path. Taken out there, it left op_valid[10] of the twelve-tile top wired
+  # straight to its tile pin (release 1.6, layout 4).
+  if {[info exists eco_keep_port_driver_on_paths]} {
+    set removed {}
+    foreach name $hold_buffers {
+      if {$name ni $port_drivers} {
+        lappend removed $name
+      }
+    }
+    set hold_buffers $removed
   }
   set hold_buffers [lsort -unique $hold_buffers]
   puts $summary "eco hold_buffers_removed [llength $hold_buffers]"
