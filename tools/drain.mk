@@ -61,12 +61,13 @@ DRAIN_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(DRAIN_ROOT)/build/boucle_mm
   TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl \
     $(DRAIN_ROOT)/flow/boucle_mme_drain/place_spares.tcl'
 
-# The twelve-tile top: release 1.5's RTL with the same settings
+# The twelve-tile top: release 1.5's RTL with the same settings and the ECO's
+# port drivers kept on failing paths
 DRAIN12_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(DRAIN_ROOT)/build/boucle_mme_12_drain TOP_NAME=boucle_mme_12 \
   TOP_RTL='$(sort $(wildcard $(DRAIN_ROOT)/build/drain_12/rtl/*.sv))' \
   TOP_LIMITS=$(DRAIN_ROOT)/signoff/boucle_mme_12.limits.toml \
   TOP_TILE_VIEWS=$(DRAIN_TILE_BUILD)/views TOP_TILE_GDS=$(DRAIN_TILE_BUILD)/final.gds TOP_TILE_LEVEL=mme_tile_drain \
-  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_drain/settings.tcl \
+  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_12_drain/settings.tcl \
   TOP_PLACE_HOOKS='$(DRAIN_ROOT)/flow/boucle_mme_spares/place_spares.tcl $(DRAIN_ROOT)/flow/spares/spare_cells.tcl \
     $(DRAIN_ROOT)/flow/boucle_mme_drain/place_spares.tcl'
 
