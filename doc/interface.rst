@@ -1129,9 +1129,13 @@ Release 1.6: the drain buffer mend
 Release 1.6 mends the tile's drain buffer in every product: the sixteen-tile
 engine at 1.12 GHz with release 1.4's rules, the twelve-tile engine
 ``boucle_mme_12`` with release 1.5's, and the 1.25 GHz grade with release
-1.1's. Each keeps the ports, pin places, outline, budgets and rules of the
-release that it mends, and everything in this document holds for it. The
-difference is at the operand ports while a stream pauses.
+1.1's. Each keeps the ports, budgets and rules of the release that it
+mends, and everything in this document holds for it. The two 1.12 GHz
+products also keep their outlines and pin places. The grade's die is
+358.776 x 450.630 um, 1.08 um wider and taller than release 1.2's, because
+its mended tile came out one row wider (74.79 um), and its pins move with the
+tiles and the die edges (Boucle-MME specification, section Release 1.6). The
+difference in function is at the operand ports while a stream pauses.
 
 * A pause in one tile's stream holds no other tile's drain. Every other
   tile keeps ``op_ready`` low for its drain rows only within the stall

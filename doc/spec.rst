@@ -2976,8 +2976,14 @@ at a time can hang the engine, so they are not for new designs.
      - release 1.5's top and release 1.3's tile
      - release 1.2's
 
-Module, cell and pin names, ports, outlines, pin places, budgets and limits
-are those of the release that each product mends. The interface gives what
+Module, cell and pin names, ports, budgets and limits are those of the
+release that each product mends, and so are the outlines and pin places of
+the two 1.12 GHz products. The grade's outline follows its own synthesis at
+58% utilization, as its locked limits give. The mended 1.25 GHz tile has
+3,049.7 um2 of cells with scan, 12.8 um2 more than 58% allows in release
+1.2's 72.36 um core, so its core is one row wider, 72.63 um (74.79 um die),
+and the grade's top is 358.776 x 450.630 um, 1.08 um wider and taller than
+release 1.2's, with its pins moved to match. The interface gives what
 changes at the ports (Boucle-MME interface, section Release 1.6).
 
 The change

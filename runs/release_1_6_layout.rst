@@ -8,13 +8,15 @@ threads), with the scripts and settings of the release that each one mends.
 The figures are the layout flow's own reports, one corner a session on its
 own extraction. The sign-offs are in ``runs/release_1_6_signoff.rst``.
 
-Four rounds were needed. The first ran on the mend's first form, whose
+Five rounds were needed. The first ran on the mend's first form, whose
 hand-over bubble the review found (design review row 77), and was dropped
 with that form. The second, on the final RTL patch, left the sixteen-tile
 top short at its scan outputs. The third sized the 1.12 GHz tile's scan
 outputs and closed all three tops, and both 1.12 GHz tops passed their
 record sign-offs, but the own spare check then failed on them. The fourth
-held the spares in place and is the one signed off.
+held the spares in place and is the one signed off at sixteen tiles. At
+twelve tiles its record sign-off then refused ``op_valid[10]``, which the ECO
+had left without a port buffer, and a fifth round of that top kept it.
 
 Round 1: the mend's first form
 ------------------------------
@@ -165,6 +167,25 @@ round 3 tile; both spare checks pass.
 
 Clock insertion at SS is 465.7 and 448.8 ps with 40.2 and 37.2 ps of skew at
 the strip, and the flow's own IR analysis reads 1.45% and 1.46%.
+
+Round 5: the twelve-tile top's port driver
+------------------------------------------
+
+The record sign-off of the twelve-tile top of round 4 failed one check::
+
+  fail port_buffers: 1 ports meet logic with no buffer or pad between: op_valid[10]
+
+The port's net went through an input buffer at placement, a hold cell at the
+clock tree stage (a repair had taken out the port buffer and sized a hold
+cell up in its place) and straight to tile 10's pin after the ECO. The ECO
+keeps the last buffer of each operand input as the port's driver, but it
+also takes out every hold buffer on a failing setup path, and ``op_valid[10]``
+into tile 10 was one. The twelve-tile top's settings
+(``flow/boucle_mme_12_drain/settings.tcl``) now keep such drivers in both
+removals; the other tops do not set it, and their ECO is unchanged. Round 5
+relaid that top from the floorplan: flow timing +13.9 ps at SS and +9.6 ps
+of hold at FF, 36,375 cells, every operand port buffered, and the spare
+check passes.
 
 .. image:: ../doc/images/boucle_mme_drain_routed.png
    :width: 420

@@ -125,3 +125,7 @@ mme_tile_1250_drain_signoff_1,mme_tile_1250_drain,record sign-off of layout 2 (F
 mme_tile_1250_drain_signoff_2,mme_tile_1250_drain,record sign-off of layout 2 (PASS),25.2,0.0,7.9,,0,3226.5,18740,af82037
 boucle_mme_drain_layout_4,boucle_mme_drain,final (spares firm),7.6,0.0,12.0,0,0,6506.9,41405,754056f
 boucle_mme_12_drain_layout_4,boucle_mme_12_drain,final (spares firm),13.2,0.0,9.6,17,0,6059.1,36370,754056f
+boucle_mme_drain_signoff_2,boucle_mme_drain,record sign-off of layout 4 (PASS),4.3,0.0,11.7,,0,6506.9,41405,664bc0d
+boucle_mme_12_drain_signoff_2,boucle_mme_12_drain,record sign-off of layout 4 (FAIL: op_valid[10] without a port buffer),,,,,0,6059.1,36370,664bc0d
+boucle_mme_1250_drain_signoff_1,boucle_mme_1250_drain,record sign-off of layout 2 (FAIL: rebuilt bump file),2.8,0.0,6.7,,0,6066.5,36633,5003893
+boucle_mme_12_drain_layout_5,boucle_mme_12_drain,final (operand port drivers kept),13.9,0.0,9.6,,0,6060.6,36375,bac600d
