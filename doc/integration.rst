@@ -1605,3 +1605,98 @@ No port path passes through an SRAM, because every port meets a register in
 a tile or in the strip. The port budgets' slacks and the Liberty views' port
 arcs therefore do not rest on the SRAM's model, and neither do the tile's
 figures.
+
+Release 1.6
+-----------
+
+Release 1.6 is the one to integrate. It holds three pairs of hard macros,
+each with the tile's drain buffer mended (the Boucle-MME specification,
+section Release 1.6). Their cell, LEF macro and Liberty cell names are those
+of the releases they mend (``boucle_mme``, ``boucle_mme_12`` and
+``mme_tile``), so a chip carries one release 1.6 product in place of the
+earlier one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 26 24
+
+   * - product
+     - views (``make views-1.6``)
+     - function and ports
+     - outline and pins
+   * - sixteen tiles, 1.12 GHz
+     - ``build/views_1.6``
+     - release 1.4's
+     - release 1.4's
+   * - twelve tiles, 1.12 GHz
+     - ``build/views_1.6_12``
+     - release 1.5's
+     - release 1.5's
+   * - sixteen tiles, 1.25 GHz
+     - ``build/views_1.6_1250``
+     - release 1.2's
+     - 358.776 x 450.630 um, 1.08 um wider and taller than release 1.2's,
+       with a 74.79 um tile, so its pins move with the tiles and the die edges
+
+The spare clusters and channel groups of the two 1.12 GHz products are those
+of releases 1.3 and 1.5, all unused, and they are fixed in place (section
+Release 1.3 gives the map). The scan chains are those of the release that
+each product mends, with the lengths of its own netlist.
+
+Clock and fabric clock offsets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The published latency of each product is the mean clock arrival at the
+top's registers in its sign-off (Boucle-MME interface, section Clock latency
+at the ports). The fabric clock offsets of the sixteen-tile product hold
+release 1.1's floor (own check ``fabric_offsets``), and the twelve-tile
+product's are published from its own views, as release 1.5's. Each is the
+stream's worst hold slack at FF with d = 0 and h = 0 (section Fabric clock
+offset), inputs early and outputs late, counted from the product's own mean
+arrival on the layout's parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 24 24 26
+
+   * - stream
+     - side
+     - sixteen tiles, layout / view
+     - twelve tiles, layout / view
+     - floor (sixteen tiles)
+   * - operand
+     - early
+     - 29.3 / 29.3 ps
+     - 29.8 / 29.8 ps
+     - 20.7 ps
+   * - operand
+     - late
+     - 120.0 / 120.0 ps
+     - 112.9 / 112.9 ps
+     - 85.7 ps
+   * - command
+     - early
+     - 61.4 / 61.4 ps
+     - 58.6 / 58.6 ps
+     - 21.4 ps
+   * - command
+     - late
+     - 121.2 / 121.1 ps
+     - 116.7 / 116.6 ps
+     - 71.7 ps
+   * - result
+     - early
+     - 52.5 / 52.2 ps
+     - 65.8 / 65.8 ps
+     - 20.8 ps
+   * - result
+     - late
+     - 58.0 / 57.9 ps
+     - 57.8 / 57.7 ps
+     - 28.1 ps
+
+The grade's offsets are not computed, as for release 1.2. Its sign-off reads
++6.7 ps of hold at FF, at ``op_data[1983]`` into tile 15, so its fabric may be
+off the published latency by at most that much early at the operand inputs,
+and flat timing reads -6.2 ps at 47 result outputs against a tile flop's
+clock, which stays open (``signoff/pending``).

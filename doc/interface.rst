@@ -900,6 +900,21 @@ at its own flops, taken from the tile's clock pin.
      - 135.5 ps (``release_1_3``)
      - ``release_1_5``
      - section Release 1.5, subsection Clock and fabric clock offsets
+   * - release 1.6, sixteen tiles
+     - 412.9 / 317.6 / 266.6 ps
+     - 151.6 ps (``mme_tile_drain``)
+     - ``boucle_mme_drain``
+     - section Release 1.6, subsection Clock and fabric clock offsets
+   * - release 1.6, ``boucle_mme_12``
+     - 400.2 / 308.6 / 260.2 ps
+     - 151.6 ps (``mme_tile_drain``)
+     - ``boucle_mme_12_drain``
+     - section Release 1.6, subsection Clock and fabric clock offsets
+   * - release 1.6, at 800 ps
+     - 393.6 / 303.5 / 256.1 ps
+     - 137.2 ps (``mme_tile_1250_drain``)
+     - ``boucle_mme_1250_drain``
+     - section Release 1.6
 
 Integration clocks the fabric's registers at the product's latency. A
 stream's registers may be clocked off it only by the offsets that the

@@ -75,6 +75,25 @@ failures on the unmended engine are in ``runs/drain_bench_1.rst``, the
 layouts in ``runs/release_1_6_layout.rst`` and the sign-offs in
 ``runs/release_1_6_signoff.rst``.
 
+Figures and status
+~~~~~~~~~~~~~~~~~~
+
+Every level of the three products reads SIGNOFF PASS in its record
+sign-off in the checkout, without the release bars: the 1.12 GHz tile
+(setup +42.2 ps at SS, hold +7.4 ps at FF), the 1.25 GHz tile (+25.2 and
++7.9 ps), the sixteen-tile top (+4.3 and +11.7 ps, 512 MACs a cycle,
+160,802 um2, 230.4 mW, IR 1.74%), the twelve-tile top (+10.5 and +9.5 ps, 384 MACs a cycle, 129,897 um2, 179.8 mW, IR 1.74%) and the
+1.25 GHz top (+2.8 and +6.7 ps at 800 ps, 512 MACs a cycle, 161,675 um2,
+258.1 mW, IR 1.99%). Every own check passes on the two 1.12 GHz products.
+On the 1.25 GHz top, flat timing reads -6.2 ps of hold at FF on 47 result
+outputs, against a port reference that flat timing takes in a tile, so the
+grade stays open in ``signoff/pending``. No release run has been made, so
+release 1.6 is not closed.
+
+The landing checks (``make ci``), which now judge release 1.6 alone, passed
+in a clean clone with an empty HOME at commit 66ab18b in 1,431 s (23 min
+51 s), beside two top sign-offs.
+
 Release 1.5: the twelve-tile derivative
 ---------------------------------------
 

@@ -881,8 +881,11 @@ about 650 um of route from the pin.
 
 The tile's tree is built (run ``mme_tile_cts_3``): five levels of SLVT
 buffers reach its 4,952 flops 156 to 174 ps after its clock pin at SS, with
-the 5% late derate, inside the 200 ps budget. The top's tree is not built
-yet, so the top's figures above are still the plan.
+the 5% late derate, inside the 200 ps budget. The top's built tree reaches
+every flop of release 1.6's sixteen-tile engine within 467.4 ps at SS, with
+40.8 ps of skew across the hierarchy (own check ``flat_timing`` on
+``boucle_mme_drain`` layout 4), and the Boucle-MME releases give each
+release's figures.
 
 The sign-off figures at the top count only the top's own registers, so the
 flat-timing script measures insertion to every flop and skew across the

@@ -129,3 +129,8 @@ boucle_mme_drain_signoff_2,boucle_mme_drain,record sign-off of layout 4 (PASS),4
 boucle_mme_12_drain_signoff_2,boucle_mme_12_drain,record sign-off of layout 4 (FAIL: op_valid[10] without a port buffer),,,,,0,6059.1,36370,664bc0d
 boucle_mme_1250_drain_signoff_1,boucle_mme_1250_drain,record sign-off of layout 2 (FAIL: rebuilt bump file),2.8,0.0,6.7,,0,6066.5,36633,5003893
 boucle_mme_12_drain_layout_5,boucle_mme_12_drain,final (operand port drivers kept),13.9,0.0,9.6,,0,6060.6,36375,bac600d
+boucle_mme_12_drain_signoff_3,boucle_mme_12_drain,record sign-off of layout 5 (PASS),10.5,0.0,9.5,,0,6060.6,36375,66ab18b
+boucle_mme_1250_drain_signoff_2,boucle_mme_1250_drain,record sign-off of layout 2 with its own bump file (PASS),2.8,0.0,6.7,,0,6066.5,36633,2ab2c49
+release_1_6_own_checks_16,boucle_mme_drain,own checks on layout 4 (all PASS),4.7,,7.4,,,,,664bc0d
+release_1_6_own_checks_12,boucle_mme_12_drain,own checks on layout 5 (all PASS),17.3,,7.4,,,,,66ab18b
+release_1_6_own_checks_1250,boucle_mme_1250_drain,own checks on layout 2 (flat timing hold at FF -6.2 ps; the rest PASS),0.7,,-6.2,,,,,2ab2c49

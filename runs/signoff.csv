@@ -71,6 +71,78 @@ boucle_mme_1250,setup_slack_ns,0.009804
 boucle_mme_1250,synth_cells,24610
 boucle_mme_1250,timed_endpoints,52889
 boucle_mme_1250,wire_length_um,676189
+boucle_mme_1250_drain,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_1250_drain,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_1250_drain,bench_contention_stall_cycles,51
+boucle_mme_1250_drain,bench_cycles,8414
+boucle_mme_1250_drain,bench_fixup_g2_cycles,17
+boucle_mme_1250_drain,bench_fixup_g5_cycles,17
+boucle_mme_1250_drain,bench_fixup_g64_cycles,17
+boucle_mme_1250_drain,bench_k128_macs_per_cycle,504.002
+boucle_mme_1250_drain,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_1250_drain,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_1250_drain,bench_macs_per_cycle,512
+boucle_mme_1250_drain,cell_area_um2,6066.46
+boucle_mme_1250_drain,core_area_um2,159932
+boucle_mme_1250_drain,die_area_um2,161675
+boucle_mme_1250_drain,excepted_endpoints,0
+boucle_mme_1250_drain,exceptions,1
+boucle_mme_1250_drain,hold_slack_ns,0.00671
+boucle_mme_1250_drain,period_ns,0.8
+boucle_mme_1250_drain,power_mw,258.064
+boucle_mme_1250_drain,setup_slack_ns,0.002755
+boucle_mme_1250_drain,synth_cells,26705
+boucle_mme_1250_drain,timed_endpoints,52889
+boucle_mme_1250_drain,wire_length_um,651790
+boucle_mme_12_drain,bench_back_to_back_macs_per_cycle,378.943
+boucle_mme_12_drain,bench_back_to_back_predicted_macs_per_cycle,381.763
+boucle_mme_12_drain,bench_back_to_back_stall_predicted_macs_per_cycle,378.943
+boucle_mme_12_drain,bench_contention_stall_cycles,35
+boucle_mme_12_drain,bench_cycles,19607
+boucle_mme_12_drain,bench_fixup_g2_cycles,17
+boucle_mme_12_drain,bench_fixup_g5_cycles,17
+boucle_mme_12_drain,bench_fixup_g64_cycles,17
+boucle_mme_12_drain,bench_k128_macs_per_cycle,374.386
+boucle_mme_12_drain,bench_k128_predicted_macs_per_cycle,379.552
+boucle_mme_12_drain,bench_k128_stall_predicted_macs_per_cycle,374.386
+boucle_mme_12_drain,bench_macs_per_cycle,384
+boucle_mme_12_drain,bench_workload_64_macs_per_cycle,383.909
+boucle_mme_12_drain,bench_workload_64_predicted_macs_per_cycle,383.909
+boucle_mme_12_drain,cell_area_um2,6060.59
+boucle_mme_12_drain,core_area_um2,128345
+boucle_mme_12_drain,die_area_um2,129897
+boucle_mme_12_drain,excepted_endpoints,0
+boucle_mme_12_drain,exceptions,1
+boucle_mme_12_drain,hold_slack_ns,0.009519
+boucle_mme_12_drain,period_ns,0.893
+boucle_mme_12_drain,power_mw,179.798
+boucle_mme_12_drain,setup_slack_ns,0.010545
+boucle_mme_12_drain,synth_cells,23821
+boucle_mme_12_drain,timed_endpoints,50361
+boucle_mme_12_drain,wire_length_um,509611
+boucle_mme_drain,bench_back_to_back_macs_per_cycle,508.031
+boucle_mme_drain,bench_back_to_back_predicted_macs_per_cycle,508.031
+boucle_mme_drain,bench_contention_stall_cycles,51
+boucle_mme_drain,bench_cycles,8414
+boucle_mme_drain,bench_fixup_g2_cycles,17
+boucle_mme_drain,bench_fixup_g5_cycles,17
+boucle_mme_drain,bench_fixup_g64_cycles,17
+boucle_mme_drain,bench_k128_macs_per_cycle,504.002
+boucle_mme_drain,bench_k128_predicted_macs_per_cycle,504.123
+boucle_mme_drain,bench_k128_round_predicted_macs_per_cycle,504.002
+boucle_mme_drain,bench_macs_per_cycle,512
+boucle_mme_drain,cell_area_um2,6506.86
+boucle_mme_drain,core_area_um2,159063
+boucle_mme_drain,die_area_um2,160802
+boucle_mme_drain,excepted_endpoints,0
+boucle_mme_drain,exceptions,1
+boucle_mme_drain,hold_slack_ns,0.004239
+boucle_mme_drain,period_ns,0.893
+boucle_mme_drain,power_mw,230.403
+boucle_mme_drain,setup_slack_ns,0.004342
+boucle_mme_drain,synth_cells,26793
+boucle_mme_drain,timed_endpoints,53249
+boucle_mme_drain,wire_length_um,699388
 boucle_mme_eco,bench_back_to_back_macs_per_cycle,508.031
 boucle_mme_eco,bench_back_to_back_predicted_macs_per_cycle,508.031
 boucle_mme_eco,bench_contention_stall_cycles,51
@@ -186,6 +258,52 @@ mme_tile_1250,setup_slack_ns,0.027013
 mme_tile_1250,synth_cells,15791
 mme_tile_1250,timed_endpoints,24954
 mme_tile_1250,wire_length_um,90047.4
+mme_tile_1250_drain,bench_back_to_back_macs_per_cycle,508.031
+mme_tile_1250_drain,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile_1250_drain,bench_contention_stall_cycles,51
+mme_tile_1250_drain,bench_cycles,8414
+mme_tile_1250_drain,bench_fixup_g2_cycles,17
+mme_tile_1250_drain,bench_fixup_g5_cycles,17
+mme_tile_1250_drain,bench_fixup_g64_cycles,17
+mme_tile_1250_drain,bench_k128_macs_per_cycle,504.002
+mme_tile_1250_drain,bench_k128_predicted_macs_per_cycle,504.123
+mme_tile_1250_drain,bench_k128_round_predicted_macs_per_cycle,504.002
+mme_tile_1250_drain,bench_macs_per_cycle,512
+mme_tile_1250_drain,cell_area_um2,3226.52
+mme_tile_1250_drain,core_area_um2,5275.12
+mme_tile_1250_drain,die_area_um2,5593.54
+mme_tile_1250_drain,excepted_endpoints,0
+mme_tile_1250_drain,exceptions,1
+mme_tile_1250_drain,hold_slack_ns,0.007872
+mme_tile_1250_drain,period_ns,0.8
+mme_tile_1250_drain,power_mw,13.8003
+mme_tile_1250_drain,setup_slack_ns,0.025159
+mme_tile_1250_drain,synth_cells,16027
+mme_tile_1250_drain,timed_endpoints,24954
+mme_tile_1250_drain,wire_length_um,87889.4
+mme_tile_drain,bench_back_to_back_macs_per_cycle,508.031
+mme_tile_drain,bench_back_to_back_predicted_macs_per_cycle,508.031
+mme_tile_drain,bench_contention_stall_cycles,51
+mme_tile_drain,bench_cycles,8414
+mme_tile_drain,bench_fixup_g2_cycles,17
+mme_tile_drain,bench_fixup_g5_cycles,17
+mme_tile_drain,bench_fixup_g64_cycles,17
+mme_tile_drain,bench_k128_macs_per_cycle,504.002
+mme_tile_drain,bench_k128_predicted_macs_per_cycle,504.123
+mme_tile_drain,bench_k128_round_predicted_macs_per_cycle,504.002
+mme_tile_drain,bench_macs_per_cycle,512
+mme_tile_drain,cell_area_um2,3199.97
+mme_tile_drain,core_area_um2,5235.97
+mme_tile_drain,die_area_um2,5553.23
+mme_tile_drain,excepted_endpoints,0
+mme_tile_drain,exceptions,1
+mme_tile_drain,hold_slack_ns,0.007373
+mme_tile_drain,period_ns,0.893
+mme_tile_drain,power_mw,12.2066
+mme_tile_drain,setup_slack_ns,0.042229
+mme_tile_drain,synth_cells,15897
+mme_tile_drain,timed_endpoints,25008
+mme_tile_drain,wire_length_um,90855.8
 mme_tile_spares,bench_back_to_back_macs_per_cycle,508.031
 mme_tile_spares,bench_back_to_back_predicted_macs_per_cycle,508.031
 mme_tile_spares,bench_contention_stall_cycles,51

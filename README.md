@@ -7,58 +7,53 @@ k-group) pairs is split evenly over sixteen hardened compute tiles, whatever
 the block boundaries. Blocks that fall across tiles wait in a partial buffer
 of two SRAMs until a fixup unit adds their segments exactly, in K order, and
 converts each output once. Results are bit-exact and do not depend on the
-split. The engine sustains 512 MACs a cycle. Release 1.1 adds the CLEAR
-command, which clears an error without a reset. Release 1.2 is a 1.25 GHz
-(800 ps) speed grade of release 1.1, laid out again at both levels with the
-same function, pins and outline. Release 1.3 is release 1.1's 1.12 GHz
-product laid out again at both levels with spare cells in its base layers,
-so that a later fix can be made in metal alone. Release 1.4 is such a fix:
-JOB and CONFIG packets taken while `cmd_error` is set are dropped until a
-CLEAR, wired from release 1.3's spare cells in metal and vias. Release 1.5 is
-a twelve-tile derivative, `boucle_mme_12`, for lower-cost parts: release
-1.4's function on release 1.3's tile in a 4 x 3 array, one tile row shorter,
-at 384 MACs a cycle.
+split. The engine sustains 512 MACs a cycle.
 
-![Routed top level](doc/images/boucle_mme_routed.png)
+Release 1.6 is the current release and holds every product that the
+project delivers: the sixteen-tile engine at 1.12 GHz with the CLEAR command
+and the drop of packets after an error (release 1.4's function), the
+twelve-tile engine `boucle_mme_12` at 384 MACs a cycle (release 1.5's), and
+the 1.25 GHz (800 ps) grade (release 1.2's). Release 1.6 mends the tile's
+drain buffer in all three, so that a pause in one tile's operand stream no
+longer stalls the other tiles of its column, and each level is laid out
+again. Releases 1.0 to 1.5 lack the mend.
+
+![Routed top level](doc/images/boucle_mme_drain_routed.png)
 
 The die is 357.7 x 449.6 um: a 4 x 4 array of 74.52 um tiles with 11.88 um
 channels, a 12 um ring on the west, east and north sides, and a south strip
 with the command decoder, splitter, column collectors, partial buffer, fixup
-and result stream. The picture is the routed top of release 1.1 (run
-`release_1_1`), which `make doc-picture` scales from the layout flow's own
-picture. It differs from release 1.0's only in the ECO's 17 cells.
+and result stream. The picture is release 1.6's routed sixteen-tile top,
+which `make drain-picture` scales from the layout flow's own picture.
 
-## Targets and measured results, releases 1.4 and 1.5
+## Targets and measured results, release 1.6
 
-Release 1.4 is the current sixteen-tile release: release 1.3's routed top
-with the decoder's drop rule wired from four spare cells, on release 1.3's
-tile. Release 1.5 is the twelve-tile derivative on the same tile. Release
-1.4's figures are those of its release run `release_1_4` from a clean clone
-of commit de6e08d (`runs/release_1_4.rst`), and release 1.5's those of its
-release run `release_1_5` from a clean clone of commit 6428b2b
-(`runs/release_1_5.rst`), which equal its record sign-off
-`boucle_mme_12_signoff_2`. Earlier releases' figures are in
-[doc/releases.rst](doc/releases.rst).
+The figures are those of release 1.6's record sign-offs in the checkout
+(`runs/release_1_6_signoff.rst`; runs `mme_tile_drain`, `boucle_mme_drain`,
+`boucle_mme_12_drain`, `mme_tile_1250_drain` and `boucle_mme_1250_drain` in
+`runs/signoff.csv`) on the layouts of `runs/release_1_6_layout.rst`, and of
+the own checks on the same layouts. No release run of release 1.6, one
+`make signoff` in a clean clone with the release bars, has been made yet.
 
-| target | limit | release 1.4, 16 tiles | release 1.5, 12 tiles |
-|---|---|---|---|
-| clock | 893 ps in `func`, 10 ns in `shift` | both levels signed off at 893 ps (`release_1_4`) | signed off at 893 ps on release 1.3's signed-off tile (`release_1_5`) |
-| throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 (`release_1_4`) | 384.000 at B = 48, K = 4,096; 383.909 at B = 64 against a prediction of 383.909 (`release_1_5`) |
-| top die area | 161,700 / 130,700 um2 | 160,802 um2 (`release_1_4`) | 129,897 um2, 357.696 x 363.150 um (`release_1_5`) |
-| tile die area, tile setup / hold (sign-off) | 5,600 um2, 0 / 0 | 5,553.2 um2, +39.1 ps at SS / +7.3 ps at FF (`release_1_4`) | the same tile |
-| top setup / hold slack (sign-off) | 0 / 0 | +19.5 ps at SS / +8.8 ps at FF (`release_1_4`) | +24.2 ps at SS / +13.1 ps at FF (`release_1_5`) |
-| shift-mode setup, SS, top | 0 | +4,972 ps (`release_1_4`) | +5,347 ps (`release_1_5`) |
-| flat timing across the hierarchy, SS / FF | 0 | setup +16.8 / +170.4 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, `release_1_4`) | setup +30.8 / +213.5 ps, hold +23.6 / +7.2 ps (own check `flat_timing`, `release_1_5`) |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 442.9 ps, 32.6 ps (own check `flat_timing`, `release_1_4`) | 426.5 ps, 43.8 ps (own check `flat_timing`, `release_1_5`) |
-| static IR drop, tile / top (SRAMs at 8 mW) | 0.5% / 2.5% | 0.242% / 1.75% (estimate, `release_1_4`) | 0.242% / 1.75% (estimate, `boucle_mme_12_signoff_2`) |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 3.7% / 6.4%, RVT 88.9% / 88.5% (own check `vt_mix`, `release_1_4`) | top SLVT 5.3%, RVT 90.6% (own check `vt_mix`, `release_1_5`) |
-| DRC | none | 0 at both levels (`release_1_4`) | 0 (`release_1_5`) |
-| scan chains | every chain shifts | 256 bits through each chain of both levels (own check `scan_flush`, `release_1_4`) | 256 bits through each of the ten chains (own check `scan_flush`, `release_1_5`) |
-| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass, 4 used (own check `spare_check`, `release_1_4`) | all pass, 60 clusters and 13 channel groups (own check `spare_check`, `release_1_5`) |
-| metal-only change (release 1.4) | no cell added, removed, resized or moved; base layers, placement, pins, outline, clock tree, M8, M9, V7, V8 unchanged; at most 9 nets rerouted | all held, 9 nets, masks M1 to M5 and V1 to V4 (`release_1_4`, own check `gds_compare`) | not applicable |
-| fabric clock offsets by stream | release 1.1's floor for 16 tiles; published for 12 | all at least 5.5 ps over the floor (own check `fabric_offsets`, `release_1_4`) | published from its own views, operand 33.3 / 119.2 ps early / late, result 49.2 / 53.7 ps (own check `fabric_offsets`, `release_1_5`) |
-| power at TT, workload | | tile 12.28 mW, top 231.3 mW with the tiles (`release_1_4`) | top 180.8 mW with the tiles (`release_1_5`) |
-| bench coverage, mutants | | 100% lines and branches; top 100% and control 85% (`release_1_4`) | 100% lines and branches; 100% and control 90% (`release_1_5`) |
+| target | limit | sixteen tiles, 1.12 GHz | twelve tiles, 1.12 GHz | sixteen tiles, 1.25 GHz |
+|---|---|---|---|---|
+| clock | 893 ps (800 ps in the grade) in `func`, 10 ns in `shift` | both levels signed off at 893 ps | the top signed off at 893 ps on the same tile | both levels signed off at 800 ps |
+| throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 | 384.000 at B = 48; 383.909 at B = 64, as predicted | 512.000 |
+| top die area | 161,700 / 130,700 um2 (167,500 in the grade) | 160,802 um2 | 129,897 um2 | 161,675 um2, 358.776 x 450.630 um, 1.08 um wider and taller than release 1.2 |
+| tile die area, tile setup / hold (sign-off) | 5,600 um2 (5,860 in the grade), 0 / 0 | 5,553.2 um2, +42.2 ps at SS / +7.4 ps at FF | the same tile | 5,593.5 um2 (74.79 um), +25.2 ps at SS / +7.9 ps at FF |
+| top setup / hold slack (sign-off) | 0 / 0 | +4.3 ps at SS / +11.7 ps at FF | +10.5 ps at SS / +9.5 ps at FF | +2.8 ps at SS / +6.7 ps at FF |
+| shift-mode setup, SS, top | 0 | +4,456 ps | +5,110 ps | +4,818 ps |
+| flat timing across the hierarchy, SS / FF | 0 | setup +4.7 / +197.1 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +17.3 / +210.8 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +0.7 / +142.3 ps; hold +24.7 ps at SS, -6.2 ps at FF on 47 result outputs, open (`signoff/pending`) |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 467.4 ps, 40.8 ps (own check `flat_timing`) | 448.8 ps, 40.8 ps (own check `flat_timing`) | 447.3 ps, 43.3 ps (own check `flat_timing`) |
+| static IR drop, tile / top (SRAMs at 8 mW, 9 mW in the grade) | 0.5% / 2.5% | 0.242% / 1.74% (estimate) | 0.242% / 1.74% (estimate) | 0.290% / 1.99% (estimate) |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 4.0% / 5.2%, RVT 87.3% / 90.2% (own check `vt_mix`) | top SLVT 6.6%, RVT 88.1% (own check `vt_mix`) | SLVT 6.9% / 7.0%, RVT 77.5% / 86.3% (own check `vt_mix`) |
+| DRC | none | 0 at both levels | 0 | 0 at both levels |
+| scan chains | every chain shifts | 256 bits through each chain of both levels (own check `scan_flush`) | 256 bits through each of the ten chains (own check `scan_flush`) | 256 bits through each chain of both levels (own check `scan_flush`) |
+| spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass, 60 clusters and 18 channel groups, none used (own check `spare_check`) | all pass, 60 clusters and 13 channel groups, none used (own check `spare_check`) | none in this product |
+| operand pauses | another tile of the column within the stall bound (55 / 51 cycles; 39 / 35 at twelve tiles); one-beat fabric finishes | longest stall 19 cycles; every job list finishes (`test=operand_pause`, `test=one_beat_fabric`) | the same | the same |
+| fabric clock offsets by stream | release 1.1's floor for 16 tiles; published for 12 | all over the floor, the least by 8.6 ps (operand early, 29.3 ps; own check `fabric_offsets`) | published from its own views: operand 29.8 / 112.9 ps early / late, result 65.8 / 57.8 ps (own check `fabric_offsets`) | not judged, as in release 1.2 |
+| power at TT, workload | | tile 12.21 mW, top 230.4 mW with the tiles | top 179.8 mW with the tiles | tile 13.80 mW, top 258.1 mW with the tiles |
+| bench coverage, mutants | | 100% lines and branches; 100% and control 85% | 100%; 100% and control 85% | 100%; 100% and control 85% |
 
 ## Releases
 
@@ -67,6 +62,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 | release | what | commit | release run |
 |---|---|---|---|
+| 1.6 | the drain buffer mend in every delivered product: sixteen tiles at 1.12 GHz (release 1.4's function), twelve tiles (release 1.5's) and the 1.25 GHz grade (release 1.2's), each level laid out again | open | record sign-offs in the checkout (`runs/release_1_6_signoff.rst`); no release run yet, `make signoff` |
 | 1.5 | the twelve-tile derivative `boucle_mme_12`: release 1.4's function, release 1.3's tile, a 4 x 3 array, 384 MACs a cycle | 6428b2b | `release_1_5`, 197 min 46 s for every product, `make signoff-1.5` |
 | 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d | `release_1_4`, 159 min 41 s for every product, `make signoff-1.4` |
 | 1.3 | release 1.1 laid out again at 1.12 GHz with 3,930 spare cells in 204 clusters and 18 channel groups | 2859443 | `release_1_3`, 146 min 29 s, `make signoff-1.3` |
@@ -74,18 +70,64 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 | 1.1 | the CLEAR command, a functional ECO on release 1.0's routed top (17 cells added, 1 removed) | 14db3ea | `release_1_1`, 56 min, `make signoff-1.1` |
 | 1.0 | the engine as first signed off | 008ef98 | `release_1`, `make signoff-1.0` |
 
-Every release run is one `make signoff` in a clean clone of its commit with
-the release bars, and every sign-off in it read SIGNOFF PASS, with every own
-check passing and every set of views built. Releases 1.0 to 1.5 are closed
-and `signoff/pending` is empty. Commits after 6428b2b change only documents
-and run records. What each release closed is listed in its section of
+Each release run up to 1.5 is one `make signoff` in a clean clone of its
+commit with the release bars, and every sign-off in it read SIGNOFF PASS,
+with every own check passing and every set of views built. Releases 1.0 to
+1.5 are closed. They lack release 1.6's mend, and their targets, with
+release 1.1's ECO and release 1.4's metal fix that release 1.6's layouts do
+not need, stay in the tree outside `make signoff` and `make ci`; they last
+ran at commit 6428b2b. Release 1.6 is open: every level of its three
+products reads SIGNOFF PASS in its record sign-off, the 1.25 GHz top's flat
+timing misses hold at FF (`signoff/pending`), and no release run has been
+made. What each release closed is listed in its section of
 `doc/releases.rst`.
 
 ## Open items
 
-These stay open, with their figures in `doc/releases.rst`. They are
-weaknesses, not misses: no target is missed, so `signoff/pending` is empty,
-and the Makefile keeps the release bars only while it is.
+These stay open, with their figures in `doc/releases.rst`. One is a miss
+and stands in `signoff/pending`, so the Makefile runs the sign-off without
+the release bars until it is closed; the rest are weaknesses.
+
+Release 1.6:
+
+- Miss: the 1.25 GHz top's flat timing reads -6.2 ps of hold at FF (total
+  -137.2 ps) on 47 result outputs in both modes. Flat timing takes the
+  port budgets' reference register in a tile, late-derated to 290.9 ps,
+  against the result register's early 235.6 ps; the sign-off's hold at the
+  top reads +6.7 ps. The grade is therefore not signed off in release 1.6.
+- No release run has been made yet: release 1.6 is signed off by its record
+  sign-offs and own checks in the checkout (`runs/release_1_6_signoff.rst`),
+  not yet by one `make signoff` in a clean clone with the release bars.
+- The sixteen-tile top keeps 4.3 ps of setup at SS in its sign-off (4.7 ps
+  in flat timing) on the operand valid bits into the inner tiles, against
+  release 1.4's 19.5 ps.
+- The mended tops hold their spares firm from insertion on, which releases
+  1.3 to 1.5 did not, after the repairs' legalization had moved two or three
+  channel groups per top apart (`runs/release_1_6_layout.rst`).
+- The 1.12 GHz tile sizes its scan outputs with 650 ps outside while it
+  repairs, a flow setting; the sign-off holds the specification's half
+  period there.
+- The top bench's pause cases check the stall bound only in the paused
+  tile's column, in five fixed cases with at most nine tiles active, so the
+  converter seldom makes a collector wait; the one-beat fabric has one
+  serving order and a time-out of two cycles a beat
+  (`tb/README.rst`, section Release 1.6).
+- In the tile bench, `test=drain`, `test=stream` and `test=port_hold` never
+  make a word 0 wait for its row-3 beat; `test=pause` runs one seed with
+  pauses of at most 24 cycles, and its gap check looks only at cycles with
+  `acc_ready` high.
+- Control mutant 96 of the twelve-tile top (the mend's `partial_start` term)
+  survives; by the sequencer's rules it changes no cycle, which was not
+  proved.
+- The reference model's cycle model takes pauses through its hold hook, but
+  cannot express a fabric that offers one beat at a time, so only the bench
+  runs that case.
+- The top's final step took the tile's power from its first record
+  (12.187 mW) for the flow's own IR estimate; the sign-off's own power and
+  IR do not use it, and a rebuild takes the renewed 12.207 mW.
+
+Releases 1.0 to 1.5 lack the drain buffer mend. Their own open items follow
+as they stood at their release runs.
 
 Release 1.5:
 
@@ -136,8 +178,9 @@ Release 1.4:
 - The GDS comparison counts the power grid's stripes on M5 to M7 as ordinary
   metal, so a change there passes and is only listed, and it ignores GDS
   properties and text (`runs/gds_compare_1.rst`).
-- CI runs the top's mutants on release 1.4's configuration only; release
-  1.0's top configuration runs them in `make signoff`.
+- CI ran the top's mutants on release 1.4's configuration only; release
+  1.0's top configuration ran them in `make signoff`. CI now runs release
+  1.6's alone.
 
 Release 1.3:
 
@@ -199,17 +242,19 @@ Release 1.1, and every later release where the item is not specific to it:
 
 | target | what it does |
 |---|---|
-| `make ci` | The test command. It runs the reference model's tests (`make model-test`), takes the tile through global and detailed placement with its floorplan, scan and equivalence checks, routes the tile far enough to write the views the top is placed with, places the top with its floorplan check, runs the early sign-off on both placed levels, runs the sign-off command's lock, design, bench, coverage and mutant checks on the tile, the lock, design, bench and coverage checks on release 1.0's top, the lock, design and bench checks of release 1.1 on the patched copy (`make eco-copy`), the lock, design, bench, mutant and coverage checks of release 1.4 on its own patched copy (`make metal-copy`), and the lock, design and bench checks of release 1.5 on its copy (`make derivative-copy`). For release 1.5 (`make check-derivative`) it routes release 1.3's tile to its views, places the twelve-tile top with its floorplan and constraint checks and runs the early sign-off on it. For the 1.25 GHz grade (`make check-grade`) it takes its tile through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL), runs the early sign-off on the placed tile with its configuration's lock check, and the lock and design checks of the top's configuration. For release 1.3 (`make check-spares`) it takes its tile through global and detailed placement with the spare insertion, the floorplan check, the spare check on the placed tile, equivalence of the placed netlist with the RTL and the early sign-off on it. The grade's and release 1.3's design and bench files are release 1.1's, so their bench runs once, under release 1.1's configurations. It took 16 minutes 50 seconds in a clean clone with an empty HOME at 2af4e11, beside the end of a top sign-off and the start of a release run (20 minutes 0 seconds at c17c085 before release 1.5's checks, beside two top sign-offs). |
-| `make signoff` | Builds and signs off every product that the repository holds, in three chains side by side: release 1.1 then the grade; release 1.3's tile with its sign-off, then release 1.3 and release 1.4 in one chain beside release 1.5 in another, each as below, with the layout tools at 8 threads and the sign-off at 7 jobs, at most two top sign-offs at a time (`SIGNOFF_SLOTS`; each chain's output in `build/own_checks/chain_*.log`). It ends with the verdict of every sign-off, own check and set of views. |
+| `make ci` | The test command, on release 1.6. It runs the reference model's tests (`make model-test`); the sign-off command's lock, design, bench, mutant and coverage checks on the sixteen-tile top's patched copy (`make drain-copy`), the lock, design and coverage checks of the mended 1.12 GHz tile's configuration (whose coverage check runs the tile bench too), the lock, design and bench checks of the twelve-tile and 1.25 GHz tops on their copies (`make drain12-copy`, `make drain1250-copy`) and the lock and design checks of the 1.25 GHz tile; takes both mended tiles through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL) and on to the views that the tops are placed with; places the three tops with their floorplan and constraint checks; runs the spare check on the placed 1.12 GHz tile; and runs the early sign-off on all five placed levels. Releases 1.0 to 1.5 are outside it. Its time in a clean clone is in `doc/releases.rst`, section Release 1.6. |
+| `make signoff` | Builds and signs off release 1.6, every product that the project delivers (`make signoff-1.6`), in two chains side by side: the mended 1.12 GHz tile to GDS with its sign-off, then the sixteen-tile and twelve-tile tops side by side, each to GDS with its sign-off, views and own checks; and the 1.25 GHz tile and top the same way. The layout tools run at 8 threads and the sign-off at 7 jobs, at most two top sign-offs at a time (`SIGNOFF_SLOTS`; each chain's output in `build/own_checks/chain_1.6*.log`). It ends with the verdict of every sign-off, own check and set of views. |
+| `make signoff-1.6` | The same. `make drain-tile-STAGE`, `drain1250-tile-STAGE`, `drain-top-STAGE`, `drain12-top-STAGE` and `drain1250-top-STAGE` run one stage of a level; `make views-1.6` builds the three products' views into `build/views_1.6/`, `build/views_1.6_12/` and `build/views_1.6_1250/`; `make drain-picture` the pictures of the routed tops. |
+| `make signoff-1.0` to `make signoff-1.5` | Earlier releases, outside `make signoff` and `make ci`, with release 1.1's ECO and release 1.4's metal fix, which release 1.6's layouts do not need. They last ran in release 1.5's release run at commit 6428b2b (`runs/release_1_5.rst`) and are described below as they ran there. |
 | `make signoff-1.5` | Release 1.5 alone: release 1.3's tile to GDS with its sign-off (which the derivative's levels check reads), then `make top12-gds` (the copy `build/derivative` with the twelve-tile top and its bench patch, synthesis, the top's own layout scripts on `build/boucle_mme_12`, the GDS with release 1.3's tile GDS), the sign-off of `signoff/boucle_mme_12.toml`, its views with `make views-1.5` into `build/views_1.5/`, and every own check with the spare check (13 channel groups) and the fabric offsets without a floor into `build/own_checks_boucle_mme_12`. `make top12-STAGE` runs one stage of the derivative's layout. |
 | `make signoff-1.1` | Release 1.1 alone. It rebuilds both levels of release 1.0 from the checkout to GDS, applies the ECO to the top (`make eco-gds`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/eco_patch.py`, the layout ECO, the final step and the GDS), runs the whole sign-off at the tile and at the ECO's top (`signoff/boucle_mme_eco.toml`, with the release bars while `signoff/pending` is empty), runs the project's own checks on the ECO's layout (flat timing across the hierarchy at SS and FF in both modes, clock insertion and skew, the Vt mix, tile utilization and channel widths, a scan shift simulation through every chain of the routed netlists, and a four-state reset simulation of the patched RTL), and builds release 1.1's hand-off views (`make views-1.1`, into `build/views/`, with a manifest for each level). |
 | `make signoff-1.2` | The grade alone. Both levels are built from the checkout to GDS (`make grade-tile-final grade-tile-abstract grade-top-gds`), signed off with the release bars (`signoff/mme_tile_1250.toml`, `signoff/boucle_mme_1250.toml`), checked by every own check (into `build/own_checks_boucle_mme_1250`) and given their views (`make views-1.2`, into `build/views_1.2/`). |
 | `make signoff-1.3` | Release 1.3 alone: `make spares-tile-final spares-tile-abstract spares-top-gds`, the sign-off of `signoff/mme_tile_spares.toml` and `signoff/boucle_mme_spares.toml`, its views with `make views-1.3` into `build/views_1.3/`, and every own check with the spare check and the fabric offsets check into `build/own_checks_boucle_mme_spares`. |
 | `make signoff-1.4` | Release 1.4 alone: release 1.3's tile to GDS with its sign-off (which the fix's levels check reads) and release 1.3's top to its final database, then the fix (`make metal-gds metal-compare`: the patched copy, synthesis of the patched RTL, the patch data of `scripts/metal_patch.py`, the spare wiring of `flow/boucle_mme_metal/metal_eco.tcl` on release 1.3's routed database, the final step and the GDS with release 1.3's tile GDS), the sign-off of `signoff/boucle_mme_metal.toml`, its views with `make views-1.4` into `build/views_1.4/`, and every own check with the used-spare list and the GDS comparison into `build/own_checks_boucle_mme_metal`. `make metal-grt` stops the fix at global route, and `make metal-paths` times its changed paths before and after. |
 | `make signoff-1.0` | The same for release 1.0 (`signoff/boucle_mme.toml`, own checks into `build/own_checks`, views into `build/views_1.0/`). |
-| `make signoff-record` | Signs off the built layouts once without the release bars and records the figures of all nine configurations in `runs/signoff.csv`, which the release bars refuse to renew. It is run after a change that moves the figures. |
+| `make signoff-record` | Signs off release 1.6's built layouts once without the release bars and records the figures of its five configurations in `runs/signoff.csv`, which the release bars refuse to renew. It is run after a change that moves the figures. |
 
-Each product's sign-off target runs outside CI and takes about an hour.
+Each product's sign-off runs outside CI and takes about an hour.
 Every set of views now has its SDC views flat, one a mode and corner, checked
 in a plain timing session against the source constraints
 (`runs/sdc_views_1.rst`).
@@ -228,7 +273,8 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review, integration note and the releases (`doc/releases.rst`) |
 | `constraints/` | the SDC of each level, by mode and interface, at 893 ps and for the 1.25 GHz grade (`*_1250.sdc`) |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level (the top's take the number of tile rows from the netlist, so they lay out both engines), the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`), and release 1.4's spare wiring, changed-path timing and picture (`flow/boucle_mme_metal/`) |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level (the top's take the number of tile rows from the netlist, so they lay out both engines), the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`), release 1.4's spare wiring, changed-path timing and picture (`flow/boucle_mme_metal/`), and release 1.6's tile settings (`flow/mme_tile_drain/`) |
+| `eco/drain/` | release 1.6's patches of the tile's RTL, the top bench and the tile bench, and the design files of its five configurations |
 | `derivative/` | release 1.5's twelve-tile top module (`derivative/rtl/boucle_mme_12.sv`), its bench patch and its design file |
 | `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file, release 1.4's patches, design file and used-spare list in `eco/metal/`; the tile's and the grade's design files |
 | `scripts/` | the project's own checks (release 1.3's spare and fabric offset checks, release 1.4's GDS comparison `gds_compare.py` among them), the flat SDC views' writer and check, the ECOs' patch data (`eco_patch.py`, release 1.4's `metal_patch.py` with its netlist comparison) and the operand paths' report (`operand_paths.py`) |
