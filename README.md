@@ -37,7 +37,7 @@ the own checks on the same layouts. No release run of release 1.6, one
 
 | target | limit | sixteen tiles, 1.12 GHz | twelve tiles, 1.12 GHz | sixteen tiles, 1.25 GHz |
 |---|---|---|---|---|
-| clock | 893 ps (800 ps in the grade) in `func`, 10 ns in `shift` | both levels signed off at 893 ps | the top signed off at 893 ps on the same tile | both levels signed off at 800 ps |
+| clock | 893 ps (800 ps in the grade) in `func`, 10 ns in `shift` | SIGNOFF PASS at 893 ps at both levels | SIGNOFF PASS at 893 ps, on the same tile | SIGNOFF PASS at 800 ps at both levels; flat hold at FF open |
 | throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 | 384.000 at B = 48; 383.909 at B = 64, as predicted | 512.000 |
 | top die area | 161,700 / 130,700 um2 (167,500 in the grade) | 160,802 um2 | 129,897 um2 | 161,675 um2, 358.776 x 450.630 um, 1.08 um wider and taller than release 1.2 |
 | tile die area, tile setup / hold (sign-off) | 5,600 um2 (5,860 in the grade), 0 / 0 | 5,553.2 um2, +42.2 ps at SS / +7.4 ps at FF | the same tile | 5,593.5 um2 (74.79 um), +25.2 ps at SS / +7.9 ps at FF |
