@@ -91,8 +91,9 @@ grade stays open in ``signoff/pending``. No release run has been made, so
 release 1.6 is not closed.
 
 The landing checks (``make ci``), which now judge release 1.6 alone, passed
-in a clean clone with an empty HOME at commit 66ab18b in 1,431 s (23 min
-51 s), beside two top sign-offs.
+in a clean clone with an empty HOME at commit 49c8557 in 1,220 s (20 min
+20 s) on an otherwise idle machine, and at 66ab18b in 1,431 s beside two top
+sign-offs.
 
 Release 1.5: the twelve-tile derivative
 ---------------------------------------
