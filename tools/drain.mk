@@ -92,7 +92,7 @@ DRAIN1250_TOP = $(MAKE) --no-print-directory TOP_BUILD=$(DRAIN_ROOT)/build/boucl
   TOP_RTL='$(sort $(wildcard $(DRAIN_ROOT)/build/drain_1250/rtl/*.sv))' \
   TOP_TILE_VIEWS=$(DRAIN1250_TILE_BUILD)/views TOP_TILE_GDS=$(DRAIN1250_TILE_BUILD)/final.gds \
   TOP_TILE_LEVEL=mme_tile_1250_drain TOP_SRAM_MW=9 TOP_SYNTH_EFFORT=high \
-  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_1250/settings.tcl
+  TOP_SETTINGS=$(DRAIN_ROOT)/flow/boucle_mme_1250_drain/settings.tcl
 
 .PHONY: $(addprefix drain1250-tile-,$(DRAIN_TILE_STAGES)) $(addprefix drain1250-top-,$(DRAIN_TOP_STAGES))
 
