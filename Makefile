@@ -11,8 +11,9 @@ SIGNOFF ?= signoff
 PYTHON ?= python3
 
 -include tools/*.mk
+include formal/formal.mk
 
-.PHONY: help model-test check-function check-drain ci
+.PHONY: help model-test check-function check-drain check-formal ci
 
 help:
 	@echo "make ci          the checks that run at every landing, on release 1.6"
@@ -64,7 +65,12 @@ check-drain: drain-tile-ci drain1250-tile-ci drain-tile-abstract drain1250-tile-
 	$(SIGNOFF) run signoff/boucle_mme_1250_drain.toml --early build/boucle_mme_1250_drain/placed.def -j $(SIGNOFF_CORES)
 
 # Landing checks
-ci: model-test check-function check-drain
+# The proof that the drain buffer's word-0 rule also covers words 1 to 3 of
+# row 0, and its run on the unmended rule, which must fail
+check-formal: drain-copy
+	$(MAKE) --no-print-directory drain-word0-proof drain-word0-negative
+
+ci: model-test check-function check-drain check-formal
 
 # Whole sign-off, outside CI: each level to GDS and through the sign-off
 # command, the tiles first, then the project's own checks and the hand-off
