@@ -1696,7 +1696,6 @@ arrival on the layout's parasitics.
      - 28.1 ps
 
 The grade's offsets are not computed, as for release 1.2. Its sign-off reads
-+6.7 ps of hold at FF, at ``op_data[1983]`` into tile 15, so its fabric may be
-off the published latency by at most that much early at the operand inputs,
-and flat timing reads -6.2 ps at 47 result outputs against a tile flop's
-clock, which stays open (``signoff/pending``).
++1.4 ps of hold at FF, at ``op_data[868]`` into tile 6, so its fabric may be
+off the published latency by at most that much early at the operand inputs.
+Its result outputs keep at least 54 ps of hold at FF.

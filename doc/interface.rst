@@ -911,7 +911,7 @@ at its own flops, taken from the tile's clock pin.
      - ``boucle_mme_12_drain``
      - section Release 1.6, subsection Clock and fabric clock offsets
    * - release 1.6, at 800 ps
-     - 393.6 / 303.5 / 256.1 ps
+     - 396.0 / 305.9 / 258.4 ps
      - 137.2 ps (``mme_tile_1250_drain``)
      - ``boucle_mme_1250_drain``
      - section Release 1.6

@@ -82,13 +82,20 @@ Every level of the three products reads SIGNOFF PASS in its record
 sign-off in the checkout, without the release bars: the 1.12 GHz tile
 (setup +42.2 ps at SS, hold +7.4 ps at FF), the 1.25 GHz tile (+25.2 and
 +7.9 ps), the sixteen-tile top (+4.3 and +11.7 ps, 512 MACs a cycle,
-160,802 um2, 230.4 mW, IR 1.74%), the twelve-tile top (+10.5 and +9.5 ps, 384 MACs a cycle, 129,897 um2, 179.8 mW, IR 1.74%) and the
-1.25 GHz top (+2.8 and +6.7 ps at 800 ps, 512 MACs a cycle, 161,675 um2,
-258.1 mW, IR 1.99%). Every own check passes on the two 1.12 GHz products.
-On the 1.25 GHz top, flat timing reads -6.2 ps of hold at FF on 47 result
-outputs, against a port reference that flat timing takes in a tile, so the
-grade stays open in ``signoff/pending``. No release run has been made, so
-release 1.6 is not closed.
+160,802 um2, 230.4 mW, IR 1.74%), the twelve-tile top (+10.5 and +9.5 ps, 384 MACs a cycle, 129,897 um2,
+179.8 mW, IR 1.74%) and the 1.25 GHz top (+9.8 and +1.4 ps at 800 ps, 512
+MACs a cycle, 161,675 um2, 258.1 mW, IR 1.99%). Every own check passes on
+all three products. The grade's top was laid out a sixth time, because on
+its round 2 layout flat timing read -6.2 ps of hold at FF on 47 result
+outputs, against a port reference that flat timing takes in a tile; its
+result outputs are now repaired to a hold floor of 45 ps
+(``runs/release_1_6_layout.rst``). No release run has been made, so release
+1.6 is not closed.
+
+Control mutant 96, the one survivor that the mend brought, is proved
+equivalent to the RTL by ``formal/drain_word0`` (``make check-formal``, part
+of ``make ci``), whose run on the unmended rule fails with a
+counterexample.
 
 The landing checks (``make ci``), which now judge release 1.6 alone, passed
 in a clean clone with an empty HOME at commit 49c8557 in 1,220 s (20 min

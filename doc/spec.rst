@@ -3045,7 +3045,15 @@ again after it. At the top a north-row tile's ``scan_out`` meets about
 half period had left the last chain flop of chain 0 unsized, 366.6 ps from
 the tile's clock pin to the pin, which cost the sixteen-tile top 6.7 ps of
 setup at ``scan_out[0]``. The sign-off keeps the specification's budget of
-half a period. The layouts and their figures are in the run records
+half a period.
+
+The grade's top repairs its result outputs to a hold floor of 45 ps over the
+top's reference. Its strip runs ahead of the tile flops at FF, and flat
+timing counts the port budgets from a tile flop at the mean of both levels,
+44 ps later than the top's reference on the grade's first mended layout,
+where the result outputs read -6.2 ps of hold. The 1.12 GHz tops repair the
+result stream to release 1.3's floor of 33.3 ps. The layouts and their
+figures are in the run records
 ``runs/release_1_6_layout.rst`` and ``runs/release_1_6_signoff.rst``.
 
 Verification of release 1.6
@@ -3058,3 +3066,6 @@ model's ``drain`` holds word 0 in the same way, and ``model/test_drain.py``
 checks that a paused tile 0 at A = 5 leaves tile 4 within 55 cycles at
 twelve and sixteen tiles, and that one tile with partials of one k-group
 stalls 91 cycles at A = 1, B = 8, G = 1, as before the mend.
+A formal proof on the whole tile (``formal/drain_word0``) shows that row 3
+is reserved or held in every reached state in which words 1 to 3 of row 0
+wait, so the word-0 gate never holds a later word.

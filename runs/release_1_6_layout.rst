@@ -8,7 +8,7 @@ threads), with the scripts and settings of the release that each one mends.
 The figures are the layout flow's own reports, one corner a session on its
 own extraction. The sign-offs are in ``runs/release_1_6_signoff.rst``.
 
-Five rounds were needed. The first ran on the mend's first form, whose
+Six rounds were needed. The first ran on the mend's first form, whose
 hand-over bubble the review found (design review row 77), and was dropped
 with that form. The second, on the final RTL patch, left the sixteen-tile
 top short at its scan outputs. The third sized the 1.12 GHz tile's scan
@@ -17,6 +17,9 @@ record sign-offs, but the own spare check then failed on them. The fourth
 held the spares in place and is the one signed off at sixteen tiles. At
 twelve tiles its record sign-off then refused ``op_valid[10]``, which the ECO
 had left without a port buffer, and a fifth round of that top kept it.
+The grade's top was signed off on round 2, but flat timing across the
+hierarchy then missed hold on its result outputs, and a sixth round of that
+top repaired them.
 
 Round 1: the mend's first form
 ------------------------------
@@ -186,6 +189,63 @@ removals; the other tops do not set it, and their ECO is unchanged. Round 5
 relaid that top from the floorplan: flow timing +13.9 ps at SS and +9.6 ps
 of hold at FF, 36,375 cells, every operand port buffered, and the spare
 check passes.
+
+Round 6: the grade's result outputs
+-----------------------------------
+
+The grade's top of round 2 passed its record sign-off with +37.8 ps of hold
+at FF on ``res_data[11]``, counted from the mean arrival at the top's own
+registers. The own flat timing check, which reads both levels' netlists and
+parasitics in one session, read -6.2 ps on 47 result outputs in both modes::
+
+  Endpoint: res_data[11] (output port clocked by clk)
+   235.6  235.6   clock network delay (propagated)
+         283.8   data arrival time
+   290.9  290.9   clock network delay (propagated)
+  ...aligned[35]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+          -6.2   slack (VIOLATED)
+
+Flat, the port budgets' reference is a tile flop at the mean of both
+levels, 44 ps after the top's reference at FF. The grade balances the
+strip's clock to the tile flops at SS, so at FF the strip, and the result
+registers most of all, run ahead of the tiles. The sixteen-tile and
+twelve-tile tops do not show this, because release 1.3's settings already
+repair the result stream to a floor of 33.3 ps.
+
+Fix: the grade's own settings (``flow/boucle_mme_1250_drain/settings.tcl``)
+keep release 1.2's and add a hold floor of 45 ps over the top's reference
+on the result outputs. Round 6 relaid that top from the floorplan on the
+round 2 tile (layout ``boucle_mme_1250_drain_layout_3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - figure (layout flow, own extraction)
+     - round 2
+     - round 6
+   * - setup at SS, final
+     - +5.3 ps
+     - +10.3 ps
+   * - hold at FF, final
+     - +12.7 ps
+     - +12.7 ps
+   * - placed cells
+     - 36,633
+     - 37,126
+   * - global route overflow (tracks), detailed route violations
+     - 2,158, 0
+     - 2,037 (all with free tracks), 0
+   * - flat timing on the flow's extraction, setup SS / hold FF
+     - not run
+     - +8.3 / +7.9 ps (hold inside a tile, no result output among the
+       worst 20 paths)
+
+The flow's own static IR analysis reads 1.41% on VDD and 2.13% on VSS,
+against 1.37% and 1.87% in round 2, with the same tile power (13.80 mW).
+The cause of the rise on VSS was not looked into; the sign-off's own IR
+check judges it. The sign-off and its own checks are in
+``runs/release_1_6_signoff.rst``.
 
 .. image:: ../doc/images/boucle_mme_drain_routed.png
    :width: 420

@@ -134,3 +134,6 @@ boucle_mme_1250_drain_signoff_2,boucle_mme_1250_drain,record sign-off of layout 
 release_1_6_own_checks_16,boucle_mme_drain,own checks on layout 4 (all PASS),4.7,,7.4,,,,,664bc0d
 release_1_6_own_checks_12,boucle_mme_12_drain,own checks on layout 5 (all PASS),17.3,,7.4,,,,,66ab18b
 release_1_6_own_checks_1250,boucle_mme_1250_drain,own checks on layout 2 (flat timing hold at FF -6.2 ps; the rest PASS),0.7,,-6.2,,,,,2ab2c49
+boucle_mme_1250_drain_layout_3,boucle_mme_1250_drain,final (result stream hold floor),10.3,0.0,12.7,2037,0,6113.0,37126,b34e84b
+boucle_mme_1250_drain_signoff_3,boucle_mme_1250_drain,record sign-off of layout 3 (PASS),9.8,0.0,1.4,,0,6113.0,37126,484faac
+release_1_6_own_checks_1250_3,boucle_mme_1250_drain,own checks on layout 3 (all PASS),6.6,,7.5,,,,,c636834

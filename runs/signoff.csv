@@ -82,18 +82,18 @@ boucle_mme_1250_drain,bench_k128_macs_per_cycle,504.002
 boucle_mme_1250_drain,bench_k128_predicted_macs_per_cycle,504.123
 boucle_mme_1250_drain,bench_k128_round_predicted_macs_per_cycle,504.002
 boucle_mme_1250_drain,bench_macs_per_cycle,512
-boucle_mme_1250_drain,cell_area_um2,6066.46
+boucle_mme_1250_drain,cell_area_um2,6113.01
 boucle_mme_1250_drain,core_area_um2,159932
 boucle_mme_1250_drain,die_area_um2,161675
 boucle_mme_1250_drain,excepted_endpoints,0
 boucle_mme_1250_drain,exceptions,1
-boucle_mme_1250_drain,hold_slack_ns,0.00671
+boucle_mme_1250_drain,hold_slack_ns,0.001398
 boucle_mme_1250_drain,period_ns,0.8
-boucle_mme_1250_drain,power_mw,258.064
-boucle_mme_1250_drain,setup_slack_ns,0.002755
+boucle_mme_1250_drain,power_mw,258.12
+boucle_mme_1250_drain,setup_slack_ns,0.009839
 boucle_mme_1250_drain,synth_cells,26705
 boucle_mme_1250_drain,timed_endpoints,52889
-boucle_mme_1250_drain,wire_length_um,651790
+boucle_mme_1250_drain,wire_length_um,653045
 boucle_mme_12_drain,bench_back_to_back_macs_per_cycle,378.943
 boucle_mme_12_drain,bench_back_to_back_predicted_macs_per_cycle,381.763
 boucle_mme_12_drain,bench_back_to_back_stall_predicted_macs_per_cycle,378.943

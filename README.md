@@ -37,16 +37,16 @@ the own checks on the same layouts. No release run of release 1.6, one
 
 | target | limit | sixteen tiles, 1.12 GHz | twelve tiles, 1.12 GHz | sixteen tiles, 1.25 GHz |
 |---|---|---|---|---|
-| clock | 893 ps (800 ps in the grade) in `func`, 10 ns in `shift` | SIGNOFF PASS at 893 ps at both levels | SIGNOFF PASS at 893 ps, on the same tile | SIGNOFF PASS at 800 ps at both levels; flat hold at FF open |
+| clock | 893 ps (800 ps in the grade) in `func`, 10 ns in `shift` | SIGNOFF PASS at 893 ps at both levels | SIGNOFF PASS at 893 ps, on the same tile | SIGNOFF PASS at 800 ps at both levels |
 | throughput | 512 / 384 MACs a cycle | 512.000 at B = 64, K = 4,096 | 384.000 at B = 48; 383.909 at B = 64, as predicted | 512.000 |
 | top die area | 161,700 / 130,700 um2 (167,500 in the grade) | 160,802 um2 | 129,897 um2 | 161,675 um2, 358.776 x 450.630 um, 1.08 um wider and taller than release 1.2 |
 | tile die area, tile setup / hold (sign-off) | 5,600 um2 (5,860 in the grade), 0 / 0 | 5,553.2 um2, +42.2 ps at SS / +7.4 ps at FF | the same tile | 5,593.5 um2 (74.79 um), +25.2 ps at SS / +7.9 ps at FF |
-| top setup / hold slack (sign-off) | 0 / 0 | +4.3 ps at SS / +11.7 ps at FF | +10.5 ps at SS / +9.5 ps at FF | +2.8 ps at SS / +6.7 ps at FF |
-| shift-mode setup, SS, top | 0 | +4,456 ps | +5,110 ps | +4,818 ps |
-| flat timing across the hierarchy, SS / FF | 0 | setup +4.7 / +197.1 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +17.3 / +210.8 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +0.7 / +142.3 ps; hold +24.7 ps at SS, -6.2 ps at FF on 47 result outputs, open (`signoff/pending`) |
-| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 467.4 ps, 40.8 ps (own check `flat_timing`) | 448.8 ps, 40.8 ps (own check `flat_timing`) | 447.3 ps, 43.3 ps (own check `flat_timing`) |
+| top setup / hold slack (sign-off) | 0 / 0 | +4.3 ps at SS / +11.7 ps at FF | +10.5 ps at SS / +9.5 ps at FF | +9.8 ps at SS / +1.4 ps at FF |
+| shift-mode setup, SS, top | 0 | +4,456 ps | +5,110 ps | +4,839 ps |
+| flat timing across the hierarchy, SS / FF | 0 | setup +4.7 / +197.1 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +17.3 / +210.8 ps, hold +22.3 / +7.4 ps (own check `flat_timing`) | setup +6.6 / +136.8 ps, hold +24.7 / +7.5 ps (own check `flat_timing`) |
+| clock insertion to any flop, skew across the hierarchy, SS | 595 ps, 100 ps | 467.4 ps, 40.8 ps (own check `flat_timing`) | 448.8 ps, 40.8 ps (own check `flat_timing`) | 446.0 ps, 38.8 ps (own check `flat_timing`) |
 | static IR drop, tile / top (SRAMs at 8 mW, 9 mW in the grade) | 0.5% / 2.5% | 0.242% / 1.74% (estimate) | 0.242% / 1.74% (estimate) | 0.290% / 1.99% (estimate) |
-| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 4.0% / 5.2%, RVT 87.3% / 90.2% (own check `vt_mix`) | top SLVT 6.6%, RVT 88.1% (own check `vt_mix`) | SLVT 6.9% / 7.0%, RVT 77.5% / 86.3% (own check `vt_mix`) |
+| Vt mix, tile / top | SLVT at most 28%, RVT at least 35% | SLVT 4.0% / 5.2%, RVT 87.3% / 90.2% (own check `vt_mix`) | top SLVT 6.6%, RVT 88.1% (own check `vt_mix`) | SLVT 6.9% / 7.2%, RVT 77.5% / 86.3% (own check `vt_mix`) |
 | DRC | none | 0 at both levels | 0 | 0 at both levels |
 | scan chains | every chain shifts | 256 bits through each chain of both levels (own check `scan_flush`) | 256 bits through each of the ten chains (own check `scan_flush`) | 256 bits through each chain of both levels (own check `scan_flush`) |
 | spare cells | counts, whole clusters, ties, unloaded outputs, chains, reach | all pass, 60 clusters and 18 channel groups, none used (own check `spare_check`) | all pass, 60 clusters and 13 channel groups, none used (own check `spare_check`) | none in this product |
@@ -77,24 +77,27 @@ with every own check passing and every set of views built. Releases 1.0 to
 release 1.1's ECO and release 1.4's metal fix that release 1.6's layouts do
 not need, stay in the tree outside `make signoff` and `make ci`; they last
 ran at commit 6428b2b. Release 1.6 is open: every level of its three
-products reads SIGNOFF PASS in its record sign-off, the 1.25 GHz top's flat
-timing misses hold at FF (`signoff/pending`), and no release run has been
-made. What each release closed is listed in its section of
+products reads SIGNOFF PASS in its record sign-off and every own check
+passes on each product, but no release run has been made. What each release closed is listed in its section of
 `doc/releases.rst`.
 
 ## Open items
 
-These stay open, with their figures in `doc/releases.rst`. One is a miss
-and stands in `signoff/pending`, so the Makefile runs the sign-off without
-the release bars until it is closed; the rest are weaknesses.
+These stay open, with their figures in `doc/releases.rst`. None is a miss:
+`signoff/pending` is empty, so the Makefile runs the sign-off with the
+release bars.
 
 Release 1.6:
 
-- Miss: the 1.25 GHz top's flat timing reads -6.2 ps of hold at FF (total
-  -137.2 ps) on 47 result outputs in both modes. Flat timing takes the
-  port budgets' reference register in a tile, late-derated to 290.9 ps,
-  against the result register's early 235.6 ps; the sign-off's hold at the
-  top reads +6.7 ps. The grade is therefore not signed off in release 1.6.
+- The 1.25 GHz top keeps 1.4 ps of hold at FF in its sign-off, at
+  `op_data[868]` into tile 6, against 6.7 ps on its round 2 layout. The
+  layout flow read +12.7 ps there as its worst, and the gap was not looked
+  into. Its fabric may therefore be clocked at most 1.4 ps ahead of the
+  published latency at the operand inputs.
+- The grade's result outputs are repaired to a hold floor of 45 ps over the
+  top's reference, because flat timing, which counts from a tile flop at the
+  mean of both levels, read -6.2 ps there on round 2
+  (`runs/release_1_6_layout.rst`, round 6).
 - No release run has been made yet: release 1.6 is signed off by its record
   sign-offs and own checks in the checkout (`runs/release_1_6_signoff.rst`),
   not yet by one `make signoff` in a clean clone with the release bars.
@@ -117,8 +120,8 @@ Release 1.6:
   pauses of at most 24 cycles, and its gap check looks only at cycles with
   `acc_ready` high.
 - Control mutant 96 of the twelve-tile top (the mend's `partial_start` term)
-  survives; by the sequencer's rules it changes no cycle, which was not
-  proved.
+  survives every bench. A formal proof (`formal/drain_word0`, run by
+  `make ci`) shows that it is equivalent to the RTL.
 - The reference model's cycle model takes pauses through its hold hook, but
   cannot express a fabric that offers one beat at a time, so only the bench
   runs that case.
@@ -242,7 +245,7 @@ Release 1.1, and every later release where the item is not specific to it:
 
 | target | what it does |
 |---|---|
-| `make ci` | The test command, on release 1.6. It runs the reference model's tests (`make model-test`); the sign-off command's lock, design, bench, mutant and coverage checks on the sixteen-tile top's patched copy (`make drain-copy`), the lock, design and coverage checks of the mended 1.12 GHz tile's configuration (whose coverage check runs the tile bench too), the lock, design and bench checks of the twelve-tile and 1.25 GHz tops on their copies (`make drain12-copy`, `make drain1250-copy`) and the lock and design checks of the 1.25 GHz tile; takes both mended tiles through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL) and on to the views that the tops are placed with; places the three tops with their floorplan and constraint checks; runs the spare check on the placed 1.12 GHz tile; and runs the early sign-off on all five placed levels. Releases 1.0 to 1.5 are outside it. Its time in a clean clone is in `doc/releases.rst`, section Release 1.6. |
+| `make ci` | The test command, on release 1.6. It runs the reference model's tests (`make model-test`); the sign-off command's lock, design, bench, mutant and coverage checks on the sixteen-tile top's patched copy (`make drain-copy`), the lock, design and coverage checks of the mended 1.12 GHz tile's configuration (whose coverage check runs the tile bench too), the lock, design and bench checks of the twelve-tile and 1.25 GHz tops on their copies (`make drain12-copy`, `make drain1250-copy`) and the lock and design checks of the 1.25 GHz tile; takes both mended tiles through global and detailed placement with the floorplan, scan and equivalence checks (the placed netlist against the RTL) and on to the views that the tops are placed with; places the three tops with their floorplan and constraint checks; runs the spare check on the placed 1.12 GHz tile; runs the early sign-off on all five placed levels; and runs the formal proof of the drain buffer's word-0 rule with its run on the unmended rule, which must fail (`make check-formal`). Releases 1.0 to 1.5 are outside it. Its time in a clean clone is in `doc/releases.rst`, section Release 1.6. |
 | `make signoff` | Builds and signs off release 1.6, every product that the project delivers (`make signoff-1.6`), in two chains side by side: the mended 1.12 GHz tile to GDS with its sign-off, then the sixteen-tile and twelve-tile tops side by side, each to GDS with its sign-off, views and own checks; and the 1.25 GHz tile and top the same way. The layout tools run at 8 threads and the sign-off at 7 jobs, at most two top sign-offs at a time (`SIGNOFF_SLOTS`; each chain's output in `build/own_checks/chain_1.6*.log`). It ends with the verdict of every sign-off, own check and set of views. |
 | `make signoff-1.6` | The same. `make drain-tile-STAGE`, `drain1250-tile-STAGE`, `drain-top-STAGE`, `drain12-top-STAGE` and `drain1250-top-STAGE` run one stage of a level; `make views-1.6` builds the three products' views into `build/views_1.6/`, `build/views_1.6_12/` and `build/views_1.6_1250/`; `make drain-picture` the pictures of the routed tops. |
 | `make signoff-1.0` to `make signoff-1.5` | Earlier releases, outside `make signoff` and `make ci`, with release 1.1's ECO and release 1.4's metal fix, which release 1.6's layouts do not need. They last ran in release 1.5's release run at commit 6428b2b (`runs/release_1_5.rst`) and are described below as they ran there. |
@@ -273,11 +276,12 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `model/` | the Python reference model and its tests |
 | `doc/` | the specification, interface, design review, integration note and the releases (`doc/releases.rst`) |
 | `constraints/` | the SDC of each level, by mode and interface, at 893 ps and for the 1.25 GHz grade (`*_1250.sdc`) |
-| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level (the top's take the number of tile rows from the netlist, so they lay out both engines), the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`), release 1.4's spare wiring, changed-path timing and picture (`flow/boucle_mme_metal/`), and release 1.6's tile settings (`flow/mme_tile_drain/`) |
+| `flow/` | floorplan, pin, scan, power grid, clock tree, routing and ECO scripts of each level (the top's take the number of tile rows from the netlist, so they lay out both engines), the release 1.1 ECO (`flow/boucle_mme/clear_eco.tcl`), the grade's settings (`flow/mme_tile_1250/`, `flow/boucle_mme_1250/`), release 1.3's spare insertion (`flow/spares/`) and settings (`flow/mme_tile_spares/`, `flow/boucle_mme_spares/`), release 1.4's spare wiring, changed-path timing and picture (`flow/boucle_mme_metal/`), and release 1.6's settings (`flow/mme_tile_drain/`, `flow/boucle_mme_drain/`, `flow/boucle_mme_12_drain/`, `flow/boucle_mme_1250_drain/`) |
 | `eco/drain/` | release 1.6's patches of the tile's RTL, the top bench and the tile bench, and the design files of its five configurations |
 | `derivative/` | release 1.5's twelve-tile top module (`derivative/rtl/boucle_mme_12.sv`), its bench patch and its design file |
 | `eco/`, `designs/` | release 1.1's patches of the RTL and the bench and the patched copy's design file, release 1.4's patches, design file and used-spare list in `eco/metal/`; the tile's and the grade's design files |
 | `scripts/` | the project's own checks (release 1.3's spare and fabric offset checks, release 1.4's GDS comparison `gds_compare.py` among them), the flat SDC views' writer and check, the ECOs' patch data (`eco_patch.py`, release 1.4's `metal_patch.py` with its netlist comparison) and the operand paths' report (`operand_paths.py`) |
+| `formal/` | the formal proof of the drain buffer's word-0 rule (`formal/drain_word0`) |
 | `signoff/` | the sign-off configurations of every product, the locked limits and the open items (`signoff/pending`) |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
