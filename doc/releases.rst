@@ -89,8 +89,18 @@ all three products. The grade's top was laid out a sixth time, because on
 its round 2 layout flat timing read -6.2 ps of hold at FF on 47 result
 outputs, against a port reference that flat timing takes in a tile; its
 result outputs are now repaired to a hold floor of 45 ps
-(``runs/release_1_6_layout.rst``). No release run has been made, so release
-1.6 is not closed.
+(``runs/release_1_6_layout.rst``).
+
+Release 1.6's sign-off is commit 4ad32cc. One ``make signoff`` in a clean
+clone of it, with the Makefile's defaults (two chains side by side, the
+layout tools at 8 threads, the sign-off at 7 jobs and at most two top
+sign-offs at a time), built and signed off every product in 148 minutes 8
+seconds (run ``release_1_6``, ``runs/release_1_6.rst``): SIGNOFF PASS with
+the release bars at all five configurations, every own check passing on
+each product, the three products' views built, and the five final DEFs
+byte for byte those of the record sign-offs. Without the tile bench, which a
+release does not count, both tiles' mutant checks read 29 of 30, and the
+survivor (``row_reserved[1]`` stuck at 0) is listed in ``tb/README.rst``.
 
 Control mutant 96, the one survivor that the mend brought, is proved
 equivalent to the RTL by ``formal/drain_word0`` (``make check-formal``, part

@@ -137,3 +137,4 @@ release_1_6_own_checks_1250,boucle_mme_1250_drain,own checks on layout 2 (flat t
 boucle_mme_1250_drain_layout_3,boucle_mme_1250_drain,final (result stream hold floor),10.3,0.0,12.7,2037,0,6113.0,37126,b34e84b
 boucle_mme_1250_drain_signoff_3,boucle_mme_1250_drain,record sign-off of layout 3 (PASS),9.8,0.0,1.4,,0,6113.0,37126,484faac
 release_1_6_own_checks_1250_3,boucle_mme_1250_drain,own checks on layout 3 (all PASS),6.6,,7.5,,,,,c636834
+release_1_6,all release 1.6 levels,make signoff in a clean clone with the release bars (every level SIGNOFF PASS; tiles' mutants 29 of 30 without the tile bench),4.3,0.0,1.4,,0,,,4ad32cc

@@ -28,12 +28,13 @@ which `make drain-picture` scales from the layout flow's own picture.
 
 ## Targets and measured results, release 1.6
 
-The figures are those of release 1.6's record sign-offs in the checkout
-(`runs/release_1_6_signoff.rst`; runs `mme_tile_drain`, `boucle_mme_drain`,
-`boucle_mme_12_drain`, `mme_tile_1250_drain` and `boucle_mme_1250_drain` in
-`runs/signoff.csv`) on the layouts of `runs/release_1_6_layout.rst`, and of
-the own checks on the same layouts. No release run of release 1.6, one
-`make signoff` in a clean clone with the release bars, has been made yet.
+The figures are those of release 1.6's release run `release_1_6`
+(`runs/release_1_6.rst`): one `make signoff` in a clean clone of commit
+4ad32cc with the release bars, in which every level read SIGNOFF PASS,
+every own check passed and every set of views was built. Its sign-off
+figures equal the record sign-offs' in the checkout
+(`runs/release_1_6_signoff.rst`, `runs/signoff.csv`), on the layouts of
+`runs/release_1_6_layout.rst`, whose final DEFs it rebuilt byte for byte.
 
 | target | limit | sixteen tiles, 1.12 GHz | twelve tiles, 1.12 GHz | sixteen tiles, 1.25 GHz |
 |---|---|---|---|---|
@@ -62,7 +63,7 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 
 | release | what | commit | release run |
 |---|---|---|---|
-| 1.6 | the drain buffer mend in every delivered product: sixteen tiles at 1.12 GHz (release 1.4's function), twelve tiles (release 1.5's) and the 1.25 GHz grade (release 1.2's), each level laid out again | open | record sign-offs in the checkout (`runs/release_1_6_signoff.rst`); no release run yet, `make signoff` |
+| 1.6 | the drain buffer mend in every delivered product: sixteen tiles at 1.12 GHz (release 1.4's function), twelve tiles (release 1.5's) and the 1.25 GHz grade (release 1.2's), each level laid out again | 4ad32cc | `release_1_6`, 148 min 8 s for every product, `make signoff` |
 | 1.5 | the twelve-tile derivative `boucle_mme_12`: release 1.4's function, release 1.3's tile, a 4 x 3 array, 384 MACs a cycle | 6428b2b | `release_1_5`, 197 min 46 s for every product, `make signoff-1.5` |
 | 1.4 | a metal-only fix on release 1.3's routed top: JOB and CONFIG packets taken while `cmd_error` is high are dropped until a CLEAR; four spares of cluster 4, 9 nets rerouted, nine masks (M1 to M5, V1 to V4) | de6e08d | `release_1_4`, 159 min 41 s for every product, `make signoff-1.4` |
 | 1.3 | release 1.1 laid out again at 1.12 GHz with 3,930 spare cells in 204 clusters and 18 channel groups | 2859443 | `release_1_3`, 146 min 29 s, `make signoff-1.3` |
@@ -70,22 +71,21 @@ pictures, in [doc/releases.rst](doc/releases.rst).
 | 1.1 | the CLEAR command, a functional ECO on release 1.0's routed top (17 cells added, 1 removed) | 14db3ea | `release_1_1`, 56 min, `make signoff-1.1` |
 | 1.0 | the engine as first signed off | 008ef98 | `release_1`, `make signoff-1.0` |
 
-Each release run up to 1.5 is one `make signoff` in a clean clone of its
+Each release run is one `make signoff` in a clean clone of its
 commit with the release bars, and every sign-off in it read SIGNOFF PASS,
 with every own check passing and every set of views built. Releases 1.0 to
 1.5 are closed. They lack release 1.6's mend, and their targets, with
 release 1.1's ECO and release 1.4's metal fix that release 1.6's layouts do
 not need, stay in the tree outside `make signoff` and `make ci`; they last
-ran at commit 6428b2b. Release 1.6 is open: every level of its three
-products reads SIGNOFF PASS in its record sign-off and every own check
-passes on each product, but no release run has been made. What each release closed is listed in its section of
+ran at commit 6428b2b. Release 1.6 is closed by its release run at
+4ad32cc; later commits change only documents and run records. What each release closed is listed in its section of
 `doc/releases.rst`.
 
 ## Open items
 
 These stay open, with their figures in `doc/releases.rst`. None is a miss:
 `signoff/pending` is empty, so the Makefile runs the sign-off with the
-release bars.
+release bars. They are weaknesses.
 
 Release 1.6:
 
@@ -98,9 +98,14 @@ Release 1.6:
   top's reference, because flat timing, which counts from a tile flop at the
   mean of both levels, read -6.2 ps there on round 2
   (`runs/release_1_6_layout.rst`, round 6).
-- No release run has been made yet: release 1.6 is signed off by its record
-  sign-offs and own checks in the checkout (`runs/release_1_6_signoff.rst`),
-  not yet by one `make signoff` in a clean clone with the release bars.
+- At the release run both tiles' mutant checks read 29 of 30: mutant 19
+  (`row_reserved[1]` of the drain buffer stuck at 0) survives the top
+  bench, since a release does not count the tile bench, which catches it.
+  At the top it only moves part of a tile's stall to its next beat, which
+  was reasoned and not proved, and no top bench case pins each beat's
+  handshake cycle yet (`runs/release_1_6.rst`).
+- The sixteen-tile top's hold in shift mode at FF is +4.2 ps, at `scan_en`
+  into a spare flop's SE pin.
 - The sixteen-tile top keeps 4.3 ps of setup at SS in its sign-off (4.7 ps
   in flat timing) on the operand valid bits into the inner tiles, against
   release 1.4's 19.5 ps.
@@ -125,9 +130,6 @@ Release 1.6:
 - The reference model's cycle model takes pauses through its hold hook, but
   cannot express a fabric that offers one beat at a time, so only the bench
   runs that case.
-- The top's final step took the tile's power from its first record
-  (12.187 mW) for the flow's own IR estimate; the sign-off's own power and
-  IR do not use it, and a rebuild takes the renewed 12.207 mW.
 
 Releases 1.0 to 1.5 lack the drain buffer mend. Their own open items follow
 as they stood at their release runs.
