@@ -107,10 +107,10 @@ equivalent to the RTL by ``formal/drain_word0`` (``make check-formal``, part
 of ``make ci``), whose run on the unmended rule fails with a
 counterexample.
 
-The landing checks (``make ci``), which now judge release 1.6 alone, passed
-in a clean clone with an empty HOME at commit 49c8557 in 1,220 s (20 min
-20 s) on an otherwise idle machine, and at 66ab18b in 1,431 s beside two top
-sign-offs.
+The landing checks (``make ci``), which judge release 1.6 alone, passed in
+a clean clone with an empty HOME at commit 9af35be in 1,296 s (21 min 36 s),
+with the formal proof, on an otherwise idle machine; earlier, without it, at
+49c8557 in 1,220 s and at 66ab18b in 1,431 s beside two top sign-offs.
 
 Release 1.5: the twelve-tile derivative
 ---------------------------------------
